@@ -1,0 +1,159 @@
+Dibrugarh-POB design review
+===========================
+
+The plan was reviewed against the requirements before design work began.
+The review worked concrete cases through the plan and recomputed its
+budgets, and the plan was fixed for every fault it found (R1 to R11). A
+second review of the revised plan raised four further cases (S1 to S4).
+Nothing was run for that review. Each case was judged against the
+Dibrugarh-POB interface, which adopts a fix for all four.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - 1,024 data writes to one destination, then a flag. The 10-bit count
+       has wrapped to 0, so the flag is released at once while about 128
+       of the writes are still queued or on the link.
+     - high
+     - A written bit per destination, set by any write of the epoch,
+       decides the release. The count serves only the peer's match,
+       modulo 1,024.
+     - planned
+   * - R2
+     - A write and two flags to one destination. The second flag sees no
+       data in the new epoch, is released at once or fenced with count 0,
+       and the link delivers it before the first flag.
+     - high
+     - Flags count as writes of their epoch at both ends and set the
+       written bit, so the next flag's fence covers the earlier flag.
+     - planned
+   * - R3
+     - Flags shared the data grant. With eight ports streaming a port
+       waits up to 14 cycles for a grant, four answers in four cycles need
+       eight cycles of SRAM writes, and a destination without credits holds
+       its flag indefinitely. The four-cycle release fails.
+     - high
+     - A flag lane (``tx_flag_``) that the top never back-pressures,
+       answers paced at one every two cycles, flags written ahead of data,
+       and eight lines of each transmit destination queue kept for flags.
+     - planned
+   * - R4
+     - A core reset alone cleared the outbound FIFO's write pointer and
+       not its read pointer, which then saw 11 entries in an 8-entry FIFO.
+       A port reset alone cleared the FIFOs inside a write that the core
+       side had half taken, and the next write completed it.
+     - high
+     - Either reset clears a FIFO whole on both sides. First beats are
+       marked and fragments dropped. A write is counted only on its last
+       beat.
+     - planned
+   * - R5
+     - A core reset of one bridge while the peer runs. Credits restart at
+       32 against a full peer queue, epochs restart that the peer has half
+       counted, and the peer's flags wait for answers that never come.
+     - high
+     - The link and both bridges' core sides form one reset domain. A
+       start exchange follows every core reset, and a start after the
+       exchange sets a sticky link error that stops the bridge sending.
+     - planned
+   * - R6
+     - About 1,250 macro inputs need 50 ps hold at FF. A late SRAM clock
+       offset of 100 ps costs about 11% of the top's cell area in hold
+       buffers, over the 10% limit before scan and link hold take any.
+     - high
+     - SRAM clocks are scheduled early by at most 150 ps, write paths start
+       from registers beside the macro pins, and the hold-buffer area is
+       budgeted by source (see Dibrugarh-POB specification, section
+       Clocks).
+     - planned
+   * - R7
+     - M5 and M7 run north to south and the macros block M1 to M4, so a
+       partition's 949 core signals must cross a column on 1,531 M6 tracks
+       in a 98 um span, before the power grid takes its share.
+     - medium
+     - The top grid takes at most 15% of M6 over the columns, macros stand
+       up to 12 um apart so that M2 and M4 cross in the gaps, and
+       partition core pins are on M6.
+     - planned
+   * - R8
+     - At ``FIFO_DEPTH`` 10 the pointers run 0 to 19, and the Gray code of
+       19 to 0 changes three bits. A sample in mid-change reads 15 entries
+       in a 10-entry FIFO.
+     - medium
+     - Pointers count modulo twice the depth in a code that changes one
+       bit on every step, the wrap included (the middle section of the
+       5-bit reflected Gray code for depths 9 and 10).
+     - planned
+   * - R9
+     - The plan applied 5% OCV to the macros, which have only a typical
+       view. Sign-off asks for 10% there, so budgets built on 5% fail its
+       constraint check.
+     - medium
+     - 10% derate on both macros in every mode and corner. Budgets use
+       240 ps and 196 ps clock to output.
+     - planned
+   * - R10
+     - The shipped SRAM model ORs each write into the old contents and
+       starts unknown, so the first line read back mismatches the
+       reference model.
+     - medium
+     - The project's own model of both macros, with the LEF's pins, is
+       used in every simulation.
+     - planned
+   * - R11
+     - The peer selects its counter by remote port, local destination and
+       epoch, and the token carried no destination.
+     - medium
+     - The token carries port, destination, tag, epoch and count.
+     - planned
+   * - S1
+     - Flags released at once could reach the top faster than the
+       transmit SRAMs take lines, on a lane that cannot stall. Answers
+       sent two cycles apart can arrive one cycle apart after the link
+       reorders them.
+     - high
+     - Flags released at once travel on the granted ``tx_`` path.
+       Returned answers wait in a 64-entry queue in the top and reach the
+       partitions at most one every two cycles.
+     - planned
+   * - S2
+     - A write overtakes the start message on the reordering link and is
+       dropped by a peer that has not yet seen the start. A start that
+       arrives while the peer is still in reset hangs the link.
+     - high
+     - Start acknowledge. Traffic is sent only after both the peer's start
+       and the acknowledge have arrived. Starts leave 256 cycles after
+       reset, and the two core resets must be released within 128 cycles
+       of each other.
+     - planned
+   * - S3
+     - A FIFO reset asserted asynchronously into logic still running on
+       the other clock. One unit sees the last beat taken while another
+       sees an empty FIFO.
+     - high
+     - Synchronous resets in every domain. A domain sees another's reset
+       only through a synchronizer, and the FIFO clear is a four-state
+       handshake between the two sides (see Port partition
+       microarchitecture, section Reset handshake).
+     - planned
+   * - S4
+     - A core reset cuts off an outbound write that a running device has
+       partly taken, with no indication, so the device merges it with the
+       next write or waits for beats that never come.
+     - high
+     - ``dev_out_abort``. The port side completes the write with aborted
+       beats, each held until taken.
+     - planned
+
+A port takes its writes in order, so a full destination queue or a full
+tag table stalls that port. This was raised and is not a fault. Every held
+flag waits only on writes that have already been counted and are ahead of
+the stall, so the stall cannot deadlock (see Dibrugarh-POB specification,
+section Ordering and progress).
