@@ -30,18 +30,18 @@ Units
    * - ``pob_port_tx``
      - core
      - reads the inbound FIFO, assembles lines in two line slots, requests
-       the top and sends half-lines, and drives the flag lane
+       the top and sends half-lines
    * - ``pob_window_map``
      - core
      - eight windows, compared on the header of each complete line
    * - ``pob_order_track``
      - core
      - ordering state of the eight destinations, answer compare, fence
-       tokens and token credits
+       tokens and token credits, the token half of the flag lane
    * - ``pob_tag_table``
      - core
      - 32 entries holding the address and beat of each waiting flag, their
-       next pointers and the free vector
+       next pointers and the free vector, the flag half of the flag lane
    * - ``pob_port_rx``
      - core
      - takes half-lines from the top into two line buffers and writes them

@@ -1,0 +1,111 @@
+module pob_port_cfg (
+  input  logic        clock,
+  input  logic        reset_n,
+
+  input  logic        cfg_valid,
+  input  logic        cfg_write,
+  input  logic [7:0]  cfg_addr,
+  input  logic [31:0] cfg_wdata,
+  output logic        cfg_ready,
+  output logic [31:0] cfg_rdata,
+
+  output logic        window_write,
+  output logic [2:0]  window_index,
+  output logic [2:0]  window_field,
+  output logic [31:0] window_data,
+  output logic [2:0]  read_index,
+  output logic [2:0]  read_field,
+  input  logic [31:0] window_read,
+
+  input  logic        count_hit,
+  input  logic        count_miss,
+  input  logic [5:0]  in_use,
+  input  logic        port_active,
+  input  logic [7:0]  fence_active
+);
+
+  localparam logic [7:0] MISS_COUNT = 8'h40;
+  localparam logic [7:0] PORT_STATUS = 8'h41;
+  localparam logic [7:0] WRITE_COUNT = 8'h42;
+
+  logic        valid_q;
+  logic        write_q;
+  logic [7:0]  addr_q;
+  logic [31:0] wdata_q;
+  logic        window_access;
+  logic [31:0] miss_count;
+  logic [31:0] write_count;
+  logic [31:0] read_data;
+
+  // pin registers
+  always_ff @(posedge clock) begin
+    write_q <= cfg_write;
+    addr_q <= cfg_addr;
+    wdata_q <= cfg_wdata;
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      valid_q <= 1'b0;
+    end else begin
+      valid_q <= cfg_valid;
+    end
+  end
+
+  // decode and read
+  assign read_index = addr_q[5:3];
+  assign read_field = addr_q[2:0];
+  assign window_access = addr_q[7:6] == 2'b00 && addr_q[2:0] <= 3'd4;
+
+  always_comb begin
+    if (window_access) begin
+      read_data = window_read;
+    end else begin
+      case (addr_q)
+        MISS_COUNT:  read_data = miss_count;
+        PORT_STATUS: read_data = {8'd0, fence_active, 7'd0, port_active, 2'd0, in_use};
+        WRITE_COUNT: read_data = write_count;
+        default:     read_data = '0;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      cfg_ready <= 1'b0;
+      cfg_rdata <= '0;
+    end else begin
+      cfg_ready <= valid_q;
+      cfg_rdata <= (valid_q && !write_q) ? read_data : '0;
+    end
+  end
+
+  // window write, loaded at the end of the cycle with cfg_ready
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      window_write <= 1'b0;
+    end else begin
+      window_write <= valid_q && write_q && window_access;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (valid_q) begin
+      window_index <= addr_q[5:3];
+      window_field <= addr_q[2:0];
+      window_data <= wdata_q;
+    end
+  end
+
+  // counters
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      miss_count <= '0;
+      write_count <= '0;
+    end else begin
+      miss_count <= miss_count + 32'(count_miss);
+      write_count <= write_count + 32'(count_hit);
+    end
+  end
+
+endmodule

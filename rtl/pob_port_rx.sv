@@ -1,0 +1,128 @@
+module pob_port_rx #(
+  parameter int DEPTH = 8,
+  localparam int FILL_WIDTH = $clog2(DEPTH + 1)
+) (
+  input  logic                  clock,
+  input  logic                  reset_n,
+  input  logic                  scan_en,
+
+  input  logic                  rx_valid,
+  input  logic                  rx_first,
+  input  logic [53:0]           rx_header,
+  input  logic [255:0]          rx_data,
+  output logic                  rx_credit,
+
+  input  logic                  fifo_active,
+  input  logic [FILL_WIDTH-1:0] fifo_fill,
+  output logic                  fifo_push,
+  output logic [182:0]          fifo_data
+);
+
+  logic         valid_q;
+  logic         first_q;
+  logic [53:0]  pin_header;
+  logic [255:0] data_q;
+
+  logic [53:0]  buffer_header [2];
+  logic [255:0] buffer_half [2][2];
+  logic [1:0]   full;
+  logic         fill_buffer;
+  logic         drain_buffer;
+  logic [1:0]   beat_index;
+  logic [1:0]   last_index;
+  logic         line_done;
+  logic [1:0]   owed;
+  logic [255:0] drain_half;
+
+  // pin registers
+  always_ff @(posedge clock) begin
+    first_q <= rx_first;
+    pin_header <= rx_header;
+    data_q <= rx_data;
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      valid_q <= 1'b0;
+    end else begin
+      valid_q <= rx_valid;
+    end
+  end
+
+  // line buffers
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    logic [1:0]  half_clock;
+    logic [53:0] header_q;
+
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      pob_clock_gate u_gate (
+        .clk       (clock),
+        .enable    (valid_q && fill_buffer == 1'(b) && first_q == (h == 0)),
+        .scan_en   (scan_en),
+        .gated_clk (half_clock[h])
+      );
+
+      logic [255:0] half_q;
+
+      always_ff @(posedge half_clock[h]) begin
+        half_q <= data_q;
+      end
+
+      assign buffer_half[b][h] = half_q;
+    end
+
+    always_ff @(posedge half_clock[0]) begin
+      header_q <= pin_header;
+    end
+
+    assign buffer_header[b] = header_q;
+  end
+
+  // drain into the outbound fifo
+  // a line cut off by a stop of the fifo starts again from beat 0, because
+  // the port side drops the fragment
+  assign last_index = buffer_header[drain_buffer][50] ? 2'd0 : buffer_header[drain_buffer][49:48];
+  assign fifo_push = full[drain_buffer] && fifo_active && fifo_fill != FILL_WIDTH'(DEPTH);
+  assign line_done = fifo_push && beat_index == last_index;
+  assign drain_half = buffer_half[drain_buffer][beat_index[1]];
+  assign fifo_data = {beat_index == 2'd0, buffer_header[drain_buffer],
+                      beat_index[0] ? drain_half[255:128] : drain_half[127:0]};
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      full <= '0;
+      fill_buffer <= 1'b0;
+      drain_buffer <= 1'b0;
+      beat_index <= '0;
+    end else begin
+      if (valid_q && !first_q) begin
+        full[fill_buffer] <= 1'b1;
+        fill_buffer <= !fill_buffer;
+      end
+
+      if (line_done) begin
+        full[drain_buffer] <= 1'b0;
+        drain_buffer <= !drain_buffer;
+      end
+
+      if (!fifo_active || line_done) begin
+        beat_index <= '0;
+      end else if (fifo_push) begin
+        beat_index <= beat_index + 1'b1;
+      end
+    end
+  end
+
+  // credits
+  // two are owed after reset; pulses are spaced so that each reads as one
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      owed <= 2'd2;
+      rx_credit <= 1'b0;
+    end else begin
+      rx_credit <= owed != 2'd0 && !rx_credit;
+      owed <= owed + 2'(line_done) - 2'(owed != 2'd0 && !rx_credit);
+    end
+  end
+
+endmodule
