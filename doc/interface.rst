@@ -260,7 +260,7 @@ cycles, so that flags released by answers reach the top no faster than the
 transmit SRAMs take lines.
 
 Device port in (``devN_in_``, ``portN_clk``)
-------------------------------------------
+--------------------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +293,7 @@ which is dropped. Ready may fall in any cycle, and can stay low while a
 port reset or core reset is in progress.
 
 Device port out (``devN_out_``, ``portN_clk``)
---------------------------------------------
+----------------------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -333,7 +333,9 @@ Partition pins (``pob_port``)
 The partition is placed eight times. It has no parameter override and does
 not know its own port number; the top adds the source port to headers and
 tokens and routes answers by port. Every pin is driven by a register or
-goes straight into one.
+goes straight into one. The one exception is ``dev_out_ready``, which also
+enables the load of the ``dev_out_`` registers, because a beat that is
+taken must be replaced in the next cycle.
 
 Device side: ``dev_in_valid``, ``dev_in_ready``, ``dev_in_first``,
 ``dev_in_header[63:0]``, ``dev_in_data[127:0]``, ``dev_out_valid``,
