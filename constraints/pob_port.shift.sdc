@@ -1,0 +1,29 @@
+# scan clock
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 30 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# test_mode high puts scan_clk on every register through pob_clock_mux and holds
+# the synchronized resets inactive, and scan_en high shifts the chains and opens
+# every clock gate
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# boundary drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# every pin against scan_clk, 40% of its period outside each way
+set scan_side [at_mean_arrival scan_clk]
+set scan_inputs [delete_from_list [all_inputs -no_clocks] [get_ports {core_clk port_clk test_mode scan_en}]]
+set scan_outputs [all_outputs]
+set_input_delay {*}$scan_side -max 4000 $scan_inputs
+set_input_delay {*}$scan_side -min 0 $scan_inputs
+set_output_delay {*}$scan_side -max 4000 $scan_outputs
+set_output_delay {*}$scan_side -min 0 $scan_outputs

@@ -1,0 +1,92 @@
+# core clock
+create_clock -name core_clk -period 941 [get_ports core_clk]
+set_clock_uncertainty -setup 28 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# port clocks
+for {set n 0} {$n < 8} {incr n} {
+  create_clock -name port${n}_clk -period 1000 [get_ports port${n}_clk]
+  set_clock_uncertainty -setup 30 [get_clocks port${n}_clk]
+  set_clock_uncertainty -hold 8 [get_clocks port${n}_clk]
+}
+
+# register clock
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 30 [get_clocks reg_clk]
+set_clock_uncertainty -hold 8 [get_clocks reg_clk]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# the SRAM macros have a typical view only, so they take 10% each way at every corner
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+
+# test_mode low gives every pob_clock_mux its functional clock and frees the
+# synchronized resets, and scan_en low leaves the clock gates to their enables
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# scan_clk is stopped in functional operation; it still reaches the
+# partitions' own clock muxes, where the timer would find it unconstrained
+set_case_analysis 0 [get_ports scan_clk]
+
+# boundary drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_load 10 [get_ports link_tx_*]
+
+source /opt/signoff/sdc.tcl
+
+# socket link, 612 ps outside each way at the north edge
+set link_side [at_mean_arrival core_clk]
+set_input_delay {*}$link_side -max 612 [get_ports link_rx_*]
+set_input_delay {*}$link_side -min 0 [get_ports link_rx_*]
+set_output_delay {*}$link_side -max 612 [get_ports link_tx_*]
+set_output_delay {*}$link_side -min 0 [get_ports link_tx_*]
+
+# device ports, 450 ps outside each way beside each partition
+for {set n 0} {$n < 8} {incr n} {
+  set device_side [at_mean_arrival port${n}_clk]
+  set device_inputs [get_ports "dev${n}_in_valid dev${n}_in_first dev${n}_in_header* dev${n}_in_data* dev${n}_out_ready"]
+  set device_outputs [get_ports "dev${n}_in_ready dev${n}_out_valid dev${n}_out_first dev${n}_out_abort dev${n}_out_header* dev${n}_out_data*"]
+  set_input_delay {*}$device_side -max 450 $device_inputs
+  set_input_delay {*}$device_side -min 0 $device_inputs
+  set_output_delay {*}$device_side -max 450 $device_outputs
+  set_output_delay {*}$device_side -min 0 $device_outputs
+}
+
+# register port, 4 ns outside each way at the south edge
+set register_side [at_mean_arrival reg_clk]
+set register_inputs [get_ports {csr_req csr_write csr_addr* csr_wdata*}]
+set register_outputs [get_ports {csr_ack csr_rdata*}]
+set_input_delay {*}$register_side -max 4000 $register_inputs
+set_input_delay {*}$register_side -min 0 $register_inputs
+set_output_delay {*}$register_side -max 4000 $register_outputs
+set_output_delay {*}$register_side -min 0 $register_outputs
+
+# register and core clock crossings
+# reg_clk is asynchronous to core_clk; the request and acknowledge cross through
+# pob_sync chains and the address and data they qualify are held stable, so
+# one core period bounds every path between the two
+set_max_delay -ignore_clock_latency 941 -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 941 -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+
+# resets
+# every reset is asserted asynchronously and released through a pob_reset_sync
+# in each domain it clears, so it is bounded to the synchronizers and has no
+# hold check; the port resets go straight to their partitions
+set_max_delay -ignore_clock_latency 941 -from [get_ports {core_rst_n reg_rst_n port*_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n reg_rst_n port*_rst_n}]
+
+# scan pins
+# scan data moves only in mode shift, where these pins are timed against
+# scan_clk; a chain may start or end in any functional clock, so here the pins
+# are only bounded
+set_max_delay -ignore_clock_latency 500 -from [get_ports scan_in*]
+set_max_delay -ignore_clock_latency 500 -to [get_ports scan_out*]
+set_false_path -hold -from [get_ports scan_in*]
+set_false_path -hold -to [get_ports scan_out*]

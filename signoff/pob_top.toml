@@ -1,0 +1,52 @@
+include = "signoff/pob_top.limits.toml"
+design = "designs/pob_top.json"
+
+# the partition's views, written from its own layout
+[vars]
+port_views = "build/pob_port"
+
+[files]
+synth = "build/pob_top/synth.v"
+def = "build/pob_top/6_final.def"
+gds = "build/pob_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pob_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pob_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "pob_port"
+lef = "$port_views/pob_port.lef"
+gds = "$port_views/6_final.gds"
+lib = { slow = "$port_views/pob_port_slow.lib", typical = "$port_views/pob_port_typical.lib", fast = "$port_views/pob_port_fast.lib" }
+
+# every pin in shift mode, against scan_clk
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# pins that the specification gives no driver or load
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after global placement"
