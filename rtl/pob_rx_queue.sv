@@ -42,25 +42,24 @@ module pob_rx_queue (
 
   logic         phase;
 
-  logic         line_start;
-  logic         second_pending;
-  logic [2:0]   new_dest;
-  logic [7:0]   new_addr;
+  logic         link_start;
+  logic         link_second;
+  logic [2:0]   link_dest;
+  logic         spine_start;
+  logic [255:0] spine_data;
+  logic [63:0]  spine_hdr;
+  logic [7:0]   spine_addr;
+  logic         spine_data_clk;
+  logic         spine_hdr_clk;
   logic [7:0]   line_addr;
-  logic         align_low;
-  logic         align_high;
+  logic         spine_second;
+  logic         late_low;
+  logic         late_high;
   logic         direct_high;
-  logic [255:0] align_data;
-  logic [63:0]  align_hdr;
-  logic         align_data_clk;
-  logic         align_hdr_clk;
 
   logic         low_write;
   logic [7:0]   low_addr;
-  logic [255:0] low_data;
-  logic [63:0]  low_hdr;
   logic         high_write;
-  logic [255:0] high_data;
 
   logic [4:0]   write_slot [8];
   logic [4:0]   read_slot [8];
@@ -101,77 +100,85 @@ module pob_rx_queue (
     end
   end
 
-  // link beats
-  assign line_start = accept & data_valid & hdr_valid & ~second_pending;
-  assign new_dest = hdr[56:54];
-  assign new_addr = {new_dest, write_slot[new_dest]};
+  // link beats, addressed on the way to the spine
+  assign link_start = accept & data_valid & hdr_valid & ~link_second;
+  assign link_dest = hdr[56:54];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      second_pending <= 1'b0;
-      align_low <= 1'b0;
-      align_high <= 1'b0;
+      link_second <= 1'b0;
+      spine_start <= 1'b0;
+      spine_second <= 1'b0;
+    end else begin
+      link_second <= link_start;
+      spine_start <= link_start;
+      spine_second <= link_second;
+    end
+  end
+
+  pob_clock_gate u_spine_data_gate (
+    .clk      (clk),
+    .enable   (link_start | link_second),
+    .scan_en  (scan_en),
+    .gated_clk(spine_data_clk)
+  );
+
+  always_ff @(posedge spine_data_clk) begin
+    spine_data <= data;
+  end
+
+  pob_clock_gate u_spine_hdr_gate (
+    .clk      (clk),
+    .enable   (link_start),
+    .scan_en  (scan_en),
+    .gated_clk(spine_hdr_clk)
+  );
+
+  always_ff @(posedge spine_hdr_clk) begin
+    spine_hdr <= hdr;
+    spine_addr <= {link_dest, write_slot[link_dest]};
+  end
+
+  // phase alignment
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      late_low <= 1'b0;
+      late_high <= 1'b0;
       direct_high <= 1'b0;
     end else begin
-      second_pending <= line_start;
-      align_low <= line_start & phase;
-      align_high <= align_low;
-      direct_high <= line_start & ~phase;
+      late_low <= spine_start & phase;
+      late_high <= late_low;
+      direct_high <= spine_start & ~phase;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (line_start) begin
-      line_addr <= new_addr;
+    if (spine_start) begin
+      line_addr <= spine_addr;
     end
   end
 
-  // half-line 0 arriving in a read cycle of macros 0 and 1 waits one cycle
-  // here, and its half-line 1 follows through the same register
-  pob_clock_gate u_align_data_gate (
-    .clk      (clk),
-    .enable   ((line_start & phase) | align_low),
-    .scan_en  (scan_en),
-    .gated_clk(align_data_clk)
-  );
-
-  always_ff @(posedge align_data_clk) begin
-    align_data <= data;
-  end
-
-  pob_clock_gate u_align_hdr_gate (
-    .clk      (clk),
-    .enable   (line_start & phase),
-    .scan_en  (scan_en),
-    .gated_clk(align_hdr_clk)
-  );
-
-  always_ff @(posedge align_hdr_clk) begin
-    align_hdr <= hdr;
-  end
-
-  // sram write requests
-  assign low_write = (line_start & ~phase) | align_low;
-  assign low_addr = align_low ? line_addr : new_addr;
-  assign low_data = align_low ? align_data : data;
-  assign low_hdr = align_low ? align_hdr : hdr;
-  assign high_write = direct_high | align_high;
-  assign high_data = align_high ? align_data : data;
+  // every half-line is loaded into its macro pin registers straight from the
+  // spine; one that arrives in the read phase of its macros is written from
+  // there a cycle later
+  assign low_write = (spine_start & ~phase) | late_low;
+  assign low_addr = late_low ? line_addr : spine_addr;
+  assign high_write = direct_high | late_high;
 
   // fence counting and write count
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
     end else begin
-      write_valid <= line_start;
+      write_valid <= spine_start;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (line_start) begin
-      write_source <= hdr[53:51];
-      write_dest <= hdr[56:54];
-      write_epoch <= hdr[57];
+    if (spine_start) begin
+      write_source <= spine_hdr[53:51];
+      write_dest <= spine_hdr[56:54];
+      write_epoch <= spine_hdr[57];
     end
   end
 
@@ -234,7 +241,7 @@ module pob_rx_queue (
         logic arrived;
         taken = read_low && read_dest == d[2:0];
         written = high_write && line_addr[7:5] == d[2:0];
-        arrived = line_start && new_dest == d[2:0];
+        arrived = link_start && link_dest == d[2:0];
         if (arrived) begin
           write_slot[d] <= write_slot[d] + 5'd1;
         end
@@ -256,7 +263,8 @@ module pob_rx_queue (
     .req_valid(low_write | read_low),
     .req_write(low_write),
     .req_addr (low_write ? low_addr : read_addr),
-    .req_data (low_data[127:0]),
+    .data_load(spine_start),
+    .req_data (spine_data[127:0]),
     .read_data(low0_out)
   );
 
@@ -267,7 +275,8 @@ module pob_rx_queue (
     .req_valid(low_write | read_low),
     .req_write(low_write),
     .req_addr (low_write ? low_addr : read_addr),
-    .req_data (low_data[255:128]),
+    .data_load(spine_start),
+    .req_data (spine_data[255:128]),
     .read_data(low1_out)
   );
 
@@ -278,7 +287,8 @@ module pob_rx_queue (
     .req_valid(high_write | read_high),
     .req_write(high_write),
     .req_addr (high_write ? line_addr : read_high_addr),
-    .req_data (high_data[127:0]),
+    .data_load(spine_second),
+    .req_data (spine_data[127:0]),
     .read_data(high0_out)
   );
 
@@ -289,7 +299,8 @@ module pob_rx_queue (
     .req_valid(high_write | read_high),
     .req_write(high_write),
     .req_addr (high_write ? line_addr : read_high_addr),
-    .req_data (high_data[255:128]),
+    .data_load(spine_second),
+    .req_data (spine_data[255:128]),
     .read_data(high1_out)
   );
 
@@ -300,7 +311,8 @@ module pob_rx_queue (
     .req_valid(low_write | read_low),
     .req_write(low_write),
     .req_addr (low_write ? low_addr : read_addr),
-    .req_data (low_hdr),
+    .data_load(spine_start),
+    .req_data (spine_hdr),
     .read_data(hdr_out)
   );
 
@@ -359,22 +371,25 @@ module pob_rx_queue (
   // link to sram within four cycles, no queue overflow
   logic [1:0] beats_waiting;
   logic       beat_in;
+  logic       beat_previous;
   logic       beat_out;
 
-  assign beat_in = line_start | second_pending;
+  assign beat_in = link_start | link_second;
   assign beat_out = low_write | high_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beats_waiting <= '0;
+      beat_previous <= 1'b0;
     end else begin
       beats_waiting <= beats_waiting + {1'b0, beat_in} - {1'b0, beat_out};
-      assert (beats_waiting == '0 || (beats_waiting == 2'd1 && beat_out))
+      beat_previous <= beat_in;
+      assert (beats_waiting <= {1'b0, beat_previous} + {1'b0, beat_out})
         else $error("link beat not written to the receive sram within four cycles");
-      assert (!(second_pending && (!data_valid || hdr_valid)))
+      assert (!(link_second && (!data_valid || hdr_valid)))
         else $error("link write without its second half-line");
       for (int d = 0; d < 8; d++) begin
-        assert (!(line_start && new_dest == d[2:0] && allocated[d] >= 6'd32))
+        assert (!(link_start && link_dest == d[2:0] && allocated[d] >= 6'd32))
           else $error("receive queue %0d overflow", d);
         assert (!(credit_in[d] && port_credit[d] >= 2'd2))
           else $error("partition %0d gave a third receive credit", d);

@@ -5,6 +5,7 @@ module pob_sram_256x128 (
   input  logic         req_valid,
   input  logic         req_write,
   input  logic [7:0]   req_addr,
+  input  logic         data_load,
   input  logic [127:0] req_data,
   output logic [127:0] read_data
 );
@@ -37,11 +38,13 @@ module pob_sram_256x128 (
 
   pob_clock_gate u_write_gate (
     .clk      (clk),
-    .enable   (req_valid & req_write),
+    .enable   (data_load),
     .scan_en  (scan_en),
     .gated_clk(write_clk)
   );
 
+  // write data may be loaded a cycle ahead of its write request and is held
+  // meanwhile, so a late half-line waits here instead of in the spine
   always_ff @(posedge write_clk) begin
     macro_wdata <= req_data;
   end

@@ -57,15 +57,11 @@ module pob_tx_queue (
   logic [2:0]   grant_port;
   logic [2:0]   grant_dest;
   logic [4:1]   slot_valid;
-  logic [2:0]   slot_port [4:1];
-  logic [2:0]   slot_dest [4:1];
+  logic [2:0]   slot_port [3:1];
+  logic [2:0]   slot_dest [3:1];
 
   logic [255:0] bus_data;
   logic [63:0]  bus_header;
-  logic [255:0] stage_data;
-  logic [63:0]  stage_header;
-  logic         stage_data_clk;
-  logic         stage_header_clk;
 
   logic         flag_in_valid;
   logic [63:0]  flag_in_header;
@@ -126,8 +122,8 @@ module pob_tx_queue (
     end
   end
 
-  // grants are decided in phase 0 so that half-line 0 reaches the write
-  // request four cycles later, again in phase 0
+  // grants are decided in phase 1 so that half-line 0 reaches the macro
+  // pin registers three cycles later, in phase 0
   always_comb begin
     for (int d = 0; d < 8; d++) begin
       room[d] = reserved[d] < DATA_LINES;
@@ -138,7 +134,7 @@ module pob_tx_queue (
     flag_hold = answer_delivered || answer_history != '0 || flag_count != '0;
     grant_masked = eligible & grant_mask;
     grant_pick = (grant_masked != '0) ? lowest_set(grant_masked) : lowest_set(eligible);
-    grant_any = ~phase & ~flag_hold & (eligible != '0);
+    grant_any = phase & ~flag_hold & (eligible != '0);
     grant_port = encode(grant_pick);
     grant_dest = port_tx_req_dest[grant_port];
   end
@@ -153,7 +149,7 @@ module pob_tx_queue (
     end else begin
       answer_history <= {answer_history[1:0], answer_delivered};
       port_tx_grant <= grant_any ? grant_pick : '0;
-      if (!phase) begin
+      if (phase) begin
         blocked <= grant_any ? grant_pick : '0;
       end
       if (grant_any) begin
@@ -166,7 +162,7 @@ module pob_tx_queue (
   always_ff @(posedge clk) begin
     slot_port[1] <= grant_port;
     slot_dest[1] <= grant_dest;
-    for (int k = 2; k <= 4; k++) begin
+    for (int k = 2; k <= 3; k++) begin
       slot_port[k] <= slot_port[k-1];
       slot_dest[k] <= slot_dest[k-1];
     end
@@ -180,28 +176,6 @@ module pob_tx_queue (
       bus_data = bus_data | port_tx_data[n];
       bus_header = bus_header | port_tx_header[n];
     end
-  end
-
-  pob_clock_gate u_stage_data_gate (
-    .clk      (clk),
-    .enable   (slot_valid[3] | slot_valid[4]),
-    .scan_en  (scan_en),
-    .gated_clk(stage_data_clk)
-  );
-
-  always_ff @(posedge stage_data_clk) begin
-    stage_data <= bus_data;
-  end
-
-  pob_clock_gate u_stage_header_gate (
-    .clk      (clk),
-    .enable   (slot_valid[3]),
-    .scan_en  (scan_en),
-    .gated_clk(stage_header_clk)
-  );
-
-  always_ff @(posedge stage_header_clk) begin
-    stage_header <= {bus_header[63:54], slot_port[3], bus_header[50:0]};
   end
 
   // flag staging
@@ -262,18 +236,18 @@ module pob_tx_queue (
 
   // sram write requests, flags in phase 0 cycles that no grant has taken
   always_comb begin
-    flag_write = ~phase & ~slot_valid[4] & (flag_count != '0);
-    low_write = slot_valid[4] | flag_write;
-    low_dest = slot_valid[4] ? slot_dest[4] : flag_head_header[56:54];
+    flag_write = ~phase & ~slot_valid[3] & (flag_count != '0);
+    low_write = slot_valid[3] | flag_write;
+    low_dest = slot_valid[3] ? slot_dest[3] : flag_head_header[56:54];
     low_addr = {low_dest, write_slot[low_dest]};
-    if (slot_valid[4]) begin
-      low_data = stage_data;
-      low_header = stage_header;
+    if (slot_valid[3]) begin
+      low_data = bus_data;
+      low_header = {bus_header[63:54], slot_port[3], bus_header[50:0]};
     end else begin
       low_data = {128'd0, flag_head_data};
       low_header = flag_head_header;
     end
-    high_data = high_flag ? '0 : stage_data;
+    high_data = high_flag ? '0 : bus_data;
   end
 
   always_ff @(posedge clk) begin
@@ -368,6 +342,7 @@ module pob_tx_queue (
     .req_valid(low_write | read_low),
     .req_write(low_write),
     .req_addr (low_write ? low_addr : read_addr),
+    .data_load(low_write),
     .req_data (low_data[127:0]),
     .read_data(low0_out)
   );
@@ -379,6 +354,7 @@ module pob_tx_queue (
     .req_valid(low_write | read_low),
     .req_write(low_write),
     .req_addr (low_write ? low_addr : read_addr),
+    .data_load(low_write),
     .req_data (low_data[255:128]),
     .read_data(low1_out)
   );
@@ -390,6 +366,7 @@ module pob_tx_queue (
     .req_valid(high_write | read_high),
     .req_write(high_write),
     .req_addr (high_write ? high_addr : read_high_addr),
+    .data_load(high_write),
     .req_data (high_data[127:0]),
     .read_data(high0_out)
   );
@@ -401,6 +378,7 @@ module pob_tx_queue (
     .req_valid(high_write | read_high),
     .req_write(high_write),
     .req_addr (high_write ? high_addr : read_high_addr),
+    .data_load(high_write),
     .req_data (high_data[255:128]),
     .read_data(high1_out)
   );
@@ -412,6 +390,7 @@ module pob_tx_queue (
     .req_valid(low_write | read_low),
     .req_write(low_write),
     .req_addr (low_write ? low_addr : read_addr),
+    .data_load(low_write),
     .req_data (low_header),
     .read_data(hdr_out)
   );
