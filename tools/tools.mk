@@ -1,0 +1,64 @@
+# synthesis (gatesyn) and equivalence (eqcheck)
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+comma := ,
+empty :=
+space := $(empty) $(empty)
+CELL_LIBS := $(strip $(foreach vt,RVT LVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))
+RTL := $(sort $(wildcard rtl/*.sv))
+PORT_RTL := $(addprefix rtl/,$(addsuffix .sv,pob_sync pob_reset_sync pob_clock_gate pob_clock_mux \
+  pob_async_fifo pob_port_ingress pob_port_egress pob_window_map pob_order_track pob_tag_table \
+  pob_port_tx pob_port_rx pob_port_cfg pob_port))
+
+.PHONY: synth synth-pob_port synth-pob_top synth-depths eqcheck-pob_port
+
+# synthesis
+synth: synth-pob_port synth-pob_top
+synth-pob_port: $(BUILD)/pob_port/synth.v
+synth-pob_top: $(BUILD)/pob_top/synth.v
+
+$(BUILD)/%/synth.v: tools/synth.tcl constraints/%.func.sdc $(RTL)
+	mkdir -p $(@D)
+	$(GATESYN) tools/synth.tcl $* $(@D) > $(@D)/synth.log 2>&1
+
+# partition sizes at every accepted FIFO depth, with units kept for the counts
+DEPTHS := 8 9 10
+synth-depths: $(foreach depth,$(DEPTHS),$(BUILD)/pob_port/depth$(depth)/synth.v)
+
+$(BUILD)/pob_port/depth%/synth.v: tools/synth.tcl constraints/pob_port.func.sdc $(PORT_RTL)
+	mkdir -p $(@D)
+	$(GATESYN) tools/synth.tcl pob_port $(@D) units FIFO_DEPTH=$* > $(@D)/synth.log 2>&1
+
+# equivalence of the partition's placed netlist with its RTL
+# eqcheck refuses paths through links and inputs in its own folder, so it runs
+# in the real folder with its inputs one below
+EQ_NETLIST ?= $(BUILD)/pob_port/3_place.v
+EQ_DIR := $(BUILD)/pob_port/eqcheck
+
+eqcheck-pob_port: $(BUILD)/pob_port/synth.v $(EQ_NETLIST)
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/inputs
+	$(GATESYN) ref --top pob_port $(addprefix --lib ,$(CELL_LIBS)) --remove-port scan_out \
+	  -o $(EQ_DIR)/inputs/ref.v $(PORT_RTL) > $(EQ_DIR)/ref.log 2>&1
+	tclsh tools/drop_port.tcl scan_out $(EQ_NETLIST) $(EQ_DIR)/inputs/net.v
+	cp -r $(BUILD)/pob_port/stages $(EQ_DIR)/inputs/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['inputs/ref.v', 'inputs/ref.v.boxes']" \
+	  "  - ['inputs/net.v', 'inputs/ref.v.boxes']" \
+	  "verilog_design1_top: 'pob_port'" \
+	  "verilog_design2_top: 'pob_port'" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(CELL_LIBS))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['core_clk', 'port_clk', 'scan_clk']" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['inputs/stages']" \
+	  "threads: 4" \
+	  "budget_wall_s: 1800" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'eqcheck.log'" > $(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml
