@@ -109,10 +109,13 @@ through the stages below, one stage a cycle unless stalled.
        open line or, with no line open, is popped and dropped. A first
        beat while a line is open abandons the open line and starts the new
        one in the same slot. The pop of the last beat completes the line.
-   * - M (map)
+   * - M1 (compare)
      - The cycle after the last pop. The window map compares address bits
-       47:12 of the header with every window and registers the hit and the
-       destination of the lowest-numbered window that hits.
+       47:12 of the header with every window and registers the eight
+       results together with a copy of the eight window destinations.
+   * - M2 (select)
+     - The lowest-numbered window that hits is selected, and the hit and
+       its destination are registered.
    * - D (decide)
      - The order tracker takes the line (see Decision). A data write or a
        flag released at once has its epoch and destination written into
@@ -121,7 +124,10 @@ through the stages below, one stage a cycle unless stalled.
        counted in ``MISS_COUNT`` and the slot becomes free. D stalls only
        for a held flag when no tag-table entry is free.
 
-A line that has entered M always reaches D one cycle later. If the core
+A line that has entered M1 always reaches D two cycles later. Because the
+destinations are copied in M1, a register write that lands between M1 and
+M2 cannot give a line the compare of the old windows and the destination
+of the new ones. If the core
 side of the inbound FIFO stops (see Dual-clock FIFOs) while a line is open,
 the open line is abandoned. A complete line is kept and decided, because
 its last beat has left the FIFO.
@@ -168,7 +174,9 @@ keeps the following for each tag t.
      - address bits 47:0 and beat 0 of the flag
    * - ``free[t]``
      - 1
-     - the entry is unused; the lowest free tag is allocated first
+     - the entry is unused. The lowest tag that was free at the end of the
+       previous cycle is allocated, which is exact because two decisions
+       are at least three cycles apart.
    * - ``next[t]``
      - 5
      - the tag after t in its destination's list
@@ -225,8 +233,8 @@ Decision (D). For a line that hit window destination d:
   ``tail[d]`` become n and ``fence[d]`` becomes pending. Otherwise
   ``next[tail[d]]`` and ``tail[d]`` become n. A held flag is not counted.
 
-A hit is counted in ``WRITE_COUNT`` and a miss in ``MISS_COUNT`` when its
-decision is taken.
+A hit is counted in ``WRITE_COUNT`` and a miss in ``MISS_COUNT`` in the
+cycle after its decision is taken.
 
 Bypasses and stalls
 -------------------
@@ -251,10 +259,8 @@ Bypasses and stalls
        flight. A data write is counted in the new epoch with count one. A
        flag is held and appended.
    * - entry freed in A1, wanted by a stalled held flag
-     - the entry is free from the next cycle. D stalls one more cycle and
-       allocates it in the cycle in which A2 reads the same entry. The
-       read sees the old contents, because the new ones are written at the
-       end of that cycle.
+     - the entry is free from A2 and can be allocated from A3, after A2
+       has read it. D stalls through A2.
    * - held flag with no free entry
      - D stalls, and with it P once the tail slot is taken. State is
        reread in every stalled cycle.
@@ -347,8 +353,8 @@ Register bus
 ``cfg_`` pins are registered in cycle v+1 after ``cfg_valid`` in cycle v.
 The address is decoded and the read data registered, and ``cfg_ready`` is
 high in cycle v+2 with ``cfg_rdata``. A register write is loaded at the end
-of cycle v+2. Because the map stage reads the windows one cycle after the
-last pop, every write whose last beat is taken in or after the cycle in
+of cycle v+2. Because stage M1 reads the windows one cycle after the last
+pop, every write whose last beat is taken in or after the cycle in
 which ``cfg_ready`` is high uses the new windows, and every earlier write
 uses the old ones.
 

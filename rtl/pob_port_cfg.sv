@@ -29,10 +29,15 @@ module pob_port_cfg (
   localparam logic [7:0] WRITE_COUNT = 8'h42;
 
   logic        valid_q;
+  logic        hit_q;
+  logic        miss_q;
   logic        write_q;
   logic [7:0]  addr_q;
   logic [31:0] wdata_q;
   logic        window_access;
+  logic [7:0]  count_byte [2][4];
+  logic [3:0]  byte_full [2];
+  logic [3:0]  byte_step [2];
   logic [31:0] miss_count;
   logic [31:0] write_count;
   logic [31:0] read_data;
@@ -98,14 +103,42 @@ module pob_port_cfg (
   end
 
   // counters
+  // each byte steps on registered all-ones flags of the bytes below it, so
+  // no carry chain is longer than eight bits
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      miss_count <= '0;
-      write_count <= '0;
+      hit_q <= 1'b0;
+      miss_q <= 1'b0;
+      for (int c = 0; c < 2; c++) begin
+        byte_full[c] <= '0;
+        for (int k = 0; k < 4; k++) begin
+          count_byte[c][k] <= '0;
+        end
+      end
     end else begin
-      miss_count <= miss_count + 32'(count_miss);
-      write_count <= write_count + 32'(count_hit);
+      hit_q <= count_hit;
+      miss_q <= count_miss;
+      for (int c = 0; c < 2; c++) begin
+        for (int k = 0; k < 4; k++) begin
+          if (byte_step[c][k]) begin
+            count_byte[c][k] <= count_byte[c][k] + 8'd1;
+            byte_full[c][k] <= count_byte[c][k] == 8'hFE;
+          end
+        end
+      end
     end
   end
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      byte_step[c][0] = (c == 0) ? miss_q : hit_q;
+      for (int k = 1; k < 4; k++) begin
+        byte_step[c][k] = byte_step[c][k-1] && byte_full[c][k-1];
+      end
+    end
+  end
+
+  assign miss_count = {count_byte[0][3], count_byte[0][2], count_byte[0][1], count_byte[0][0]};
+  assign write_count = {count_byte[1][3], count_byte[1][2], count_byte[1][1], count_byte[1][0]};
 
 endmodule

@@ -24,6 +24,7 @@ module pob_port_rx #(
   logic [255:0] data_q;
 
   logic [53:0]  buffer_header [2];
+  logic [1:0]   buffer_last [2];
   logic [255:0] buffer_half [2][2];
   logic [1:0]   full;
   logic         fill_buffer;
@@ -46,6 +47,15 @@ module pob_port_rx #(
       valid_q <= 1'b0;
     end else begin
       valid_q <= rx_valid;
+    end
+  end
+
+  // last beat of each line, kept off the drain path
+  always_ff @(posedge clock) begin
+    for (int b = 0; b < 2; b++) begin
+      if (valid_q && first_q && fill_buffer == 1'(b)) begin
+        buffer_last[b] <= pin_header[50] ? 2'd0 : pin_header[49:48];
+      end
     end
   end
 
@@ -81,7 +91,7 @@ module pob_port_rx #(
   // drain into the outbound fifo
   // a line cut off by a stop of the fifo starts again from beat 0, because
   // the port side drops the fragment
-  assign last_index = buffer_header[drain_buffer][50] ? 2'd0 : buffer_header[drain_buffer][49:48];
+  assign last_index = buffer_last[drain_buffer];
   assign fifo_push = full[drain_buffer] && fifo_active && fifo_fill != FILL_WIDTH'(DEPTH);
   assign line_done = fifo_push && beat_index == last_index;
   assign drain_half = buffer_half[drain_buffer][beat_index[1]];

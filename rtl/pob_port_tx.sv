@@ -46,6 +46,7 @@ module pob_port_tx (
   logic [1:0]   beat_index;
   logic [1:0]   last_index;
   logic         map_stage;
+  logic         select_stage;
   logic         decide_stage;
   logic [1:0]   first_last;
   logic         start_line;
@@ -65,7 +66,7 @@ module pob_port_tx (
   assign first_last = fifo_header[50] ? 2'd0 : fifo_header[49:48];
 
   // pop stage
-  assign fifo_pop = fifo_active && fifo_valid && !queued[fill_slot] && !sending[fill_slot] && !map_stage && !decide_stage;
+  assign fifo_pop = fifo_active && fifo_valid && !queued[fill_slot] && !sending[fill_slot] && !map_stage && !select_stage && !decide_stage;
   assign start_line = fifo_pop && fifo_first;
   assign continue_line = fifo_pop && !fifo_first && line_open;
   assign complete = (start_line && first_last == 2'd0) || (continue_line && beat_index == last_index);
@@ -77,6 +78,7 @@ module pob_port_tx (
       beat_index <= '0;
       last_index <= '0;
       map_stage <= 1'b0;
+      select_stage <= 1'b0;
       decide_stage <= 1'b0;
     end else begin
       if (complete || !fifo_active) begin
@@ -94,8 +96,9 @@ module pob_port_tx (
       end
 
       map_stage <= complete;
+      select_stage <= map_stage;
 
-      if (map_stage) begin
+      if (select_stage) begin
         decide_stage <= 1'b1;
       end else if (decide_done) begin
         decide_stage <= 1'b0;

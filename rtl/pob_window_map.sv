@@ -31,6 +31,9 @@ module pob_window_map (
   logic         enable [8];
   logic [2:0]   window_dest [8];
   logic [7:0]   match;
+  logic [7:0]   match_q;
+  logic [2:0]   dest_q [8];
+  logic         select;
   logic [2:0]   winner;
 
   // window registers
@@ -43,7 +46,7 @@ module pob_window_map (
     logic [31:12] limit_lo_q;
     logic [15:0]  limit_hi_q;
     logic         enable_q;
-    logic [2:0]   dest_q;
+    logic [2:0]   control_dest_q;
 
     for (genvar f = 0; f < 5; f++) begin : g_field
       assign load[f] = !reset_n || (write_valid && write_window == 3'(w) && write_field == 3'(f));
@@ -74,7 +77,7 @@ module pob_window_map (
 
     always_ff @(posedge field_clock[CONTROL]) begin
       enable_q <= reset_n && write_data[0];
-      dest_q <= reset_n ? write_data[6:4] : '0;
+      control_dest_q <= reset_n ? write_data[6:4] : '0;
     end
 
     assign base_lo[w] = base_lo_q;
@@ -82,18 +85,37 @@ module pob_window_map (
     assign limit_lo[w] = limit_lo_q;
     assign limit_hi[w] = limit_hi_q;
     assign enable[w] = enable_q;
-    assign window_dest[w] = dest_q;
+    assign window_dest[w] = control_dest_q;
 
     assign match[w] = enable[w]
                    && address >= {base_hi[w], base_lo[w]}
                    && address <= {limit_hi[w], limit_lo[w]};
   end
 
-  // lowest window wins
+  // compare, then lowest window wins
+  // the destinations are copied with the compare so that a register write
+  // between the two cycles cannot mix old and new windows
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      select <= 1'b0;
+    end else begin
+      select <= lookup;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (lookup) begin
+      match_q <= match;
+      for (int w = 0; w < 8; w++) begin
+        dest_q[w] <= window_dest[w];
+      end
+    end
+  end
+
   always_comb begin
     winner = '0;
     for (int w = 7; w >= 0; w--) begin
-      if (match[w]) begin
+      if (match_q[w]) begin
         winner = 3'(w);
       end
     end
@@ -103,9 +125,9 @@ module pob_window_map (
     if (!reset_n) begin
       hit <= 1'b0;
       dest <= '0;
-    end else if (lookup) begin
-      hit <= |match;
-      dest <= window_dest[winner];
+    end else if (select) begin
+      hit <= |match_q;
+      dest <= dest_q[winner];
     end
   end
 
