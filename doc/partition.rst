@@ -429,7 +429,8 @@ side's state.
      - other side in halt or clear
    * - clear
      - 11
-     - own pointer held at the count's zero code
+     - own pointer set to the zero code on the edge that enters clear
+       and held there
      - ready
      - own request ended and other side in clear or ready
    * - ready
@@ -440,10 +441,12 @@ side's state.
 
 A side clears its pointer only once it is stopped and has seen the other
 side stopped, and the other side no longer reads that pointer. A side runs
-again only after it has seen the other side's clear. Because the state
-change and the pointer change cross through synchronizers of the same
-length, the other side's synchronized pointer is already clear when its
-clear state is seen. The state register has no direct reset, because a
+again only after it has seen the other side's clear. The pointer and the
+state change on the same edge and cross through synchronizers of the same
+length, so a bit that resolves late can show the clear state at most one
+cycle before the cleared pointer. The receiving side then needs two more
+edges (to ready and to run) before it reads the pointer, which covers that
+cycle. The state register has no direct reset, because a
 forced value could change two bits of the code while the other side reads
 it. A request moves it forward instead, and an unknown value goes to halt.
 A request of one cycle is enough to carry both sides through the whole

@@ -146,6 +146,8 @@ module pob_async_fifo #(
   );
 
   // write side
+  // the pointer clears on the edge that enters clear, so that it crosses no
+  // later than the state that announces it
   assign write_state_next = handshake(write_state, !write_reset_n, read_state_seen);
   assign write_active = write_state == RUN;
   assign write_enable = write_push && write_active;
@@ -156,7 +158,7 @@ module pob_async_fifo #(
   end
 
   always_ff @(posedge write_clock) begin
-    if (write_state == CLEAR) begin
+    if (write_state_next == CLEAR) begin
       write_count <= '0;
       write_code <= to_code('0);
       write_index <= '0;
@@ -206,7 +208,7 @@ module pob_async_fifo #(
   end
 
   always_ff @(posedge read_clock) begin
-    if (read_state == CLEAR) begin
+    if (read_state_next == CLEAR) begin
       read_count <= '0;
       read_code <= to_code('0);
       read_index <= '0;
