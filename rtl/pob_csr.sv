@@ -50,6 +50,8 @@ module pob_csr (
   logic        ack_seen;
 
   core_state_t core_state;
+  logic [2:0]  settle;
+  logic        access_start;
   logic        request_seen;
   logic        ack_level;
   logic [31:0] reply_data;
@@ -157,18 +159,25 @@ module pob_csr (
     endcase
   end
 
-  // core access sequencer
+  // core access sequencer; a request left over from before a core reset
+  // waits until the partitions, which release a few cycles later, run
+  assign access_start = core_state == CORE_IDLE && request_seen && settle == 3'd7;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      settle <= '0;
       core_state <= CORE_IDLE;
       ack_level <= 1'b0;
       cfg_valid <= '0;
       port_select <= '0;
     end else begin
+      if (settle != 3'd7) begin
+        settle <= settle + 3'd1;
+      end
       cfg_valid <= '0;
       case (core_state)
         CORE_IDLE: begin
-          if (request_seen) begin
+          if (access_start) begin
             if (port_block) begin
               cfg_valid[port_number] <= 1'b1;
               port_select <= port_number;
@@ -198,7 +207,7 @@ module pob_csr (
   always_comb begin
     reply_load = 1'b0;
     reply_next = '0;
-    if (core_state == CORE_IDLE && request_seen && !port_block) begin
+    if (access_start && !port_block) begin
       reply_load = 1'b1;
       reply_next = (top_block && !request_write) ? top_read : '0;
     end else if (core_state == CORE_PORT && cfg_done) begin
@@ -219,7 +228,7 @@ module pob_csr (
   end
 
   // top registers
-  assign scratch_write = !rst_n || (core_state == CORE_IDLE && request_seen && request_write && top_block && request_addr[4:2] == 3'd4);
+  assign scratch_write = !rst_n || (access_start && request_write && top_block && request_addr[4:2] == 3'd4);
 
   pob_clock_gate u_scratch_gate (
     .clk      (clk),
@@ -249,7 +258,7 @@ module pob_csr (
   // partition register bus
   pob_clock_gate u_cfg_gate (
     .clk      (clk),
-    .enable   (core_state == CORE_IDLE && request_seen && port_block),
+    .enable   (access_start && port_block),
     .scan_en  (scan_en),
     .gated_clk(cfg_clk)
   );
