@@ -17,6 +17,10 @@ set_timing_derate -late 1.05
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# scan_clk is stopped in functional operation; the clock muxes are built with
+# a term that would otherwise keep it live at their outputs
+set_case_analysis 0 [get_ports scan_clk]
+
 # boundary drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]

@@ -28,8 +28,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# scan_clk is stopped in functional operation; it still reaches the
-# partitions' own clock muxes, where the timer would find it unconstrained
+# scan_clk is stopped in functional operation; the clock muxes are built with
+# a term that would otherwise keep it live at their outputs
 set_case_analysis 0 [get_ports scan_clk]
 
 # boundary drive and load

@@ -17,8 +17,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
-# the functional clocks are stopped while the chains shift; they still reach
-# the partitions' own clock muxes, where the timer would find them unconstrained
+# the functional clocks are stopped while the chains shift; the clock muxes are
+# built with a term that would otherwise keep them live at their outputs
 set_case_analysis 0 [get_ports {core_clk port*_clk reg_clk}]
 
 # boundary drive and load

@@ -40,3 +40,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after global placement"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["port_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through u_port_reset_sync on the port clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_inbound_fifo.write_code", "u_inbound_fifo.write_state", "u_inbound_fifo.read_code", "u_inbound_fifo.read_state",
+        "u_outbound_fifo.write_code", "u_outbound_fifo.write_state", "u_outbound_fifo.read_code", "u_outbound_fifo.read_state"]
+reason = "Gray-coded FIFO pointers and the FIFO reset handshake states, which change one bit a step, through two-stage pob_sync chains"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_inbound_fifo.g_entry[*].entry_q", "u_outbound_fifo.g_entry[*].entry_q"]
+reason = "FIFO words, read only after the synchronized write pointer shows them and held until the read pointer passes"

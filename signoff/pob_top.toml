@@ -50,3 +50,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after global placement"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through u_core_reset_sync on core_clk and u_reg_reset_sync on reg_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.request_level", "u_csr.ack_level"]
+reason = "four-phase request and acknowledge of the register port, each level through a two-stage pob_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.request_write", "u_csr.request_addr", "u_csr.request_wdata", "u_csr.reply_data"]
+reason = "access and reply words, loaded before their request or acknowledge level changes and held until it returns"
