@@ -219,18 +219,19 @@ module pob_port_tx (
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       tx_valid <= 1'b0;
-      tx_header <= '0;
-      tx_data <= '0;
     end else begin
       tx_valid <= grant_take || second_half;
-      tx_header <= grant_take ? send_header : '0;
-      if (grant_take) begin
-        tx_data <= {slot_beat[send_slot][1], slot_beat[send_slot][0]};
-      end else if (second_half) begin
-        tx_data <= {slot_beat[send_slot][3], slot_beat[send_slot][2]};
-      end else begin
-        tx_data <= '0;
-      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    tx_header <= grant_take ? send_header : '0;
+    if (grant_take) begin
+      tx_data <= {slot_beat[send_slot][1], slot_beat[send_slot][0]};
+    end else if (second_half) begin
+      tx_data <= {slot_beat[send_slot][3], slot_beat[send_slot][2]};
+    end else begin
+      tx_data <= '0;
     end
   end
 

@@ -7,6 +7,7 @@ module pob_window_map (
   input  logic [47:12] address,
   output logic        hit,
   output logic [2:0]  dest,
+  output logic [7:0]  dest_select,
 
   input  logic        write_valid,
   input  logic [2:0]  write_window,
@@ -125,9 +126,13 @@ module pob_window_map (
     if (!reset_n) begin
       hit <= 1'b0;
       dest <= '0;
+      dest_select <= '0;
     end else if (select) begin
       hit <= |match_q;
       dest <= dest_q[winner];
+      for (int d = 0; d < 8; d++) begin
+        dest_select[d] <= |match_q && dest_q[winner] == 3'(d);
+      end
     end
   end
 
