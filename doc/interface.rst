@@ -61,7 +61,8 @@ What each reset loses:
   flight. The link and the peer bridge are reset at the same time (one
   reset domain). Windows read as disabled afterwards. A write that a device
   is taking at ``devN_out_`` when the reset arrives is completed with
-  aborted beats (see Device port out).
+  aborted beats (see Device port out). A register access in progress is
+  performed after the reset ends, and ``csr_ack`` stays low until then.
 * ``portN_rst_n``. The writes that port N has not yet passed completely
   through its inbound FIFO are lost, and so are the lines in its outbound
   FIFO. Lines for device N still in the receive queue wait there and are
