@@ -1,0 +1,33 @@
+set design pob_port
+
+# floorplan
+set core_utilization 58.0
+set aspect_ratio 1.0
+set core_margin 1.08
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_keepout 0
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M6
+
+# pins, listed south to north
+set pin_layer M6
+set outer_pins {dev_out_data* dev_out_header* dev_out_abort dev_out_first dev_out_ready dev_out_valid scan_in* scan_en scan_clk port_rst_n port_clk test_mode scan_out* dev_in_ready dev_in_valid dev_in_first dev_in_header* dev_in_data*}
+set inner_buses {cfg_* rx_credit rx_data* rx_header* rx_first rx_valid core_rst_n core_clk tx_req tx_req_dest* tx_grant tx_valid tx_header* tx_data* tx_flag_credit tx_flag_token* tx_flag_token_valid tx_flag_data* tx_flag_header* tx_flag_valid tok_*}
+
+# power grid
+set rail_width 0.018
+set strap_width {M5 0.12 M6 0.288}
+set strap_pitch {M5 10.8 M6 10.8}
+set supply_pin_layer M6
+
+# scan
+set scan_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+set reset_sync_pattern {*reset_sync*}
+
+# placement
+set strict_setup_checks 1
+set place_density 0.68

@@ -1,0 +1,53 @@
+set design pob_top
+
+# floorplan
+set core_utilization 52.0
+set aspect_ratio 1.5
+set core_margin 2.16
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# partitions and memories
+set partition_cell pob_port
+set west_partitions {u_port0 u_port1 u_port2 u_port3}
+set east_partitions {u_port4 u_port5 u_port6 u_port7}
+set partition_channel 10.8
+set sram_gap_limit 12.0
+set payload_cell fakeram_256x128
+set header_cell fakeram_256x64
+set transmit_pattern {*tx*}
+set receive_pattern {*rx*}
+set macro_keepout 1.08
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+set partition_routing_layers {M7}
+
+# pins
+set edge_pin_layer M6
+set pin_spacing_tracks 1
+set north_pin_layer M5
+set south_pin_layer M5
+set north_pins {link_tx_* link_rx_* core_clk core_rst_n}
+set south_pins {csr_* reg_clk reg_rst_n scan_clk scan_en test_mode scan_in?[0-3]? scan_out?[0-3]?}
+
+# power grid
+set rail_width 0.018
+set strap_width {M5 0.12 M6 0.288 M7 0.544}
+set strap_pitch {M5 10.8 M6 21.6 M7 21.6}
+set memory_strap_pitch 4.32
+set upper_cut_pitch 0.08
+set column_m6_limit 0.15
+set supply_pin_layer M7
+
+# scan
+set scan_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+set reset_sync_pattern {*reset_sync*}
+
+# placement
+# the partitions' abstracts leave their constant outputs and port_rst_n
+# unconstrained at the top, so setup findings there are kept, not fatal
+set strict_setup_checks 0
+set place_density 0.62

@@ -1,0 +1,55 @@
+source flow/load.tcl
+source flow/constraints.tcl
+estimate_parasitics -placement
+set report $::env(OUTPUT_REPORT)
+set out [open $report w]
+
+# worst slack per clock
+puts $out [format "%-12s %10s %12s %10s %10s" clock setup_wns_ps setup_tns_ps hold_wns_ps failing]
+set clocks {}
+foreach clock [all_clocks] {
+  lappend clocks [get_name $clock]
+}
+foreach clock [lsort $clocks] {
+  set setup [find_timing_paths -path_group $clock -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+  set tns 0.0
+  foreach path $setup {
+    set tns [expr {$tns + [get_property $path slack]}]
+  }
+  set worst [find_timing_paths -path_group $clock -path_delay max]
+  set hold [find_timing_paths -path_group $clock -path_delay min]
+  set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "nan"}]
+  set hold_wns [expr {[llength $hold] ? [get_property [lindex $hold 0] slack] : "nan"}]
+  puts $out [format "%-12s %10.1f %12.1f %10.1f %10d" $clock $wns $tns $hold_wns [llength $setup]]
+}
+
+# failing endpoints by unit, so that the RTL can be mended where it binds
+set units [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+  set endpoint [get_full_name [get_property $path endpoint]]
+  set unit [lindex [split $endpoint "./"] 0]
+  if {[string match {*\[*} $unit] || [string match {_*} $unit] || [get_ports -quiet $endpoint] ne ""} {
+    set unit "(top)"
+  }
+  set slack [get_property $path slack]
+  if {![dict exists $units $unit]} {
+    dict set units $unit [list $slack 0 $endpoint]
+  }
+  lassign [dict get $units $unit] worst count example
+  if {$slack < $worst} {
+    set worst $slack
+    set example $endpoint
+  }
+  dict set units $unit [list $worst [incr count] $example]
+}
+puts $out ""
+puts $out [format "%-28s %10s %8s  %s" unit worst_ps failing worst_endpoint]
+foreach {unit figures} [lsort -stride 2 -index {1 0} -real $units] {
+  lassign $figures worst count example
+  puts $out [format "%-28s %10.1f %8d  %s" $unit $worst $count $example]
+}
+close $out
+
+report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -digits 1 > [file rootname $report].paths
+report_checks -path_delay max -group_path_count 20 -format end -digits 1 >> [file rootname $report].paths
+report_design_area

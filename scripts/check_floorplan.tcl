@@ -1,0 +1,416 @@
+set level $::env(LEVEL)
+set platform $::env(PLATFORM_DIR)
+source $::env(SETTINGS)
+
+# the specification's floorplan targets
+set targets {
+  pob_port {utilization 58.0 aspect 1.0 min_layer M2 max_layer M6 supply_layer M6}
+  pob_top {utilization 52.0 aspect 1.5 min_layer M2 max_layer M7 supply_layer M7 channel 12.0 column_m6 0.15}
+}
+set target [dict get $targets $level]
+set utilization_below 1.0
+set utilization_above 6.0
+set aspect_tolerance 0.1
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+if {$level eq "pob_top"} {
+  read_lef $platform/lef/$payload_cell.lef
+  read_lef $platform/lef/$header_cell.lef
+  read_lef build/$partition_cell/$partition_cell.lef
+}
+read_def $::env(DEF)
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set passed 0
+set failed 0
+proc result {ok name detail} {
+  if {$ok} {
+    puts "PASS $name: $detail"
+    incr ::passed
+  } else {
+    puts "FAIL $name: $detail"
+    incr ::failed
+  }
+}
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+proc layer_number {name} {
+  return [[$::tech findLayer $name] getRoutingLevel]
+}
+
+# settings
+result [expr {abs($core_utilization - [dict get $target utilization]) < 0.01}] settings:utilization \
+  "$core_utilization% set, [dict get $target utilization]% specified"
+result [expr {abs($aspect_ratio - [dict get $target aspect]) < 0.01}] settings:aspect \
+  "$aspect_ratio set, [dict get $target aspect] specified"
+result [expr {$min_routing_layer eq [dict get $target min_layer] && $max_routing_layer eq [dict get $target max_layer]}] \
+  settings:routing_layers "$min_routing_layer to $max_routing_layer set, [dict get $target min_layer] to [dict get $target max_layer] specified"
+result [expr {$supply_pin_layer eq [dict get $target supply_layer]}] settings:supply_pins \
+  "$supply_pin_layer set, [dict get $target supply_layer] specified"
+if {$level eq "pob_top"} {
+  result [expr {$partition_channel <= [dict get $target channel] && $sram_gap_limit <= [dict get $target channel]}] \
+    settings:channels "partition channel $partition_channel um, memory gap up to $sram_gap_limit um"
+  result [expr {$partition_routing_layers eq [list $max_routing_layer]}] settings:over_partitions \
+    "signal layers over a partition: $partition_routing_layers"
+  result [expr {$column_m6_limit <= [dict get $target column_m6]}] settings:column_m6 \
+    "grid share of M6 over the memory columns limited to $column_m6_limit"
+}
+
+# die, core and utilization
+set core [$block getCoreArea]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+set core_area [expr {$core_width * $core_height}]
+set cell_area 0.0
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } else {
+    lappend cells $inst
+  }
+}
+set utilization [expr {100.0 * $cell_area / $core_area}]
+set specified [dict get $target utilization]
+result [expr {$utilization >= $specified - $utilization_below && $utilization <= $specified + $utilization_above}] \
+  utilization [format "%.1f%% placed against %.1f%% at floorplan (allowed %.1f to %.1f with placement buffers)" \
+  $utilization $specified [expr {$specified - $utilization_below}] [expr {$specified + $utilization_above}]]
+set shape [expr {$core_height / $core_width}]
+result [expr {abs($shape - [dict get $target aspect]) <= $aspect_tolerance}] shape \
+  [format "core %.2f x %.2f um, height to width %.3f" $core_width $core_height $shape]
+
+# macros: legal, oriented, and their channels
+set orient_of {}
+if {$level eq "pob_top"} {
+  foreach name $west_partitions { dict set orient_of $name R0 }
+  foreach name $east_partitions { dict set orient_of $name MY }
+}
+set boxes {}
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  dict set boxes $name [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+  result [expr {$inside && [$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}}] macro:$name \
+    "[$inst getPlacementStatus] at [format {%.3f %.3f} [um [$box xMin]] [um [$box yMin]]]"
+  set master [[$inst getMaster] getName]
+  if {[dict exists $orient_of $name]} {
+    set wanted [dict get $orient_of $name]
+  } elseif {[string match $transmit_pattern $name]} {
+    set wanted MY
+  } elseif {[string match $receive_pattern $name]} {
+    set wanted R0
+  } else {
+    set wanted unknown
+  }
+  result [expr {[$inst getOrient] eq $wanted}] orientation:$name "[$inst getOrient], $wanted wanted"
+}
+set overlaps 0
+set channels {}
+foreach a [dict keys $boxes] {
+  lassign [dict get $boxes $a] ax0 ay0 ax1 ay1
+  set right {}
+  set above {}
+  foreach b [dict keys $boxes] {
+    if {$a eq $b} {
+      continue
+    }
+    lassign [dict get $boxes $b] bx0 by0 bx1 by1
+    if {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1} {
+      incr overlaps
+    }
+    if {$ay0 < $by1 && $by0 < $ay1 && $bx0 >= $ax1 && ($right eq "" || $bx0 - $ax1 < [lindex $right 1])} {
+      set right [list $b [expr {$bx0 - $ax1}]]
+    }
+    if {$ax0 < $bx1 && $bx0 < $ax1 && $by0 >= $ay1 && ($above eq "" || $by0 - $ay1 < [lindex $above 1])} {
+      set above [list $b [expr {$by0 - $ay1}]]
+    }
+  }
+  # the spine between the two memory columns is no channel
+  set a_block [expr {[[[$block findInst $a] getMaster] getName] eq $partition_cell}]
+  if {$right ne "" && ($a_block || [[[$block findInst [lindex $right 0]] getMaster] getName] eq $partition_cell)} {
+    lappend channels [list $a [lindex $right 0] [lindex $right 1]]
+  }
+  if {$above ne ""} {
+    lappend channels [list $a [lindex $above 0] [lindex $above 1]]
+  }
+}
+result [expr {$overlaps == 0}] macro_overlap "[expr {$overlaps / 2}] overlapping pairs"
+foreach channel $channels {
+  lassign $channel a b gap
+  result [expr {$gap <= [dict get $target channel] + 0.001}] channel:$a:$b [format "%.2f um" $gap]
+}
+
+# keep-outs: no cell within macro_keepout of a macro
+set intruders 0
+set reach [expr {$macro_keepout - 0.001}]
+foreach inst $cells {
+  set box [$inst getBBox]
+  foreach name [dict keys $boxes] {
+    lassign [dict get $boxes $name] x0 y0 x1 y1
+    if {[um [$box xMax]] > $x0 - $reach && [um [$box xMin]] < $x1 + $reach &&
+        [um [$box yMax]] > $y0 - $reach && [um [$box yMin]] < $y1 + $reach} {
+      incr intruders
+    }
+  }
+}
+if {[llength $macros] > 0} {
+  result [expr {$intruders == 0}] keepout "$intruders cells within $macro_keepout um of a macro"
+}
+
+# pins: edge and layer
+set die [$block getDieArea]
+proc pin_place {port} {
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set layer [[[lindex [[lindex [$port getBPins] 0] getBoxes] 0] getTechLayer] getName]
+  set die $::die
+  if {[$box xMin] <= [$die xMin]} {
+    set side west
+  } elseif {[$box xMax] >= [$die xMax]} {
+    set side east
+  } elseif {[$box yMax] >= [$die yMax]} {
+    set side north
+  } elseif {[$box yMin] <= [$die yMin]} {
+    set side south
+  } else {
+    set side inside
+  }
+  return [list $side $layer [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+proc port_list {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set matched {}
+    foreach port [[ord::get_db_block] getBTerms] {
+      set name [$port getName]
+      if {[string match $pattern $name] && $name ni $names && [$port getSigType] ni {POWER GROUND}} {
+        lappend matched $name
+      }
+    }
+    lappend names {*}[lsort -dictionary $matched]
+  }
+  return $names
+}
+set expected {}
+if {$level eq "pob_port"} {
+  foreach port [port_list $outer_pins] { dict set expected $port [list west $pin_layer] }
+  foreach port [port_list $inner_buses] { dict set expected $port [list east $pin_layer] }
+} else {
+  foreach port [port_list $north_pins] { dict set expected $port [list north $north_pin_layer] }
+  foreach port [port_list $south_pins] { dict set expected $port [list south $south_pin_layer] }
+  foreach name [concat $west_partitions $east_partitions] {
+    regexp {(\d+)$} $name -> n
+    set side [expr {$name in $west_partitions ? "west" : "east"}]
+    set ports [port_list [list dev${n}_* port${n}_clk port${n}_rst_n]]
+    for {set bit [expr {4 * $n + 4}]} {$bit < 4 * $n + 8} {incr bit} {
+      lappend ports "scan_in\[$bit\]" "scan_out\[$bit\]"
+    }
+    lassign [dict get $boxes $name] x0 y0 x1 y1
+    foreach port $ports { dict set expected $port [list $side $edge_pin_layer $y0 $y1] }
+  }
+}
+set misplaced {}
+foreach port [$block getBTerms] {
+  if {[$port getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$port getName]
+  if {![dict exists $expected $name]} {
+    lappend misplaced "$name (no side planned)"
+    continue
+  }
+  lassign [pin_place $port] side layer height
+  lassign [dict get $expected $name] want_side want_layer low high
+  if {$side ne $want_side || $layer ne $want_layer || ($low ne "" && ($height < $low || $height > $high))} {
+    lappend misplaced "$name ($side $layer, $want_side $want_layer wanted)"
+  }
+}
+result [expr {[llength $misplaced] == 0}] pins "[dict size $expected] ports planned, [llength $misplaced] off their edge or layer [lrange $misplaced 0 4]"
+
+# inner edge of the partition in bus order
+if {$level eq "pob_port"} {
+  set order {}
+  foreach port [port_list $inner_buses] {
+    lappend order [list [lindex [pin_place [$block findBTerm $port]] 2] $port]
+  }
+  set sorted {}
+  foreach pair [lsort -real -index 0 $order] {
+    lappend sorted [lindex $pair 1]
+  }
+  result [expr {$sorted eq [port_list $inner_buses]}] pin_order "inner edge south to north in the bus order of the settings"
+}
+
+# grid: straps within the layers, and M6 over the memory columns
+set top_supply 0
+set column_m6 {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        continue
+      }
+      set layer [[$wire getTechLayer] getName]
+      set top_supply [expr {max($top_supply, [layer_number $layer])}]
+      if {$layer eq "M6"} {
+        lappend column_m6 [list [um [$wire xMin]] [um [$wire yMin]] [um [$wire xMax]] [um [$wire yMax]]]
+      }
+    }
+  }
+}
+result [expr {$top_supply <= [layer_number [dict get $target max_layer]]}] grid_layers \
+  "supply wires reach M$top_supply, limit [dict get $target max_layer]"
+if {$level eq "pob_top"} {
+  foreach pattern [list $transmit_pattern $receive_pattern] {
+    set column {}
+    foreach name [dict keys $boxes] {
+      if {[string match $pattern $name] && ![dict exists $orient_of $name]} {
+        lassign [dict get $boxes $name] x0 y0 x1 y1
+        if {$column eq ""} {
+          set column [list $x0 $y0 $x1 $y1]
+        }
+        lassign $column cx0 cy0 cx1 cy1
+        set column [list [expr {min($cx0, $x0)}] [expr {min($cy0, $y0)}] [expr {max($cx1, $x1)}] [expr {max($cy1, $y1)}]]
+      }
+    }
+    lassign $column cx0 cy0 cx1 cy1
+    set covered 0.0
+    foreach box $column_m6 {
+      lassign $box x0 y0 x1 y1
+      set dx [expr {min($x1, $cx1) - max($x0, $cx0)}]
+      set dy [expr {min($y1, $cy1) - max($y0, $cy0)}]
+      if {$dx > 0 && $dy > 0} {
+        set covered [expr {$covered + $dx * $dy}]
+      }
+    }
+    set share [expr {$covered / (($cx1 - $cx0) * ($cy1 - $cy0))}]
+    result [expr {$share <= $column_m6_limit}] column_m6:$pattern [format "grid covers %.1f%% of M6 over the column" [expr {100 * $share}]]
+  }
+}
+
+# routing layers of signal wires, where there are any
+set max_level [layer_number $max_routing_layer]
+set min_level [layer_number $min_routing_layer]
+set segments 0
+set outside_layers 0
+set over_partitions 0
+set def [open $::env(DEF)]
+set in_nets 0
+while {[gets $def line] >= 0} {
+  if {[regexp {^NETS } $line]} {
+    set in_nets 1
+  } elseif {[regexp {^END NETS} $line]} {
+    set in_nets 0
+  }
+  if {!$in_nets || ![regexp {(?:ROUTED|NEW) (M\d+) \( (\S+) (\S+) [^)]*\)(?: \( (\S+) (\S+))?} $line -> layer x0 y0 x1 y1]} {
+    continue
+  }
+  incr segments
+  set routing_level [layer_number $layer]
+  if {$routing_level > $max_level || $routing_level < $min_level} {
+    incr outside_layers
+  }
+  if {$level eq "pob_top" && $layer ni $partition_routing_layers} {
+    foreach coordinate {x1 y1} start {x0 y0} {
+      if {[set $coordinate] in {"" "*"}} {
+        set $coordinate [set $start]
+      }
+    }
+    foreach name [concat $west_partitions $east_partitions] {
+      lassign [dict get $boxes $name] px0 py0 px1 py1
+      if {[um [expr {min($x0, $x1)}]] < $px1 && [um [expr {max($x0, $x1)}]] > $px0 &&
+          [um [expr {min($y0, $y1)}]] < $py1 && [um [expr {max($y0, $y1)}]] > $py0} {
+        incr over_partitions
+      }
+    }
+  }
+}
+close $def
+if {$segments == 0} {
+  puts "NOTE routing_layers: no signal wires yet, layers judged from the settings only"
+} else {
+  result [expr {$outside_layers == 0}] routing_layers "$outside_layers of $segments segments outside $min_routing_layer to $max_routing_layer"
+  if {$level eq "pob_top"} {
+    result [expr {$over_partitions == 0}] over_partitions "$over_partitions segments below [lindex $partition_routing_layers 0] over a partition"
+  }
+}
+
+# scan: every flop outside the reset synchronizers is a scan flop
+set plain {}
+set scan_flops 0
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if {[string match SDF* $master]} {
+    incr scan_flops
+  } elseif {[string match DFF* $master] || [string match ASYNC_DFF* $master]} {
+    if {!([string match DFFASR* $master] && [string match $reset_sync_pattern [$inst getName]])} {
+      lappend plain "[$inst getName] ($master)"
+    }
+  }
+}
+result [expr {[llength $plain] == 0 && $scan_flops > 0}] scan_flops \
+  "$scan_flops scan flops, [llength $plain] plain flops outside the reset synchronizers [lrange $plain 0 4]"
+# chains, once stitched: from each scan input through shift inputs, buffers
+# and inverters to a scan output, covering every scan flop once
+set chain_lengths {}
+set chained 0
+foreach port [$block getBTerms] {
+  if {![string match {scan_in*} [$port getName]] || [set net [$port getNet]] eq "NULL"} {
+    continue
+  }
+  set length 0
+  set visited {}
+  while {$net ne "NULL" && $net ni $visited} {
+    lappend visited $net
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        incr length
+        set next [[$inst findITerm QN] getNet]
+      } elseif {$next eq "NULL" && ([string match BUF* $master] || [string match INV* $master] || [string match HB* $master])} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            set next [$output getNet]
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  if {$length > 0} {
+    lappend chain_lengths $length
+    incr chained $length
+  }
+}
+if {[llength $chain_lengths] == 0} {
+  set note "chains not stitched yet, no scan input reaches a shift input"
+  if {[info exists ::env(REQUIRE_CHAINS)] && $::env(REQUIRE_CHAINS)} {
+    result 0 scan_chains $note
+  } else {
+    puts "NOTE scan_chains: $note"
+  }
+} else {
+  result [expr {$chained == $scan_flops}] scan_chains "chains of $chain_lengths flops, $chained of $scan_flops scan flops"
+}
+
+puts "floorplan check $level: $passed passed, $failed failed"
+if {$failed > 0} {
+  exit 1
+}
