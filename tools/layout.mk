@@ -1,0 +1,101 @@
+# place and route with laypnr, on the OpenROAD stage scripts in flow/
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LAYOUT_RUN = laypnr -threads $(THREADS) -exit
+LAYOUT_PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -exit
+
+LAYOUT_NETLIST_pob_port ?= $(BUILD)/pob_port/synth.v
+LAYOUT_NETLIST_pob_top ?= $(BUILD)/pob_top/synth.v
+LAYOUT_SDC_pob_port ?= constraints/pob_port.func.sdc
+LAYOUT_SDC_pob_top ?= constraints/pob_top.func.sdc
+
+LAYOUT_STAGES_pob_port := 1_floorplan 2_pins 4_taps 5_grid 6_scan 7_global_place 8_detail_place
+LAYOUT_STAGES_pob_top := 1_floorplan 2_pins 3_macros 4_taps 5_grid 6_scan 7_global_place 8_detail_place
+LAYOUT_SCRIPT_1_floorplan := floorplan
+LAYOUT_SCRIPT_2_pins := pins
+LAYOUT_SCRIPT_3_macros := macros
+LAYOUT_SCRIPT_4_taps := taps
+LAYOUT_SCRIPT_5_grid := grid
+LAYOUT_SCRIPT_6_scan := scan
+LAYOUT_SCRIPT_7_global_place := global_place
+LAYOUT_SCRIPT_8_detail_place := detail_place
+
+.PHONY: layout layout-pob_port layout-pob_top place-ci floorplan-check floorplan-check-cases layout-pictures FORCE
+layout: layout-pob_port layout-pob_top
+
+# A stage restarts only when the content of its inputs changes: each input is
+# followed through a hash file whose date moves only when the hash does.
+.SECONDEXPANSION:
+$(BUILD)/%.sha: $$(subst @,/,$$(notdir $$*)) FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $< | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+FORCE:
+
+layout_hash = $(BUILD)/$(1)/hash/$(subst /,@,$(2)).sha
+layout_common = $(foreach f,flow/load.tcl flow/$(1).tcl,$(call layout_hash,$(1),$(f)))
+layout_inputs_pob_port =
+layout_inputs_pob_top = $(foreach f,pob_port.lef pob_port_slow.lib,$(call layout_hash,pob_top,$(BUILD)/pob_port/$(f))) \
+	$(call layout_hash,pob_top,flow/top_plan.tcl)
+
+# one rule a stage: the previous stage's database in, this stage's out
+define layout_stage
+$(BUILD)/$(1)/$(2).odb: $(if $(3),$(call layout_hash,$(1),$(BUILD)/$(1)/$(3).odb),$(call layout_hash,$(1),$(LAYOUT_NETLIST_$(1)))) \
+		$(call layout_hash,$(1),flow/$(LAYOUT_SCRIPT_$(2)).tcl) $(call layout_common,$(1)) $(layout_inputs_$(1)) \
+		$(if $(filter 7_% 8_%,$(2)),$(call layout_hash,$(1),$(LAYOUT_SDC_$(1))) $(call layout_hash,$(1),flow/constraints.tcl))
+	@mkdir -p $(BUILD)/$(1)
+	@echo "layout $(1) $(2)"
+	@LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(LAYOUT_NETLIST_$(1)) SDC=$(LAYOUT_SDC_$(1)) \
+		$(if $(3),INPUT_DB=$(BUILD)/$(1)/$(3).odb) OUTPUT_DB=$$@ \
+		$(LAYOUT_RUN) flow/$(LAYOUT_SCRIPT_$(2)).tcl > $(BUILD)/$(1)/$(2).log 2>&1 \
+		|| { tail -25 $(BUILD)/$(1)/$(2).log; rm -f $$@; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),$(word 1,$(LAYOUT_STAGES_$(level))),)))
+$(foreach level,$(LEVELS),$(foreach i,$(wordlist 2,99,$(shell seq 1 $(words $(LAYOUT_STAGES_$(level))))), \
+	$(eval $(call layout_stage,$(level),$(word $(i),$(LAYOUT_STAGES_$(level))),$(word $(shell expr $(i) - 1),$(LAYOUT_STAGES_$(level)))))))
+
+# timing after placement, slow corner
+$(BUILD)/%/9_timing.rpt: $(BUILD)/%/8_detail_place.odb flow/timing.tcl flow/constraints.tcl
+	@echo "layout $* timing"
+	@LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(LAYOUT_SDC_$*) INPUT_DB=$< OUTPUT_REPORT=$@ \
+		$(LAYOUT_RUN) flow/timing.tcl > $(BUILD)/$*/9_timing.log 2>&1 \
+		|| { tail -25 $(BUILD)/$*/9_timing.log; rm -f $@; exit 1; }
+	@cat $@
+
+# partition views for the top, one corner a session
+$(BUILD)/pob_port/pob_port_%.lib: $(call layout_hash,pob_port,$(BUILD)/pob_port/8_detail_place.odb) flow/abstract.tcl
+	@echo "layout pob_port views $*"
+	@LEVEL=pob_port PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(LAYOUT_SDC_pob_port) CORNER=$* \
+		INPUT_DB=$(BUILD)/pob_port/8_detail_place.odb \
+		$(LAYOUT_RUN) flow/abstract.tcl > $(BUILD)/pob_port/abstract_$*.log 2>&1 \
+		|| { tail -25 $(BUILD)/pob_port/abstract_$*.log; rm -f $@; exit 1; }
+$(BUILD)/pob_port/pob_port.lef: $(BUILD)/pob_port/pob_port_slow.lib
+
+layout-pob_port: $(BUILD)/pob_port/9_timing.rpt $(BUILD)/pob_port/pob_port_slow.lib $(BUILD)/pob_port/pob_port_fast.lib
+layout-pob_top: $(BUILD)/pob_top/9_timing.rpt
+
+# the partition through placement, with its checks, for every landing
+place-ci: $(BUILD)/pob_port/8_detail_place.odb
+	$(MAKE) floorplan-check-pob_port
+
+# own floorplan and scan check on the placed design
+LAYOUT_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_PICTURE) scripts/check_floorplan.tcl
+floorplan-check: floorplan-check-pob_port floorplan-check-pob_top
+floorplan-check-%: $(BUILD)/%/8_detail_place.odb scripts/check_floorplan.tcl
+	LEVEL=$* SETTINGS=flow/$*.tcl DEF=$(BUILD)/$*/8_detail_place.def $(LAYOUT_CHECK)
+
+# the same check must fail on the bad inputs of tests/cases
+floorplan-check-cases: $(BUILD)/pob_port/8_detail_place.odb $(BUILD)/pob_top/8_detail_place.odb
+	@mkdir -p $(BUILD)/cases
+	@LEVEL=pob_port SETTINGS=tests/cases/pob_port_utilization.tcl DEF=$(BUILD)/pob_port/8_detail_place.def \
+		$(LAYOUT_CHECK) > $(BUILD)/cases/utilization.log 2>&1; test $$? -ne 0
+	@grep "^FAIL settings:utilization" $(BUILD)/cases/utilization.log
+	@sed -f tests/cases/pob_top_rotated_partition.sed $(BUILD)/pob_top/8_detail_place.def > $(BUILD)/cases/rotated.def
+	@LEVEL=pob_top SETTINGS=flow/pob_top.tcl DEF=$(BUILD)/cases/rotated.def \
+		$(LAYOUT_CHECK) > $(BUILD)/cases/rotated.log 2>&1; test $$? -ne 0
+	@grep "^FAIL orientation:u_port5" $(BUILD)/cases/rotated.log
+	@echo "floorplan check cases: 2 passed, 0 failed"
+
+layout-pictures: runs/pob_port_placed.png runs/pob_top_placed.png
+runs/%_placed.png: $(BUILD)/%/8_detail_place.odb scripts/layout_picture.tcl
+	LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/$*/8_detail_place.def PICTURE=$@ \
+		$(LAYOUT_PICTURE) scripts/layout_picture.tcl
