@@ -419,7 +419,7 @@ side's state.
      - when
    * - run
      - 00
-     - transfers allowed
+     - transfers allowed while the side's own request is low
      - halt
      - own request, or other side in halt or clear
    * - halt

@@ -149,7 +149,7 @@ module pob_async_fifo #(
   // the pointer clears on the edge that enters clear, so that it crosses no
   // later than the state that announces it
   assign write_state_next = handshake(write_state, !write_reset_n, read_state_seen);
-  assign write_active = write_state == RUN;
+  assign write_active = write_state == RUN && write_reset_n;
   assign write_enable = write_push && write_active;
   assign write_count_next = step(write_count);
 
@@ -197,7 +197,7 @@ module pob_async_fifo #(
 
   // read side
   assign read_state_next = handshake(read_state, !read_reset_n, write_state_seen);
-  assign read_active = read_state == RUN;
+  assign read_active = read_state == RUN && read_reset_n;
   assign read_valid = read_active && read_code != write_code_seen;
   assign read_enable = read_pop && read_valid;
   assign read_count_next = step(read_count);
