@@ -1,6 +1,7 @@
 module pob_port_cfg (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        scan_en,
 
   input  logic        cfg_valid,
   input  logic        cfg_write,
@@ -35,6 +36,7 @@ module pob_port_cfg (
   logic [7:0]  addr_q;
   logic [31:0] wdata_q;
   logic        window_access;
+  logic        write_clock;
   logic [7:0]  count_byte [2][4];
   logic [3:0]  byte_full [2];
   logic [3:0]  byte_step [2];
@@ -94,12 +96,17 @@ module pob_port_cfg (
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (valid_q) begin
-      window_index <= addr_q[5:3];
-      window_field <= addr_q[2:0];
-      window_data <= wdata_q;
-    end
+  pob_clock_gate u_write_gate (
+    .clk       (clock),
+    .enable    (valid_q),
+    .scan_en   (scan_en),
+    .gated_clk (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    window_index <= addr_q[5:3];
+    window_field <= addr_q[2:0];
+    window_data <= wdata_q;
   end
 
   // counters

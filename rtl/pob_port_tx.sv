@@ -53,6 +53,7 @@ module pob_port_tx (
   logic         continue_line;
   logic         complete;
 
+  logic         address_clock;
   logic         grant_q;
   logic         grant_take;
   logic         second_half;
@@ -106,10 +107,15 @@ module pob_port_tx (
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (start_line) begin
-      map_address <= fifo_header[47:12];
-    end
+  pob_clock_gate u_address_gate (
+    .clk       (clock),
+    .enable    (start_line),
+    .scan_en   (scan_en),
+    .gated_clk (address_clock)
+  );
+
+  always_ff @(posedge address_clock) begin
+    map_address <= fifo_header[47:12];
   end
 
   assign map_lookup = map_stage;

@@ -34,6 +34,7 @@ module pob_window_map (
   logic [7:0]   match;
   logic [7:0]   match_q;
   logic [2:0]   dest_q [8];
+  logic         compare_clock;
   logic         select;
   logic [2:0]   winner;
 
@@ -104,12 +105,17 @@ module pob_window_map (
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (lookup) begin
-      match_q <= match;
-      for (int w = 0; w < 8; w++) begin
-        dest_q[w] <= window_dest[w];
-      end
+  pob_clock_gate u_compare_gate (
+    .clk       (clock),
+    .enable    (lookup),
+    .scan_en   (scan_en),
+    .gated_clk (compare_clock)
+  );
+
+  always_ff @(posedge compare_clock) begin
+    match_q <= match;
+    for (int w = 0; w < 8; w++) begin
+      dest_q[w] <= window_dest[w];
     end
   end
 
