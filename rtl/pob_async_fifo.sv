@@ -58,7 +58,8 @@ module pob_async_fifo #(
     return state == HALT || state == CLEAR;
   endfunction
 
-  // the state only moves forward, one bit a step; an unknown value goes to halt
+  // the state moves only forward, one bit a step, and an unknown value goes
+  // to halt
   function automatic logic [1:0] handshake(input logic [1:0] state, input logic request, input logic [1:0] other);
     logic [1:0] next;
     next = state;

@@ -34,8 +34,9 @@ module pob_port_egress (
   assign fifo_beat = fifo_data[127:0];
   assign fifo_remaining = fifo_header[50] ? 2'd0 : fifo_header[49:48];
 
-  // dev_out_ready is used here without a register; a held beat can only
-  // advance in the cycle after its transfer if the transfer is seen at once
+  // dev_out_ready enters this logic without a register, because a held beat
+  // can advance in the cycle after its transfer only if that transfer is seen
+  // at once
   assign slot_open = !dev_out_valid || dev_out_ready;
 
   assign abort_load = slot_open && aborting;

@@ -124,7 +124,7 @@ module pob_port_rx #(
   end
 
   // credits
-  // two are owed after reset; pulses are spaced so that each reads as one
+  // two are owed after reset, and pulses are spaced so that each reads as one
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       owed <= 2'd2;
