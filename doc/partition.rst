@@ -58,7 +58,7 @@ under ``test_mode``. ``core_rst_n`` passes through a ``pob_reset_sync`` on
 the core clock although the top has already synchronized it, and
 ``port_rst_n`` through one on the port clock. Every other register resets
 synchronously from these two. Neither reset reaches the other clock domain
-directly; each FIFO learns of the other side's reset only through the
+directly. Each FIFO learns of the other side's reset only through the
 handshake described under Dual-clock FIFOs. Wide groups that load under an
 enable (FIFO entries, line slots, line buffers, tag-table entries and
 window registers) are clocked through ``pob_clock_gate`` with ``scan_en``
@@ -71,7 +71,7 @@ exception. ``dev_out_ready`` enables the load of the ``dev_out_`` output
 registers through one gate, because a valid that must be held until taken
 cannot be advanced in the cycle after a transfer without seeing the ready
 of that transfer. The path has the 450 ps device budget outside and about
-460 ps inside.
+500 ps inside.
 
 Inbound path
 ------------
@@ -92,8 +92,8 @@ Line assembly, map and decision
 
 The transmit unit owns two line slots. Each holds a header and four beats
 and is in one of four states: free, filling, queued (waiting for its grant)
-or sending. The slot after the last queued slot is the tail. Lines move
-through the stages below, one stage a cycle unless stalled.
+or sending. The slot after the last queued slot is the fill slot. Lines
+move through the stages below, one stage a cycle unless stalled.
 
 .. list-table::
    :header-rows: 1
@@ -101,9 +101,10 @@ through the stages below, one stage a cycle unless stalled.
    * - stage
      - action in the cycle
    * - P (pop)
-     - If the inbound FIFO is not empty, its core side is running and the
-       tail slot is free or filling, one beat is popped and written into
-       the tail slot at the end of the cycle. A first beat writes the
+     - If the inbound FIFO is not empty, its core side is running, the
+       fill slot is free or filling and no line is in M1, M2 or D, one
+       beat is popped and written into the fill slot at the end of the
+       cycle. A first beat writes the
        header, writes the beat into position 0 and zeros into positions 1
        to 3, and opens the line. A beat with ``first`` low continues the
        open line or, with no line open, is popped and dropped. A first
@@ -127,9 +128,8 @@ through the stages below, one stage a cycle unless stalled.
 A line that has entered M1 always reaches D two cycles later. Because the
 destinations are copied in M1, a register write that lands between M1 and
 M2 cannot give a line the compare of the old windows and the destination
-of the new ones. If the core
-side of the inbound FIFO stops (see Dual-clock FIFOs) while a line is open,
-the open line is abandoned. A complete line is kept and decided, because
+of the new ones. If the core side of the inbound FIFO stops (see
+Dual-clock FIFOs) while a line is open, the open line is abandoned. A complete line is kept and decided, because
 its last beat has left the FIFO.
 
 Ordering state and tag table
@@ -174,9 +174,9 @@ keeps the following for each tag t.
      - address bits 47:0 and beat 0 of the flag
    * - ``free[t]``
      - 1
-     - the entry is unused. The lowest tag that was free at the end of the
-       previous cycle is allocated, which is exact because two decisions
-       are at least three cycles apart.
+     - the entry is unused. The lowest tag that was free in the previous
+       cycle is allocated, which is exact because two decisions are at
+       least four cycles apart.
    * - ``next[t]``
      - 5
      - the tag after t in its destination's list
@@ -262,9 +262,10 @@ Bypasses and stalls
      - the entry is free from A2 and can be allocated from A3, after A2
        has read it. D stalls through A2.
    * - held flag with no free entry
-     - D stalls, and with it P once the tail slot is taken. State is
-       reread in every stalled cycle.
-   * - no free or filling tail slot
+     - D stalls and the state is reread in every stalled cycle. P waits
+       while the line is in D, so the port stalls once the inbound FIFO
+       is full.
+   * - no free or filling fill slot
      - P stalls until a queued slot has been sent.
    * - released flag in A2
      - no token leaves in that cycle, so a token never meets a flag on the
@@ -310,8 +311,8 @@ and the header are loaded into the output registers, which drive them in
 g+2. Half-line 1 is loaded in g+2 and driven in g+3, and the slot is free
 from g+3. ``tx_req`` leaves the granted slot in g+2, so in g+3 it shows
 only whether another line is ready. ``tx_valid``, ``tx_header`` and
-``tx_data`` are zero in every other cycle. A grant while ``tx_req`` is low
-is ignored.
+``tx_data`` are zero in every other cycle. A grant that finds no queued
+slot is ignored.
 
 Token credits are counted in a three-bit counter that is zero after a core
 reset. A ``tx_flag_credit`` pulse is registered and adds one in the next
