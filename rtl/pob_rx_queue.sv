@@ -46,13 +46,13 @@ module pob_rx_queue (
   logic         link_second;
   logic [2:0]   link_dest;
   logic         spine_start;
+  logic         spine_second;
   logic [255:0] spine_data;
   logic [63:0]  spine_hdr;
   logic [7:0]   spine_addr;
   logic         spine_data_clk;
   logic         spine_hdr_clk;
   logic [7:0]   line_addr;
-  logic         spine_second;
   logic         late_low;
   logic         late_high;
   logic         direct_high;
@@ -384,6 +384,11 @@ module pob_rx_queue (
     end else begin
       beats_waiting <= beats_waiting + {1'b0, beat_in} - {1'b0, beat_out};
       beat_previous <= beat_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
       assert (beats_waiting <= {1'b0, beat_previous} + {1'b0, beat_out})
         else $error("link beat not written to the receive sram within four cycles");
       assert (!(link_second && (!data_valid || hdr_valid)))
