@@ -1,0 +1,1016 @@
+`timescale 1ns / 1ps
+
+module pob_tb
+  import pob_ref_model_pkg::*;
+  import pob_tb_pkg::*;
+;
+
+  localparam int CORE_RESET_CYCLES = 64;
+  localparam int PORT_RESET_CYCLES = 32;
+  localparam int REG_RESET_CYCLES = 16;
+  localparam logic [31:0] ID_VALUE = 32'h504F_4201;
+
+  localparam logic [15:0] ID = 16'h0000;
+  localparam logic [15:0] LINK_STATUS = 16'h0004;
+  localparam logic [15:0] TX_WRITES = 16'h0008;
+  localparam logic [15:0] RX_WRITES = 16'h000C;
+  localparam logic [15:0] SCRATCH = 16'h0010;
+
+  realtime core_half_period = 0.4705;
+  realtime watchdog_ns = 100_000.0;
+  string test_name = "workload";
+  int unsigned seed = 1;
+
+  logic core_clk = 0;
+  logic reg_clk = 0;
+  logic scan_clk = 0;
+  logic port_clk [8];
+  logic core_rst_n = 0;
+  logic reg_rst_n = 0;
+  logic port_rst_n [8];
+
+  logic         dev_in_valid [8];
+  logic         dev_in_ready [8];
+  logic         dev_in_first [8];
+  logic [63:0]  dev_in_header [8];
+  logic [127:0] dev_in_data [8];
+  logic         dev_out_valid [8];
+  logic         dev_out_ready [8];
+  logic         dev_out_first [8];
+  logic         dev_out_abort [8];
+  logic [63:0]  dev_out_header [8];
+  logic [127:0] dev_out_data [8];
+
+  logic         link_tx_data_valid;
+  logic [255:0] link_tx_data;
+  logic         link_tx_hdr_valid;
+  logic [63:0]  link_tx_hdr;
+  logic         link_tx_ctl_valid;
+  logic [39:0]  link_tx_ctl;
+  logic         link_tx_credit_valid;
+  logic [2:0]   link_tx_credit;
+  logic         link_rx_data_valid;
+  logic [255:0] link_rx_data;
+  logic         link_rx_hdr_valid;
+  logic [63:0]  link_rx_hdr;
+  logic         link_rx_ctl_valid;
+  logic [39:0]  link_rx_ctl;
+  logic         link_rx_credit_valid;
+  logic [2:0]   link_rx_credit;
+
+  logic        csr_req;
+  logic        csr_ack;
+  logic        csr_write;
+  logic [15:0] csr_addr;
+  logic [31:0] csr_wdata;
+  logic [31:0] csr_rdata;
+  logic [35:0] scan_out;
+
+  // clocks
+
+  initial begin
+    realtime period;
+    if ($value$plusargs("period_ns=%f", period))
+      core_half_period = period / 2.0;
+  end
+
+  always #(core_half_period) core_clk = ~core_clk;
+  always #5.0 reg_clk = ~reg_clk;
+
+  // port clocks are spaced by an eighth of their period, so that a rising edge of one
+  // falls on a falling edge of another and the simulator has fewer time steps to evaluate
+  for (genvar n = 0; n < 8; n++) begin : gen_port_clock
+    initial begin
+      port_clk[n] = 0;
+      port_rst_n[n] = 0;
+      #(0.125 * n);
+      forever #0.5 port_clk[n] = ~port_clk[n];
+    end
+  end
+
+  int port_edges [8];
+
+  for (genvar n = 0; n < 8; n++) begin : gen_port_edges
+    always @(posedge port_clk[n])
+      port_edges[n]++;
+  end
+
+  // design under test
+
+  pob_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .port0_clk(port_clk[0]),
+    .port1_clk(port_clk[1]),
+    .port2_clk(port_clk[2]),
+    .port3_clk(port_clk[3]),
+    .port4_clk(port_clk[4]),
+    .port5_clk(port_clk[5]),
+    .port6_clk(port_clk[6]),
+    .port7_clk(port_clk[7]),
+    .port0_rst_n(port_rst_n[0]),
+    .port1_rst_n(port_rst_n[1]),
+    .port2_rst_n(port_rst_n[2]),
+    .port3_rst_n(port_rst_n[3]),
+    .port4_rst_n(port_rst_n[4]),
+    .port5_rst_n(port_rst_n[5]),
+    .port6_rst_n(port_rst_n[6]),
+    .port7_rst_n(port_rst_n[7]),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .scan_clk(scan_clk),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(36'b0),
+    .scan_out(scan_out),
+    .link_tx_data_valid(link_tx_data_valid),
+    .link_tx_data(link_tx_data),
+    .link_tx_hdr_valid(link_tx_hdr_valid),
+    .link_tx_hdr(link_tx_hdr),
+    .link_tx_ctl_valid(link_tx_ctl_valid),
+    .link_tx_ctl(link_tx_ctl),
+    .link_tx_credit_valid(link_tx_credit_valid),
+    .link_tx_credit(link_tx_credit),
+    .link_rx_data_valid(link_rx_data_valid),
+    .link_rx_data(link_rx_data),
+    .link_rx_hdr_valid(link_rx_hdr_valid),
+    .link_rx_hdr(link_rx_hdr),
+    .link_rx_ctl_valid(link_rx_ctl_valid),
+    .link_rx_ctl(link_rx_ctl),
+    .link_rx_credit_valid(link_rx_credit_valid),
+    .link_rx_credit(link_rx_credit),
+    .dev0_in_valid(dev_in_valid[0]),
+    .dev0_in_ready(dev_in_ready[0]),
+    .dev0_in_first(dev_in_first[0]),
+    .dev0_in_header(dev_in_header[0]),
+    .dev0_in_data(dev_in_data[0]),
+    .dev0_out_valid(dev_out_valid[0]),
+    .dev0_out_ready(dev_out_ready[0]),
+    .dev0_out_first(dev_out_first[0]),
+    .dev0_out_abort(dev_out_abort[0]),
+    .dev0_out_header(dev_out_header[0]),
+    .dev0_out_data(dev_out_data[0]),
+    .dev1_in_valid(dev_in_valid[1]),
+    .dev1_in_ready(dev_in_ready[1]),
+    .dev1_in_first(dev_in_first[1]),
+    .dev1_in_header(dev_in_header[1]),
+    .dev1_in_data(dev_in_data[1]),
+    .dev1_out_valid(dev_out_valid[1]),
+    .dev1_out_ready(dev_out_ready[1]),
+    .dev1_out_first(dev_out_first[1]),
+    .dev1_out_abort(dev_out_abort[1]),
+    .dev1_out_header(dev_out_header[1]),
+    .dev1_out_data(dev_out_data[1]),
+    .dev2_in_valid(dev_in_valid[2]),
+    .dev2_in_ready(dev_in_ready[2]),
+    .dev2_in_first(dev_in_first[2]),
+    .dev2_in_header(dev_in_header[2]),
+    .dev2_in_data(dev_in_data[2]),
+    .dev2_out_valid(dev_out_valid[2]),
+    .dev2_out_ready(dev_out_ready[2]),
+    .dev2_out_first(dev_out_first[2]),
+    .dev2_out_abort(dev_out_abort[2]),
+    .dev2_out_header(dev_out_header[2]),
+    .dev2_out_data(dev_out_data[2]),
+    .dev3_in_valid(dev_in_valid[3]),
+    .dev3_in_ready(dev_in_ready[3]),
+    .dev3_in_first(dev_in_first[3]),
+    .dev3_in_header(dev_in_header[3]),
+    .dev3_in_data(dev_in_data[3]),
+    .dev3_out_valid(dev_out_valid[3]),
+    .dev3_out_ready(dev_out_ready[3]),
+    .dev3_out_first(dev_out_first[3]),
+    .dev3_out_abort(dev_out_abort[3]),
+    .dev3_out_header(dev_out_header[3]),
+    .dev3_out_data(dev_out_data[3]),
+    .dev4_in_valid(dev_in_valid[4]),
+    .dev4_in_ready(dev_in_ready[4]),
+    .dev4_in_first(dev_in_first[4]),
+    .dev4_in_header(dev_in_header[4]),
+    .dev4_in_data(dev_in_data[4]),
+    .dev4_out_valid(dev_out_valid[4]),
+    .dev4_out_ready(dev_out_ready[4]),
+    .dev4_out_first(dev_out_first[4]),
+    .dev4_out_abort(dev_out_abort[4]),
+    .dev4_out_header(dev_out_header[4]),
+    .dev4_out_data(dev_out_data[4]),
+    .dev5_in_valid(dev_in_valid[5]),
+    .dev5_in_ready(dev_in_ready[5]),
+    .dev5_in_first(dev_in_first[5]),
+    .dev5_in_header(dev_in_header[5]),
+    .dev5_in_data(dev_in_data[5]),
+    .dev5_out_valid(dev_out_valid[5]),
+    .dev5_out_ready(dev_out_ready[5]),
+    .dev5_out_first(dev_out_first[5]),
+    .dev5_out_abort(dev_out_abort[5]),
+    .dev5_out_header(dev_out_header[5]),
+    .dev5_out_data(dev_out_data[5]),
+    .dev6_in_valid(dev_in_valid[6]),
+    .dev6_in_ready(dev_in_ready[6]),
+    .dev6_in_first(dev_in_first[6]),
+    .dev6_in_header(dev_in_header[6]),
+    .dev6_in_data(dev_in_data[6]),
+    .dev6_out_valid(dev_out_valid[6]),
+    .dev6_out_ready(dev_out_ready[6]),
+    .dev6_out_first(dev_out_first[6]),
+    .dev6_out_abort(dev_out_abort[6]),
+    .dev6_out_header(dev_out_header[6]),
+    .dev6_out_data(dev_out_data[6]),
+    .dev7_in_valid(dev_in_valid[7]),
+    .dev7_in_ready(dev_in_ready[7]),
+    .dev7_in_first(dev_in_first[7]),
+    .dev7_in_header(dev_in_header[7]),
+    .dev7_in_data(dev_in_data[7]),
+    .dev7_out_valid(dev_out_valid[7]),
+    .dev7_out_ready(dev_out_ready[7]),
+    .dev7_out_first(dev_out_first[7]),
+    .dev7_out_abort(dev_out_abort[7]),
+    .dev7_out_header(dev_out_header[7]),
+    .dev7_out_data(dev_out_data[7]),
+    .csr_req(csr_req),
+    .csr_ack(csr_ack),
+    .csr_write(csr_write),
+    .csr_addr(csr_addr),
+    .csr_wdata(csr_wdata),
+    .csr_rdata(csr_rdata)
+  );
+
+  // testbench models
+
+  pob_peer u_peer (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .link_tx_data_valid(link_tx_data_valid),
+    .link_tx_data(link_tx_data),
+    .link_tx_hdr_valid(link_tx_hdr_valid),
+    .link_tx_hdr(link_tx_hdr),
+    .link_tx_ctl_valid(link_tx_ctl_valid),
+    .link_tx_ctl(link_tx_ctl),
+    .link_tx_credit_valid(link_tx_credit_valid),
+    .link_tx_credit(link_tx_credit),
+    .link_rx_data_valid(link_rx_data_valid),
+    .link_rx_data(link_rx_data),
+    .link_rx_hdr_valid(link_rx_hdr_valid),
+    .link_rx_hdr(link_rx_hdr),
+    .link_rx_ctl_valid(link_rx_ctl_valid),
+    .link_rx_ctl(link_rx_ctl),
+    .link_rx_credit_valid(link_rx_credit_valid),
+    .link_rx_credit(link_rx_credit)
+  );
+
+  pob_csr_host u_host (
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .csr_req(csr_req),
+    .csr_ack(csr_ack),
+    .csr_write(csr_write),
+    .csr_addr(csr_addr),
+    .csr_wdata(csr_wdata),
+    .csr_rdata(csr_rdata)
+  );
+
+  for (genvar n = 0; n < 8; n++) begin : gen_device
+    pob_device #(
+      .PORT(n)
+    ) u_device (
+      .port_clk(port_clk[n]),
+      .port_rst_n(port_rst_n[n]),
+      .core_rst_n(core_rst_n),
+      .in_valid(dev_in_valid[n]),
+      .in_ready(dev_in_ready[n]),
+      .in_first(dev_in_first[n]),
+      .in_header(dev_in_header[n]),
+      .in_data(dev_in_data[n]),
+      .out_valid(dev_out_valid[n]),
+      .out_ready(dev_out_ready[n]),
+      .out_first(dev_out_first[n]),
+      .out_abort(dev_out_abort[n]),
+      .out_header(dev_out_header[n]),
+      .out_data(dev_out_data[n])
+    );
+  end
+
+  // waiting
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic reg_cycles(int count);
+    repeat (count) @(posedge reg_clk);
+  endtask
+
+  task automatic port_cycles(int port, int count);
+    repeat (count) @(posedge port_clk[port]);
+  endtask
+
+  task automatic wait_link_up(int limit);
+    int waited;
+    waited = 0;
+    while (!(peer_link_up && dut_link_inputs_up) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!(peer_link_up && dut_link_inputs_up))
+      model.fail($sformatf("no start exchange within %0d cycles", limit));
+    core_cycles(8);
+  endtask
+
+  function automatic bit quiet();
+    return local_backlog() == 0 && peer_backlog() == 0 && model.pending_count() == 0 && link_items == 0 &&
+           peer_queued_lines == 0 && peer_waiting_flags == 0 && peer_held_tokens == 0;
+  endfunction
+
+  task automatic drain(int limit, string phase);
+    int waited;
+    waited = 0;
+    while (!quiet() && waited < limit && model.errors == 0) begin
+      core_cycles(16);
+      waited += 16;
+    end
+    if (!quiet() && model.errors == 0) begin
+      model.fail($sformatf("%s: traffic did not drain in %0d cycles (device queues %0d, peer queues %0d, link %0d, peer lines %0d, peer flags %0d, held tokens %0d)",
+                           phase, limit, local_backlog(), peer_backlog(), link_items, peer_queued_lines,
+                           peer_waiting_flags, peer_held_tokens));
+      model.report_pending(6);
+    end
+  endtask
+
+  task automatic finish_test();
+    if (model.errors == 0) begin
+      $display("writes delivered %0d, lost to resets %0d, aborted %0d", model.delivered_count, model.lost_count,
+               abort_count);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", model.errors, test_name);
+    end
+    $finish;
+  endtask
+
+  // resets
+
+  task automatic assert_at_random_phase();
+    #(0.001 * random_range(1, 900));
+  endtask
+
+  task automatic core_reset(int cycles);
+    assert_at_random_phase();
+    core_rst_n = 0;
+    model.core_reset_start();
+    core_cycles(cycles);
+    #0.2;
+    core_rst_n = 1;
+    model.core_reset_end();
+  endtask
+
+  task automatic port_reset(int port);
+    int start;
+    assert_at_random_phase();
+    port_rst_n[port] = 0;
+    start = port_edges[port];
+    model.port_reset_start(port);
+    core_cycles(PORT_RESET_CYCLES);
+    wait (port_edges[port] >= start + PORT_RESET_CYCLES);
+    #0.1;
+    port_rst_n[port] = 1;
+    model.port_reset_end(port);
+  endtask
+
+  task automatic reg_reset();
+    assert_at_random_phase();
+    reg_rst_n = 0;
+    reg_cycles(REG_RESET_CYCLES);
+    #0.3;
+    reg_rst_n = 1;
+  endtask
+
+  // every reset at its minimum length, released each on its own
+  task automatic all_resets();
+    int start [8];
+    assert_at_random_phase();
+    core_rst_n = 0;
+    reg_rst_n = 0;
+    foreach (port_rst_n[n]) begin
+      port_rst_n[n] = 0;
+      start[n] = port_edges[n];
+    end
+    model.core_reset_start();
+    foreach (port_rst_n[n])
+      model.port_reset_start(n);
+
+    core_cycles(PORT_RESET_CYCLES);
+    for (int n = 0; n < 8; n++) begin
+      wait (port_edges[n] >= start[n] + PORT_RESET_CYCLES);
+      #0.1;
+      port_rst_n[n] = 1;
+      model.port_reset_end(n);
+    end
+
+    core_cycles(CORE_RESET_CYCLES - PORT_RESET_CYCLES);
+    #0.2;
+    core_rst_n = 1;
+    model.core_reset_end();
+
+    wait (reg_rst_n === 1'b0);
+    reg_cycles(REG_RESET_CYCLES);
+    #0.3;
+    reg_rst_n = 1;
+  endtask
+
+  // ready must still be low in the first port cycle after a reset ends
+  task automatic check_ready_after_reset(int port, string reset_name);
+    @(posedge port_clk[port]);
+    if (dev_in_ready[port])
+      model.fail($sformatf("dev%0d_in_ready is high in the first cycle after %s ends", port, reset_name));
+  endtask
+
+  for (genvar n = 0; n < 8; n++) begin : gen_reset_check
+    always @(posedge core_rst_n)
+      check_ready_after_reset(n, "core_rst_n");
+
+    always @(posedge port_rst_n[n])
+      check_ready_after_reset(n, $sformatf("port%0d_rst_n", n));
+  end
+
+  // registers
+
+  function automatic logic [15:0] window_address(int port, int w, int offset);
+    return 16'(16'h1000 + 16'h0400 * port + 16'h0020 * w + offset);
+  endfunction
+
+  function automatic logic [15:0] port_register(int port, int offset);
+    return 16'(16'h1000 + 16'h0400 * port + offset);
+  endfunction
+
+  // windows keep their reset base of zero and end at page w, so that window w takes page w
+  // from the lower windows and a window costs at most two register writes
+  task automatic open_window(int port, int w, int dest);
+    if (w != 0)
+      u_host.write(window_address(port, w, 'h8), 32'(w << 12));
+    u_host.write(window_address(port, w, 'h10), 32'(1 | (dest << 4)));
+  endtask
+
+  task automatic open_windows(int port_mask, int dest_mask);
+    for (int port = 0; port < 8; port++)
+      if (port_mask[port])
+        for (int dest = 0; dest < 8; dest++)
+          if (dest_mask[dest])
+            open_window(port, dest, dest);
+  endtask
+
+  task automatic check_link_status(logic [31:0] expected);
+    u_host.expect_read(LINK_STATUS, expected, 32'h1F, "LINK_STATUS");
+  endtask
+
+  task automatic check_counters();
+    if (model.errors > 0)
+      return;
+    u_host.expect_read(TX_WRITES, captured_writes, '1, "TX_WRITES");
+    u_host.expect_read(RX_WRITES, link_rx_writes, '1, "RX_WRITES");
+    for (int port = 0; port < 8; port++) begin
+      u_host.expect_read(port_register(port, 'h100), model.miss_count[port], '1, $sformatf("MISS_COUNT of port %0d", port));
+      u_host.expect_read(port_register(port, 'h108), model.write_count[port], '1,
+                         $sformatf("WRITE_COUNT of port %0d", port));
+    end
+  endtask
+
+  task automatic start_up();
+    all_resets();
+    wait_link_up(1200);
+  endtask
+
+  // traffic
+
+  task automatic local_traffic(int port, int count, int dest_mask, int flag_percent, int miss_percent);
+    int dest;
+    for (int i = 0; i < count; i++) begin
+      do
+        dest = random_range(0, 7);
+      while (!dest_mask[dest]);
+      if (chance(miss_percent))
+        local_send(port, -1, 0, random_range(1, 4));
+      else
+        local_send(port, dest, chance(flag_percent), random_range(1, 4));
+    end
+  endtask
+
+  task automatic peer_traffic(int port, int count, int dest_mask, int flag_percent);
+    int dest;
+    for (int i = 0; i < count; i++) begin
+      do
+        dest = random_range(0, 7);
+      while (!dest_mask[dest]);
+      peer_send(port, dest, chance(flag_percent), random_range(1, 4));
+    end
+  endtask
+
+  task automatic mixed_traffic(int count, int flag_percent);
+    for (int port = 0; port < 8; port++) begin
+      local_traffic(port, count, 8'hFF, flag_percent, 0);
+      peer_traffic(port, count, 8'hFF, flag_percent);
+    end
+  endtask
+
+  function automatic void set_link_delays(int writes, int controls, int credits);
+    link_write_delay_max = writes;
+    link_ctl_delay_max = controls;
+    link_credit_delay_max = credits;
+  endfunction
+
+  // monitors
+
+  always @(posedge core_clk)
+    if (model.errors >= model.max_messages) begin
+      $display("BENCH FAIL: stopped after %0d errors in test %s", model.errors, test_name);
+      $finish;
+    end
+
+  initial begin
+    #1.0;
+    while ($realtime < watchdog_ns)
+      #100.0;
+    model.fail($sformatf("watchdog: test %s still running at %0t", test_name, $realtime));
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+  // delivery times at the device ports carry up to two cycles of jitter from the port clocks,
+  // so the receive figure compares the mean of 16 deliveries at each end of the interval
+  function automatic int receive_cycles();
+    realtime first;
+    realtime last;
+    first = 0;
+    last = 0;
+    for (int i = 0; i < 16; i++) begin
+      first += rx_delivered_at[i];
+      last += rx_delivered_at[1000 + i];
+    end
+    return int'((last - first) / 16.0 / (2.0 * core_half_period));
+  endfunction
+
+  // sustained load for the throughput figures
+  task automatic test_workload();
+    longint tx_cycles;
+    int rx_cycles;
+    int waited;
+    set_link_delays(6, 6, 6);
+    start_up();
+    open_windows(8'hFF, 8'hFF);
+
+    tx_measure_from = captured_writes + 300;
+    rx_measure_from = delivered_local_total + 300;
+    for (int i = 0; i < 180; i++)
+      for (int port = 0; port < 8; port++) begin
+        local_send(port, (port + i) % 8, 0, 4);
+        peer_send(port, (3 * port + i) % 8, 0, 4);
+      end
+
+    waited = 0;
+    while ((tx_end_cycle < 0 || rx_delivered_at.size() < 1016) && waited < 12000 && model.errors == 0) begin
+      core_cycles(10);
+      waited += 10;
+    end
+    if (tx_end_cycle < 0 || rx_delivered_at.size() < 1016) begin
+      model.fail($sformatf("the workload reached %0d writes on link_tx and %0d at the devices, short of 1,316 each",
+                           captured_writes, delivered_local_total));
+    end else begin
+      tx_cycles = tx_end_cycle - tx_start_cycle;
+      rx_cycles = receive_cycles();
+      $display("FIGURE tx_cycles_per_kwrite %0d", tx_cycles);
+      $display("FIGURE rx_cycles_per_kwrite %0d", rx_cycles);
+      if (tx_cycles > 2000)
+        model.fail($sformatf("1,000 writes took %0d cycles to leave on the link", tx_cycles));
+      if (rx_cycles > 2000)
+        model.fail($sformatf("1,000 writes took %0d cycles to reach the devices", rx_cycles));
+    end
+
+    drain(20000, "workload");
+    check_counters();
+  endtask
+
+  task automatic flag_run(bit remote, int port, int dest, int data_writes, int flags);
+    for (int i = 0; i < data_writes; i++)
+      if (remote)
+        peer_send(port, dest, 0, random_range(1, 4));
+      else
+        local_send(port, dest, 0, random_range(1, 4));
+    for (int i = 0; i < flags; i++)
+      if (remote)
+        peer_send(port, dest, 1, 1);
+      else
+        local_send(port, dest, 1, 1);
+  endtask
+
+  // one port copies a block to one destination, then writes its flag
+  task automatic epoch_wrap(int writes);
+    hold_from_local[1][3] = captured_stream[1][3] + writes - 40;
+    hold_from_peer[2][5] = sent_stream[2][5] + writes - 40;
+    for (int i = 0; i < writes; i++) begin
+      local_send(1, 3, 0, 1);
+      peer_send(2, 5, 0, 1);
+    end
+    local_send(1, 3, 1, 1);
+    peer_send(2, 5, 1, 1);
+  endtask
+
+  task automatic flags_in_a_row();
+    flag_run(0, 4, 6, 1, 2);
+    flag_run(1, 6, 1, 1, 2);
+    flag_run(0, 4, 6, 3, 8);
+    flag_run(1, 6, 1, 3, 8);
+    flag_run(0, 4, 6, 0, 2);
+    flag_run(1, 6, 1, 0, 2);
+    flag_run(0, 5, 6, 2, 1);
+    flag_run(1, 7, 1, 2, 1);
+  endtask
+
+  task automatic test_fence();
+    set_link_delays(30, 30, 12);
+    start_up();
+    open_window(1, 3, 3);
+    open_window(4, 6, 6);
+    open_window(5, 6, 6);
+    open_windows(8'b1000_0001, 8'b0000_0101);
+
+    epoch_wrap(1024);
+    flags_in_a_row();
+    local_traffic(0, 60, 8'b0000_0101, 25, 0);
+    local_traffic(7, 60, 8'b0000_0101, 25, 0);
+    peer_traffic(0, 60, 8'b0000_0101, 25);
+    peer_traffic(7, 60, 8'b0000_0101, 25);
+    drain(30000, "1,024 writes and a flag");
+
+    set_link_delays(60, 60, 20);
+    epoch_wrap(2048);
+    flags_in_a_row();
+    flags_in_a_row();
+    drain(40000, "2,048 writes and a flag");
+    check_counters();
+  endtask
+
+  // flags held on two partitions, answered in bursts
+  task automatic test_answers();
+    int waited;
+    set_link_delays(8, 8, 8);
+    start_up();
+    open_windows(8'b0100_1100, 8'hFF);
+
+    peer_hold_answers = 1;
+    for (int dest = 0; dest < 8; dest++) begin
+      flag_run(0, 2, dest, 1, 4);
+      flag_run(0, 6, dest, 1, 2);
+    end
+    waited = 0;
+    while ((tokens_received < 16 || local_backlog() > 0 || model.pending_count() > 48) && waited < 6000) begin
+      core_cycles(10);
+      waited += 10;
+    end
+    if (tokens_received < 16)
+      model.fail($sformatf("only %0d fence tokens arrived while answers were held", tokens_received));
+    core_cycles(40);
+    u_host.expect_read(port_register(2, 'h104), 32'h00FF_0120, 32'h00FF_013F, "PORT_STATUS of port 2 with 32 flags held");
+    u_host.expect_read(port_register(6, 'h104), 32'h00FF_0110, 32'h00FF_013F, "PORT_STATUS of port 6 with 16 flags held");
+
+    // stall one destination so that its flags wait behind full queues
+    peer_drain_percent[5] = 0;
+    flag_run(0, 3, 5, 48, 0);
+    hold_answers_link = 1;
+    peer_hold_answers = 0;
+    for (int round = 0; round < 6; round++) begin
+      core_cycles(60);
+      hold_answers_link = 0;
+      core_cycles(1);
+      hold_answers_link = 1;
+      if (round == 2)
+        peer_drain_percent[5] = 100;
+    end
+    hold_answers_link = 0;
+    drain(8000, "answer bursts");
+    u_host.expect_read(port_register(2, 'h104), 32'h0000_0100, 32'h00FF_013F, "PORT_STATUS of port 2 after the bursts");
+
+    // tokens from the peer wait for data that the link holds back
+    set_link_delays(150, 4, 4);
+    for (int port = 0; port < 8; port++)
+      for (int dest = 0; dest < 8; dest++) begin
+        hold_from_peer[port][dest] = sent_stream[port][dest];
+        flag_run(1, port, dest, 2, 1);
+      end
+    drain(8000, "answers from the bridge");
+    set_link_delays(8, 8, 8);
+    check_counters();
+  endtask
+
+  task automatic wait_first_beat(int port, bit outbound);
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge port_clk[port]);
+      waited++;
+    end while (waited < 4000 && !(outbound ? dev_out_valid[port] && dev_out_ready[port] && dev_out_first[port] :
+                                             dev_in_valid[port] && dev_in_ready[port] && dev_in_first[port]));
+    if (waited >= 4000)
+      model.fail($sformatf("no write started at dev%0d_%s", port, outbound ? "out" : "in"));
+  endtask
+
+  bit crossing_request [8];
+  int crossing_delay [8];
+
+  for (genvar n = 0; n < 8; n++) begin : gen_crossing
+    always begin
+      wait (crossing_request[n]);
+      local_send(n, 0, 0, 4);
+      peer_send(n, n, 0, 4);
+      wait_first_beat(n, n % 2 == 1);
+      port_cycles(n, crossing_delay[n]);
+      port_reset(n);
+      local_send(n, 2, 0, 4);
+      peer_send(n, n, 0, 4);
+      crossing_request[n] = 0;
+    end
+  end
+
+  task automatic test_port_reset();
+    set_link_delays(8, 8, 8);
+    start_up();
+    open_windows(8'hFF, 8'b1010_0101);
+
+    for (int port = 0; port < 8; port++) begin
+      for (int n = 0; n < 8; n++) begin
+        local_traffic(n, 10, 8'b1010_0101, 20, 0);
+        peer_traffic(n, 10, 8'hFF, 20);
+      end
+      core_cycles(random_range(40, 200));
+      port_reset(port);
+      drain(6000, $sformatf("port %0d reset in traffic", port));
+    end
+
+    // a reset in each cycle of a write crossing the FIFOs, both ways
+    for (int offset = 0; offset < 16; offset++) begin
+      for (int n = 0; n < 8; n++) begin
+        crossing_delay[n] = (offset + n) % 16;
+        crossing_request[n] = 1;
+      end
+      for (int n = 0; n < 8; n++)
+        wait (!crossing_request[n]);
+      drain(4000, $sformatf("port resets at offset %0d", offset));
+    end
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] scratch;
+    set_link_delays(16, 16, 16);
+    start_up();
+    open_windows(8'hFF, 8'b0011_1100);
+
+    for (int round = 0; round < 2; round++) begin
+      mixed_traffic(20, 20);
+      core_cycles(random_range(150, 400));
+      for (int port = 0; port < 8; port++)
+        local_send(port, 2, 0, 4);
+      peer_garbage_after_reset = 1;
+      core_reset(CORE_RESET_CYCLES);
+      u_host.expect_read(window_address(3, 2, 'h10), 32'h0, '1, "WIN_CTRL in the first cycle after core reset");
+      wait_link_up(1200);
+      drain(6000, "writes queued over a core reset");
+      for (int port = 0; port < 8; port++)
+        u_host.expect_read(port_register(port, 'h100), model.miss_count[port], '1,
+                           $sformatf("MISS_COUNT of port %0d after core reset", port));
+      open_windows(8'hFF, 8'b0011_1100);
+    end
+
+    // register port reset during an access, then an access in its first cycle
+    u_host.write(SCRATCH, 32'h1111_2222);
+    mixed_traffic(20, 20);
+    fork
+      u_host.write(SCRATCH, 32'h3333_4444);
+      begin
+        reg_cycles(2);
+        reg_reset();
+        u_host.read(SCRATCH, scratch);
+        if (scratch !== 32'h1111_2222 && scratch !== 32'h3333_4444)
+          model.fail($sformatf("SCRATCH reads %h after a register port reset", scratch));
+      end
+    join
+    drain(6000, "register port reset");
+    check_counters();
+  endtask
+
+  task automatic test_resets();
+    for (int port = 0; port < 8; port++)
+      local_send(port, 0, 0, 2);
+    peer_garbage_after_reset = 1;
+    start_up();
+    u_host.expect_read(ID, ID_VALUE, '1, "ID after power-up resets");
+    drain(4000, "power-up");
+    open_windows(8'hFF, 8'b1100_0011);
+
+    for (int round = 0; round < 3; round++) begin
+      set_link_delays(4 + 20 * round, 4 + 20 * round, 10);
+      mixed_traffic(16, 20);
+      core_cycles(random_range(100, 500));
+      for (int port = 0; port < 8; port++)
+        local_send(port, 0, 0, 4);
+      peer_garbage_after_reset = 1;
+      all_resets();
+      u_host.expect_read(ID, ID_VALUE, '1, "ID in the first cycle after reg_rst_n");
+      wait_link_up(1200);
+      drain(6000, $sformatf("all resets together, round %0d", round));
+      open_windows(8'hFF, 8'b1100_0011);
+    end
+    mixed_traffic(10, 20);
+    drain(6000, "after the resets");
+    check_counters();
+  endtask
+
+  task automatic link_error_case(bit late_ack);
+    mixed_traffic(12, 20);
+    core_cycles(200);
+    if (late_ack)
+      peer_late_ack = 1;
+    else
+      peer_late_start = 1;
+    wait (dut_link_error);
+    model.link_error();
+    peer_stop_sources = 1;
+    core_cycles(60);
+    check_link_status(32'h1F);
+    core_cycles(300);
+    core_reset(CORE_RESET_CYCLES);
+    peer_stop_sources = 0;
+    wait_link_up(1200);
+    check_link_status(32'h0F);
+    open_windows(8'hFF, 8'b0101_1010);
+  endtask
+
+  task automatic test_link_error();
+    set_link_delays(20, 20, 20);
+    start_up();
+    open_windows(8'hFF, 8'b0101_1010);
+
+    mixed_traffic(20, 20);
+    core_cycles(300);
+    core_reset(CORE_RESET_CYCLES);
+    wait_link_up(1200);
+    open_windows(8'hFF, 8'b0101_1010);
+    link_error_case(0);
+    link_error_case(1);
+    mixed_traffic(10, 20);
+    drain(8000, "after the link errors");
+    check_counters();
+  endtask
+
+  logic [47:0] window_probe [10] = '{
+    48'h0100_0000_1FC0, 48'h0100_0000_2000, 48'h0100_0000_5FC0, 48'h0100_0000_6000, 48'h0101_FFFF_FFC0,
+    48'h0102_0000_0000, 48'h0200_0000_0040, 48'h0300_0000_0000, 48'h02FF_0000_0000, 48'h0100_0000_0000
+  };
+
+  task automatic test_registers();
+    logic [15:0] unmapped [6];
+    start_up();
+    check_link_status(32'h0F);
+    u_host.expect_read(ID, ID_VALUE, '1, "ID");
+    u_host.write(ID, 32'h0);
+    u_host.expect_read(ID, ID_VALUE, '1, "ID after a write");
+    u_host.expect_read(TX_WRITES, 32'h0, '1, "TX_WRITES after reset");
+    u_host.expect_read(RX_WRITES, 32'h0, '1, "RX_WRITES after reset");
+    for (int k = 0; k < 3; k++) begin
+      logic [31:0] pattern;
+      pattern = k == 0 ? 32'hA5A5_5A5A : k == 1 ? 32'hFFFF_FFFF : random32();
+      u_host.write(SCRATCH | 16'(k), pattern);
+      u_host.expect_read(SCRATCH | 16'(3 - k), pattern, '1, "SCRATCH");
+    end
+
+    unmapped[0] = 16'h0014;
+    unmapped[1] = 16'h0FFC;
+    unmapped[2] = 16'h3000;
+    unmapped[3] = 16'hFFFC;
+    unmapped[4] = port_register(3, 'h10C);
+    unmapped[5] = port_register(5, 'h3FC);
+    foreach (unmapped[i]) begin
+      u_host.write(unmapped[i], 32'hFFFF_FFFF);
+      u_host.expect_read(unmapped[i], 32'h0, '1, "an unmapped address");
+    end
+    for (int offset = 0; offset <= 'h10; offset += 4) begin
+      u_host.write(window_address(5, 3, offset), 32'hFFFF_FFFF);
+      u_host.expect_read(window_address(5, 3, offset), model.register_mask(window_address(5, 3, offset)), '1,
+                         "a window register written with ones");
+      u_host.write(window_address(5, 3, offset), 32'h0);
+    end
+    for (int port = 0; port < 8; port++)
+      u_host.expect_read(port_register(port, 'h104), 32'h0000_0100, '1, $sformatf("PORT_STATUS of port %0d", port));
+
+    // overlapping, disabled and empty windows on port 0
+    u_host.write(window_address(0, 0, 'h0), 32'h0000_2000);
+    u_host.write(window_address(0, 0, 'h4), 32'h0000_0100);
+    u_host.write(window_address(0, 0, 'h8), 32'h0000_5000);
+    u_host.write(window_address(0, 0, 'hC), 32'h0000_0100);
+    u_host.write(window_address(0, 0, 'h10), 32'h0000_0011);
+    u_host.write(window_address(0, 1, 'h4), 32'h0000_0100);
+    u_host.write(window_address(0, 1, 'h8), 32'hFFFF_F000);
+    u_host.write(window_address(0, 1, 'hC), 32'h0000_0101);
+    u_host.write(window_address(0, 1, 'h10), 32'h0000_0021);
+    u_host.write(window_address(0, 2, 'h4), 32'h0000_0200);
+    u_host.write(window_address(0, 2, 'hC), 32'h0000_0200);
+    u_host.write(window_address(0, 2, 'h10), 32'h0000_0030);
+    u_host.write(window_address(0, 3, 'h4), 32'h0000_0300);
+    u_host.write(window_address(0, 3, 'hC), 32'h0000_02FF);
+    u_host.write(window_address(0, 3, 'h10), 32'h0000_0041);
+    foreach (window_probe[i])
+      local_send_address(0, window_probe[i], i % 3 == 0, 2);
+    drain(3000, "window probes");
+
+    // back-pressure, idle beats, misses and fragments on the other ports
+    open_windows(8'b1111_1110, 8'b1001_0110);
+    out_ready_percent[1] = 20;
+    out_ready_percent[4] = 50;
+    in_gap_percent[2] = 40;
+    in_gap_percent[7] = 30;
+    peer_drain_percent[2] = 25;
+    peer_drain_percent[7] = 10;
+    for (int port = 1; port < 8; port++) begin
+      local_traffic(port, 16, 8'b1001_0110, 15, 20);
+      peer_traffic(port, 16, 8'hFF, 15);
+    end
+    local_fragment(7, 4, 0);
+    local_send(7, 4, 0, 4);
+    local_fragment(7, 4, 1);
+    local_send(7, 2, 1, 1);
+    local_fragment(7, 1, 0);
+    local_fragment(7, 2, 0);
+    local_send(7, 1, 0, 3);
+    drain(12000, "back-pressure");
+    check_counters();
+    for (int port = 0; port < 8; port++)
+      u_host.expect_read(port_register(port, 'h104), 32'h0000_0100, '1, $sformatf("PORT_STATUS of port %0d", port));
+  endtask
+
+  task automatic test_start();
+    int skews [6] = '{-128, 128, -100, 0, 60, -20};
+    int start_delays [6] = '{0, 0, 150, 0, 0, 90};
+    int ack_delays [6] = '{0, 0, 0, 0, 120, 90};
+    int control_delays [6] = '{8, 8, 8, 200, 40, 120};
+    start_up();
+    for (int round = 0; round < 6; round++) begin
+      peer_release_skew = skews[round];
+      peer_start_link_delay = start_delays[round];
+      peer_ack_link_delay = ack_delays[round];
+      set_link_delays(8, control_delays[round], 8);
+      core_reset(CORE_RESET_CYCLES);
+      check_link_status(32'h00);
+      open_window(0, 1, 1);
+      for (int i = 0; i < 6; i++) begin
+        local_send(0, 1, i == 5, 4);
+        peer_send(i, 3, i == 4, 4);
+      end
+      wait_link_up(1500);
+      check_link_status(32'h0F);
+      drain(4000, $sformatf("start exchange, round %0d", round));
+    end
+    peer_release_skew = 0;
+    peer_start_link_delay = 0;
+    peer_ack_link_delay = 0;
+  endtask
+
+  task automatic test_random();
+    set_link_delays(random_range(2, 60), random_range(2, 60), random_range(2, 30));
+    start_up();
+    open_windows(8'hFF, 8'hFF);
+    for (int port = 0; port < 8; port++) begin
+      out_ready_percent[port] = random_range(30, 100);
+      in_gap_percent[port] = random_range(0, 40);
+      peer_drain_percent[port] = random_range(30, 100);
+      local_traffic(port, 60, 8'hFF, 15, 5);
+      peer_traffic(port, 60, 8'hFF, 15);
+    end
+    drain(20000, "random traffic");
+    check_counters();
+  endtask
+
+  initial begin
+    int unsigned name_hash;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    name_hash = 0;
+    for (int i = 0; i < test_name.len(); i++)
+      name_hash = name_hash * 31 + test_name[i];
+    seed_random(seed ^ name_hash);
+    $display("test %s, seed %0d", test_name, seed);
+
+    case (test_name)
+      "workload": test_workload();
+      "fence": test_fence();
+      "answers": test_answers();
+      "port_reset": test_port_reset();
+      "core_reset": test_core_reset();
+      "resets": test_resets();
+      "link_error": test_link_error();
+      "registers": test_registers();
+      "start": test_start();
+      "random": test_random();
+      default: model.fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_test();
+  end
+
+endmodule
