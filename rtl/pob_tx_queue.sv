@@ -66,16 +66,15 @@ module pob_tx_queue (
   logic         flag_in_valid;
   logic [63:0]  flag_in_header;
   logic [127:0] flag_in_data;
-  logic [63:0]  flag_header0;
-  logic [63:0]  flag_header1;
-  logic [127:0] flag_data0;
-  logic [127:0] flag_data1;
-  logic         flag_clk0;
-  logic         flag_clk1;
   logic [63:0]  flag_head_header;
   logic [127:0] flag_head_data;
-  logic         flag_write_index;
-  logic         flag_read_index;
+  logic [63:0]  flag_tail_header;
+  logic [127:0] flag_tail_data;
+  logic         flag_head_clk;
+  logic         flag_tail_clk;
+  logic         flag_head_from_tail;
+  logic         flag_head_load;
+  logic         flag_tail_load;
   logic [1:0]   flag_count;
 
   logic         flag_write;
@@ -191,45 +190,39 @@ module pob_tx_queue (
     end
   end
 
-  pob_clock_gate u_flag0_gate (
+  // the head feeds the write path directly, the tail moves up on a pop
+  assign flag_head_from_tail = flag_write && flag_count == 2'd2;
+  assign flag_head_load = flag_head_from_tail || (flag_in_valid && (flag_count == '0 || (flag_write && flag_count == 2'd1)));
+  assign flag_tail_load = flag_in_valid && (!flag_head_load || flag_head_from_tail);
+
+  pob_clock_gate u_flag_head_gate (
     .clk      (clk),
-    .enable   (flag_in_valid & ~flag_write_index),
+    .enable   (flag_head_load),
     .scan_en  (scan_en),
-    .gated_clk(flag_clk0)
+    .gated_clk(flag_head_clk)
   );
 
-  always_ff @(posedge flag_clk0) begin
-    flag_header0 <= flag_in_header;
-    flag_data0 <= flag_in_data;
+  always_ff @(posedge flag_head_clk) begin
+    flag_head_header <= flag_head_from_tail ? flag_tail_header : flag_in_header;
+    flag_head_data <= flag_head_from_tail ? flag_tail_data : flag_in_data;
   end
 
-  pob_clock_gate u_flag1_gate (
+  pob_clock_gate u_flag_tail_gate (
     .clk      (clk),
-    .enable   (flag_in_valid & flag_write_index),
+    .enable   (flag_tail_load),
     .scan_en  (scan_en),
-    .gated_clk(flag_clk1)
+    .gated_clk(flag_tail_clk)
   );
 
-  always_ff @(posedge flag_clk1) begin
-    flag_header1 <= flag_in_header;
-    flag_data1 <= flag_in_data;
+  always_ff @(posedge flag_tail_clk) begin
+    flag_tail_header <= flag_in_header;
+    flag_tail_data <= flag_in_data;
   end
-
-  assign flag_head_header = flag_read_index ? flag_header1 : flag_header0;
-  assign flag_head_data = flag_read_index ? flag_data1 : flag_data0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      flag_write_index <= 1'b0;
-      flag_read_index <= 1'b0;
       flag_count <= '0;
     end else begin
-      if (flag_in_valid) begin
-        flag_write_index <= ~flag_write_index;
-      end
-      if (flag_write) begin
-        flag_read_index <= ~flag_read_index;
-      end
       flag_count <= flag_count + {1'b0, flag_in_valid} - {1'b0, flag_write};
     end
   end
@@ -316,7 +309,7 @@ module pob_tx_queue (
         logic written;
         logic taken;
         logic returned;
-        granted = grant_any && grant_dest == d[2:0];
+        granted = slot_valid[1] && slot_dest[1] == d[2:0];
         flagged = flag_write && low_dest == d[2:0];
         written = high_write && high_addr[7:5] == d[2:0];
         taken = read_low && read_dest == d[2:0];
