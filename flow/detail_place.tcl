@@ -2,6 +2,11 @@ source flow/load.tcl
 source flow/constraints.tcl
 
 detailed_placement
+
+# setup repair against ideal clocks, then legal again
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
