@@ -53,9 +53,15 @@ $(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),$(word 1,$(LAYOUT_
 $(foreach level,$(LEVELS),$(foreach i,$(wordlist 2,99,$(shell seq 1 $(words $(LAYOUT_STAGES_$(level))))), \
 	$(eval $(call layout_stage,$(level),$(word $(i),$(LAYOUT_STAGES_$(level))),$(word $(shell expr $(i) - 1),$(LAYOUT_STAGES_$(level)))))))
 
-# timing after placement, slow corner
+# timing at the slow corner, before and after the setup repair of detailed placement
+$(BUILD)/%/7_timing.rpt: $(BUILD)/%/7_global_place.odb flow/timing.tcl flow/constraints.tcl
+	@echo "layout $* timing at global placement"
+	@LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(LAYOUT_SDC_$*) INPUT_DB=$< OUTPUT_REPORT=$@ \
+		$(LAYOUT_RUN) flow/timing.tcl > $(BUILD)/$*/7_timing.log 2>&1 \
+		|| { tail -25 $(BUILD)/$*/7_timing.log; rm -f $@; exit 1; }
+	@cat $@
 $(BUILD)/%/9_timing.rpt: $(BUILD)/%/8_detail_place.odb flow/timing.tcl flow/constraints.tcl
-	@echo "layout $* timing"
+	@echo "layout $* timing after placement"
 	@LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(LAYOUT_SDC_$*) INPUT_DB=$< OUTPUT_REPORT=$@ \
 		$(LAYOUT_RUN) flow/timing.tcl > $(BUILD)/$*/9_timing.log 2>&1 \
 		|| { tail -25 $(BUILD)/$*/9_timing.log; rm -f $@; exit 1; }
@@ -70,8 +76,8 @@ $(BUILD)/pob_port/pob_port_%.lib: $(call layout_hash,pob_port,$(BUILD)/pob_port/
 		|| { tail -25 $(BUILD)/pob_port/abstract_$*.log; rm -f $@; exit 1; }
 $(BUILD)/pob_port/pob_port.lef: $(BUILD)/pob_port/pob_port_slow.lib
 
-layout-pob_port: $(BUILD)/pob_port/9_timing.rpt $(BUILD)/pob_port/pob_port_slow.lib $(BUILD)/pob_port/pob_port_fast.lib
-layout-pob_top: $(BUILD)/pob_top/9_timing.rpt
+layout-pob_port: $(BUILD)/pob_port/7_timing.rpt $(BUILD)/pob_port/9_timing.rpt $(BUILD)/pob_port/pob_port_slow.lib $(BUILD)/pob_port/pob_port_fast.lib
+layout-pob_top: $(BUILD)/pob_top/7_timing.rpt $(BUILD)/pob_top/9_timing.rpt
 
 # the partition through placement, with its checks, for every landing
 place-ci: $(BUILD)/pob_port/8_detail_place.odb
