@@ -12,14 +12,10 @@ if {$level eq "pob_top"} {
 }
 read_def $::env(DEF)
 
-# cells and macros with the supply straps, signal pins and routing left out
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Misc/Instances/Names" visible true
-set die [[ord::get_db_block] getDieArea]
-set width [expr {$level eq "pob_top" ? 600 : 400}]
-save_image -width $width $::env(PICTURE)
+# rails and their vias hidden, so that cells, macros and straps show
+set hidden {}
+foreach layer {M1 M2 V1 V2} {
+  lappend hidden -display_option [list Layers/$layer false]
+}
+set width [expr {$level eq "pob_top" ? 480 : 460}]
+save_image -width $width {*}$hidden $::env(PICTURE)
