@@ -19,7 +19,7 @@ LAYOUT_SCRIPT_6_scan := scan
 LAYOUT_SCRIPT_7_global_place := global_place
 LAYOUT_SCRIPT_8_detail_place := detail_place
 
-.PHONY: layout layout-pob_port layout-pob_top place-ci floorplan-check floorplan-check-cases layout-pictures FORCE
+.PHONY: layout layout-pob_port layout-pob_top layout-crossing place-ci floorplan-check floorplan-check-cases layout-pictures FORCE
 layout: layout-pob_port layout-pob_top
 
 # A stage restarts only when the content of its inputs changes: each input is
@@ -78,6 +78,15 @@ $(BUILD)/pob_port/pob_port.lef: $(BUILD)/pob_port/pob_port_slow.lib
 
 layout-pob_port: $(BUILD)/pob_port/7_timing.rpt $(BUILD)/pob_port/9_timing.rpt $(BUILD)/pob_port/pob_port_slow.lib $(BUILD)/pob_port/pob_port_fast.lib
 layout-pob_top: $(BUILD)/pob_top/7_timing.rpt $(BUILD)/pob_top/9_timing.rpt
+
+# trial global route of the placed top: partition buses across the memory columns
+layout-crossing: $(BUILD)/pob_top/10_crossing.rpt
+$(BUILD)/pob_top/10_crossing.rpt: $(BUILD)/pob_top/8_detail_place.odb flow/crossing.tcl
+	@echo "layout pob_top crossing at global route"
+	@LEVEL=pob_top PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(LAYOUT_SDC_pob_top) INPUT_DB=$< OUTPUT_REPORT=$@ \
+		$(LAYOUT_RUN) flow/crossing.tcl > $(BUILD)/pob_top/10_crossing.log 2>&1 \
+		|| { tail -25 $(BUILD)/pob_top/10_crossing.log; rm -f $@; exit 1; }
+	@cat $@
 
 # the partition through placement, with its checks, for every landing
 place-ci: $(BUILD)/pob_port/8_detail_place.odb
