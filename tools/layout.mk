@@ -76,7 +76,8 @@ $(BUILD)/pob_port/pob_port_%.lib: $(call layout_hash,pob_port,$(BUILD)/pob_port/
 		|| { tail -25 $(BUILD)/pob_port/abstract_$*.log; rm -f $@; exit 1; }
 $(BUILD)/pob_port/pob_port.lef: $(BUILD)/pob_port/pob_port_slow.lib
 
-layout-pob_port: $(BUILD)/pob_port/7_timing.rpt $(BUILD)/pob_port/9_timing.rpt $(BUILD)/pob_port/pob_port_slow.lib $(BUILD)/pob_port/pob_port_fast.lib
+layout-pob_port: $(BUILD)/pob_port/7_timing.rpt $(BUILD)/pob_port/9_timing.rpt \
+	$(foreach corner,slow typical fast,$(BUILD)/pob_port/pob_port_$(corner).lib)
 layout-pob_top: $(BUILD)/pob_top/7_timing.rpt $(BUILD)/pob_top/9_timing.rpt
 
 # trial global route of the placed top: partition buses across the memory columns
