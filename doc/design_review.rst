@@ -25,7 +25,8 @@ Dibrugarh-POB interface, which adopts a fix for all four.
      - A written bit per destination, set by any write of the epoch,
        decides the release. The count serves only the peer's match,
        modulo 1,024.
-     - planned
+     - ``fence`` run (1,024 and 2,048 writes, then a flag), Murphi
+       message model planned
    * - R2
      - A write and two flags to one destination. The second flag sees no
        data in the new epoch, is released at once or fenced with count 0,
@@ -33,7 +34,7 @@ Dibrugarh-POB interface, which adopts a fix for all four.
      - high
      - Flags count as writes of their epoch at both ends and set the
        written bit, so the next flag's fence covers the earlier flag.
-     - planned
+     - ``fence`` run (two and eight flags in a row)
    * - R3
      - Flags shared the data grant. With eight ports streaming a port
        waits up to 14 cycles for a grant, four answers in four cycles need
@@ -43,7 +44,8 @@ Dibrugarh-POB interface, which adopts a fix for all four.
      - A flag lane (``tx_flag_``) that the top never back-pressures,
        answers paced at one every two cycles, flags written ahead of data,
        and eight lines of each transmit destination queue kept for flags.
-     - planned
+     - ``answers`` run, and the ``pob_fence_unit`` assertion of a flag
+       within four cycles of each answer in every run
    * - R4
      - A core reset alone cleared the outbound FIFO's write pointer and
        not its read pointer, which then saw 11 entries in an 8-entry FIFO.
@@ -53,7 +55,8 @@ Dibrugarh-POB interface, which adopts a fix for all four.
      - Either reset clears a FIFO whole on both sides. First beats are
        marked and fragments dropped. A write is counted only on its last
        beat.
-     - planned
+     - ``port_reset`` run (a reset in each cycle of a write across the
+       FIFOs), ``core_reset`` run
    * - R5
      - A core reset of one bridge while the peer runs. Credits restart at
        32 against a full peer queue, epochs restart that the peer has half
@@ -62,7 +65,7 @@ Dibrugarh-POB interface, which adopts a fix for all four.
      - The link and both bridges' core sides form one reset domain. A
        start exchange follows every core reset, and a start after the
        exchange sets a sticky link error that stops the bridge sending.
-     - planned
+     - ``core_reset`` and ``link_error`` runs
    * - R6
      - About 1,250 macro inputs need 50 ps hold at FF. A late SRAM clock
        offset of 100 ps costs about 11% of the top's cell area in hold
@@ -72,7 +75,8 @@ Dibrugarh-POB interface, which adopts a fix for all four.
        from registers beside the macro pins, and the hold-buffer area is
        budgeted by source (see Dibrugarh-POB specification, section
        Clocks).
-     - planned
+     - planned (skew schedule on the routed tree, hold-buffer area
+       script)
    * - R7
      - M5 and M7 run north to south and the macros block M1 to M4, so a
        partition's 949 core signals must cross a column on 1,531 M6 tracks
@@ -81,7 +85,8 @@ Dibrugarh-POB interface, which adopts a fix for all four.
      - The top grid takes at most 15% of M6 over the columns, macros stand
        up to 12 um apart so that M2 and M4 cross in the gaps, and
        partition core pins are on M6.
-     - planned
+     - ``make layout-crossing``, the global route count across the
+       columns
    * - R8
      - At ``FIFO_DEPTH`` 10 the pointers run 0 to 19, and the Gray code of
        19 to 0 changes three bits. A sample in mid-change reads 15 entries
@@ -90,7 +95,8 @@ Dibrugarh-POB interface, which adopts a fix for all four.
      - Pointers count modulo twice the depth in a code that changes one
        bit on every step, the wrap included (the middle section of the
        5-bit reflected Gray code for depths 9 and 10).
-     - planned
+     - pointer-code assertions in ``pob_async_fifo``, runs at depths 9
+       and 10 planned
    * - R9
      - The plan applied 5% OCV to the macros, which have only a typical
        view. Sign-off asks for 10% there, so budgets built on 5% fail its
@@ -98,7 +104,8 @@ Dibrugarh-POB interface, which adopts a fix for all four.
      - medium
      - 10% derate on both macros in every mode and corner. Budgets use
        240 ps and 196 ps clock to output.
-     - planned
+     - 10% macro derate in the constraints of both levels, sign-off
+       constraint check planned
    * - R10
      - The shipped SRAM model ORs each write into the old contents and
        starts unknown, so the first line read back mismatches the
@@ -106,13 +113,14 @@ Dibrugarh-POB interface, which adopts a fix for all four.
      - medium
      - The project's own model of both macros, with the LEF's pins, is
        used in every simulation.
-     - planned
+     - every testbench run with the project's macro models, zero-rewrite
+       check planned
    * - R11
      - The peer selects its counter by remote port, local destination and
        epoch, and the token carried no destination.
      - medium
      - The token carries port, destination, tag, epoch and count.
-     - planned
+     - ``answers`` run (fences to every destination)
    * - S1
      - Flags released at once could reach the top faster than the
        transmit SRAMs take lines, on a lane that cannot stall. Answers
@@ -122,7 +130,8 @@ Dibrugarh-POB interface, which adopts a fix for all four.
      - Flags released at once travel on the granted ``tx_`` path.
        Returned answers wait in a 64-entry queue in the top and reach the
        partitions at most one every two cycles.
-     - planned
+     - ``answers`` run, and the ``pob_tx_queue`` and ``pob_fence_unit``
+       overflow assertions in every run
    * - S2
      - A write overtakes the start message on the reordering link and is
        dropped by a peer that has not yet seen the start. A start that
@@ -132,7 +141,8 @@ Dibrugarh-POB interface, which adopts a fix for all four.
        and the acknowledge have arrived. Starts leave 256 cycles after
        reset, and the two core resets must be released within 128 cycles
        of each other.
-     - planned
+     - ``start`` run (release skews up to 128 cycles, late start and
+       acknowledge), ``link_error`` run
    * - S3
      - A FIFO reset asserted asynchronously into logic still running on
        the other clock. One unit sees the last beat taken while another
@@ -142,7 +152,7 @@ Dibrugarh-POB interface, which adopts a fix for all four.
        only through a synchronizer, and the FIFO clear is a four-state
        handshake between the two sides (see Port partition
        microarchitecture, section Reset handshake).
-     - planned
+     - ``port_reset`` and ``resets`` runs, crossing check planned
    * - S4
      - A core reset cuts off an outbound write that a running device has
        partly taken, with no indication, so the device merges it with the
@@ -150,7 +160,8 @@ Dibrugarh-POB interface, which adopts a fix for all four.
      - high
      - ``dev_out_abort``. The port side completes the write with aborted
        beats, each held until taken.
-     - planned
+     - ``core_reset`` run, with the device models checking every aborted
+       write
 
 A port takes its writes in order, so a full destination queue or a full
 tag table stalls that port. This was raised and is not a fault. Every held
