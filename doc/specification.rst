@@ -963,7 +963,8 @@ by name:
 Assertions in the RTL run in every simulation, among them the release of
 a flag within four cycles of each answer, the write of every received
 beat by edge 4 and the one-bit change of every FIFO pointer step (see
-Top-level microarchitecture, section Checks in the RTL). Still planned are
+Top-level microarchitecture, section Checks in the RTL, and Port partition
+microarchitecture, section Dual-clock FIFOs). Still planned are
 runs at ``FIFO_DEPTH`` 9 and 10, a line rewritten with zeros and read
 back from the macro model, and resets applied from a random start state.
 
