@@ -26,7 +26,7 @@ Clocks
      - north edge, centre
      - the link controller runs on the same clock
    * - ``port0_clk`` to ``port7_clk``
-     - the device port controller N
+     - device port controller N
      - 1.0 GHz
      - beside partition N
      - asynchronous to ``core_clk`` and to each other
