@@ -16,8 +16,8 @@ set partition_channel 10.8
 set sram_gap_limit 12.0
 set payload_cell fakeram_256x128
 set header_cell fakeram_256x64
-set transmit_pattern {*tx*}
-set receive_pattern {*rx*}
+set transmit_pattern {*tx_queue.*}
+set receive_pattern {*rx_queue.*}
 set macro_keepout 1.08
 
 # routing

@@ -33,3 +33,4 @@ puts "scan: $swapped flops swapped"
 global_connect
 
 write_db $::env(OUTPUT_DB)
+write_def [file rootname $::env(OUTPUT_DB)].def

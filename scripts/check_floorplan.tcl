@@ -8,8 +8,13 @@ set targets {
   pob_top {utilization 52.0 aspect 1.5 min_layer M2 max_layer M7 supply_layer M7 channel 12.0 column_m6 0.15}
 }
 set target [dict get $targets $level]
-set utilization_below 1.0
-set utilization_above 6.0
+# the figure is specified at floorplan with scan flops; after placement the
+# repair buffers may add up to six points
+set stage floorplan
+if {[info exists ::env(STAGE)]} {
+  set stage $::env(STAGE)
+}
+lassign [dict get {floorplan {0.5 0.5} placed {1.0 6.0}} $stage] utilization_below utilization_above
 set aspect_tolerance 0.1
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -83,8 +88,8 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $cell_area / $core_area}]
 set specified [dict get $target utilization]
 result [expr {$utilization >= $specified - $utilization_below && $utilization <= $specified + $utilization_above}] \
-  utilization [format "%.1f%% placed against %.1f%% at floorplan (allowed %.1f to %.1f with placement buffers)" \
-  $utilization $specified [expr {$specified - $utilization_below}] [expr {$specified + $utilization_above}]]
+  utilization [format "%.1f%% at %s against %.1f%% specified at floorplan (allowed %.1f to %.1f)" \
+  $utilization $stage $specified [expr {$specified - $utilization_below}] [expr {$specified + $utilization_above}]]
 set shape [expr {$core_height / $core_width}]
 result [expr {abs($shape - [dict get $target aspect]) <= $aspect_tolerance}] shape \
   [format "core %.2f x %.2f um, height to width %.3f" $core_width $core_height $shape]
@@ -410,7 +415,7 @@ if {[llength $chain_lengths] == 0} {
   result [expr {$chained == $scan_flops}] scan_chains "chains of $chain_lengths flops, $chained of $scan_flops scan flops"
 }
 
-puts "floorplan check $level: $passed passed, $failed failed"
+puts "floorplan check $level at $stage: $passed passed, $failed failed"
 if {$failed > 0} {
   exit 1
 }
