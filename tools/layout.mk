@@ -97,16 +97,17 @@ place-ci: $(BUILD)/pob_port/8_detail_place.odb
 LAYOUT_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_PICTURE) scripts/check_floorplan.tcl
 floorplan-check: floorplan-check-pob_port floorplan-check-pob_top
 floorplan-check-%: $(BUILD)/%/8_detail_place.odb scripts/check_floorplan.tcl
-	LEVEL=$* SETTINGS=flow/$*.tcl DEF=$(BUILD)/$*/8_detail_place.def $(LAYOUT_CHECK)
+	LEVEL=$* SETTINGS=flow/$*.tcl STAGE=floorplan DEF=$(BUILD)/$*/6_scan.def $(LAYOUT_CHECK)
+	LEVEL=$* SETTINGS=flow/$*.tcl STAGE=placed DEF=$(BUILD)/$*/8_detail_place.def $(LAYOUT_CHECK)
 
 # the same check must fail on the bad inputs of tests/cases
 floorplan-check-cases: $(BUILD)/pob_port/8_detail_place.odb $(BUILD)/pob_top/8_detail_place.odb
 	@mkdir -p $(BUILD)/cases
-	@LEVEL=pob_port SETTINGS=tests/cases/pob_port_utilization.tcl DEF=$(BUILD)/pob_port/8_detail_place.def \
+	@LEVEL=pob_port SETTINGS=tests/cases/pob_port_utilization.tcl STAGE=placed DEF=$(BUILD)/pob_port/8_detail_place.def \
 		$(LAYOUT_CHECK) > $(BUILD)/cases/utilization.log 2>&1; test $$? -ne 0
 	@grep "^FAIL settings:utilization" $(BUILD)/cases/utilization.log
 	@sed -f tests/cases/pob_top_rotated_partition.sed $(BUILD)/pob_top/8_detail_place.def > $(BUILD)/cases/rotated.def
-	@LEVEL=pob_top SETTINGS=flow/pob_top.tcl DEF=$(BUILD)/cases/rotated.def \
+	@LEVEL=pob_top SETTINGS=flow/pob_top.tcl STAGE=placed DEF=$(BUILD)/cases/rotated.def \
 		$(LAYOUT_CHECK) > $(BUILD)/cases/rotated.log 2>&1; test $$? -ne 0
 	@grep "^FAIL orientation:u_port5" $(BUILD)/cases/rotated.log
 	@echo "floorplan check cases: 2 passed, 0 failed"
