@@ -54,21 +54,21 @@ $(foreach level,$(LEVELS),$(foreach i,$(wordlist 2,99,$(shell seq 1 $(words $(LA
 	$(eval $(call layout_stage,$(level),$(word $(i),$(LAYOUT_STAGES_$(level))),$(word $(shell expr $(i) - 1),$(LAYOUT_STAGES_$(level)))))))
 
 # timing at the slow corner, before and after the setup repair of detailed placement
-$(BUILD)/%/7_timing.rpt: $(BUILD)/%/7_global_place.odb flow/timing.tcl flow/constraints.tcl
-	@echo "layout $* timing at global placement"
-	@LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(LAYOUT_SDC_$*) INPUT_DB=$< OUTPUT_REPORT=$@ \
-		$(LAYOUT_RUN) flow/timing.tcl > $(BUILD)/$*/7_timing.log 2>&1 \
-		|| { tail -25 $(BUILD)/$*/7_timing.log; rm -f $@; exit 1; }
-	@cat $@
-$(BUILD)/%/9_timing.rpt: $(BUILD)/%/8_detail_place.odb flow/timing.tcl flow/constraints.tcl
-	@echo "layout $* timing after placement"
-	@LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(LAYOUT_SDC_$*) INPUT_DB=$< OUTPUT_REPORT=$@ \
-		$(LAYOUT_RUN) flow/timing.tcl > $(BUILD)/$*/9_timing.log 2>&1 \
-		|| { tail -25 $(BUILD)/$*/9_timing.log; rm -f $@; exit 1; }
-	@cat $@
+define layout_timing
+$(BUILD)/$(1)/$(2)_timing.rpt: $(call layout_hash,$(1),$(BUILD)/$(1)/$(3).odb) $(call layout_hash,$(1),flow/timing.tcl) \
+		$(call layout_hash,$(1),flow/constraints.tcl) $(call layout_hash,$(1),$(LAYOUT_SDC_$(1))) $(call layout_common,$(1))
+	@echo "layout $(1) timing at $(3)"
+	@LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(LAYOUT_SDC_$(1)) INPUT_DB=$(BUILD)/$(1)/$(3).odb OUTPUT_REPORT=$$@ \
+		$(LAYOUT_RUN) flow/timing.tcl > $(BUILD)/$(1)/$(2)_timing.log 2>&1 \
+		|| { tail -25 $(BUILD)/$(1)/$(2)_timing.log; rm -f $$@; exit 1; }
+	@cat $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call layout_timing,$(level),7,7_global_place)))
+$(foreach level,$(LEVELS),$(eval $(call layout_timing,$(level),9,8_detail_place)))
 
 # partition views for the top, one corner a session
-$(BUILD)/pob_port/pob_port_%.lib: $(call layout_hash,pob_port,$(BUILD)/pob_port/8_detail_place.odb) flow/abstract.tcl
+$(BUILD)/pob_port/pob_port_%.lib: $(call layout_hash,pob_port,$(BUILD)/pob_port/8_detail_place.odb) \
+		$(call layout_hash,pob_port,flow/abstract.tcl) $(call layout_hash,pob_port,$(LAYOUT_SDC_pob_port))
 	@echo "layout pob_port views $*"
 	@LEVEL=pob_port PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(LAYOUT_SDC_pob_port) CORNER=$* \
 		INPUT_DB=$(BUILD)/pob_port/8_detail_place.odb \
