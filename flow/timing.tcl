@@ -48,6 +48,22 @@ foreach {unit figures} [lsort -stride 2 -index {1 0} -real $units] {
   lassign $figures worst count example
   puts $out [format "%-28s %10.1f %8d  %s" $unit $worst $count $example]
 }
+
+# threshold flavours, taps and fill left out
+set flavours [dict create R 0 L 0 SL 0]
+set counted 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]] || ![regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavour]} {
+    continue
+  }
+  dict incr flavours $flavour
+  incr counted
+}
+puts $out ""
+puts $out [format "cells %d: RVT %.1f%%, LVT %.1f%%, SLVT %.1f%%" $counted \
+  [expr {100.0 * [dict get $flavours R] / $counted}] [expr {100.0 * [dict get $flavours L] / $counted}] \
+  [expr {100.0 * [dict get $flavours SL] / $counted}]]
 close $out
 
 report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -digits 1 > [file rootname $report].paths
