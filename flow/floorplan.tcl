@@ -47,7 +47,7 @@ if {$level eq "pob_top"} {
   set payload [$db findMaster $payload_cell]
   set memory_width [expr {double([$payload getWidth]) / $dbu}]
   set stack_height [expr {4 * $partition_height + 3 * $partition_channel}]
-  set least_width [expr {2 * ($partition_width + $partition_channel + $memory_width) + 20.0}]
+  set least_width [expr {2 * ($partition_width + $partition_channel + $memory_width) + $least_spine_width}]
   if {$core_width < $least_width} {
     puts "floorplan: core widened from [format %.1f $core_width] to [format %.1f $least_width] um for the columns"
     set core_width $least_width

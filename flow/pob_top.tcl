@@ -19,6 +19,7 @@ set header_cell fakeram_256x64
 set transmit_pattern {*tx_queue.*}
 set receive_pattern {*rx_queue.*}
 set macro_keepout 1.08
+set least_spine_width 20.0
 
 # routing
 set min_routing_layer M2

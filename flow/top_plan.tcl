@@ -17,7 +17,7 @@ proc master_size {name} {
 }
 lassign [master_size $partition_cell] partition_width partition_height
 lassign [master_size $payload_cell] memory_width payload_height
-lassign [master_size $header_cell] header_width header_height
+set header_height [lindex [master_size $header_cell] 1]
 
 # partitions, north to south, with the stack centred on the core
 set stack_height [expr {4 * $partition_height + 3 * $partition_channel}]
