@@ -30,6 +30,7 @@ module pob_device
   source_write_t current;
   bit sending;
   int sent_beats;
+  realtime sent_first_at;
 
   logic [63:0] received_header;
   logic [127:0] received_data [4];
@@ -51,6 +52,11 @@ module pob_device
   always @(negedge port_rst_n)
     port_reset_fall = $realtime;
 
+  function automatic bit cut_by_reset(realtime first_at);
+    return (core_reset_fall >= 0 && core_reset_fall >= first_at - RESET_GRACE_NS) ||
+           (port_reset_fall >= 0 && port_reset_fall >= first_at - RESET_GRACE_NS);
+  endfunction
+
   always @(negedge core_rst_n)
     core_reset_fall = $realtime;
 
@@ -71,9 +77,12 @@ module pob_device
       model.fail($sformatf("dev%0d_in_ready is high while core_rst_n is low", PORT));
 
     if (in_valid && in_ready && sending) begin
+      if (sent_beats == 0)
+        sent_first_at = $realtime;
       sent_beats++;
       if (sent_beats == current.send_beats) begin
-        if (!current.stray && current.send_beats == current.beats)
+        // a reset during the write leaves a fragment, which the bridge drops
+        if (!current.stray && current.send_beats == current.beats && !cut_by_reset(sent_first_at))
           void'(model.accept_local(PORT, current.header, current.data));
         if (trace)
           $display("%0t dev%0d_in took write %0d header %h", $realtime, PORT, current.data[0][31:0], current.header);

@@ -95,6 +95,7 @@ module pob_peer
   bit fence_epoch [8][32];
   int sent_in_epoch [8][8][2];
   int delivered_in_epoch [8][8][2];
+  link_item_t transmit_queue [8][$];
   peer_write_t release_queue [$];
   int release_port [$];
   int next_port;
@@ -112,8 +113,10 @@ module pob_peer
     answer_queue.delete();
     release_queue.delete();
     release_port.delete();
-    foreach (rx_queue[d])
+    foreach (rx_queue[d]) begin
       rx_queue[d].delete();
+      transmit_queue[d].delete();
+    end
     foreach (token_held[p, d]) begin
       token_held[p][d] = 0;
       epoch[p][d] = 0;
@@ -269,6 +272,18 @@ module pob_peer
     return header;
   endfunction
 
+  // data and flags released at once wait in a transmit queue of 24 lines a destination, as in
+  // the bridge, so that a fence token can leave while its data waits for credits
+  function automatic void queue_write(peer_write_t write, logic [63:0] header);
+    link_item_t item;
+    item.kind = KIND_WRITE;
+    item.header = header;
+    item.half[0] = {write.data[1], write.data[0]};
+    item.half[1] = {write.data[3], write.data[2]};
+    transmit_queue[write.dest].push_back(item);
+    peer_sent_writes++;
+  endfunction
+
   function automatic void send_write(peer_write_t write, logic [63:0] header);
     link_item_t item;
     item.kind = KIND_WRITE;
@@ -326,12 +341,12 @@ module pob_peer
     dest = write.dest;
     header = write.header;
     if (!header[50] || (!written[port][dest] && !fence_in_flight[port][dest] && waiting[port][dest].size() == 0)) begin
-      if (credits_to_dut[dest] == 0)
+      if (transmit_queue[dest].size() >= 24)
         return 0;
       void'(peer_source[port].pop_front());
       void'(model.accept_remote(port, dest, {10'b0, 3'(port), header[50:0]}, write.data));
       header = count_write(port, dest, header);
-      send_write(write, header);
+      queue_write(write, header);
       return 1;
     end
     tag = -1;
@@ -626,10 +641,15 @@ module pob_peer
           void'(release_queue.pop_front());
           void'(release_port.pop_front());
         end
+        for (int d = 0; d < 8; d++)
+          if (transmit_queue[d].size() > 0 && credits_to_dut[d] > 0 && outbound_writes.size() < 64) begin
+            credits_to_dut[d]--;
+            push_write_out(transmit_queue[d].pop_front());
+          end
         for (int n = 0; n < 8; n++) begin
           int port;
           port = (next_port + n) % 8;
-          if (peer_source[port].size() > 0 && outbound_writes.size() < 64)
+          if (peer_source[port].size() > 0)
             if (accept_source(port)) begin
               next_port = port + 1;
               break;
@@ -737,13 +757,16 @@ module pob_peer
     peer_waiting_flags = release_queue.size();
     peer_held_tokens = 0;
     peer_queued_lines = 0;
+    link_items = 0;
     foreach (token_held[p, d]) begin
       peer_waiting_flags += waiting[p][d].size();
       peer_held_tokens += token_held[p][d];
     end
-    foreach (rx_queue[d])
+    foreach (rx_queue[d]) begin
       peer_queued_lines += rx_queue[d].size();
-    link_items = inbound.size() + outbound_writes.size() + outbound_ctl.size() + outbound_credits.size() +
+      link_items += transmit_queue[d].size();
+    end
+    link_items += inbound.size() + outbound_writes.size() + outbound_ctl.size() + outbound_credits.size() +
                  answer_queue.size() + int'(drive_second) + int'(capture_second);
   end
 

@@ -18,9 +18,14 @@ package pob_ref_model_pkg;
     realtime accepted_at;
 
     function string describe();
-      return $sformatf("%s write %0d (%s port %0d to %s device %0d, %0d beats, accepted at %0t)",
-                       flag ? "flag" : "data", id, remote ? "peer" : "local", port,
-                       remote ? "local" : "peer", dest, beats, accepted_at);
+      string kind;
+      string source;
+      string target;
+      kind = flag ? "flag" : "data";
+      source = remote ? "peer" : "local";
+      target = remote ? "local" : "peer";
+      return $sformatf("%s write %0d (%s port %0d to %s device %0d, %0d beats, accepted at %0t)", kind, id, source,
+                       port, target, dest, beats, accepted_at);
     endfunction
   endclass
 
@@ -151,6 +156,8 @@ package pob_ref_model_pkg;
       write.flag = header[50];
       write.beats = header[50] ? 1 : int'(header[49:48]) + 1;
       write.header = {10'b0, 3'(port), header[50:0]};
+      if (write.flag)
+        write.header[49:48] = 2'b00;
       for (int k = 0; k < 4; k++)
         write.data[k] = k < write.beats ? data[k] : '0;
       write.state = PENDING;

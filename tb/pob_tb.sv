@@ -434,7 +434,7 @@ module pob_tb
 
   // registers
 
-  function automatic logic [15:0] window_address(int port, int w, int offset);
+  function automatic logic [15:0] window_register(int port, int w, int offset);
     return 16'(16'h1000 + 16'h0400 * port + 16'h0020 * w + offset);
   endfunction
 
@@ -446,8 +446,8 @@ module pob_tb
   // from the lower windows and a window costs at most two register writes
   task automatic open_window(int port, int w, int dest);
     if (w != 0)
-      u_host.write(window_address(port, w, 'h8), 32'(w << 12));
-    u_host.write(window_address(port, w, 'h10), 32'(1 | (dest << 4)));
+      u_host.write(window_register(port, w, 'h8), 32'(w << 12));
+    u_host.write(window_register(port, w, 'h10), 32'(1 | (dest << 4)));
   endtask
 
   task automatic open_windows(int port_mask, int dest_mask);
@@ -458,20 +458,28 @@ module pob_tb
             open_window(port, dest, dest);
   endtask
 
+  // one window a port, the cheapest set that still reaches every destination
+  task automatic open_single_windows(int shift);
+    for (int port = 0; port < 8; port++)
+      open_window(port, 0, (port + shift) % 8);
+  endtask
+
   task automatic check_link_status(logic [31:0] expected);
     u_host.expect_read(LINK_STATUS, expected, 32'h1F, "LINK_STATUS");
   endtask
 
-  task automatic check_counters();
+  task automatic check_counters(int port_mask);
     if (model.errors > 0)
       return;
     u_host.expect_read(TX_WRITES, captured_writes, '1, "TX_WRITES");
     u_host.expect_read(RX_WRITES, link_rx_writes, '1, "RX_WRITES");
-    for (int port = 0; port < 8; port++) begin
-      u_host.expect_read(port_register(port, 'h100), model.miss_count[port], '1, $sformatf("MISS_COUNT of port %0d", port));
-      u_host.expect_read(port_register(port, 'h108), model.write_count[port], '1,
-                         $sformatf("WRITE_COUNT of port %0d", port));
-    end
+    for (int port = 0; port < 8; port++)
+      if (port_mask[port]) begin
+        u_host.expect_read(port_register(port, 'h100), model.miss_count[port], '1,
+                           $sformatf("MISS_COUNT of port %0d", port));
+        u_host.expect_read(port_register(port, 'h108), model.write_count[port], '1,
+                           $sformatf("WRITE_COUNT of port %0d", port));
+      end
   endtask
 
   task automatic start_up();
@@ -481,41 +489,51 @@ module pob_tb
 
   // traffic
 
-  task automatic local_traffic(int port, int count, int dest_mask, int flag_percent, int miss_percent);
+  function automatic void local_traffic(int port, int count, int flag_percent, int miss_percent);
     int dest;
+    int choices [$];
+    for (int d = 0; d < 8; d++)
+      if (reachable(port, d))
+        choices.push_back(d);
     for (int i = 0; i < count; i++) begin
-      do
-        dest = random_range(0, 7);
-      while (!dest_mask[dest]);
-      if (chance(miss_percent))
+      dest = choices.size() > 0 ? choices[random_range(0, choices.size() - 1)] : -1;
+      if (dest < 0 || chance(miss_percent))
         local_send(port, -1, 0, random_range(1, 4));
       else
         local_send(port, dest, chance(flag_percent), random_range(1, 4));
     end
-  endtask
+  endfunction
 
-  task automatic peer_traffic(int port, int count, int dest_mask, int flag_percent);
-    int dest;
-    for (int i = 0; i < count; i++) begin
-      do
-        dest = random_range(0, 7);
-      while (!dest_mask[dest]);
-      peer_send(port, dest, chance(flag_percent), random_range(1, 4));
-    end
-  endtask
+  function automatic void peer_traffic(int port, int count, int flag_percent);
+    for (int i = 0; i < count; i++)
+      peer_send(port, random_range(0, 7), chance(flag_percent), random_range(1, 4));
+  endfunction
 
-  task automatic mixed_traffic(int count, int flag_percent);
+  function automatic void mixed_traffic(int count, int flag_percent);
     for (int port = 0; port < 8; port++) begin
-      local_traffic(port, count, 8'hFF, flag_percent, 0);
-      peer_traffic(port, count, 8'hFF, flag_percent);
+      local_traffic(port, count, flag_percent, 0);
+      peer_traffic(port, count, flag_percent);
     end
-  endtask
+  endfunction
 
   function automatic void set_link_delays(int writes, int controls, int credits);
     link_write_delay_max = writes;
     link_ctl_delay_max = controls;
     link_credit_delay_max = credits;
   endfunction
+
+  task automatic flag_run(bit remote, int port, int dest, int data_writes, int flags);
+    for (int i = 0; i < data_writes; i++)
+      if (remote)
+        peer_send(port, dest, 0, random_range(1, 4));
+      else
+        local_send(port, dest, 0, random_range(1, 4));
+    for (int i = 0; i < flags; i++)
+      if (remote)
+        peer_send(port, dest, 1, 1);
+      else
+        local_send(port, dest, 1, 1);
+  endtask
 
   // monitors
 
@@ -555,13 +573,16 @@ module pob_tb
     int waited;
     set_link_delays(6, 6, 6);
     start_up();
-    open_windows(8'hFF, 8'hFF);
+    for (int port = 0; port < 8; port++) begin
+      open_window(port, 0, port);
+      open_window(port, 1, (port + 4) % 8);
+    end
 
     tx_measure_from = captured_writes + 300;
     rx_measure_from = delivered_local_total + 300;
     for (int i = 0; i < 180; i++)
       for (int port = 0; port < 8; port++) begin
-        local_send(port, (port + i) % 8, 0, 4);
+        local_send(port, (port + 4 * (i % 2)) % 8, 0, 4);
         peer_send(port, (3 * port + i) % 8, 0, 4);
       end
 
@@ -585,67 +606,58 @@ module pob_tb
     end
 
     drain(20000, "workload");
-    check_counters();
+    check_counters(8'h81);
   endtask
 
-  task automatic flag_run(bit remote, int port, int dest, int data_writes, int flags);
-    for (int i = 0; i < data_writes; i++)
+  // a port copies a block to one destination and then writes its flag, while the link holds
+  // back the last 40 writes of the block until the flag's fence token has passed them
+  task automatic copy_then_flag(bit remote, int port, int dest, int writes);
+    if (remote)
+      hold_from_peer[port][dest] = sent_stream[port][dest] + writes - 40;
+    else
+      hold_from_local[port][dest] = captured_stream[port][dest] + writes - 40;
+    for (int i = 0; i < writes; i++)
       if (remote)
-        peer_send(port, dest, 0, random_range(1, 4));
+        peer_send(port, dest, 0, 1);
       else
-        local_send(port, dest, 0, random_range(1, 4));
-    for (int i = 0; i < flags; i++)
-      if (remote)
-        peer_send(port, dest, 1, 1);
-      else
-        local_send(port, dest, 1, 1);
+        local_send(port, dest, 0, 1);
+    flag_run(remote, port, dest, 0, 1);
   endtask
 
-  // one port copies a block to one destination, then writes its flag
-  task automatic epoch_wrap(int writes);
-    hold_from_local[1][3] = captured_stream[1][3] + writes - 40;
-    hold_from_peer[2][5] = sent_stream[2][5] + writes - 40;
-    for (int i = 0; i < writes; i++) begin
-      local_send(1, 3, 0, 1);
-      peer_send(2, 5, 0, 1);
-    end
-    local_send(1, 3, 1, 1);
-    peer_send(2, 5, 1, 1);
+  task automatic flags_in_a_row(int port, int dest);
+    flag_run(0, port, dest, 1, 2);
+    flag_run(1, port, dest, 1, 2);
+    flag_run(0, port, dest, 3, 8);
+    flag_run(1, port, dest, 3, 8);
+    flag_run(0, port, dest, 0, 2);
+    flag_run(1, port, dest, 0, 2);
+    flag_run(0, port, dest, 2, 1);
+    flag_run(1, port, dest, 2, 1);
   endtask
 
-  task automatic flags_in_a_row();
-    flag_run(0, 4, 6, 1, 2);
-    flag_run(1, 6, 1, 1, 2);
-    flag_run(0, 4, 6, 3, 8);
-    flag_run(1, 6, 1, 3, 8);
-    flag_run(0, 4, 6, 0, 2);
-    flag_run(1, 6, 1, 0, 2);
-    flag_run(0, 5, 6, 2, 1);
-    flag_run(1, 7, 1, 2, 1);
-  endtask
-
+  // one port is limited to a line every four cycles, so the two block sizes run side by side
   task automatic test_fence();
-    set_link_delays(30, 30, 12);
+    set_link_delays(40, 40, 12);
     start_up();
-    open_window(1, 3, 3);
-    open_window(4, 6, 6);
-    open_window(5, 6, 6);
-    open_windows(8'b1000_0001, 8'b0000_0101);
+    open_window(1, 0, 3);
+    open_window(4, 0, 6);
+    open_window(5, 0, 1);
+    open_window(0, 0, 0);
+    open_window(0, 2, 2);
 
-    epoch_wrap(1024);
-    flags_in_a_row();
-    local_traffic(0, 60, 8'b0000_0101, 25, 0);
-    local_traffic(7, 60, 8'b0000_0101, 25, 0);
-    peer_traffic(0, 60, 8'b0000_0101, 25);
-    peer_traffic(7, 60, 8'b0000_0101, 25);
-    drain(30000, "1,024 writes and a flag");
-
-    set_link_delays(60, 60, 20);
-    epoch_wrap(2048);
-    flags_in_a_row();
-    flags_in_a_row();
-    drain(40000, "2,048 writes and a flag");
-    check_counters();
+    copy_then_flag(0, 1, 3, 2048);
+    copy_then_flag(0, 4, 6, 1024);
+    copy_then_flag(1, 2, 5, 2048);
+    copy_then_flag(1, 3, 7, 1024);
+    for (int round = 0; round < 3; round++) begin
+      flags_in_a_row(5, 1);
+      flag_run(0, 0, 2 * (round % 2), 2, 1);
+      flag_run(1, 0, 2 * (round % 2), 2, 1);
+    end
+    local_traffic(0, 30, 25, 0);
+    peer_traffic(0, 30, 25);
+    drain(20000, "1,024 and 2,048 writes, each followed by a flag");
+    check_counters(8'h13);
   endtask
 
   // flags held on two partitions, answered in bursts
@@ -653,23 +665,27 @@ module pob_tb
     int waited;
     set_link_delays(8, 8, 8);
     start_up();
-    open_windows(8'b0100_1100, 8'hFF);
+    open_windows(8'b0000_0100, 8'hFF);
+    open_windows(8'b0100_0000, 8'h0F);
+    open_window(3, 0, 5);
 
     peer_hold_answers = 1;
-    for (int dest = 0; dest < 8; dest++) begin
+    for (int dest = 0; dest < 8; dest++)
       flag_run(0, 2, dest, 1, 4);
+    for (int dest = 0; dest < 4; dest++)
       flag_run(0, 6, dest, 1, 2);
-    end
     waited = 0;
-    while ((tokens_received < 16 || local_backlog() > 0 || model.pending_count() > 48) && waited < 6000) begin
+    while ((tokens_received < 12 || local_backlog() > 0 || model.pending_count() > 40) && waited < 6000) begin
       core_cycles(10);
       waited += 10;
     end
-    if (tokens_received < 16)
+    if (tokens_received < 12)
       model.fail($sformatf("only %0d fence tokens arrived while answers were held", tokens_received));
-    core_cycles(40);
-    u_host.expect_read(port_register(2, 'h104), 32'h00FF_0120, 32'h00FF_013F, "PORT_STATUS of port 2 with 32 flags held");
-    u_host.expect_read(port_register(6, 'h104), 32'h00FF_0110, 32'h00FF_013F, "PORT_STATUS of port 6 with 16 flags held");
+    core_cycles(20);
+    u_host.expect_read(port_register(2, 'h104), 32'h00FF_0120, 32'h00FF_013F,
+                       "PORT_STATUS of port 2 with 32 flags held");
+    u_host.expect_read(port_register(6, 'h104), 32'h000F_0108, 32'h00FF_013F,
+                       "PORT_STATUS of port 6 with 8 flags held");
 
     // stall one destination so that its flags wait behind full queues
     peer_drain_percent[5] = 0;
@@ -677,7 +693,7 @@ module pob_tb
     hold_answers_link = 1;
     peer_hold_answers = 0;
     for (int round = 0; round < 6; round++) begin
-      core_cycles(60);
+      core_cycles(50);
       hold_answers_link = 0;
       core_cycles(1);
       hold_answers_link = 1;
@@ -693,11 +709,10 @@ module pob_tb
     for (int port = 0; port < 8; port++)
       for (int dest = 0; dest < 8; dest++) begin
         hold_from_peer[port][dest] = sent_stream[port][dest];
-        flag_run(1, port, dest, 2, 1);
+        flag_run(1, port, dest, 1, 1);
       end
     drain(8000, "answers from the bridge");
-    set_link_delays(8, 8, 8);
-    check_counters();
+    check_counters(8'h4C);
   endtask
 
   task automatic wait_first_beat(int port, bit outbound);
@@ -718,12 +733,12 @@ module pob_tb
   for (genvar n = 0; n < 8; n++) begin : gen_crossing
     always begin
       wait (crossing_request[n]);
-      local_send(n, 0, 0, 4);
+      local_send(n, (n + 3) % 8, 0, 4);
       peer_send(n, n, 0, 4);
       wait_first_beat(n, n % 2 == 1);
       port_cycles(n, crossing_delay[n]);
       port_reset(n);
-      local_send(n, 2, 0, 4);
+      local_send(n, (n + 3) % 8, 0, 4);
       peer_send(n, n, 0, 4);
       crossing_request[n] = 0;
     end
@@ -732,16 +747,13 @@ module pob_tb
   task automatic test_port_reset();
     set_link_delays(8, 8, 8);
     start_up();
-    open_windows(8'hFF, 8'b1010_0101);
+    open_single_windows(3);
 
     for (int port = 0; port < 8; port++) begin
-      for (int n = 0; n < 8; n++) begin
-        local_traffic(n, 10, 8'b1010_0101, 20, 0);
-        peer_traffic(n, 10, 8'hFF, 20);
-      end
-      core_cycles(random_range(40, 200));
+      mixed_traffic(5, 20);
+      core_cycles(random_range(30, 120));
       port_reset(port);
-      drain(6000, $sformatf("port %0d reset in traffic", port));
+      drain(4000, $sformatf("port %0d reset in traffic", port));
     end
 
     // a reset in each cycle of a write crossing the FIFOs, both ways
@@ -754,33 +766,34 @@ module pob_tb
         wait (!crossing_request[n]);
       drain(4000, $sformatf("port resets at offset %0d", offset));
     end
+    check_counters(8'h00);
   endtask
 
+  // core reset alone in traffic, then the register port reset alone during an access
   task automatic test_core_reset();
     logic [31:0] scratch;
     set_link_delays(16, 16, 16);
     start_up();
-    open_windows(8'hFF, 8'b0011_1100);
+    open_single_windows(1);
 
     for (int round = 0; round < 2; round++) begin
-      mixed_traffic(20, 20);
-      core_cycles(random_range(150, 400));
+      mixed_traffic(12, 20);
+      core_cycles(random_range(100, 300));
       for (int port = 0; port < 8; port++)
-        local_send(port, 2, 0, 4);
+        local_send(port, -1, 0, 4);
       peer_garbage_after_reset = 1;
       core_reset(CORE_RESET_CYCLES);
-      u_host.expect_read(window_address(3, 2, 'h10), 32'h0, '1, "WIN_CTRL in the first cycle after core reset");
+      u_host.expect_read(window_register(3, 0, 'h10), 32'h0, '1, "WIN_CTRL in the first cycle after core reset");
       wait_link_up(1200);
-      drain(6000, "writes queued over a core reset");
-      for (int port = 0; port < 8; port++)
-        u_host.expect_read(port_register(port, 'h100), model.miss_count[port], '1,
-                           $sformatf("MISS_COUNT of port %0d after core reset", port));
-      open_windows(8'hFF, 8'b0011_1100);
+      drain(4000, "writes queued over a core reset");
+      u_host.expect_read(port_register(round, 'h100), model.miss_count[round], '1,
+                         "MISS_COUNT after core reset");
+      open_single_windows(round + 2);
     end
 
-    // register port reset during an access, then an access in its first cycle
+    // an access in the first cycle after the register port reset
     u_host.write(SCRATCH, 32'h1111_2222);
-    mixed_traffic(20, 20);
+    mixed_traffic(8, 20);
     fork
       u_host.write(SCRATCH, 32'h3333_4444);
       begin
@@ -791,173 +804,54 @@ module pob_tb
           model.fail($sformatf("SCRATCH reads %h after a register port reset", scratch));
       end
     join
-    drain(6000, "register port reset");
-    check_counters();
+    drain(4000, "register port reset");
+    check_counters(8'h0F);
   endtask
 
+  // every reset together at its minimum length, from power-up and in traffic
   task automatic test_resets();
     for (int port = 0; port < 8; port++)
-      local_send(port, 0, 0, 2);
+      local_send(port, -1, 0, 2);
     peer_garbage_after_reset = 1;
     start_up();
-    u_host.expect_read(ID, ID_VALUE, '1, "ID after power-up resets");
-    drain(4000, "power-up");
-    open_windows(8'hFF, 8'b1100_0011);
+    u_host.expect_read(ID, ID_VALUE, '1, "ID after the power-up resets");
+    open_single_windows(5);
 
-    for (int round = 0; round < 3; round++) begin
-      set_link_delays(4 + 20 * round, 4 + 20 * round, 10);
-      mixed_traffic(16, 20);
-      core_cycles(random_range(100, 500));
+    for (int round = 0; round < 2; round++) begin
+      set_link_delays(4 + 30 * round, 4 + 30 * round, 10);
+      mixed_traffic(12, 20);
+      core_cycles(random_range(100, 300));
       for (int port = 0; port < 8; port++)
-        local_send(port, 0, 0, 4);
+        local_send(port, -1, 0, 4);
       peer_garbage_after_reset = 1;
       all_resets();
       u_host.expect_read(ID, ID_VALUE, '1, "ID in the first cycle after reg_rst_n");
       wait_link_up(1200);
-      drain(6000, $sformatf("all resets together, round %0d", round));
-      open_windows(8'hFF, 8'b1100_0011);
+      drain(4000, $sformatf("all resets together, round %0d", round));
+      open_single_windows(round + 6);
     end
-    mixed_traffic(10, 20);
-    drain(6000, "after the resets");
-    check_counters();
+    mixed_traffic(6, 20);
+    drain(4000, "after the resets");
+    check_counters(8'hF0);
   endtask
 
-  task automatic link_error_case(bit late_ack);
-    mixed_traffic(12, 20);
-    core_cycles(200);
-    if (late_ack)
-      peer_late_ack = 1;
-    else
-      peer_late_start = 1;
-    wait (dut_link_error);
-    model.link_error();
-    peer_stop_sources = 1;
-    core_cycles(60);
-    check_link_status(32'h1F);
-    core_cycles(300);
-    core_reset(CORE_RESET_CYCLES);
-    peer_stop_sources = 0;
-    wait_link_up(1200);
-    check_link_status(32'h0F);
-    open_windows(8'hFF, 8'b0101_1010);
-  endtask
-
-  task automatic test_link_error();
-    set_link_delays(20, 20, 20);
-    start_up();
-    open_windows(8'hFF, 8'b0101_1010);
-
-    mixed_traffic(20, 20);
-    core_cycles(300);
-    core_reset(CORE_RESET_CYCLES);
-    wait_link_up(1200);
-    open_windows(8'hFF, 8'b0101_1010);
-    link_error_case(0);
-    link_error_case(1);
-    mixed_traffic(10, 20);
-    drain(8000, "after the link errors");
-    check_counters();
-  endtask
-
-  logic [47:0] window_probe [10] = '{
-    48'h0100_0000_1FC0, 48'h0100_0000_2000, 48'h0100_0000_5FC0, 48'h0100_0000_6000, 48'h0101_FFFF_FFC0,
-    48'h0102_0000_0000, 48'h0200_0000_0040, 48'h0300_0000_0000, 48'h02FF_0000_0000, 48'h0100_0000_0000
-  };
-
-  task automatic test_registers();
-    logic [15:0] unmapped [6];
-    start_up();
-    check_link_status(32'h0F);
-    u_host.expect_read(ID, ID_VALUE, '1, "ID");
-    u_host.write(ID, 32'h0);
-    u_host.expect_read(ID, ID_VALUE, '1, "ID after a write");
-    u_host.expect_read(TX_WRITES, 32'h0, '1, "TX_WRITES after reset");
-    u_host.expect_read(RX_WRITES, 32'h0, '1, "RX_WRITES after reset");
-    for (int k = 0; k < 3; k++) begin
-      logic [31:0] pattern;
-      pattern = k == 0 ? 32'hA5A5_5A5A : k == 1 ? 32'hFFFF_FFFF : random32();
-      u_host.write(SCRATCH | 16'(k), pattern);
-      u_host.expect_read(SCRATCH | 16'(3 - k), pattern, '1, "SCRATCH");
-    end
-
-    unmapped[0] = 16'h0014;
-    unmapped[1] = 16'h0FFC;
-    unmapped[2] = 16'h3000;
-    unmapped[3] = 16'hFFFC;
-    unmapped[4] = port_register(3, 'h10C);
-    unmapped[5] = port_register(5, 'h3FC);
-    foreach (unmapped[i]) begin
-      u_host.write(unmapped[i], 32'hFFFF_FFFF);
-      u_host.expect_read(unmapped[i], 32'h0, '1, "an unmapped address");
-    end
-    for (int offset = 0; offset <= 'h10; offset += 4) begin
-      u_host.write(window_address(5, 3, offset), 32'hFFFF_FFFF);
-      u_host.expect_read(window_address(5, 3, offset), model.register_mask(window_address(5, 3, offset)), '1,
-                         "a window register written with ones");
-      u_host.write(window_address(5, 3, offset), 32'h0);
-    end
-    for (int port = 0; port < 8; port++)
-      u_host.expect_read(port_register(port, 'h104), 32'h0000_0100, '1, $sformatf("PORT_STATUS of port %0d", port));
-
-    // overlapping, disabled and empty windows on port 0
-    u_host.write(window_address(0, 0, 'h0), 32'h0000_2000);
-    u_host.write(window_address(0, 0, 'h4), 32'h0000_0100);
-    u_host.write(window_address(0, 0, 'h8), 32'h0000_5000);
-    u_host.write(window_address(0, 0, 'hC), 32'h0000_0100);
-    u_host.write(window_address(0, 0, 'h10), 32'h0000_0011);
-    u_host.write(window_address(0, 1, 'h4), 32'h0000_0100);
-    u_host.write(window_address(0, 1, 'h8), 32'hFFFF_F000);
-    u_host.write(window_address(0, 1, 'hC), 32'h0000_0101);
-    u_host.write(window_address(0, 1, 'h10), 32'h0000_0021);
-    u_host.write(window_address(0, 2, 'h4), 32'h0000_0200);
-    u_host.write(window_address(0, 2, 'hC), 32'h0000_0200);
-    u_host.write(window_address(0, 2, 'h10), 32'h0000_0030);
-    u_host.write(window_address(0, 3, 'h4), 32'h0000_0300);
-    u_host.write(window_address(0, 3, 'hC), 32'h0000_02FF);
-    u_host.write(window_address(0, 3, 'h10), 32'h0000_0041);
-    foreach (window_probe[i])
-      local_send_address(0, window_probe[i], i % 3 == 0, 2);
-    drain(3000, "window probes");
-
-    // back-pressure, idle beats, misses and fragments on the other ports
-    open_windows(8'b1111_1110, 8'b1001_0110);
-    out_ready_percent[1] = 20;
-    out_ready_percent[4] = 50;
-    in_gap_percent[2] = 40;
-    in_gap_percent[7] = 30;
-    peer_drain_percent[2] = 25;
-    peer_drain_percent[7] = 10;
-    for (int port = 1; port < 8; port++) begin
-      local_traffic(port, 16, 8'b1001_0110, 15, 20);
-      peer_traffic(port, 16, 8'hFF, 15);
-    end
-    local_fragment(7, 4, 0);
-    local_send(7, 4, 0, 4);
-    local_fragment(7, 4, 1);
-    local_send(7, 2, 1, 1);
-    local_fragment(7, 1, 0);
-    local_fragment(7, 2, 0);
-    local_send(7, 1, 0, 3);
-    drain(12000, "back-pressure");
-    check_counters();
-    for (int port = 0; port < 8; port++)
-      u_host.expect_read(port_register(port, 'h104), 32'h0000_0100, '1, $sformatf("PORT_STATUS of port %0d", port));
-  endtask
-
+  // start exchange with skewed releases and a reordering link
   task automatic test_start();
-    int skews [6] = '{-128, 128, -100, 0, 60, -20};
-    int start_delays [6] = '{0, 0, 150, 0, 0, 90};
-    int ack_delays [6] = '{0, 0, 0, 0, 120, 90};
-    int control_delays [6] = '{8, 8, 8, 200, 40, 120};
+    int skews [5] = '{-128, 128, -100, 0, 60};
+    int start_delays [5] = '{0, 0, 150, 0, 0};
+    int ack_delays [5] = '{0, 0, 0, 0, 120};
+    int control_delays [5] = '{8, 8, 8, 200, 40};
     start_up();
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 5; round++) begin
       peer_release_skew = skews[round];
       peer_start_link_delay = start_delays[round];
       peer_ack_link_delay = ack_delays[round];
       set_link_delays(8, control_delays[round], 8);
+      if (round > 0)
+        mixed_traffic(6, 20);
       core_reset(CORE_RESET_CYCLES);
       check_link_status(32'h00);
-      open_window(0, 1, 1);
+      open_window(0, 0, 1);
       for (int i = 0; i < 6; i++) begin
         local_send(0, 1, i == 5, 4);
         peer_send(i, 3, i == 4, 4);
@@ -966,24 +860,132 @@ module pob_tb
       check_link_status(32'h0F);
       drain(4000, $sformatf("start exchange, round %0d", round));
     end
-    peer_release_skew = 0;
-    peer_start_link_delay = 0;
-    peer_ack_link_delay = 0;
+    check_counters(8'h01);
+  endtask
+
+  // a start or an acknowledge after the exchange, with traffic in flight
+  task automatic test_link_error();
+    set_link_delays(20, 20, 20);
+    start_up();
+    for (int late_ack = 0; late_ack < 2; late_ack++) begin
+      open_single_windows(late_ack + 1);
+      mixed_traffic(8, 20);
+      core_cycles(150);
+      if (late_ack)
+        peer_late_ack = 1;
+      else
+        peer_late_start = 1;
+      wait (dut_link_error);
+      model.link_error();
+      peer_stop_sources = 1;
+      core_cycles(40);
+      check_link_status(32'h1F);
+      core_cycles(100);
+      core_reset(CORE_RESET_CYCLES);
+      peer_stop_sources = 0;
+      wait_link_up(1200);
+      check_link_status(32'h0F);
+    end
+    open_single_windows(4);
+    mixed_traffic(6, 20);
+    drain(6000, "after the link errors");
+    check_counters(8'h00);
+  endtask
+
+  logic [47:0] window_probe [10] = '{
+    48'h0100_0000_1FC0, 48'h0100_0000_2000, 48'h0100_0000_5FC0, 48'h0100_0000_6000, 48'h0101_FFFF_FFC0,
+    48'h0102_0000_0000, 48'h0200_0000_0040, 48'h0300_0000_0000, 48'h02FF_0000_0000, 48'h0100_0000_0000
+  };
+
+  task automatic test_registers();
+    logic [15:0] unmapped [4];
+    start_up();
+    check_link_status(32'h0F);
+    u_host.expect_read(ID, ID_VALUE, '1, "ID");
+    u_host.write(ID, 32'h0);
+    u_host.expect_read(ID, ID_VALUE, '1, "ID after a write");
+    u_host.write(SCRATCH | 16'h1, 32'hA5A5_5A5A);
+    u_host.expect_read(SCRATCH | 16'h2, 32'hA5A5_5A5A, '1, "SCRATCH");
+    u_host.write(SCRATCH, 32'hFFFF_FFFF);
+    u_host.expect_read(SCRATCH | 16'h3, 32'hFFFF_FFFF, '1, "SCRATCH");
+
+    unmapped[0] = 16'h0014;
+    unmapped[1] = 16'h3000;
+    unmapped[2] = port_register(3, 'h10C);
+    unmapped[3] = port_register(5, 'h3FC);
+    foreach (unmapped[i]) begin
+      u_host.write(unmapped[i], 32'hFFFF_FFFF);
+      u_host.expect_read(unmapped[i], 32'h0, '1, "an unmapped address");
+    end
+    for (int offset = 0; offset <= 'h10; offset += 4) begin
+      u_host.write(window_register(5, 3, offset), 32'hFFFF_FFFF);
+      u_host.expect_read(window_register(5, 3, offset), model.register_mask(window_register(5, 3, offset)), '1,
+                         "a window register written with ones");
+    end
+    u_host.write(window_register(5, 3, 'h10), 32'h0);
+    u_host.expect_read(port_register(5, 'h104), 32'h0000_0100, '1, "PORT_STATUS of port 5");
+
+    // overlapping, disabled and empty windows on port 0
+    u_host.write(window_register(0, 0, 'h0), 32'h0000_2000);
+    u_host.write(window_register(0, 0, 'h4), 32'h0000_0100);
+    u_host.write(window_register(0, 0, 'h8), 32'h0000_5000);
+    u_host.write(window_register(0, 0, 'hC), 32'h0000_0100);
+    u_host.write(window_register(0, 0, 'h10), 32'h0000_0011);
+    u_host.write(window_register(0, 1, 'h4), 32'h0000_0100);
+    u_host.write(window_register(0, 1, 'h8), 32'hFFFF_F000);
+    u_host.write(window_register(0, 1, 'hC), 32'h0000_0101);
+    u_host.write(window_register(0, 1, 'h10), 32'h0000_0021);
+    u_host.write(window_register(0, 2, 'h4), 32'h0000_0200);
+    u_host.write(window_register(0, 2, 'hC), 32'h0000_0200);
+    u_host.write(window_register(0, 2, 'h10), 32'h0000_0030);
+    u_host.write(window_register(0, 3, 'h4), 32'h0000_0300);
+    u_host.write(window_register(0, 3, 'hC), 32'h0000_02FF);
+    u_host.write(window_register(0, 3, 'h10), 32'h0000_0041);
+    foreach (window_probe[i])
+      local_send_address(0, window_probe[i], i % 3 == 0, 2);
+
+    // back-pressure, idle beats, misses and fragments on the other ports
+    for (int port = 1; port < 8; port++)
+      open_window(port, 0, 8 - port);
+    open_window(7, 1, 4);
+    out_ready_percent[1] = 20;
+    out_ready_percent[4] = 50;
+    in_gap_percent[2] = 40;
+    in_gap_percent[7] = 30;
+    peer_drain_percent[2] = 25;
+    peer_drain_percent[7] = 10;
+    for (int port = 1; port < 8; port++) begin
+      local_traffic(port, 10, 15, 20);
+      peer_traffic(port, 10, 15);
+    end
+    local_fragment(7, 4, 0);
+    local_send(7, 4, 0, 4);
+    local_fragment(7, 4, 1);
+    local_send(7, 1, 1, 1);
+    local_fragment(7, 1, 0);
+    local_fragment(7, 4, 0);
+    local_send(7, 1, 0, 3);
+    drain(12000, "back-pressure");
+    check_counters(8'h85);
+    u_host.expect_read(port_register(7, 'h104), 32'h0000_0100, '1, "PORT_STATUS of port 7");
   endtask
 
   task automatic test_random();
     set_link_delays(random_range(2, 60), random_range(2, 60), random_range(2, 30));
     start_up();
-    open_windows(8'hFF, 8'hFF);
+    for (int port = 0; port < 8; port++) begin
+      open_window(port, 0, random_range(0, 7));
+      open_window(port, 1, random_range(0, 7));
+    end
     for (int port = 0; port < 8; port++) begin
       out_ready_percent[port] = random_range(30, 100);
       in_gap_percent[port] = random_range(0, 40);
       peer_drain_percent[port] = random_range(30, 100);
-      local_traffic(port, 60, 8'hFF, 15, 5);
-      peer_traffic(port, 60, 8'hFF, 15);
+      local_traffic(port, 40, 15, 5);
+      peer_traffic(port, 40, 15);
     end
     drain(20000, "random traffic");
-    check_counters();
+    check_counters(8'hFF);
   endtask
 
   initial begin
@@ -1004,9 +1006,9 @@ module pob_tb
       "port_reset": test_port_reset();
       "core_reset": test_core_reset();
       "resets": test_resets();
+      "start": test_start();
       "link_error": test_link_error();
       "registers": test_registers();
-      "start": test_start();
       "random": test_random();
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase

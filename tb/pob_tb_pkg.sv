@@ -124,22 +124,36 @@ package pob_tb_pkg;
     data[0][31:0] = id;
   endfunction
 
-  function automatic logic [47:0] window_address(int dest);
-    return {33'h0, 3'(dest), 6'(random32()), 6'h0};
+  // an address on the lowest page that the port's windows map to dest
+  function automatic logic [47:0] window_address(int port, int dest);
+    for (int page = 0; page < 8; page++)
+      if (model.route(port, 48'(page) << 12) == dest)
+        return {33'h0, 3'(page), 6'(random32()), 6'h0};
+    model.fail($sformatf("bench error: port %0d has no window to destination %0d", port, dest));
+    return miss_address();
   endfunction
 
   function automatic logic [47:0] miss_address();
     return {16'h0F00, 20'(random32()), 12'h0};
   endfunction
 
-  // local device N sends a write to window dest
+  function automatic bit reachable(int port, int dest);
+    for (int page = 0; page < 8; page++)
+      if (model.route(port, 48'(page) << 12) == dest)
+        return 1;
+    return 0;
+  endfunction
+
+  // local device N sends a write to destination dest, or to no window if dest is negative
   function automatic void local_send(int port, int dest, bit flag, int beats);
     source_write_t write;
     int unsigned id;
     id = model.new_id();
     if (flag)
+      beats = random_range(1, 4);
+    write.header = {13'b0, flag, 2'(beats - 1), dest < 0 ? miss_address() : window_address(port, dest)};
+    if (flag)
       beats = 1;
-    write.header = {13'b0, flag, 2'(beats - 1), dest < 0 ? miss_address() : window_address(dest)};
     make_beats(id, beats, write.data);
     write.beats = beats;
     write.send_beats = beats;
@@ -162,7 +176,7 @@ package pob_tb_pkg;
   // a write cut short, or a beat that continues nothing
   function automatic void local_fragment(int port, int dest, bit stray);
     source_write_t write;
-    write.header = {13'b0, 1'b0, 2'd3, window_address(dest)};
+    write.header = {13'b0, 1'b0, 2'd3, window_address(port, dest)};
     make_beats(model.new_id(), 4, write.data);
     write.beats = 4;
     write.send_beats = stray ? 1 : random_range(1, 3);
