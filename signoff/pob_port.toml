@@ -1,10 +1,14 @@
 include = "signoff/pob_port.limits.toml"
 design = "designs/pob_port.json"
 
+# the layout's latest database, as DEF
+[vars]
+layout = "build/pob_port/8_detail_place.def"
+
 [files]
 synth = "build/pob_port/synth.v"
-def = "build/pob_port/6_final.def"
-gds = "build/pob_port/6_final.gds"
+def = "$layout"
+gds = "build/pob_port/pob_port.gds"
 
 [[mode]]
 name = "func"
@@ -58,3 +62,33 @@ reason = "Gray-coded FIFO pointers and the FIFO reset handshake states, which ch
 scheme = "qualified"
 from = ["u_inbound_fifo.g_entry[*].entry_q", "u_outbound_fifo.g_entry[*].entry_q"]
 reason = "FIFO words, read only after the synchronized write pointer shows them and held until the read pointer passes"
+
+# pins that the interface leaves idle
+[[allow]]
+what = "unread_input"
+names = ["dev_in_header[51]", "dev_in_header[52]", "dev_in_header[53]", "dev_in_header[54]", "dev_in_header[55]",
+         "dev_in_header[56]", "dev_in_header[57]", "dev_in_header[58]", "dev_in_header[59]", "dev_in_header[60]",
+         "dev_in_header[61]", "dev_in_header[62]", "dev_in_header[63]"]
+reason = "a device drives header bits 63:51 as zero and the bridge ignores them; the top adds the source port"
+
+[[allow]]
+what = "unread_input"
+names = ["rx_header[54]", "rx_header[55]", "rx_header[56]", "rx_header[57]", "rx_header[58]",
+         "rx_header[59]", "rx_header[60]", "rx_header[61]", "rx_header[62]", "rx_header[63]"]
+reason = "only bits 53:0 of a received header reach the device, so the destination, epoch and zero bits are not stored"
+
+[[allow]]
+what = "constant_output"
+names = ["dev_out_header[54]", "dev_out_header[55]", "dev_out_header[56]", "dev_out_header[57]", "dev_out_header[58]",
+         "dev_out_header[59]", "dev_out_header[60]", "dev_out_header[61]", "dev_out_header[62]", "dev_out_header[63]"]
+reason = "the bridge drives the device's header with bits 53:0 of the received header and zeros above"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_in"]
+reason = "the RTL leaves the scan pins open; the chains are stitched after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["scan_out"]
+reason = "the RTL ties the scan outputs low; the chains are stitched after global placement"

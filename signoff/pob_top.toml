@@ -1,14 +1,15 @@
 include = "signoff/pob_top.limits.toml"
 design = "designs/pob_top.json"
 
-# the partition's views, written from its own layout
+# the layout's latest database, as DEF, and the partition's views
 [vars]
+layout = "build/pob_top/8_detail_place.def"
 port_views = "build/pob_port"
 
 [files]
 synth = "build/pob_top/synth.v"
-def = "build/pob_top/6_final.def"
-gds = "build/pob_top/6_final.gds"
+def = "$layout"
+gds = "build/pob_top/pob_top.gds"
 
 [[mode]]
 name = "func"
@@ -29,7 +30,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name = "pob_port"
 lef = "$port_views/pob_port.lef"
-gds = "$port_views/6_final.gds"
+gds = "$port_views/pob_port.gds"
 lib = { slow = "$port_views/pob_port_slow.lib", typical = "$port_views/pob_port_typical.lib", fast = "$port_views/pob_port_fast.lib" }
 
 # every pin in shift mode, against scan_clk
