@@ -4,7 +4,7 @@ EQCHECK ?= eqcheck
 comma := ,
 empty :=
 space := $(empty) $(empty)
-CELL_LIBS := $(strip $(foreach vt,RVT LVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
+CELL_LIBS := $(strip $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))
 RTL := $(sort $(wildcard rtl/*.sv))
 PORT_RTL := $(addprefix rtl/,$(addsuffix .sv,pob_sync pob_reset_sync pob_clock_gate pob_clock_mux \
@@ -31,9 +31,11 @@ $(BUILD)/pob_port/depth%/synth.v: tools/synth.tcl constraints/pob_port.func.sdc 
 	$(GATESYN) tools/synth.tcl pob_port $(@D) units FIFO_DEPTH=$* > $(@D)/synth.log 2>&1
 
 # equivalence of the partition's placed netlist with its RTL
+# layout repair may use any threshold flavour, so every one is read
 # eqcheck refuses paths through links and inputs in its own folder, so it runs
 # in the real folder with its inputs one below
-EQ_NETLIST ?= $(BUILD)/pob_port/3_place.v
+EQ_NETLIST ?= $(BUILD)/pob_port/8_detail_place.v
+EQ_STAGES ?= $(BUILD)/pob_port/stages
 EQ_DIR := $(BUILD)/pob_port/eqcheck
 
 eqcheck-pob_port: $(BUILD)/pob_port/synth.v $(EQ_NETLIST)
@@ -42,7 +44,7 @@ eqcheck-pob_port: $(BUILD)/pob_port/synth.v $(EQ_NETLIST)
 	$(GATESYN) ref --top pob_port $(addprefix --lib ,$(CELL_LIBS)) --remove-port scan_out \
 	  -o $(EQ_DIR)/inputs/ref.v $(PORT_RTL) > $(EQ_DIR)/ref.log 2>&1
 	tclsh tools/drop_port.tcl scan_out $(EQ_NETLIST) $(EQ_DIR)/inputs/net.v
-	cp -r $(BUILD)/pob_port/stages $(EQ_DIR)/inputs/stages
+	cp -r $(EQ_STAGES) $(EQ_DIR)/inputs/stages
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['inputs/ref.v', 'inputs/ref.v.boxes']" \
