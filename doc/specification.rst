@@ -623,7 +623,9 @@ partition's cells (estimates):
      - 378 um, up to 426 um
 
 The column fits the height of the stack, so the macro gaps can stand in
-line with the partition channels.
+line with the partition channels. The floorplan uses channels of 10.8 um
+(40 rows), inside the 12 um limit, which leaves the stack 4.8 um shorter
+than derived here.
 
 Die size
 ~~~~~~~~
@@ -708,9 +710,8 @@ signals all cross one column on their way to the spine:
 At a 64 nm pitch a 98 um span holds 1,531 M6 tracks. The top grid takes at
 most 15% of M6 over the columns, which leaves 1,301 tracks, so the crossing
 uses about 73% of them. The macros of a column stand up to 12 um apart,
-where about 250 M4 tracks cross in each gap as well. Partition core pins
-are on M6, and on M4 only where a gap or the end of a column lies
-opposite. The crossing is checked for each partition in the global route
+where about 250 M4 tracks cross in each gap as well. Partition pins are on
+M6. The crossing is checked for each partition in the global route
 congestion report of the first top placement.
 
 Power
