@@ -624,7 +624,7 @@ partition's cells (estimates):
 
 The column fits the height of the stack, so the macro gaps can stand in
 line with the partition channels. The floorplan uses channels of 10.8 um
-(40 rows), inside the 12 um limit, which leaves the stack 4.8 um shorter
+(40 rows), inside the 12 um limit, which leaves the stack 3.6 um shorter
 than derived here.
 
 Die size
