@@ -62,7 +62,9 @@ if {$level eq "pob_top"} {
   }
   read_rtl -top pob_port {*}$options $sources
 }
-if {$units} {
+if {$units && $level eq "pob_top"} {
+  set_keep_hierarchy -ports pob_tx_queue pob_rx_queue pob_fence_unit pob_link_tx pob_link_rx pob_csr pob_sram_256x128 pob_sram_256x64
+} elseif {$units} {
   set_keep_hierarchy -ports pob_async_fifo pob_port_ingress pob_port_egress pob_window_map pob_order_track pob_tag_table pob_port_tx pob_port_rx pob_port_cfg
 }
 read_sdc -read_dir /opt/signoff constraints/$level.func.sdc

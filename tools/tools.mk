@@ -11,7 +11,7 @@ PORT_RTL := $(addprefix rtl/,$(addsuffix .sv,pob_sync pob_reset_sync pob_clock_g
   pob_async_fifo pob_port_ingress pob_port_egress pob_window_map pob_order_track pob_tag_table \
   pob_port_tx pob_port_rx pob_port_cfg pob_port))
 
-.PHONY: synth synth-pob_port synth-pob_top synth-depths eqcheck-pob_port
+.PHONY: synth synth-pob_port synth-pob_top synth-units eqcheck-pob_port
 
 # synthesis
 synth: synth-pob_port synth-pob_top
@@ -22,9 +22,14 @@ $(BUILD)/%/synth.v: tools/synth.tcl constraints/%.func.sdc $(RTL)
 	mkdir -p $(@D)
 	$(GATESYN) tools/synth.tcl $* $(@D) > $(@D)/synth.log 2>&1
 
-# partition sizes at every accepted FIFO depth, with units kept for the counts
+# cell counts by unit, with the units kept apart, and the partition at every
+# accepted FIFO depth
 DEPTHS := 8 9 10
-synth-depths: $(foreach depth,$(DEPTHS),$(BUILD)/pob_port/depth$(depth)/synth.v)
+synth-units: $(BUILD)/pob_top/units/synth.v $(foreach depth,$(DEPTHS),$(BUILD)/pob_port/depth$(depth)/synth.v)
+
+$(BUILD)/pob_top/units/synth.v: tools/synth.tcl constraints/pob_top.func.sdc $(RTL)
+	mkdir -p $(@D)
+	$(GATESYN) tools/synth.tcl pob_top $(@D) units > $(@D)/synth.log 2>&1
 
 $(BUILD)/pob_port/depth%/synth.v: tools/synth.tcl constraints/pob_port.func.sdc $(PORT_RTL)
 	mkdir -p $(@D)
