@@ -44,18 +44,41 @@
       "tb/pob_tb_pkg.sv",
       "tb/pob_device.sv",
       "tb/pob_csr_host.sv",
+      "tb/pob_peer.sv",
       "tb/pob_tb.sv"
     ],
     "inc": [],
     "data": [],
     "instance": "dut.u_port0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=fence",
+      "+test=answers",
+      "+test=port_reset",
+      "+test=core_reset",
+      "+test=resets",
+      "+test=link_error",
+      "+test=registers",
+      "+test=start",
+      "+test=random +seed=1"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/pob_ref_model.sv",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/pob_port.tcl", "sdc": ["constraints/pob_port.func.sdc"]},
-  "goal": {"figure": "logic_cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/pob_port.tcl",
+    "sdc": [
+      "constraints/pob_port.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "logic_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

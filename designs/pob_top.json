@@ -1,6 +1,8 @@
 {
   "top": "pob_top",
-  "files": ["rtl/*.sv"],
+  "files": [
+    "rtl/*.sv"
+  ],
   "inc": [],
   "clocks": [
     {"port": "core_clk", "period_ns": 0.941, "target_ns": 0.941},
@@ -29,16 +31,49 @@
   ],
   "bench": {
     "top": "pob_tb",
-    "files": ["tb/pob_ref_model.sv", "tb/pob_tb_pkg.sv", "tb/pob_device.sv", "tb/pob_csr_host.sv", "tb/pob_tb.sv"],
+    "files": [
+      "tb/pob_ref_model.sv",
+      "tb/pob_tb_pkg.sv",
+      "tb/pob_device.sv",
+      "tb/pob_csr_host.sv",
+      "tb/pob_peer.sv",
+      "tb/pob_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=fence",
+      "+test=answers",
+      "+test=port_reset",
+      "+test=core_reset",
+      "+test=resets",
+      "+test=link_error",
+      "+test=registers",
+      "+test=start",
+      "+test=random +seed=1"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/pob_ref_model.sv",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "pob_port"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "pob_port"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/pob_top.tcl", "sdc": ["constraints/pob_top.func.sdc"]},
-  "goal": {"figure": "bench_tx_cycles_per_kwrite", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/pob_top.tcl",
+    "sdc": [
+      "constraints/pob_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tx_cycles_per_kwrite",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
