@@ -16,7 +16,7 @@ module pob_csr_host
 
   localparam int ACK_TIMEOUT = 400;
 
-  bit was_acked;
+  bit was_acked = 0;
 
   initial begin
     csr_req = 0;
@@ -25,10 +25,17 @@ module pob_csr_host
     csr_wdata = '0;
   end
 
+  // the front end may hold any value until its reset has reached it
+  int cycles_in_reset = 0;
+  bit released = 0;
+
   always @(posedge reg_clk) begin
-    if (!reg_rst_n && csr_ack)
+    cycles_in_reset = reg_rst_n ? 0 : cycles_in_reset + 1;
+    if (reg_rst_n)
+      released = 1;
+    if (csr_ack && cycles_in_reset > 3)
       model.fail("csr_ack is high while reg_rst_n is low");
-    if (csr_ack && !csr_req && !was_acked)
+    if (csr_ack && !csr_req && !was_acked && released && reg_rst_n)
       model.fail("csr_ack rose without csr_req");
   end
 

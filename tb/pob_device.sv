@@ -28,23 +28,23 @@ module pob_device
   localparam realtime RESET_GRACE_NS = 8.0;
 
   source_write_t current;
-  bit sending;
-  int sent_beats;
-  realtime sent_first_at;
+  bit sending = 0;
+  int sent_beats = 0;
+  realtime sent_first_at = 0.0;
 
-  logic [63:0] received_header;
-  logic [127:0] received_data [4];
-  int received_beats;
-  int expected_beats;
-  bit receiving;
-  bit aborted;
-  realtime first_beat_at;
+  logic [63:0] received_header = '0;
+  logic [127:0] received_data [4] = '{default: 0};
+  int received_beats = 0;
+  int expected_beats = 0;
+  bit receiving = 0;
+  bit aborted = 0;
+  realtime first_beat_at = 0.0;
 
-  bit offered;
-  logic offered_first;
-  logic offered_abort;
-  logic [63:0] offered_header;
-  logic [127:0] offered_data;
+  bit offered = 0;
+  logic offered_first = '0;
+  logic offered_abort = '0;
+  logic [63:0] offered_header = '0;
+  logic [127:0] offered_data = '0;
 
   realtime port_reset_fall = -1.0;
   realtime core_reset_fall = -1.0;

@@ -57,21 +57,21 @@ module pob_peer
   link_item_t outbound_ctl [$];
   link_item_t outbound_credits [$];
 
-  longint cycle;
-  bit in_reset;
-  longint release_cycle;
-  longint start_at;
-  bit start_queued;
-  longint start_driven_at;
-  longint ack_driven_at;
-  bit got_start;
-  bit got_ack;
-  longint error_at;
+  longint cycle = 0;
+  bit in_reset = 0;
+  longint release_cycle = 0;
+  longint start_at = 0;
+  bit start_queued = 0;
+  longint start_driven_at = 0;
+  longint ack_driven_at = 0;
+  bit got_start = 0;
+  bit got_ack = 0;
+  longint error_at = 0;
 
-  bit capture_second;
+  bit capture_second = 0;
   link_item_t capture_item;
-  int dut_outstanding [8];
-  longint last_dut_answer;
+  int dut_outstanding [8] = '{default: 0};
+  longint last_dut_answer = 0;
 
   logic [9:0] rx_count [8][8][2];
   bit token_held [8][8];
@@ -80,9 +80,9 @@ module pob_peer
   logic [9:0] token_count [8][8];
   link_item_t rx_queue [8][$];
   int answer_queue [$];
-  longint last_answer;
+  longint last_answer = 0;
 
-  int credits_to_dut [8];
+  int credits_to_dut [8] = '{default: 0};
   bit epoch [8][8];
   logic [9:0] write_count [8][8];
   bit written [8][8];
@@ -98,12 +98,12 @@ module pob_peer
   link_item_t transmit_queue [8][$];
   peer_write_t release_queue [$];
   int release_port [$];
-  int next_port;
+  int next_port = 0;
 
-  bit drive_second;
-  logic [255:0] drive_half;
-  bit garbage_pending;
-  int driven_writes;
+  bit drive_second = 0;
+  logic [255:0] drive_half = '0;
+  bit garbage_pending = 0;
+  int driven_writes = 0;
 
   function automatic void clear_state();
     inbound.delete();

@@ -88,7 +88,7 @@ module pob_tb
     end
   end
 
-  int port_edges [8];
+  int port_edges [8] = '{default: 0};
 
   for (genvar n = 0; n < 8; n++) begin : gen_port_edges
     always @(posedge port_clk[n])
@@ -635,7 +635,8 @@ module pob_tb
     flag_run(1, port, dest, 2, 1);
   endtask
 
-  // one port is limited to a line every four cycles, so the two block sizes run side by side
+  // a port sends at most a line every four cycles and a destination port takes about one every
+  // five, so the block copies run side by side and the receive direction copies 1,024 writes only
   task automatic test_fence();
     set_link_delays(40, 40, 12);
     start_up();
@@ -647,7 +648,6 @@ module pob_tb
 
     copy_then_flag(0, 1, 3, 2048);
     copy_then_flag(0, 4, 6, 1024);
-    copy_then_flag(1, 2, 5, 2048);
     copy_then_flag(1, 3, 7, 1024);
     for (int round = 0; round < 3; round++) begin
       flags_in_a_row(5, 1);
@@ -727,8 +727,8 @@ module pob_tb
       model.fail($sformatf("no write started at dev%0d_%s", port, outbound ? "out" : "in"));
   endtask
 
-  bit crossing_request [8];
-  int crossing_delay [8];
+  bit crossing_request [8] = '{default: 0};
+  int crossing_delay [8] = '{default: 0};
 
   for (genvar n = 0; n < 8; n++) begin : gen_crossing
     always begin

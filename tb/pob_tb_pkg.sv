@@ -52,19 +52,19 @@ package pob_tb_pkg;
     return {random32(), random32(), random32(), random32()};
   endfunction
 
-  bit trace;
+  bit trace = 0;
 
   // shared cycle count of core_clk
-  longint core_cycle;
+  longint core_cycle = 0;
 
   // device knobs and queues
   source_write_t source_queue [8][$];
   int out_ready_percent [8] = '{default: 100};
   int in_gap_percent [8] = '{default: 0};
-  int in_busy [8];
-  int delivered_local [8];
-  int delivered_local_total;
-  int abort_count;
+  int in_busy [8] = '{default: 0};
+  int delivered_local [8] = '{default: 0};
+  int delivered_local_total = 0;
+  int abort_count = 0;
 
   // throughput marks
   int tx_measure_from = -1;
@@ -80,35 +80,35 @@ package pob_tb_pkg;
   int hold_timeout = 1500;
   int hold_from_local [8][8] = '{default: '{default: -1}};
   int hold_from_peer [8][8] = '{default: '{default: -1}};
-  bit hold_answers_link;
+  bit hold_answers_link = 0;
 
   // peer knobs
   int peer_drain_percent [8] = '{default: 100};
-  bit peer_hold_answers;
-  int peer_release_skew;
-  int peer_start_link_delay;
-  int peer_ack_link_delay;
-  bit peer_garbage_after_reset;
-  bit peer_late_start;
-  bit peer_late_ack;
-  bit peer_stop_sources;
+  bit peer_hold_answers = 0;
+  int peer_release_skew = 0;
+  int peer_start_link_delay = 0;
+  int peer_ack_link_delay = 0;
+  bit peer_garbage_after_reset = 0;
+  bit peer_late_start = 0;
+  bit peer_late_ack = 0;
+  bit peer_stop_sources = 0;
   peer_write_t peer_source [8][$];
 
   // peer state seen by the tests
-  bit peer_link_up;
-  bit dut_link_inputs_up;
-  bit dut_link_error;
-  int captured_writes;
-  int link_rx_writes;
+  bit peer_link_up = 0;
+  bit dut_link_inputs_up = 0;
+  bit dut_link_error = 0;
+  int captured_writes = 0;
+  int link_rx_writes = 0;
   int captured_stream [8][8];
   int sent_stream [8][8];
-  int peer_sent_writes;
-  int peer_waiting_flags;
-  int peer_held_tokens;
-  int peer_queued_lines;
-  int link_items;
-  int answers_sent;
-  int tokens_received;
+  int peer_sent_writes = 0;
+  int peer_waiting_flags = 0;
+  int peer_held_tokens = 0;
+  int peer_queued_lines = 0;
+  int link_items = 0;
+  int answers_sent = 0;
+  int tokens_received = 0;
 
   function automatic void clear_link_knobs();
     foreach (hold_from_local[p, d]) begin
