@@ -95,8 +95,9 @@ Dibrugarh-POB interface, which adopts a fix for all four.
      - Pointers count modulo twice the depth in a code that changes one
        bit on every step, the wrap included (the middle section of the
        5-bit reflected Gray code for depths 9 and 10).
-     - pointer-code assertions in ``pob_async_fifo``, runs at depths 9
-       and 10 planned
+     - pointer-code assertions in ``pob_async_fifo``, standalone FIFO
+       check ``pob_async_fifo_tb`` at depths 8, 9 and 10 through wraps
+       and resets
    * - R9
      - The plan applied 5% OCV to the macros, which have only a typical
        view. Sign-off asks for 10% there, so budgets built on 5% fail its
@@ -113,8 +114,8 @@ Dibrugarh-POB interface, which adopts a fix for all four.
      - medium
      - The project's own model of both macros, with the LEF's pins, is
        used in every simulation.
-     - every testbench run with the project's macro models, zero-rewrite
-       check planned
+     - every testbench run with the project's macro models, standalone
+       zero-rewrite check ``pob_sram_model_tb``
    * - R11
      - The peer selects its counter by remote port, local destination and
        epoch, and the token carried no destination.
@@ -152,7 +153,8 @@ Dibrugarh-POB interface, which adopts a fix for all four.
        only through a synchronizer, and the FIFO clear is a four-state
        handshake between the two sides (see Port partition
        microarchitecture, section Reset handshake).
-     - ``port_reset`` and ``resets`` runs, crossing check planned
+     - ``port_reset`` and ``resets`` runs, ``resets`` from four random
+       start states, crossing check planned
    * - S4
      - A core reset cuts off an outbound write that a running device has
        partly taken, with no indication, so the device merges it with the

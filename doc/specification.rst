@@ -965,9 +965,11 @@ Assertions in the RTL run in every simulation, among them the release of
 a flag within four cycles of each answer, the write of every received
 beat by edge 4 and the one-bit change of every FIFO pointer step (see
 Top-level microarchitecture, section Checks in the RTL, and Port partition
-microarchitecture, section Dual-clock FIFOs). Still planned are
-runs at ``FIFO_DEPTH`` 9 and 10, a line rewritten with zeros and read
-back from the macro model, and resets applied from a random start state.
+microarchitecture, section Dual-clock FIFOs). The ``resets`` run is
+repeated from four random start states of the design. Two standalone
+checks complete the runs: ``pob_async_fifo_tb`` runs the dual-clock FIFO
+at depths 8, 9 and 10 through wraps and resets, and ``pob_sram_model_tb``
+rewrites a line with zeros and reads it back from the macro model.
 
 Mutants are run by the sign-off command from the first landing whose
 testbench passes. Two Murphi models check the protocol before its RTL is
