@@ -66,7 +66,6 @@ module pob_rx_queue (
   logic [5:0]   ready [8];
   logic [5:0]   allocated [8];
   logic [1:0]   port_credit [8];
-  logic [7:0]   credit_in;
 
   logic [7:0]   candidate;
   logic [7:0]   masked;
@@ -80,16 +79,12 @@ module pob_rx_queue (
 
   logic [3:1]   deliver_valid;
   logic [2:0]   deliver_dest [3:1];
-  logic [2:0]   second_dest;
-  logic         second_valid;
 
   logic [127:0] low0_out;
   logic [127:0] low1_out;
   logic [127:0] high0_out;
   logic [127:0] high1_out;
   logic [63:0]  hdr_out;
-  logic         rx_data_clk;
-  logic         rx_header_clk;
 
   // phase
   always_ff @(posedge clk) begin
@@ -182,16 +177,8 @@ module pob_rx_queue (
     end
   end
 
-  // partition credits
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      credit_in <= '0;
-    end else begin
-      credit_in <= port_rx_credit;
-    end
-  end
-
-  // delivery choice
+  // delivery choice; the partition credit pins count at once, because every
+  // cycle of the credit loop lowers what two line buffers can take
   always_comb begin
     for (int d = 0; d < 8; d++) begin
       candidate[d] = ready[d] != '0 && port_credit[d] != '0;
@@ -250,7 +237,7 @@ module pob_rx_queue (
         end
         ready[d] <= ready[d] + {5'd0, written} - {5'd0, taken};
         allocated[d] <= allocated[d] + {5'd0, arrived} - {5'd0, taken};
-        port_credit[d] <= port_credit[d] + {1'b0, credit_in[d]} - {1'b0, taken};
+        port_credit[d] <= port_credit[d] + {1'b0, port_rx_credit[d]} - {1'b0, taken};
       end
     end
   end
@@ -320,10 +307,8 @@ module pob_rx_queue (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       deliver_valid <= '0;
-      second_valid <= 1'b0;
     end else begin
       deliver_valid <= {deliver_valid[2:1], read_low};
-      second_valid <= deliver_valid[3];
     end
   end
 
@@ -331,7 +316,6 @@ module pob_rx_queue (
     deliver_dest[1] <= read_dest;
     deliver_dest[2] <= deliver_dest[1];
     deliver_dest[3] <= deliver_dest[2];
-    second_dest <= deliver_dest[3];
   end
 
   always_ff @(posedge clk) begin
@@ -340,33 +324,16 @@ module pob_rx_queue (
       port_rx_first <= 1'b0;
     end else begin
       for (int d = 0; d < 8; d++) begin
-        port_rx_valid[d] <= (deliver_valid[3] && deliver_dest[3] == d[2:0]) || (second_valid && second_dest == d[2:0]);
+        port_rx_valid[d] <= (deliver_valid[2] && deliver_dest[2] == d[2:0]) || (deliver_valid[3] && deliver_dest[3] == d[2:0]);
       end
-      port_rx_first <= deliver_valid[3];
+      port_rx_first <= deliver_valid[2];
     end
   end
 
-  pob_clock_gate u_rx_data_gate (
-    .clk      (clk),
-    .enable   (deliver_valid[3] | second_valid),
-    .scan_en  (scan_en),
-    .gated_clk(rx_data_clk)
-  );
-
-  always_ff @(posedge rx_data_clk) begin
-    port_rx_data <= deliver_valid[3] ? {low1_out, low0_out} : {high1_out, high0_out};
-  end
-
-  pob_clock_gate u_rx_header_gate (
-    .clk      (clk),
-    .enable   (deliver_valid[3]),
-    .scan_en  (scan_en),
-    .gated_clk(rx_header_clk)
-  );
-
-  always_ff @(posedge rx_header_clk) begin
-    port_rx_header <= hdr_out;
-  end
+  // the half-lines go from the read data registers to the partition pins
+  // through one mux, which saves a cycle of the partition credit loop
+  assign port_rx_data = port_rx_first ? {low1_out, low0_out} : {high1_out, high0_out};
+  assign port_rx_header = hdr_out;
 
   // link to sram within four cycles, no queue overflow
   logic [1:0] beats_waiting;
@@ -396,7 +363,7 @@ module pob_rx_queue (
       for (int d = 0; d < 8; d++) begin
         assert (!(link_start && link_dest == d[2:0] && allocated[d] >= 6'd32))
           else $error("receive queue %0d overflow", d);
-        assert (!(credit_in[d] && port_credit[d] >= 2'd2))
+        assert (!(port_rx_credit[d] && port_credit[d] >= 2'd2))
           else $error("partition %0d gave a third receive credit", d);
       end
     end
