@@ -32,6 +32,15 @@ set_case_analysis 0 [get_ports scan_en]
 # a term that would otherwise keep it live at their outputs
 set_case_analysis 0 [get_ports scan_clk]
 
+# the partitions tie device header bits 63:54 to zero, so their abstracts have
+# no arcs to these pins; holding them keeps the top's header ports from
+# reading as unconstrained endpoints
+set zero_header_pins {}
+for {set bit 54} {$bit < 64} {incr bit} {
+  lappend zero_header_pins {*}[get_pins "u_port*/dev_out_header\[$bit\]"]
+}
+set_case_analysis 0 $zero_header_pins
+
 # boundary drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
