@@ -27,7 +27,8 @@ module pob_link_tx (
   logic hdr_clk;
   logic ctl_clk;
 
-  // lane valids
+  // lane valids; a write whose header has left still sends its second
+  // half-line after a link error, so the peer never sees half a write
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       link_tx_data_valid <= 1'b0;
@@ -35,7 +36,7 @@ module pob_link_tx (
       link_tx_ctl_valid <= 1'b0;
       link_tx_credit_valid <= 1'b0;
     end else begin
-      link_tx_data_valid <= data_valid & ~link_error;
+      link_tx_data_valid <= data_valid & (~link_error | link_tx_hdr_valid);
       link_tx_hdr_valid <= hdr_valid & ~link_error;
       link_tx_ctl_valid <= ctl_valid & ~link_error;
       link_tx_credit_valid <= credit_valid & ~link_error;
