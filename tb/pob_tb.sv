@@ -1,9 +1,9 @@
 `timescale 1ns / 1ps
 
-module pob_tb
+module pob_tb;
+
   import pob_ref_model_pkg::*;
   import pob_tb_pkg::*;
-;
 
   localparam int CORE_RESET_CYCLES = 64;
   localparam int PORT_RESET_CYCLES = 32;
@@ -16,8 +16,9 @@ module pob_tb
   localparam logic [15:0] RX_WRITES = 16'h000C;
   localparam logic [15:0] SCRATCH = 16'h0010;
 
-  realtime core_half_period = 0.4705;
-  realtime watchdog_ns = 100_000.0;
+  realtime core_period = 0.941;
+  realtime core_high = 0.470;
+  realtime watchdog_ns = 20_000.0;
   string test_name = "workload";
   int unsigned seed = 1;
 
@@ -68,13 +69,17 @@ module pob_tb
 
   // clocks
 
+  // the high phase is rounded to the picosecond and the low phase takes the rest, so that the
+  // period is exact at the time precision
   initial begin
-    realtime period;
-    if ($value$plusargs("period_ns=%f", period))
-      core_half_period = period / 2.0;
+    void'($value$plusargs("period_ns=%f", core_period));
+    core_high = real'(int'(core_period * 500.0)) / 1000.0;
   end
 
-  always #(core_half_period) core_clk = ~core_clk;
+  always begin
+    #(core_period - core_high) core_clk = 1;
+    #(core_high) core_clk = 0;
+  end
   always #5.0 reg_clk = ~reg_clk;
 
   // port clocks are spaced by an eighth of their period, so that a rising edge of one
@@ -89,6 +94,10 @@ module pob_tb
   end
 
   int port_edges [8] = '{default: 0};
+  int reg_edges = 0;
+
+  always @(posedge reg_clk)
+    reg_edges++;
 
   for (genvar n = 0; n < 8; n++) begin : gen_port_edges
     always @(posedge port_clk[n])
@@ -387,9 +396,11 @@ module pob_tb
   // every reset at its minimum length, released each on its own
   task automatic all_resets();
     int start [8];
+    int reg_start;
     assert_at_random_phase();
     core_rst_n = 0;
     reg_rst_n = 0;
+    reg_start = reg_edges;
     foreach (port_rst_n[n]) begin
       port_rst_n[n] = 0;
       start[n] = port_edges[n];
@@ -411,8 +422,7 @@ module pob_tb
     core_rst_n = 1;
     model.core_reset_end();
 
-    wait (reg_rst_n === 1'b0);
-    reg_cycles(REG_RESET_CYCLES);
+    wait (reg_edges >= reg_start + REG_RESET_CYCLES);
     #0.3;
     reg_rst_n = 1;
   endtask
@@ -563,7 +573,7 @@ module pob_tb
       first += rx_delivered_at[i];
       last += rx_delivered_at[1000 + i];
     end
-    return int'((last - first) / 16.0 / (2.0 * core_half_period));
+    return int'((last - first) / 16.0 / core_period);
   endfunction
 
   // sustained load for the throughput figures
@@ -573,16 +583,13 @@ module pob_tb
     int waited;
     set_link_delays(6, 6, 6);
     start_up();
-    for (int port = 0; port < 8; port++) begin
-      open_window(port, 0, port);
-      open_window(port, 1, (port + 4) % 8);
-    end
+    open_windows(8'hFF, 8'hFF);
 
     tx_measure_from = captured_writes + 300;
     rx_measure_from = delivered_local_total + 300;
     for (int i = 0; i < 180; i++)
       for (int port = 0; port < 8; port++) begin
-        local_send(port, (port + 4 * (i % 2)) % 8, 0, 4);
+        local_send(port, (port + i) % 8, 0, 4);
         peer_send(port, (3 * port + i) % 8, 0, 4);
       end
 
@@ -636,7 +643,7 @@ module pob_tb
   endtask
 
   // a port sends at most a line every four cycles and a destination port takes about one every
-  // five, so the block copies run side by side and the receive direction copies 1,024 writes only
+  // five, so the block copies run side by side
   task automatic test_fence();
     set_link_delays(40, 40, 12);
     start_up();
@@ -648,6 +655,7 @@ module pob_tb
 
     copy_then_flag(0, 1, 3, 2048);
     copy_then_flag(0, 4, 6, 1024);
+    copy_then_flag(1, 2, 5, 2048);
     copy_then_flag(1, 3, 7, 1024);
     for (int round = 0; round < 3; round++) begin
       flags_in_a_row(5, 1);
@@ -715,14 +723,20 @@ module pob_tb
     check_counters(8'h4C);
   endtask
 
-  task automatic wait_first_beat(int port, bit outbound);
+  function automatic bit first_beat_taken(int port, bit outbound, bit multi_beat);
+    if (outbound)
+      return dev_out_valid[port] && dev_out_ready[port] && dev_out_first[port] &&
+             (!multi_beat || (dev_out_header[port][49:48] != 0 && !dev_out_header[port][50]));
+    return dev_in_valid[port] && dev_in_ready[port] && dev_in_first[port];
+  endfunction
+
+  task automatic wait_first_beat(int port, bit outbound, bit multi_beat);
     int waited;
     waited = 0;
     do begin
       @(posedge port_clk[port]);
       waited++;
-    end while (waited < 4000 && !(outbound ? dev_out_valid[port] && dev_out_ready[port] && dev_out_first[port] :
-                                             dev_in_valid[port] && dev_in_ready[port] && dev_in_first[port]));
+    end while (waited < 4000 && !first_beat_taken(port, outbound, multi_beat));
     if (waited >= 4000)
       model.fail($sformatf("no write started at dev%0d_%s", port, outbound ? "out" : "in"));
   endtask
@@ -735,7 +749,7 @@ module pob_tb
       wait (crossing_request[n]);
       local_send(n, (n + 3) % 8, 0, 4);
       peer_send(n, n, 0, 4);
-      wait_first_beat(n, n % 2 == 1);
+      wait_first_beat(n, n % 2 == 1, 0);
       port_cycles(n, crossing_delay[n]);
       port_reset(n);
       local_send(n, (n + 3) % 8, 0, 4);
@@ -782,7 +796,16 @@ module pob_tb
       for (int port = 0; port < 8; port++)
         local_send(port, -1, 0, 4);
       peer_garbage_after_reset = 1;
+
+      // in the second round the reset cuts a write that device 3 is taking
+      if (round == 1) begin
+        out_ready_percent[3] = 25;
+        for (int i = 0; i < 4; i++)
+          peer_send(i, 3, 0, 4);
+        wait_first_beat(3, 1, 1);
+      end
       core_reset(CORE_RESET_CYCLES);
+      out_ready_percent[3] = 100;
       u_host.expect_read(window_register(3, 0, 'h10), 32'h0, '1, "WIN_CTRL in the first cycle after core reset");
       wait_link_up(1200);
       drain(4000, "writes queued over a core reset");
@@ -805,6 +828,8 @@ module pob_tb
       end
     join
     drain(4000, "register port reset");
+    if (abort_count == 0)
+      model.fail("no write was cut off by the core reset at dev3_out");
     check_counters(8'h0F);
   endtask
 
@@ -869,6 +894,11 @@ module pob_tb
     start_up();
     for (int late_ack = 0; late_ack < 2; late_ack++) begin
       open_single_windows(late_ack + 1);
+      mixed_traffic(8, 20);
+      core_cycles(random_range(100, 200));
+      core_reset(CORE_RESET_CYCLES);
+      wait_link_up(1200);
+      open_single_windows(late_ack + 3);
       mixed_traffic(8, 20);
       core_cycles(150);
       if (late_ack)
@@ -998,6 +1028,8 @@ module pob_tb
       name_hash = name_hash * 31 + test_name[i];
     seed_random(seed ^ name_hash);
     $display("test %s, seed %0d", test_name, seed);
+    if (test_name == "fence")
+      watchdog_ns = 30_000.0;
 
     case (test_name)
       "workload": test_workload();
