@@ -25,8 +25,8 @@ Dibrugarh-POB interface, which adopts a fix for all four.
      - A written bit per destination, set by any write of the epoch,
        decides the release. The count serves only the peer's match,
        modulo 1,024.
-     - ``fence`` run (1,024 and 2,048 writes, then a flag), Murphi
-       message model planned
+     - ``fence`` run (1,024 and 2,048 writes, then a flag), the Murphi
+       message model and its case ``fence_count_wrap``
    * - R2
      - A write and two flags to one destination. The second flag sees no
        data in the new epoch, is released at once or fenced with count 0,
@@ -34,7 +34,8 @@ Dibrugarh-POB interface, which adopts a fix for all four.
      - high
      - Flags count as writes of their epoch at both ends and set the
        written bit, so the next flag's fence covers the earlier flag.
-     - ``fence`` run (two and eight flags in a row)
+     - ``fence`` run (two and eight flags in a row), the Murphi message
+       model and its case ``fence_flag_after_flag``
    * - R3
      - Flags shared the data grant. With eight ports streaming a port
        waits up to 14 cycles for a grant, four answers in four cycles need
@@ -121,7 +122,8 @@ Dibrugarh-POB interface, which adopts a fix for all four.
        epoch, and the token carried no destination.
      - medium
      - The token carries port, destination, tag, epoch and count.
-     - ``answers`` run (fences to every destination)
+     - ``answers`` run (fences to every destination), the Murphi message
+       model
    * - S1
      - Flags released at once could reach the top faster than the
        transmit SRAMs take lines, on a lane that cannot stall. Answers
