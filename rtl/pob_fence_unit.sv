@@ -1,6 +1,7 @@
 module pob_fence_unit (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic              ctl_in_valid,
   // verilator lint_off UNUSEDSIGNAL
@@ -220,14 +221,29 @@ module pob_fence_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 64; k++) begin
-      if (token_in && token_key == k[5:0]) begin
-        token_tag[k] <= ctl_in[10:6];
-        token_epoch[k] <= ctl_in[11];
-        token_count[k] <= ctl_in[21:12];
-      end
+  // token fields, one clock gate a slot
+  for (genvar k = 0; k < 64; k++) begin : g_slot
+    logic       slot_clk;
+    logic [4:0] tag;
+    logic       epoch;
+    logic [9:0] needed;
+
+    pob_clock_gate u_slot_gate (
+      .clk      (clk),
+      .enable   (token_in && token_key == k),
+      .scan_en  (scan_en),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      tag <= ctl_in[10:6];
+      epoch <= ctl_in[11];
+      needed <= ctl_in[21:12];
     end
+
+    assign token_tag[k] = tag;
+    assign token_epoch[k] = epoch;
+    assign token_count[k] = needed;
   end
 
   // answer choice, round robin over the keys, then the tag read a cycle later
@@ -352,10 +368,22 @@ module pob_fence_unit (
   end
 
   // returned answers, one every two cycles to the partitions
-  always_ff @(posedge clk) begin
-    if (answer_in) begin
-      return_entry[return_write] <= {ctl_in[2:0], ctl_in[7:3]};
+  for (genvar k = 0; k < 64; k++) begin : g_return
+    logic       entry_clk;
+    logic [7:0] entry;
+
+    pob_clock_gate u_entry_gate (
+      .clk      (clk),
+      .enable   (answer_in && return_write == k),
+      .scan_en  (scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {ctl_in[2:0], ctl_in[7:3]};
     end
+
+    assign return_entry[k] = entry;
   end
 
   assign return_pop = return_fill != '0 && !return_gap;

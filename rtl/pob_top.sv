@@ -341,6 +341,7 @@ module pob_top (
   pob_fence_unit u_fence_unit (
     .clk             (core_clock),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .ctl_in_valid    (rx_ctl_valid),
     .ctl_in          (rx_ctl),
     .write_valid     (write_valid),
