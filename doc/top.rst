@@ -81,7 +81,8 @@ the macro, before any logic. A request presented to a wrapper in cycle t
 reaches the macro pins in cycle t+1, and read data leave the wrapper in
 cycle t+3. Write data can be loaded ahead of the request and are then held
 until it comes. The write data and read data registers are clocked through
-``pob_clock_gate``.
+``pob_clock_gate``, and so are the token slots and returned-answer entries
+of the fence unit.
 
 Each direction holds 256 lines, one line per address. The address of a line
 is its destination times 32 plus its slot, so each destination queue is a
@@ -408,8 +409,8 @@ The top was synthesized with the partitions as black boxes, the slow
 corner libraries (RVT and LVT), the functional constraints and no scan.
 The figures are estimates from the synthesis layout model, and the macros
 have a typical view only. The table comes from a run that keeps the unit
-boundaries. The flat run of the project's synthesis script gives 29,837
-cells, 8,183 registers and 4,274 um2.
+boundaries. The flat run of the project's synthesis script gives 26,790
+cells, 8,183 registers and 4,061 um2.
 
 .. list-table::
    :header-rows: 1
@@ -418,34 +419,34 @@ cells, 8,183 registers and 4,274 um2.
      - cells
      - area (um2)
    * - ``pob_tx_queue``, without macros
-     - 6,900
-     - 1,026
+     - 6,893
+     - 1,025
    * - ``pob_rx_queue``, without macros
-     - 3,766
-     - 665
+     - 3,749
+     - 664
    * - ``pob_fence_unit``
-     - 16,466
-     - 2,162
+     - 13,479
+     - 1,947
    * - ``pob_csr``
-     - 1,037
+     - 1,047
      - 158
    * - ``pob_link_tx`` and ``pob_link_rx``
      - 1,449
-     - 248
+     - 243
    * - top, own logic
-     - 29,696
-     - 4,268
+     - 26,669
+     - 4,045
 
 About 8,200 of the cells are registers. The register cells have inverted
 outputs, which adds an inverter to most of them. The planned 18,000 cells
-were taken at 0.23 um2 a cell, and the top's own area of 4,268 um2 is
+were taken at 0.23 um2 a cell, and the top's own area of 4,045 um2 is
 close to the planned 4,140 um2 before scan, although the count of cells is
-65% higher. The fence unit holds 42% of the registers, in its 128 write
+48% higher. The fence unit holds 42% of the registers, in its 128 write
 counters, 64 token slots and the queue of 64 returned answers.
 
 The estimate meets 941 ps in the top's own logic. Its worst path, 1 ps
 over, is a partition output that the top passes to its pin, timed against
 the default budget of a black box. Before repair, with wires by fan-out
-alone, the worst path of the top is the carry of the 32-bit write counters
-at 39 ps over, followed by the receive ready counts and the answer choice
-of the fence unit.
+alone, the worst paths of the top are the control message bits that load
+the 64 returned-answer entries (fan-out 128, 77 ps over), which layout
+buffers, and the carry of the 32-bit write counters.
