@@ -81,8 +81,7 @@ the macro, before any logic. A request presented to a wrapper in cycle t
 reaches the macro pins in cycle t+1, and read data leave the wrapper in
 cycle t+3. Write data can be loaded ahead of the request and are then held
 until it comes. The write data and read data registers are clocked through
-``pob_clock_gate``, and so are the token slots and returned-answer entries
-of the fence unit.
+``pob_clock_gate``.
 
 Each direction holds 256 lines, one line per address. The address of a line
 is its destination times 32 plus its slot, so each destination queue is a
@@ -290,7 +289,9 @@ Counters and tokens
 The unit holds a ten-bit counter for each remote port, local destination
 and epoch (128) and one token slot for each remote port and local
 destination (64). A token from the peer is stored in the slot of its source
-port and destination with its tag, epoch and count. A slot whose counter
+port and destination with its tag, epoch and count. Each slot is loaded
+through its own ``pob_clock_gate``, and so is each entry of the
+returned-answer queue. A slot whose counter
 for the token's epoch equals the token's count is marked matched in the
 next cycle, and that counter is cleared. A write of the same key and epoch
 in that cycle counts one in the cleared counter. Such a write cannot arrive
