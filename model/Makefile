@@ -4,14 +4,14 @@ RUMUR ?= rumur
 RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection stuck
 CFLAGS := -std=c11 -O2 -mcx16
 
-MODELS := pob_message
-MUTANTS := message_alias message_wrap message_flag_after_flag
+MODELS := pob_message pob_tagpipe
+COUNTEREXAMPLES := message_alias message_wrap message_flag_after_flag tagpipe_flag_lane tagpipe_token_wait
 
 .SECONDARY:
-.PHONY: model mutants clean $(MODELS) $(MUTANTS)
-model: $(MODELS) mutants
+.PHONY: model counterexamples clean $(MODELS) $(COUNTEREXAMPLES)
+model: $(MODELS) counterexamples
 
-mutants: $(MUTANTS)
+counterexamples: $(COUNTEREXAMPLES)
 
 $(BUILD):
 	mkdir -p $@
@@ -33,7 +33,8 @@ $(MODELS): %: $(BUILD)/%
 	@grep -q "No error found" $(BUILD)/$@.log
 	@grep "rules fired in" $(BUILD)/$@.log
 
-# each mutant puts back a fault that the design review found, and must fail
+# each variant puts back a fault, or turns on a check that the design is
+# known to fail, and must stop with the assertion named
 $(BUILD)/message_alias.m: pob_message.m | $(BUILD)
 	sed 's/COUNT_MOD: 4;/COUNT_MOD: 2;/' $< > $@
 
@@ -43,13 +44,26 @@ $(BUILD)/message_wrap.m: pob_message.m | $(BUILD)
 $(BUILD)/message_flag_after_flag.m: pob_message.m | $(BUILD)
 	sed '/^procedure release/,/^end;/s/count_write(p, d);/order[p][d].count := (order[p][d].count + 1) % COUNT_MOD;/' $< > $@
 
+$(BUILD)/tagpipe_flag_lane.m: pob_tagpipe.m | $(BUILD)
+	sed 's/ & pending_choice != 0 & isundefined(release.tag);/ \& pending_choice != 0;/' $< > $@
+
+# the token slot takes the lowest pending destination, which bounds the
+# wait only while answers return slower than token credits
+$(BUILD)/tagpipe_token_wait.m: pob_tagpipe.m | $(BUILD)
+	sed 's/CHECK_TOKEN_WAIT: false;/CHECK_TOKEN_WAIT: true;/' $< > $@
+
+message_%: SOURCE := pob_message.m
+tagpipe_%: SOURCE := pob_tagpipe.m
+
 message_alias: EXPECT := answer while a write of its epoch is in flight
 message_wrap: EXPECT := flag overtakes an earlier write
 message_flag_after_flag: EXPECT := flag overtakes an earlier write
+tagpipe_flag_lane: EXPECT := token and flag on the flag lane together
+tagpipe_token_wait: EXPECT := pending destination passed over too often
 
-$(MUTANTS): %: $(BUILD)/%
-	@echo "mutant $@"
-	@! cmp -s $(BUILD)/$@.m pob_message.m
+$(COUNTEREXAMPLES): %: $(BUILD)/%
+	@echo "counterexample $@"
+	@! cmp -s $(BUILD)/$@.m $(SOURCE)
 	@! $< > $(BUILD)/$@.log 2>&1
 	@grep "Assertion failed" $(BUILD)/$@.log | grep -q "$(EXPECT)"
 	@grep "Assertion failed" $(BUILD)/$@.log
