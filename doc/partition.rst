@@ -202,15 +202,22 @@ writes a cycle.
 
 Token (K). A token may leave in a cycle in which the partition holds a
 token credit, some destination is pending and no released flag is in stage
-A2. The lowest pending destination s is chosen. The token register is
+A2. The first pending destination s at or after a turn pointer, counting
+upwards and round from 7 to 0, is chosen, and the pointer moves to s + 1.
+The token register is
 loaded with destination s, tag ``head[s]``, ``epoch[s]`` and ``count[s]``
 as they stand at the start of the cycle, and ``tx_flag_token_valid`` is
 high in the next cycle. Then ``epoch[s]`` flips, ``count[s]`` and
 ``written[s]`` clear, ``fence[s]`` becomes flight and one credit is used.
 Writes counted between the decision that made the fence pending and the
 token leaving are therefore included in its count. A pending destination
-waits at most eight token slots, because its next fence needs the answer
-to this one.
+waits at most eight token slots, because each other destination can take
+at most one token before the pointer reaches it. The cycle model of the
+tag-table pipeline showed that the lowest-first choice first planned here
+gives no such bound: a low destination whose answers return within one
+token slot can be chosen again and again while a higher one waits. The
+same model confirmed that the token slot must be closed while a released
+flag is in A2.
 
 Answer (A1). The answer's tag is compared with ``head[d]`` of every
 destination whose fence is in flight. An answer that matches none is
