@@ -161,7 +161,8 @@ a line on the ``tx_`` path, like data. Otherwise it takes an entry of the
 32-entry tag table and joins the list of D. If no fence for D is in flight,
 the partition sends a fence token carrying destination D, the entry's tag,
 the epoch and the count, then flips the epoch and clears the count and the
-written bit.
+written bit. The token may leave some cycles after the flag, and its count
+includes every write counted before it leaves.
 
 The peer's fence unit counts, for each remote port, local destination and
 epoch, the writes that it has written into its receive queue. When that
