@@ -879,7 +879,7 @@ by the space they can occupy:
    * - link and receive pipeline registers
      - 8
    * - total
-     - under 128
+     - 76
 
 So fewer than 128 writes can be missing, far fewer than 1,024, and a match
 means that every write of the epoch has been written at the peer. The
@@ -913,6 +913,16 @@ answer-released flag for each destination in the transmit queue, so eight
 lines for each destination queue, one for each port, are enough. Flags
 released at once travel on the ``tx_`` path under grant and use the
 24 lines shared with data.
+
+Cost of a flag
+~~~~~~~~~~~~~~
+
+The written bit is cleared only when a token leaves, and the flag that the
+answer releases sets it again in the new epoch. A flag is therefore
+released at once only while nothing has been written to its destination
+since the core reset. Every later flag waits for a fence and costs one
+round trip to the peer, which the tag table's 32 entries and the eight
+flag lines of each transmit queue are sized for.
 
 Verification
 ------------
@@ -980,13 +990,57 @@ at depths 8, 9 and 10 through wraps and resets, and ``pob_sram_model_tb``
 rewrites a line with zeros and reads it back from the macro model.
 
 Mutants are run by the sign-off command from the first landing whose
-testbench passes. Two Murphi models check the protocol before its RTL is
-written: a message model at two ports and two destinations with a link
-that reorders everything and counts narrowed so that they wrap, and a
-cycle model of the tag-table pipeline with an answer and a new flag in the
-same cycle. They run with ``make model``, outside CI, and are described in
-Dibrugarh-POB protocol models, with what they leave out and what their
-writer had to decide. Every counterexample becomes a testbench case.
+testbench passes.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two Murphi models check the protocol, and were written before its RTL: a
+message model at two ports and two destinations with a link that reorders
+everything and a count narrowed so that it wraps, and a cycle model of the
+tag-table pipeline of one partition, with an answer, a token and a new
+flag in the same cycle. They run with ``make model``, outside CI. Their
+state, checks, run figures and what they leave out are given in
+Dibrugarh-POB protocol models.
+
+Neither model found a fault in the protocol, and both complete without
+error. Their findings and the decisions taken with them are:
+
+* The pipeline model found that a token slot given to the lowest pending
+  destination can pass over another pending destination for as long as
+  answers return faster than token credits. Nothing deadlocks, but the
+  wait has no bound. The partition now gives token slots in turn, so each
+  other destination takes at most one slot ahead of a pending one.
+* A token leaves some cycles after its flag, and its count includes every
+  write counted before it leaves. The Dibrugarh-POB interface, section
+  Fence protocol, states this.
+* Link credits and queue sizes are left out of the message model, because
+  they only delay lines. Their bounds are derived above, in The peer's
+  compare cannot alias and Eight flag lines are enough.
+* The receive queue of a destination delivers in slot order, so the
+  ordering rule is checked where a line enters the queue.
+* Progress is shown by an invariant with arrival rules that are always
+  enabled, because a liveness check at this size ran past five minutes.
+
+``make model`` also reruns each counterexample from a copy of the model
+with the fault put back, and fails unless the run stops at the expected
+check. Every counterexample is a testbench case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault put back
+     - testbench case
+   * - release at once when the count is zero (R1)
+     - ``fence_count_wrap``
+   * - a released flag that does not set the written bit (R2)
+     - ``fence_flag_after_flag``
+   * - a count too narrow for the writes in flight
+     - ``fence_token_before_data``
+   * - a token leaving while a released flag is in A2
+     - ``flag_lane_answer_then_token``
+   * - token slots to the lowest pending destination
+     - ``token_slot_wait``
 
 Sign-off uses the installed sign-off command, configured in signoff/ for
 each level. The project's own scripts cover what it does not measure:
