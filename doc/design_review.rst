@@ -45,8 +45,9 @@ Dibrugarh-POB interface, which adopts a fix for all four.
      - A flag lane (``tx_flag_``) that the top never back-pressures,
        answers paced at one every two cycles, flags written ahead of data,
        and eight lines of each transmit destination queue kept for flags.
-     - ``answers`` run, and the ``pob_fence_unit`` assertion of a flag
-       within four cycles of each answer in every run
+     - ``answers`` run, the ``pob_fence_unit`` assertion of a flag within
+       four cycles of each answer in every run, the tag-table pipeline
+       model and its case ``flag_lane_answer_then_token``
    * - R4
      - A core reset alone cleared the outbound FIFO's write pointer and
        not its read pointer, which then saw 11 entries in an 8-entry FIFO.

@@ -921,8 +921,9 @@ The written bit is cleared only when a token leaves, and the flag that the
 answer releases sets it again in the new epoch. A flag is therefore
 released at once only while nothing has been written to its destination
 since the core reset. Every later flag waits for a fence and costs one
-round trip to the peer, which the tag table's 32 entries and the eight
-flag lines of each transmit queue are sized for.
+round trip to the peer. With one fence in flight for each port and
+destination, the flags of one port to one destination are released at
+most one for each round trip, while data writes go on past them.
 
 Verification
 ------------
