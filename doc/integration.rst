@@ -206,8 +206,8 @@ each on its own pins.
 
 ``test_mode`` holds every reset inactive and must be static in each mode.
 ``scan_en`` needs a buffer tree at chip level like any high-fanout test
-signal. A partition chain is about 3,200 flops long (estimate until the
-first synthesis), which takes 32 us to shift at 100 MHz.
+signal. A partition chain is about 3,400 flops long at first synthesis,
+which takes 34 us to shift at 100 MHz.
 
 Power
 -----

@@ -406,7 +406,9 @@ FF for 0.102 um2, so each picosecond of missing hold delay costs about
 0.0026 um2 a pin, or 3.2 um2 over all inputs. That is 0.08% of the top's
 planned 4,140 um2 of cells per picosecond. A late offset L needs 42 + L ps
 a pin, which is 3.2% of the top's cell area at L = 0, 7% at L = 50 ps and
-11% at L = 100 ps, against a limit of 10% for all sources together.
+11% at L = 100 ps, against a limit of 10% for all sources together. Against
+the 4,660 um2 of the first synthesis with scan the shares fall by a tenth,
+and a late offset of 100 ps still takes the whole limit.
 
 Resets
 ------
@@ -552,8 +554,8 @@ Every other register is a scan flop. Each partition has four chains and
 the top four of its own, 36 in all, and each partition chain has its own
 pins at the top (see Dibrugarh-POB interface, section Top pins). Chains
 are balanced within a level and ordered by placement. A partition holds
-about 12,800 registers (estimate), so its chains are about 3,200 flops
-long and shift in 32 us at 100 MHz.
+13,499 registers at first synthesis, so its chains are about 3,400 flops
+long and shift in 34 us at 100 MHz.
 
 Clock gates are instantiated through ``pob_clock_gate``, an integrated
 clock gate whose test input takes ``scan_en``, so every gate is open in
@@ -591,8 +593,8 @@ holds ``pob_csr``.
 Partition size
 ~~~~~~~~~~~~~~
 
-The area per cell follows from the registers, which are half of the
-partition's cells (estimates):
+The plan took the area per cell from the registers, which are about half
+of the partition's cells:
 
 .. list-table::
    :header-rows: 1
@@ -610,30 +612,43 @@ partition's cells (estimates):
    * - total
      - about 12,800
 
+At 0.365 um2 a scan flop and about 0.08 um2 for each other cell, this
+gives 0.23 um2 a cell. The first synthesis replaces the estimate (see Cell
+counts at first synthesis in runs/). Scan flops add 0.073 um2 to each
+register of the synthesized netlist.
+
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - derivation
-     - value
-   * - cell area
-     - 12,800 scan flops at 0.365 um2 and 11,200 other cells at about
-       0.08 um2
-     - 5,570 um2, 0.23 um2 a cell
-   * - partition core
-     - 24,000 x 0.23 um2 / 0.58
+     - plan
+     - first synthesis
+   * - cells
+     - 24,000
+     - 24,561
+   * - registers
+     - 12,800
+     - 13,499
+   * - cell area with scan
+     - 5,570 um2 (0.23 um2 a cell)
+     - 6,230 um2 (0.25 um2 a cell)
+   * - partition core at 58%
      - 9,520 um2, 98 um square
-   * - stack height
-     - 4 x 98 um + 3 channels of 12 um
-     - 428 um
-   * - SRAM column
-     - 4 x 84 um + 42 um, with up to four gaps of 12 um
-     - 378 um, up to 426 um
+     - 10,740 um2, 104 um square
+   * - partition with its 1.08 um core margin
+     -
+     - 106 um square
+   * - stack, four partitions and three channels
+     - 4 x 98 + 3 x 12 = 428 um
+     - 4 x 106 + 3 x 10.8 = 457 um
+   * - SRAM column, 4 x 84 um + 42 um and four gaps of up to 12 um
+     - 378 to 426 um
+     - 378 to 426 um
 
-The column fits the height of the stack, so the macro gaps can stand in
-line with the partition channels. The floorplan uses channels of 10.8 um
-(40 rows), inside the 12 um limit, which leaves the stack 3.6 um shorter
-than derived here.
+The floorplan uses channels of 10.8 um (40 rows), inside the 12 um limit.
+With the synthesized partition the stack is taller than the column, so
+the column is centred on the stack with gaps of 12 um, and only some gaps
+can stand in line with partition channels.
 
 Die size
 ~~~~~~~~
@@ -642,25 +657,32 @@ Die size
    :header-rows: 1
 
    * - content
-     - area
-   * - eight partitions, 98 um square
+     - plan
+     - first synthesis
+   * - eight partitions
      - 76,830 um2
+     - 90,070 um2
    * - eight 256x128 and two 256x64 macros
      - 12,640 um2
-   * - top cells, 18,000 x 0.23 um2
-     - 4,140 um2
+     - 12,640 um2
+   * - top cells with scan
+     - 4,140 um2 (18,000 x 0.23)
+     - 4,660 um2
    * - total at 52% utilization
      - 180,000 um2
+     - 206,500 um2
+   * - core at a width to height of 1 to 1.5
+     - 346 x 520 um
+     - 371 x 557 um
 
-At a width to height of about 1 to 1.5 the top core is about 346 by
-520 um (estimate). The first synthesis of the top's own logic, without
-scan, gives 4,370 um2 in about 29,700 cells (see Top-level
-microarchitecture, section Synthesis estimate). That is 65% more cells
-than planned but close to the planned area, so the die estimate stands
-until placement. Across the width this leaves 92 um for the spine
-between two partitions (98 um), two channels (12 um) and two macro columns
-(16.72 um) on each side. Along the height it leaves 92 um for the link and
-register bands above and below the 428 um stack.
+The top's own logic synthesizes to 26,790 cells and 4,061 um2 before scan
+(see Top-level microarchitecture, section Synthesis estimate). That is 49%
+more cells than planned but close to the planned area, and scan flops add
+about 600 um2. Across the width the synthesized figures leave about 104 um
+for the spine between two partitions, two channels and two macro columns
+(16.72 um) on each side. Along the height they leave about 100 um for the
+link and register bands above and below the stack. These figures remain
+estimates until placement, whose figures are recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -717,7 +739,8 @@ signals all cross one column on their way to the spine:
 
 At a 64 nm pitch a 98 um span holds 1,531 M6 tracks. The top grid takes at
 most 15% of M6 over the columns, which leaves 1,301 tracks, so the crossing
-uses about 73% of them. The macros of a column stand up to 12 um apart,
+uses about 73% of them. The synthesized partition spans 104 um, where 1,408
+tracks are left and the crossing uses 67%. The macros of a column stand up to 12 um apart,
 where about 250 M4 tracks cross in each gap as well. Partition pins are on
 M6. The crossing is checked for each partition in the global route
 congestion report of the first top placement.
