@@ -250,7 +250,7 @@ Hand-off views
      - yes
      - yes
 
-The Makefile builds every view from a clean checkout into the build
+Every view is to be built by make from a clean checkout into the build
 folder, one subfolder for each level. The skew schedule, with each offset
 and the path it serves, is handed over with the top's views.
 
@@ -268,3 +268,6 @@ Open items
   and ``scan_en`` low is not one of the signed-off modes.
 * The insertion delays to balance against are planned figures until the
   clock tree has been built.
+* The make rules for the hand-off views are still to be written. So far
+  the build makes the partition's LEF and Liberty views, which the top's
+  layout reads.
