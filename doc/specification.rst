@@ -131,8 +131,8 @@ the last pop the window map compares the header with the windows and
 selects the destination, and in the next the order tracker decides the
 line: it counts a data write or a flag released at once and queues the
 line, holds any other flag in the tag table, or drops a write that missed
-every window. The stages are described in Port
-partition microarchitecture, section Line assembly, map and decision.
+every window. The stages are described in Port partition
+microarchitecture, section Line assembly, map and decision.
 
 A queued line raises ``tx_req`` with its destination. The top decides
 grants in every second cycle, the one that brings half-line 0 to the pins
@@ -230,8 +230,8 @@ Fences
 
 A flag that cannot be released at once takes a tag-table entry. The order
 tracker then sends a fence token on the ``tx_flag_`` token lane, under
-credit from the top, and the top puts it on the control lane with the
-source port added. At the peer, ``pob_fence_unit`` holds the token until
+credit from the top and with pending destinations taking turns, and the
+top puts it on the control lane with the source port added. At the peer, ``pob_fence_unit`` holds the token until
 its count of received writes matches, then sends the answer. Answers leave
 a bridge at most one every two cycles. A returned answer waits in a
 64-entry queue in the top and is routed to its partition on ``tok_``, at
