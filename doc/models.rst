@@ -128,8 +128,8 @@ line slot, the top sending a token from its buffer, and a token credit
 pulse. Within the cycle the stages act in the order K, A1, D of Port
 partition microarchitecture, section Order of events in a cycle. The
 registered values (the lowest free tag, the answer input register, the
-release register, the flag lane registers, the token register and the
-credit input) change at the end of the cycle.
+release register, the flag lane registers, the token register, the token
+turn and the credit input) change at the end of the cycle.
 
 .. list-table::
    :header-rows: 1
@@ -148,8 +148,9 @@ credit input) change at the end of the cycle.
      - the A1 input, the A2 release register, the A3 flag lane registers,
        and whether an answer reached the pins in the previous cycle
    * - token lane
-     - the token register, the credit counter and its input register, the
-       top's token buffer and the credits that the top still owes
+     - the token register, the turn, the credit counter and its input
+       register, the top's token buffer and the credits that the top still
+       owes
    * - reference
      - the tags of each destination in decision order
 
@@ -173,6 +174,9 @@ credit input) change at the end of the cycle.
      - the tag compare against every head in flight
    * - token and flag on the flag lane together
      - the token slot's rule for a flag in A2
+   * - pending destination passed over too often
+     - each other destination takes at most one token slot ahead of a
+       pending one, whatever the answers' timing
    * - line counted in the epoch of a token still out
      - the same-cycle cases of K, A1 and D keep the epochs apart
    * - flag released at once past a fence
@@ -199,6 +203,10 @@ answer is not tied to the writes of its epoch.
 
 The top gives two token credits after reset and one for each token that it
 sends from its buffer, each pulse in any later cycle.
+
+The token turn starts at destination 0 after a core reset. The
+microarchitecture does not state its reset value, and the bound on the
+wait holds from any start.
 
 The partition drops an answer that matches no waiting flag. The model
 counts such an answer as an error, because the protocol never sends one.
@@ -232,17 +240,17 @@ machine that other jobs shared. The logs are written to ``build/model/``.
      - 1.0 GB
      - no error
    * - ``pob_tagpipe``
-     - 6,600,266
-     - 37,198,042
-     - 106 s
-     - 114 bits
-     - 0.35 GB
+     - 14,663,518
+     - 81,549,230
+     - 231 s
+     - 116 bits
+     - 0.70 GB
      - no error
 
 ``make model`` then reruns each counterexample below from a copy of the
 model with one change, and fails unless the run stops with the assertion
 named. These runs show that the checks detect the faults that the design
-review found, and they keep the open finding reproducible.
+review found and the one that the pipeline model found.
 
 .. list-table::
    :header-rows: 1
@@ -274,13 +282,13 @@ review found, and they keep the open finding reproducible.
    * - ``tagpipe_flag_lane``
      - a token may leave while a flag is in A2
      - token and flag on the flag lane together
-     - 4,835
+     - 8,864
      - 15
      - ``flag_lane_answer_then_token``
-   * - ``tagpipe_token_wait``
-     - the wait of a pending destination is checked
+   * - ``tagpipe_lowest_first``
+     - the token slot takes the lowest pending destination
      - pending destination passed over too often
-     - 133,178
+     - 134,767
      - 23
      - ``token_slot_wait``
 
@@ -289,21 +297,21 @@ The cases are in ``tests/cases/``.
 Findings
 --------
 
-Neither model found a fault in the protocol. The first four
-counterexamples come from faults put back on purpose. The last one is a
-fault in a claim of the partition microarchitecture.
+Neither model found a fault in the protocol. The pipeline model found one
+in the partition microarchitecture as first planned, and the last
+counterexample run keeps it.
 
-The token slot takes the lowest pending destination. Port partition
-microarchitecture, section Order of events in a cycle, states that a
-pending destination waits at most eight token slots, because its next
-fence needs the answer to this one. In the counterexample destination 0
-sends a token while destination 1 is pending, the answer returns before
-the next token credit, destination 0 is pending again with its next flag
-and wins the slot a second time. The wait is therefore bounded only while
-every answer returns more slowly than the token credits. Nothing
-deadlocks, because destination 1 leaves as soon as destination 0 has no
-flag pending. A round-robin choice that starts after the destination last
-served would bound the wait at eight slots whatever the timing.
+The token slot first took the lowest pending destination, with the claim
+that a pending destination waits at most eight token slots because its
+next fence needs the answer to this one. In the counterexample
+destination 0 sends a token while destination 1 is pending, the answer
+returns before the next token credit, and destination 0, pending again
+with its next flag, wins the slot a second time. The wait was therefore
+bounded only while every answer returned more slowly than the token
+credits. Nothing deadlocked, because destination 1 left as soon as
+destination 0 had no flag pending. The token slot now starts its choice
+at a turn that moves past each destination served, and the pipeline model
+checks the bound of one slot for each other destination in every state.
 
 A flag released by an answer sets the written bit, so every later flag to
 that destination needs a fence. A flag is therefore released at once only
@@ -366,5 +374,5 @@ What the models leave out
      - testbench and the partition's own checks
    * - both
      - fairness. Progress is shown by invariants and enabled arrivals,
-       and the wait of a pending token only by ``tagpipe_token_wait``
+       and the wait of a pending token by the bound on token slots
      - testbench ``answers`` run and case ``token_slot_wait``

@@ -5,7 +5,7 @@ RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection stuck
 CFLAGS := -std=c11 -O2 -mcx16
 
 MODELS := pob_message pob_tagpipe
-COUNTEREXAMPLES := message_alias message_wrap message_flag_after_flag tagpipe_flag_lane tagpipe_token_wait
+COUNTEREXAMPLES := message_alias message_wrap message_flag_after_flag tagpipe_flag_lane tagpipe_lowest_first
 
 .SECONDARY:
 .PHONY: model counterexamples clean $(MODELS) $(COUNTEREXAMPLES)
@@ -33,8 +33,7 @@ $(MODELS): %: $(BUILD)/%
 	@grep -q "No error found" $(BUILD)/$@.log
 	@grep "rules fired in" $(BUILD)/$@.log
 
-# each variant puts back a fault, or turns on a check that the design is
-# known to fail, and must stop with the assertion named
+# each variant puts back a fault and must stop with the assertion named
 $(BUILD)/message_alias.m: pob_message.m | $(BUILD)
 	sed 's/COUNT_MOD: 4;/COUNT_MOD: 2;/' $< > $@
 
@@ -47,10 +46,8 @@ $(BUILD)/message_flag_after_flag.m: pob_message.m | $(BUILD)
 $(BUILD)/tagpipe_flag_lane.m: pob_tagpipe.m | $(BUILD)
 	sed 's/ & pending_choice != 0 & isundefined(release.tag);/ \& pending_choice != 0;/' $< > $@
 
-# the token slot takes the lowest pending destination, which bounds the
-# wait only while answers return slower than token credits
-$(BUILD)/tagpipe_token_wait.m: pob_tagpipe.m | $(BUILD)
-	sed 's/CHECK_TOKEN_WAIT: false;/CHECK_TOKEN_WAIT: true;/' $< > $@
+$(BUILD)/tagpipe_lowest_first.m: pob_tagpipe.m | $(BUILD)
+	sed 's/d := (turn + i) % DESTS;/d := i;/' $< > $@
 
 message_%: SOURCE := pob_message.m
 tagpipe_%: SOURCE := pob_tagpipe.m
@@ -59,7 +56,7 @@ message_alias: EXPECT := answer while a write of its epoch is in flight
 message_wrap: EXPECT := flag overtakes an earlier write
 message_flag_after_flag: EXPECT := flag overtakes an earlier write
 tagpipe_flag_lane: EXPECT := token and flag on the flag lane together
-tagpipe_token_wait: EXPECT := pending destination passed over too often
+tagpipe_lowest_first: EXPECT := pending destination passed over too often
 
 $(COUNTEREXAMPLES): %: $(BUILD)/%
 	@echo "counterexample $@"

@@ -5,11 +5,10 @@ const
   SLOTS: 2;
   TOKEN_CREDITS: 2;
   CREDIT_MAX: 7;
-  CHECK_TOKEN_WAIT: false;
 
 type
-  -- the lowest pending destination and the lowest free tag are chosen,
-  -- so neither index is symmetric
+  -- the token turn and the lowest free tag give an order to both indices,
+  -- so neither is symmetric
   Dest: 0..DESTS - 1;
   Tag: 0..TAGS - 1;
   Epoch: 0..1;
@@ -79,6 +78,7 @@ var
 
   -- token lane
   token_out: Dest;
+  turn: Dest;
   credit: Credit;
   credit_in: boolean;
   owed: 0..TOKEN_CREDITS;
@@ -98,9 +98,11 @@ begin
   return 0;
 end;
 
-function lowest_pending(): DestChoice;
+function next_pending(): DestChoice;
+var d: Dest;
 begin
-  for d: Dest do
+  for i := 0 to DESTS - 1 do
+    d := (turn + i) % DESTS;
     if fence[d] = Pending then
       return d + 1;
     end;
@@ -205,6 +207,7 @@ begin
   answer_gap := false;
 
   undefine token_out;
+  turn := 0;
   credit := 0;
   credit_in := false;
   owed := TOKEN_CREDITS;
@@ -241,7 +244,7 @@ ruleset pop: PopChoice; answer: DestChoice; grant: boolean; send: DestChoice; pu
     -- the body runs in the order K, A1, D on one copy of the state, so the
     -- values that registers take from the start of the cycle are read here
     free_choice := lowest_free();
-    pending_choice := lowest_pending();
+    pending_choice := next_pending();
 
     -- K, token leaves
     fire := credit > 0 & pending_choice != 0 & isundefined(release.tag);
@@ -256,16 +259,16 @@ ruleset pop: PopChoice; answer: DestChoice; grant: boolean; send: DestChoice; pu
       count[s] := 0;
       written[s] := false;
       fence[s] := Flight;
+      turn := (s + 1) % DESTS;
 
-      if CHECK_TOKEN_WAIT then
-        for e: Dest do
-          if e != s & fence[e] = Pending then
-            waited[e] := waited[e] + 1;
-            assert waited[e] < DESTS "pending destination passed over too often";
-          end;
+      -- every other destination takes at most one slot ahead of a pending one
+      for e: Dest do
+        if e != s & fence[e] = Pending then
+          waited[e] := waited[e] + 1;
+          assert waited[e] < DESTS "pending destination passed over too often";
         end;
-        waited[s] := 0;
       end;
+      waited[s] := 0;
     end;
 
     -- A2 reads the store before D writes it at the end of the cycle
