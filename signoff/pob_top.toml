@@ -60,6 +60,13 @@ modes = ["func"]
 reason = "asserted asynchronously and released through u_core_reset_sync on core_clk and u_reg_reset_sync on reg_clk"
 
 [[crossing]]
+scheme = "other"
+from = ["port*_rst_n"]
+to = ["u_port*.port_rst_n"]
+modes = ["func"]
+reason = "each port reset goes straight to its partition, which releases it through its own pob_reset_sync; the partition's sign-off checks that chain"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_csr.request_level", "u_csr.ack_level"]
 reason = "four-phase request and acknowledge of the register port, each level through a two-stage pob_sync"
@@ -68,3 +75,27 @@ reason = "four-phase request and acknowledge of the register port, each level th
 scheme = "qualified"
 from = ["u_csr.request_write", "u_csr.request_addr", "u_csr.request_wdata", "u_csr.reply_data"]
 reason = "access and reply words, loaded before their request or acknowledge level changes and held until it returns"
+
+# pins that the interface leaves idle
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]"]
+reason = "register addresses are byte addresses of 32-bit registers, and bits 1:0 are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["link_rx_ctl[22]", "link_rx_ctl[23]", "link_rx_ctl[24]", "link_rx_ctl[25]", "link_rx_ctl[26]",
+         "link_rx_ctl[27]", "link_rx_ctl[28]", "link_rx_ctl[29]", "link_rx_ctl[30]", "link_rx_ctl[31]",
+         "link_rx_ctl[32]", "link_rx_ctl[33]", "link_rx_ctl[34]", "link_rx_ctl[35]", "link_rx_ctl[36]",
+         "link_rx_ctl[37]"]
+reason = "no control message uses bits 37:22, which the peer sends as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]"]
+reason = "the RTL leaves the top's own scan pins open; the chains are stitched after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
+reason = "the RTL ties the top's own scan outputs low; the chains are stitched after global placement"
