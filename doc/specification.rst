@@ -10,7 +10,7 @@ every flag write until the peer has confirmed that the data written before
 it has arrived. The block is implemented in ASAP7 at 1.0625 GHz (941 ps).
 
 The pins, formats, ordering rule, fence protocol, start exchange, registers
-and the behaviour of every reset are specified in the Dibrugarh-POB
+and the behaviour of each reset are specified in the Dibrugarh-POB
 interface. This manual gives the structure behind them, the sizes and
 margins of the implementation and the reasons for them. Figures marked as
 estimates rest on the planned cell counts and on the SRAMs' single typical
@@ -131,7 +131,7 @@ the last pop the window map compares the header with the windows and
 selects the destination, and in the next the order tracker decides the
 line: it counts a data write or a flag released at once and queues the
 line, holds any other flag in the tag table, or drops a write that missed
-every window. The stages are described in Port partition
+all windows. The stages are described in Port partition
 microarchitecture, section Line assembly, map and decision.
 
 A queued line raises ``tx_req`` with its destination. The top decides
@@ -230,12 +230,13 @@ Fences
 
 A flag that cannot be released at once takes a tag-table entry. The order
 tracker then sends a fence token on the ``tx_flag_`` token lane, under
-credit from the top and with pending destinations taking turns, and the
-top puts it on the control lane with the source port added. At the peer, ``pob_fence_unit`` holds the token until
-its count of received writes matches, then sends the answer. Answers leave
-a bridge at most one every two cycles. A returned answer waits in a
-64-entry queue in the top and is routed to its partition on ``tok_``, at
-most one every two cycles over all partitions.
+credit from the top and with pending destinations taking turns, and the top
+puts it on the control lane with the source port added. At the peer,
+``pob_fence_unit`` holds the token until its count of received writes
+matches, then sends the answer. Answers leave a bridge at most one every
+two cycles. A returned answer waits in a 64-entry queue in the top and is
+routed to its partition on ``tok_``, at most one every two cycles over all
+partitions.
 
 In the partition the answer is registered at the pins, and in the next
 cycle the tag is compared, the flag is released and its entry is cleared.
@@ -260,7 +261,7 @@ Memories
    * - ``fakeram_256x128``
      - 16.72 x 84.00 um
      - 4 transmit, 4 receive
-     - payload, beat k of every line in macro k
+     - payload, beat k of each line in macro k
    * - ``fakeram_256x64``
      - 16.72 x 42.00 um
      - 1 transmit, 1 receive
@@ -269,13 +270,13 @@ Memories
 Each direction holds 256 lines, one line per address. The lines are split
 statically into eight destination queues of 32 lines, addressed by
 destination in the upper three address bits. On the transmit side eight
-lines of every destination queue are kept for flags released by answers,
+lines of each destination queue are kept for flags released by answers,
 so data and flags released at once can fill at most 24. A flag takes a
 whole line.
 
 The macros are single-ported, and each is driven from pin registers in
 its wrapper, so an access is set up in one cycle and made in the next.
-Every macro alternates between a write cycle and a read cycle, with macros
+Each macro alternates between a write cycle and a read cycle, with macros
 0 and 1 in one phase and macros 2 and 3 in the other. Each queue keeps its
 own phase register, which counts from the end of the core reset. The
 phases are named as seen at the macro pins:
@@ -294,21 +295,21 @@ phases are named as seen at the macro pins:
      - write half-line 1
 
 A line is written in a phase A cycle and the phase B cycle after it, and
-read in a phase B cycle and the phase A cycle after it. Each macro therefore makes one access a cycle, and in
-every two cycles each direction takes one whole line in and gives one whole
-line out. A line is 64 bytes, so this is one 64-byte write every two core
-cycles (34 GB/s) in each direction, which is the bridge's throughput
-requirement. The limit lies in the SRAMs and the link. A single port
-offers at most one line every four port cycles (4.25 core cycles), which
-the grant spacing of four core cycles never holds back, and busy ports
-share the two-cycle rate.
+read in a phase B cycle and the phase A cycle after it. Each macro
+therefore makes one access a cycle, and in every two cycles each direction
+takes one whole line in and gives one whole line out. A line is 64 bytes,
+so this is one 64-byte write every two core cycles (34 GB/s) in each
+direction, which is the bridge's throughput requirement. The limit lies in
+the SRAMs and the link. A single port offers at most one line every four
+port cycles (4.25 core cycles), which the grant spacing of four core cycles
+never holds back, and busy ports share the two-cycle rate.
 
 The macros have a single typical timing view. They take a 10% delay derate
-at every corner, which gives 240 ps clock to output late and 196 ps early,
-with 50 ps setup and hold on every input. Their timing and power figures
+at all corners, which gives 240 ps clock to output late and 196 ps early,
+with 50 ps setup and hold on each input. Their timing and power figures
 are estimates. The simulation model shipped with the platform ORs each
-write into the old contents and starts unknown, so every simulation uses
-the project's own behavioural model of each macro, with the LEF's pin
+write into the old contents and starts unknown, so all simulations use
+the project's behavioural model of each macro, with the LEF's pin
 names.
 
 Clocks
@@ -327,7 +328,7 @@ Clocks
      - 941 ps
      - fabric PLL, north edge centre
      - top, partition core sides, SRAMs, link
-     - 600 ps at every register (350 ps to the partition pins, 250 ps
+     - 600 ps at the registers (350 ps to the partition pins, 250 ps
        inside)
      - 100 ps
    * - ``port0_clk`` to ``port7_clk``
@@ -345,19 +346,19 @@ Clocks
    * - ``scan_clk``
      - 10 ns
      - tester, south edge
-     - every register in shift mode
+     - all registers in shift mode
      -
      -
 
 The port clocks and ``reg_clk`` are asynchronous to ``core_clk`` and to
-each other. Every crossing uses a ``pob_sync`` chain, a dual-clock FIFO or
+each other. A crossing uses a ``pob_sync`` chain, a dual-clock FIFO or
 a request and acknowledge pair, and no other path crosses between them.
 The core tree is split between the levels so that a partition register and
 a top register see the same insertion, which keeps the boundary paths free
 of systematic skew.
 
 The skew limits hold outside scheduled offsets, and each offset is at most
-150 ps. Every offset, with the path it serves, is listed in the skew
+150 ps. Each offset, with the path it serves, is listed in the skew
 schedule, which is checked on the routed tree. Offsets are used in three
 places:
 
@@ -401,7 +402,7 @@ flop setup of 25 ps (estimates from the library tables).
      - 196 - 8 - 20 - 5 (flop hold) = 163 ps of slack
      - 163 - E, which limits E to about 160 ps
 
-A late offset costs hold buffers on every macro input instead. The ten
+A late offset costs hold buffers on the macro inputs instead. The ten
 macros have about 1,250 inputs (138 on each 256x128 and 74 on each 256x64,
 clock excluded). A hold buffer of the ``HB4xp67`` type gives about 40 ps at
 FF for 0.102 um2, so each picosecond of missing hold delay costs about
@@ -415,7 +416,7 @@ and a late offset of 100 ps still takes the whole limit.
 Resets
 ------
 
-Each reset is asserted asynchronously at its pin, synchronized into every
+Each reset is asserted asynchronously at its pin, synchronized into each
 clock domain that it clears and acts synchronously there. A domain sees
 another domain's reset only through a synchronizer. Datapath registers that
 are qualified by a reset valid bit need no reset. The SRAMs have none,
@@ -430,9 +431,9 @@ behind it is described here.
 
 ``core_rst_n`` is synchronized once in the top and distributed to the
 partitions through two register stages, and each partition passes it
-through one more reset synchronizer. It clears every queue, credit, fence
-counter, held token and tag table, the windows, the link start state and
-the link error bit. In every partition the core side clears both FIFOs
+through one more reset synchronizer. It clears all queues, credits, fence
+counters, held tokens and tag tables, the windows, the link start state and
+the link error bit. In each partition the core side clears both FIFOs
 through the FIFO reset handshake with the port side (see Port partition
 microarchitecture, section Reset handshake). The port side is not reset.
 When its side of the outbound FIFO stops in the middle of a write at
@@ -460,9 +461,9 @@ as the request falling through the synchronizer.
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-A reset must last until every synchronizer that carries it has asserted,
-every handshake that it starts has completed and every register that it
-clears has seen at least one clock edge. The lengths specified in the
+A reset must last until the synchronizers that carry it have asserted, the
+handshakes that it starts have completed and the registers that it clears
+have seen at least one clock edge. The lengths specified in the
 Dibrugarh-POB interface are compared below with the longest chain of each
 reset. A reset synchronizer is counted at its full three cycles, although
 it asserts at once. The crossing of a synchronized level takes at most
@@ -542,25 +543,25 @@ The block has two timed modes:
    * - ``shift``
      - 1
      - 1
-     - ``scan_clk`` on every register
+     - ``scan_clk`` on all registers
 
-``pob_clock_mux`` selects ``scan_clk`` at the root of every functional
-clock when ``test_mode`` is high. The partition muxes its own ``core_clk``
-and ``port_clk`` from its ``scan_clk`` pin, and the top muxes ``core_clk``
-and ``reg_clk`` for its own registers. ``test_mode`` also holds every reset
-synchronizer output inactive, so scan controls every register. The flops
-of the reset synchronizers keep their asynchronous clear and stay out of
-the chains.
+``pob_clock_mux`` selects ``scan_clk`` at the root of each functional clock
+when ``test_mode`` is high. The partition muxes its ``core_clk`` and
+``port_clk`` from its ``scan_clk`` pin, and the top muxes ``core_clk`` and
+``reg_clk`` for the top's registers. ``test_mode`` also holds the reset
+synchronizer outputs inactive, so scan controls all other registers. The
+flops of the reset synchronizers keep their asynchronous clear and stay out
+of the chains.
 
-Every other register is a scan flop. Each partition has four chains and
-the top four of its own, 36 in all, and each partition chain has its own
+These registers are scan flops. Each partition has four chains and the
+top four more, 36 in all, and each partition chain has separate
 pins at the top (see Dibrugarh-POB interface, section Top pins). Chains
 are balanced within a level and ordered by placement. A partition holds
 13,499 registers at first synthesis, so its chains are about 3,400 flops
 long and shift in 34 us at 100 MHz.
 
 Clock gates are instantiated through ``pob_clock_gate``, an integrated
-clock gate whose test input takes ``scan_en``, so every gate is open in
+clock gate whose test input takes ``scan_en``, so all gates are open in
 shift mode. Gates sit at the root of register groups that load together:
 FIFO entries, tag-table entries, line buffers and window registers.
 
@@ -587,7 +588,7 @@ partition's port clock, port reset and scan pins beside it. Core pins face
 the central column in the order of the spine's buses. The transmit macros
 form the west half of the column in MY and the receive macros the east
 half in R0. The macro pins lie on the west edge of the macro in R0, so
-every SRAM pin faces the spine between the two halves. The header macros
+all SRAM pins face the spine between the two halves. The header macros
 sit at the north ends, nearest the link. The link band under the north
 edge holds the link registers, and the register band above the south edge
 holds ``pob_csr``.
@@ -742,10 +743,10 @@ signals all cross one column on their way to the spine:
 At a 64 nm pitch a 98 um span holds 1,531 M6 tracks. The top grid takes at
 most 15% of M6 over the columns, which leaves 1,301 tracks, so the crossing
 uses about 73% of them. The synthesized partition spans 104 um, where 1,408
-tracks are left and the crossing uses 67%. The macros of a column stand up to 12 um apart,
-where about 250 M4 tracks cross in each gap as well. Partition pins are on
-M6. The crossing is checked for each partition in the global route
-congestion report of the first top placement.
+tracks are left and the crossing uses 67%. The macros of a column stand up
+to 12 um apart, where about 250 M4 tracks cross in each gap as well.
+Partition pins are on M6. The crossing is checked for each partition in the
+global route congestion report of the first top placement.
 
 Power
 -----
@@ -791,7 +792,7 @@ Budgets
      - at most four core cycles
      -
 
-Every core-side partition pin is driven by a register or goes straight into
+Each core-side partition pin is driven by a register or goes straight into
 one, so a boundary path is one register, the partition wiring, the channel
 and column crossing and the top's wiring to the next register. The 913 ps
 left after uncertainty is split between the levels, so the flat path closes
@@ -815,7 +816,7 @@ through a buffer tree of about 200 loads, within the 520 ps left inside.
    * - corners
      - SS 0.63 V 100 C with 5% OCV for setup and hold, FF for hold
    * - SRAM derate
-     - 10% on the macros' single view in every mode and corner
+     - 10% on the macros' single view in all modes and corners
    * - hold buffers
      - under 10% of cell area at each level
    * - SLVT
@@ -865,8 +866,8 @@ reasons why they hold follow.
 Neither stall can deadlock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A port takes its writes in order, so a full destination queue stalls every
-later write of that port, and a full tag table stalls the port until an
+A port takes its writes in order, so a full destination queue stalls all
+later writes of that port, and a full tag table stalls the port until an
 answer frees an entry. A held flag waits for an answer, and the answer
 depends only on writes that the fence counted. Those writes were counted
 after they left the inbound FIFO, so they are ahead of the stall, in the
@@ -876,7 +877,7 @@ are freed by the peer writing lines into its receive queue and delivering
 them to its devices, which never waits for a held flag or for a later
 write of this port. The peer counts writes when they enter its receive
 queue, not when they are delivered, so an answer never waits on a device.
-Every wait therefore ends, provided the devices take the writes offered at
+Each wait therefore ends, provided the devices take the writes offered at
 their ``devN_out_`` pins (see Dibrugarh-POB integration notes, section
 Device ports).
 
@@ -907,7 +908,7 @@ by the space they can occupy:
      - 76
 
 So fewer than 128 writes can be missing, far fewer than 1,024, and a match
-means that every write of the epoch has been written at the peer. The
+means that all writes of the epoch have been written at the peer. The
 release of a flag at once uses the written bit and never the count,
 because a count that has wrapped to zero would look like an empty epoch.
 
@@ -917,7 +918,7 @@ One epoch bit is enough
 Only one fence for each port and destination is in flight. When the
 partition sends a fence it flips the epoch, and it sends the next fence
 only after the answer to the previous one has returned. That answer was
-sent when the peer had counted every write of the old epoch, and the
+sent when the peer had counted all writes of the old epoch, and the
 peer's count for that epoch was then cleared. At any moment the writes in
 flight therefore belong to at most two epochs: the current one and the
 one whose fence is in flight. When the epoch bit comes back to a value,
@@ -945,7 +946,7 @@ Cost of a flag
 The written bit is cleared only when a token leaves, and the flag that the
 answer releases sets it again in the new epoch. A flag is therefore
 released at once only while nothing has been written to its destination
-since the core reset. Every later flag waits for a fence and costs one
+since the core reset. Any later flag waits for a fence and costs one
 round trip to the peer. With one fence in flight for each port and
 destination, the flags of one port to one destination are released at
 most one for each round trip, while data writes go on past them.
@@ -954,7 +955,7 @@ Verification
 ------------
 
 The specification and a SystemVerilog reference model come before the
-RTL. The reference model tracks every accepted write of both bridges, the
+RTL. The reference model tracks the accepted writes of both bridges, the
 windows and the counters, and states for each delivered write whether it
 was allowed: exactly once, after every earlier write from its port to its
 destination if it is a flag, or lost only to a reset.
@@ -1000,14 +1001,14 @@ by name:
      - core resets released up to 128 cycles apart, with late starts and
        acknowledges and writes sent across the exchange
    * - ``registers``
-     - every register, unmapped addresses, window edges and overlaps,
+     - all registers, unmapped addresses, window edges and overlaps,
        back-pressure, misses and fragments
    * - ``random``
-     - random traffic, link delays and device back-pressure on every port
+     - random traffic, link delays and device back-pressure on all ports
 
-Assertions in the RTL run in every simulation, among them the release of
-a flag within four cycles of each answer, the write of every received
-beat by edge 4 and the one-bit change of every FIFO pointer step (see
+Assertions in the RTL run in all simulations, among them the release of
+a flag within four cycles of each answer, the write of each received
+beat by edge 4 and the one-bit change of each FIFO pointer step (see
 Top-level microarchitecture, section Checks in the RTL, and Port partition
 microarchitecture, section Dual-clock FIFOs). The ``resets`` run is
 repeated from four random start states of the design. Two standalone
@@ -1050,7 +1051,7 @@ error. Their findings and the decisions taken with them are:
 
 ``make model`` also reruns each counterexample from a copy of the model
 with the fault put back, and fails unless the run stops at the expected
-check. Every counterexample is a testbench case:
+check. Each counterexample is a testbench case:
 
 .. list-table::
    :header-rows: 1
@@ -1077,7 +1078,7 @@ each level. The project's own scripts cover what it does not measure:
    * - script
      - checks
    * - scan shift
-     - a pattern shifted through every one of the 36 chains
+     - a pattern shifted through each of the 36 chains
    * - four-state reset
      - no control output unknown after each reset
    * - flat timing
@@ -1089,7 +1090,7 @@ each level. The project's own scripts cover what it does not measure:
    * - hold buffers and SLVT
      - hold-buffer area and SLVT share at each level
    * - skew schedule
-     - every offset on the routed tree against its listed value and the
+     - each offset on the routed tree against its listed value and the
        150 ps limit
    * - column crossing
      - global route congestion over each partition's crossing
