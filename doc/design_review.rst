@@ -3,7 +3,7 @@ Dibrugarh-POB design review
 
 The plan was reviewed against the requirements before design work began.
 The review worked concrete cases through the plan and recomputed its
-budgets, and the plan was fixed for every fault it found (R1 to R11). A
+budgets, and the plan was fixed for each fault it found (R1 to R11). A
 second review of the revised plan raised four further cases (S1 to S4).
 Nothing was run for that review. Each case was judged against the
 Dibrugarh-POB interface, which adopts a fix for all four.
@@ -105,7 +105,7 @@ Dibrugarh-POB interface, which adopts a fix for all four.
        view. Sign-off asks for 10% there, so budgets built on 5% fail its
        constraint check.
      - medium
-     - 10% derate on both macros in every mode and corner. Budgets use
+     - 10% derate on both macros in all modes and corners. Budgets use
        240 ps and 196 ps clock to output.
      - 10% macro derate in the constraints of both levels, sign-off
        constraint check planned
@@ -114,8 +114,8 @@ Dibrugarh-POB interface, which adopts a fix for all four.
        starts unknown, so the first line read back mismatches the
        reference model.
      - medium
-     - The project's own model of both macros, with the LEF's pins, is
-       used in every simulation.
+     - The project's model of both macros, with the LEF's pins, is
+       used in all simulations.
      - every testbench run with the project's macro models, standalone
        zero-rewrite check ``pob_sram_model_tb``
    * - R11
@@ -152,7 +152,7 @@ Dibrugarh-POB interface, which adopts a fix for all four.
        the other clock. One unit sees the last beat taken while another
        sees an empty FIFO.
      - high
-     - Synchronous resets in every domain. A domain sees another's reset
+     - Synchronous resets in each domain. A domain sees another's reset
        only through a synchronizer, and the FIFO clear is a four-state
        handshake between the two sides (see Port partition
        microarchitecture, section Reset handshake).

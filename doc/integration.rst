@@ -60,7 +60,7 @@ outside its pins, each way:
    * - register port (``csr_``)
      - 4 ns
 
-Every clock must run while a reset that clears its domain is asserted,
+Each clock must run while a reset that clears its domain is asserted,
 because the minimum lengths count cycles of running clocks. A port whose
 device is absent still needs its port clock, or the reset handshake of its
 FIFOs never completes and lines for that port collect in the receive
@@ -96,11 +96,11 @@ reset the link controller with it. A core reset of one socket alone is a
 link error at the peer: the peer sets ``LINK_STATUS.error`` and stops
 sending until both sockets have been reset again. The release window of
 128 cycles is what keeps a start message from arriving at a bridge still
-in reset, so it must hold across every reset sequence of the chip,
+in reset, so it must hold across all reset sequences of the chip,
 including the first after power-up.
 
 What each reset loses is listed in the Dibrugarh-POB interface, section
-Clocks and resets. In short, a core reset loses every write not yet
+Clocks and resets. In short, a core reset loses all writes not yet
 delivered at a device port in both directions, a port reset loses the
 writes of that port not yet through its inbound FIFO and the lines in its
 outbound FIFO, and a register reset loses the access in progress.
@@ -120,7 +120,7 @@ The link controller must do the following:
 * Discard everything it holds when the core reset is asserted, and deliver
   nothing from before the reset after it.
 * Carry one message a cycle on each lane in each direction. The lanes have
-  no back-pressure. Data flow is limited by the bridges' own credits, and
+  no back-pressure. Data flow is limited by the bridges' credits, and
   a bridge sends at most one answer every two cycles.
 
 The controller never needs to interpret the lanes. The start exchange, the
@@ -135,7 +135,7 @@ valid and ready rules of the Dibrugarh-POB interface, sections Device port
 in and Device port out. In addition it must:
 
 * Drive bits 63:51 of ``devN_in_header`` as zero.
-* Discard every outbound write in which it sees ``devN_out_abort``. A core
+* Discard each outbound write in which it sees ``devN_out_abort``. A core
   reset that cuts off a write in progress completes it with aborted beats,
   and the device must keep taking them.
 * Take outbound writes without waiting for its own inbound writes to be
@@ -152,7 +152,7 @@ The register port is a four-phase request and acknowledge handshake on
 ``reg_clk`` (see Dibrugarh-POB interface, section Top pins). The host
 starts the next access only after ``csr_ack`` has fallen.
 
-Bring-up after every core reset:
+Bring-up after each core reset:
 
 #. Keep all clocks running and release the resets as above.
 #. Read ``ID`` (0x504F4201) to check the port.
@@ -202,9 +202,9 @@ each on its own pins.
    * - ``shift``
      - 1
      - 1
-     - ``scan_clk`` on every register
+     - ``scan_clk`` on all registers
 
-``test_mode`` holds every reset inactive and must be static in each mode.
+``test_mode`` holds the resets inactive and must be static in each mode.
 ``scan_en`` needs a buffer tree at chip level like any high-fanout test
 signal. A partition chain is about 3,400 flops long at first synthesis,
 which takes 34 us to shift at 100 MHz.
@@ -250,7 +250,7 @@ Hand-off views
      - yes
      - yes
 
-Every view is to be built by make from a clean checkout into the build
+Each view is to be built by make from a clean checkout into the build
 folder, one subfolder for each level. The skew schedule, with each offset
 and the path it serves, is handed over with the top's views.
 
