@@ -22,7 +22,7 @@ A line records its port, destination, stage, flag bit and epoch. A flag
 also records which lines of its port and destination were outstanding when
 it was accepted. A line that has left the partition may reach the peer in
 any later step, and so may a token or an answer, so the link reorders
-every message. Lines, tokens and answers travel in one direction only,
+every message. Writes travel from the sending bridge to its peer only,
 because the other direction is the same protocol with the roles swapped.
 
 .. list-table::
@@ -205,8 +205,8 @@ The top gives two token credits after reset and one for each token that it
 sends from its buffer, each pulse in any later cycle.
 
 The token turn starts at destination 0 after a core reset. The
-microarchitecture does not state its reset value, and the bound on the
-wait holds from any start.
+microarchitecture does not state its reset value. Any other start only
+renames the destinations, so the result does not depend on it.
 
 The partition drops an answer that matches no waiting flag. The model
 counts such an answer as an error, because the protocol never sends one.
