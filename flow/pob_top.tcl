@@ -20,6 +20,7 @@ set transmit_pattern {*tx_queue.*}
 set receive_pattern {*rx_queue.*}
 set macro_keepout 1.08
 set least_spine_width 20.0
+set link_band_units {u_link_tx u_link_rx}
 
 # routing
 set min_routing_layer M2
