@@ -411,9 +411,10 @@ Reset handshake
 
 Either reset clears a FIFO whole. Each side of a FIFO has a four-state
 machine whose state is sent to the other side through a two-stage
-``pob_sync``. The state advances only forward around the cycle below, and
-the codes are chosen so that each step changes one bit, so the other side
-never reads a state that was not held. A side's own request is the reset
+``pob_sync``. The state advances forward around the cycle below, except
+that a request in ready steps back to clear. The codes are chosen so that
+each step changes one bit, so the other side never reads a state that was
+not held. A side's own request is the reset
 of its own domain. The other domain's reset reaches it only as the other
 side's state.
 
@@ -443,9 +444,14 @@ side's state.
      - own request ended and other side in clear or ready
    * - ready
      - 10
-     - no transfers, pointer clear
+     - no transfers, pointer held at the zero code
+     - clear
+     - own request
+   * -
+     -
+     -
      - run
-     - other side not in clear
+     - no own request and other side not in clear
 
 A side clears its pointer only once it is stopped and has seen the other
 side stopped, and the other side no longer reads that pointer. A side runs
@@ -461,6 +467,17 @@ A request of one cycle is enough to carry both sides through the whole
 sequence. ``dev_in_ready`` and every transfer of a side require the run
 state, so no transfer happens from either side until both have cleared and
 both requests have ended.
+
+Because the state and pointer registers have no reset, a side can start in
+any state with any pointer, for example in clear or ready with a pointer
+that was never cleared. The pointer is therefore held at the zero code in
+ready as well as in clear, and a request in ready returns the side to
+clear. Every request then takes its side through clear before run, from
+whatever state the side started in, and a side reaches run only from
+ready. A side in ready that sees a new request of its own goes back to
+clear even when the other side has already left ready for run. That side
+then sees clear, halts and clears again, so the whole sequence repeats
+and the FIFO is still cleared whole.
 
 Each crossing of the synchronizer takes at most three edges of the
 receiving clock, and the receiving machine moves at the next edge, so one

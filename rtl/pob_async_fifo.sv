@@ -58,8 +58,9 @@ module pob_async_fifo #(
     return state == HALT || state == CLEAR;
   endfunction
 
-  // the state moves only forward, one bit a step, and an unknown value goes
-  // to halt
+  // the state changes one bit a step and an unknown value goes to halt. A
+  // request in ready steps back to clear, so that every request clears the
+  // pointer, whatever state the side started in.
   function automatic logic [1:0] handshake(input logic [1:0] state, input logic request, input logic [1:0] other);
     logic [1:0] next;
     next = state;
@@ -80,7 +81,9 @@ module pob_async_fifo #(
         end
       end
       READY: begin
-        if (other != CLEAR) begin
+        if (request) begin
+          next = CLEAR;
+        end else if (other != CLEAR) begin
           next = RUN;
         end
       end
@@ -148,7 +151,8 @@ module pob_async_fifo #(
 
   // write side
   // the pointer clears on the edge that enters clear, so that it crosses no
-  // later than the state that announces it
+  // later than the state that announces it, and is held clear through ready,
+  // because a side that starts in either state has never cleared it
   assign write_state_next = handshake(write_state, !write_reset_n, read_state_seen);
   assign write_active = write_state == RUN && write_reset_n;
   assign write_enable = write_push && write_active;
@@ -159,7 +163,7 @@ module pob_async_fifo #(
   end
 
   always_ff @(posedge write_clock) begin
-    if (write_state_next == CLEAR) begin
+    if (write_state_next[1]) begin
       write_count <= '0;
       write_code <= to_code('0);
       write_index <= '0;
@@ -209,7 +213,7 @@ module pob_async_fifo #(
   end
 
   always_ff @(posedge read_clock) begin
-    if (read_state_next == CLEAR) begin
+    if (read_state_next[1]) begin
       read_count <= '0;
       read_code <= to_code('0);
       read_index <= '0;
