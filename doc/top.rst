@@ -374,7 +374,13 @@ the link output register and ``RX_WRITES`` writes accepted from the link.
 Checks in the RTL
 -----------------
 
-Immediate assertions in the RTL run in every simulation:
+Immediate assertions in the RTL run in every simulation. Each judges
+nothing until its own domain's reset has been low for 16 cycles in a row,
+so that a simulation from a random start state does not judge registers
+before reset has cleared them. The reset synchronizer and distribution
+stages can themselves start low for up to eight cycles of a partition's
+core clock, and a qualifier that counts consecutive cycles cannot be
+deceived by them.
 
 .. list-table::
    :header-rows: 1

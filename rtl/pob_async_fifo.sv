@@ -225,16 +225,47 @@ module pob_async_fifo #(
   end
 
   // pointer code checks
+  // each side checks once its own reset has been low for 16 cycles in a row.
+  // The reset stages in front of a side start random and can fake a reset of
+  // up to eight cycles. The qualifiers start cleared, being simulation
+  // variables.
 `ifndef SYNTHESIS
+  int write_reset_cycles = 0;
+  int read_reset_cycles = 0;
+  bit write_reset_seen = 1'b0;
+  bit read_reset_seen = 1'b0;
+
+  always @(posedge write_clock) begin
+    if (write_reset_n !== 1'b0) begin
+      write_reset_cycles <= 0;
+    end else if (write_reset_cycles < 16) begin
+      write_reset_cycles <= write_reset_cycles + 1;
+    end
+    if (write_reset_cycles == 16) begin
+      write_reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge read_clock) begin
+    if (read_reset_n !== 1'b0) begin
+      read_reset_cycles <= 0;
+    end else if (read_reset_cycles < 16) begin
+      read_reset_cycles <= read_reset_cycles + 1;
+    end
+    if (read_reset_cycles == 16) begin
+      read_reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge write_clock) begin
-    if (write_enable) begin
+    if (write_reset_seen && write_enable) begin
       assert ($countones(write_code ^ to_code(write_count_next)) == 1)
         else $error("write pointer code changes more than one bit");
     end
   end
 
   always_ff @(posedge read_clock) begin
-    if (read_enable) begin
+    if (read_reset_seen && read_enable) begin
       assert ($countones(read_code ^ to_code(read_count_next)) == 1)
         else $error("read pointer code changes more than one bit");
     end

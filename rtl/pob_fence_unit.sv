@@ -449,8 +449,27 @@ module pob_fence_unit (
     end
   end
 
+`ifndef SYNTHESIS
+  // checks start once reset has been low for 16 cycles in a row. The reset
+  // synchronizer and distribution stages start random and can fake a reset
+  // of up to five cycles. The qualifiers start cleared, being simulation
+  // variables.
+  int reset_cycles = 0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b0) begin
+      reset_cycles <= 0;
+    end else if (reset_cycles < 16) begin
+      reset_cycles <= reset_cycles + 1;
+    end
+    if (reset_cycles == 16) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       for (int n = 0; n < 8; n++) begin
         assert (!flag_left[n][3])
           else $error("partition %0d released no flag within four cycles of an answer", n);
@@ -463,5 +482,6 @@ module pob_fence_unit (
         else $error("returned answer queue overflow");
     end
   end
+`endif
 
 endmodule

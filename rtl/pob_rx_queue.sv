@@ -354,8 +354,27 @@ module pob_rx_queue (
     end
   end
 
+`ifndef SYNTHESIS
+  // checks start once reset has been low for 16 cycles in a row. The reset
+  // synchronizer and distribution stages start random and can fake a reset
+  // of up to five cycles. The qualifiers start cleared, being simulation
+  // variables.
+  int reset_cycles = 0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b0) begin
+      reset_cycles <= 0;
+    end else if (reset_cycles < 16) begin
+      reset_cycles <= reset_cycles + 1;
+    end
+    if (reset_cycles == 16) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (beats_waiting <= {1'b0, beat_previous} + {1'b0, beat_out})
         else $error("link beat not written to the receive sram within four cycles");
       assert (!(link_second && (!data_valid || hdr_valid)))
@@ -368,5 +387,6 @@ module pob_rx_queue (
       end
     end
   end
+`endif
 
 endmodule

@@ -394,9 +394,28 @@ module pob_tx_queue (
   assign link_hdr_valid = send_valid[3];
   assign link_hdr = hdr_out;
 
+`ifndef SYNTHESIS
+  // checks start once reset has been low for 16 cycles in a row. The reset
+  // synchronizer and distribution stages start random and can fake a reset
+  // of up to five cycles. The qualifiers start cleared, being simulation
+  // variables.
+  int reset_cycles = 0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b0) begin
+      reset_cycles <= 0;
+    end else if (reset_cycles < 16) begin
+      reset_cycles <= reset_cycles + 1;
+    end
+    if (reset_cycles == 16) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // handshake and overflow checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!slot_valid[3] || port_tx_valid[slot_port[3]])
         else $error("granted partition %0d sent no half-line 0", slot_port[3]);
       assert (port_tx_valid == '0 || slot_valid[3] || slot_valid[4])
@@ -413,5 +432,6 @@ module pob_tx_queue (
       end
     end
   end
+`endif
 
 endmodule
