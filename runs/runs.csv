@@ -1,0 +1,9 @@
+run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+place-933116c,933116c,pob_top,global_place,-195.5,-3950.3,-7.0,,,109867
+place-933116c,933116c,pob_top,detail_place,29.2,0.0,-7.0,,,109835
+place-933116c,933116c,pob_top,global_route,,,,29559,,109835
+place-b528539,b528539,pob_port,global_place,116.8,0.0,-6.7,,,6434
+place-b528539,b528539,pob_port,detail_place,39.6,0.0,-6.6,,,6440
+place-b528539,b528539,pob_top,global_place,-91.1,-707.2,-7.0,,,110251
+place-b528539,b528539,pob_top,detail_place,40.1,0.0,-7.0,,,110000
+place-b528539,b528539,pob_top,global_route,,,,25,,110000
