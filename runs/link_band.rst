@@ -3,9 +3,9 @@ Link registers held in the link band
 
 In the first top placement of the full RTL (commit 933116c) the placer pulled
 the ``u_link_tx`` and ``u_link_rx`` registers towards the spine, where their
-data come from and go to. The link budget leaves only 329 ps inside the top
-for the pin register and its wire, so 45 link outputs missed before the setup
-repair::
+data come from and go to. The link budget leaves about 300 ps inside the top
+for the pin register and its wire, so 45 top-level outputs, led by
+``link_tx_data``, missed before the setup repair::
 
     unit                           worst_ps  failing  worst_endpoint
     (top)                            -195.5       45  link_tx_data[137]
@@ -13,8 +13,8 @@ repair::
     u_link_tx                         -40.2        1  u_link_tx.link_tx_data[242]$_DFF_P_/D
 
 The trial global route of the same placement also overflowed badly, with
-29,559 gcell edges short of tracks and up to 473% of capacity near the east
-partitions.
+29,559 gcell edges short of tracks and up to 473% of capacity at the edge of
+u_port5.
 
 The macro stage now puts every cell of ``u_link_tx`` and ``u_link_rx`` (721
 cells) in an inclusive region over the band between the partition stacks and

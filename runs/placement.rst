@@ -39,7 +39,7 @@ then sized from its own cells, the ten SRAMs and the eight partitions.
 The partition stack is 456.8 um tall with 10.8 um channels and is centred on
 the top's core, which leaves a 50.8 um link band above it and a register band
 of the same height below. Each SRAM column is 426.0 um with four 12 um gaps,
-centred on the stack. The spine between the columns is 104.4 um wide.
+centred on the stack. The spine between the columns is 104.7 um wide.
 
 Timing after placement
 ----------------------
@@ -118,11 +118,11 @@ partition band in which they cross::
     u_port7         225       34        6       1657    13.6%
 
 The busiest band uses 61.5% of its M6 tracks, below the 73% that the plan
-allows after the grid, and the top grid covers 3.0% of M6 over the transmit
+estimated for one partition's 949 signals, and the top grid covers 3.0% of M6 over the transmit
 column and 2.8% over the receive column. All partition core pins are
 therefore on M6, and M4 is not used for them. The router reports 25 gcell
-edges short of tracks, the worst at 141% of capacity near (259.9, 339.7) um at
-the receive column. Detailed routing was not run.
+edges short of tracks, the worst at 141% of capacity near (259.9, 339.7) um, in
+the channel between the receive column and u_port5. Detailed routing was not run.
 
 Not checked here
 ----------------
