@@ -118,11 +118,12 @@ partition band in which they cross::
     u_port7         225       34        6       1657    13.6%
 
 The busiest band uses 61.5% of its M6 tracks, below the 73% that the plan
-estimated for one partition's 949 signals, and the top grid covers 3.0% of M6 over the transmit
-column and 2.8% over the receive column. All partition core pins are
-therefore on M6, and M4 is not used for them. The router reports 25 gcell
-edges short of tracks, the worst at 141% of capacity near (259.9, 339.7) um, in
-the channel between the receive column and u_port5. Detailed routing was not run.
+estimated for one partition's 949 signals, and the top grid covers 3.0% of M6
+over the transmit column and 2.8% over the receive column. All partition core
+pins are therefore on M6, and M4 is not used for them. The router reports 25
+gcell edges short of tracks, the worst at 141% of capacity near (259.9, 339.7)
+um, in the channel between the receive column and u_port5. Detailed routing
+was not run.
 
 Not checked here
 ----------------
