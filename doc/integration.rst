@@ -257,9 +257,10 @@ and the path it serves, is handed over with the top's views.
 Open items
 ----------
 
-* Sizes, utilization and die size are estimates from the planned cell
-  counts until the first synthesis and placement, whose figures will be
-  recorded in runs/.
+* The block measures 376.5 by 562.7 um, and the partition 106.2 by
+  106.1 um, at first placement (see Placement of both levels in runs/).
+  These sizes follow the cell area and may change until the RTL is
+  frozen.
 * The SRAM macros have a single typical timing view, so their timing and
   power figures are estimates.
 * The block is not yet signed off. The sign-off status and any target still
