@@ -19,7 +19,7 @@ Dibrugarh-POB interface, which adopts a fix for all four.
      - covered by
    * - R1
      - 1,024 data writes to one destination, then a flag. The 10-bit count
-       has wrapped to 0, so the flag is released at once while about 128
+       has wrapped to 0, so the flag is released at once while up to 76
        of the writes are still queued or on the link.
      - high
      - A written bit per destination, set by any write of the epoch,
