@@ -553,10 +553,10 @@ synchronizer outputs inactive, so scan controls all other registers. The
 flops of the reset synchronizers keep their asynchronous clear and stay out
 of the chains.
 
-These registers are scan flops. Each partition has four chains and the
-top four more, 36 in all, and each partition chain has separate
-pins at the top (see Dibrugarh-POB interface, section Top pins). Chains
-are balanced within a level and ordered by placement. A partition holds
+All other registers are scan flops. Each partition has four chains and
+the top four more, 36 in all, and each partition chain has separate pins
+at the top (see Dibrugarh-POB interface, section Top pins). Chains are
+balanced within a level and ordered by placement. A partition holds
 13,499 registers at first synthesis, so its chains are about 3,400 flops
 long and shift in 34 us at 100 MHz.
 
