@@ -35,37 +35,52 @@ $(BUILD)/pob_port/depth%/synth.v: tools/synth.tcl constraints/pob_port.func.sdc 
 	mkdir -p $(@D)
 	$(GATESYN) tools/synth.tcl pob_port $(@D) units FIFO_DEPTH=$* > $(@D)/synth.log 2>&1
 
-# equivalence of the partition's placed netlist with its RTL
+# equivalence of the partition's placed netlist with its RTL, in two proofs:
+# the synthesized netlist against the RTL with the synthesis stages as hints,
+# then the placed netlist against the synthesized one from reset. Placement
+# repair reuses logic that differs only in states no reset reaches, so a
+# single proof from the RTL finds no relation between the registers.
 # layout repair may use any threshold flavour, so every one is read
 # eqcheck refuses paths through links and inputs in its own folder, so it runs
 # in the real folder with its inputs one below
 EQ_NETLIST ?= $(BUILD)/pob_port/8_detail_place.v
 EQ_STAGES ?= $(BUILD)/pob_port/stages
 EQ_DIR := $(BUILD)/pob_port/eqcheck
+EQ_COMMON := \
+  "verilog_design1_top: 'pob_port'" \
+  "verilog_design2_top: 'pob_port'" \
+  "liberty_files: [$(subst $(space),$(comma) ,$(CELL_LIBS))]" \
+  "clock: ['core_clk', 'port_clk', 'scan_clk']" \
+  "control_rule: off" \
+  "constants: {scan_en: 0}" \
+  "threads: 4" \
+  "budget_wall_s: 1800"
 
 eqcheck-pob_port: $(BUILD)/pob_port/synth.v $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/inputs
 	$(GATESYN) ref --top pob_port $(addprefix --lib ,$(CELL_LIBS)) --remove-port scan_out \
 	  -o $(EQ_DIR)/inputs/ref.v $(PORT_RTL) > $(EQ_DIR)/ref.log 2>&1
+	tclsh tools/drop_port.tcl scan_out $(BUILD)/pob_port/synth.v $(EQ_DIR)/inputs/synth.v
 	tclsh tools/drop_port.tcl scan_out $(EQ_NETLIST) $(EQ_DIR)/inputs/net.v
 	cp -r $(EQ_STAGES) $(EQ_DIR)/inputs/stages
-	printf '%s\n' \
+	printf '%s\n' $(EQ_COMMON) \
 	  "input_paths:" \
 	  "  - ['inputs/ref.v', 'inputs/ref.v.boxes']" \
-	  "  - ['inputs/net.v', 'inputs/ref.v.boxes']" \
-	  "verilog_design1_top: 'pob_port'" \
-	  "verilog_design2_top: 'pob_port'" \
-	  "liberty_files: [$(subst $(space),$(comma) ,$(CELL_LIBS))]" \
+	  "  - ['inputs/synth.v', 'inputs/ref.v.boxes']" \
 	  "mode: replace" \
 	  "golden_x: free" \
 	  "coarse_cells: true" \
-	  "clock: ['core_clk', 'port_clk', 'scan_clk']" \
-	  "control_rule: off" \
-	  "constants: {scan_en: 0}" \
 	  "hints: ['inputs/stages']" \
-	  "threads: 4" \
-	  "budget_wall_s: 1800" \
-	  "report_json: 'report.json'" \
-	  "log_file: 'eqcheck.log'" > $(EQ_DIR)/job.yaml
-	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml
+	  "report_json: 'rtl.json'" \
+	  "log_file: 'rtl.log'" > $(EQ_DIR)/rtl.yaml
+	printf '%s\n' $(EQ_COMMON) \
+	  "input_paths:" \
+	  "  - ['inputs/synth.v']" \
+	  "  - ['inputs/net.v']" \
+	  "mode: reset" \
+	  "reset: {core_rst_n: 0, port_rst_n: 0}" \
+	  "reset_cycles: 8" \
+	  "report_json: 'layout.json'" \
+	  "log_file: 'layout.log'" > $(EQ_DIR)/layout.yaml
+	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config rtl.yaml && $(EQCHECK) --config layout.yaml
