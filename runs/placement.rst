@@ -1,20 +1,21 @@
 Placement of both levels
 ========================
 
-Both levels were built from commit b528539, the first with every unit of the
-RTL committed, by ``make synth layout floorplan-check layout-crossing`` in a
-clean checkout. Timing is at the slow corner with the functional constraints
-of each level, with ideal clocks and placement parasitics. The hold figures
-are ideal-clock figures, in which the 8 ps hold uncertainty dominates, and are
-not judged before the clock tree.
+Both levels were built from commit 9ad72a7, with every unit of the RTL
+committed, by ``make synth layout floorplan-check layout-crossing`` in a clean
+checkout. Timing is at the slow corner with the functional constraints of each
+level, with ideal clocks and placement parasitics. The hold figures are
+ideal-clock figures, in which the 8 ps hold uncertainty dominates, and are not
+judged before the clock tree. The same run from commit b528539, whose RTL
+differed in the FIFO reset handshake, is in runs.csv.
 
 Sizes
 -----
 
 The floorplan stage sizes each core from the synthesized cell area, with every
 flop counted as its scan twin and the taps estimated per row. The partition is
-106.2 um square, against the 98 um estimated in the plan, because its 24,561
-cells take 6,228 um2 with scan (0.254 um2 a cell, against 0.23). The top is
+106.3 um square, against the 98 um estimated in the plan, because its 24,541
+cells take 6,239 um2 with scan (0.254 um2 a cell, against 0.23). The top is
 then sized from its own cells, the ten SRAMs and the eight partitions.
 
 .. list-table::
@@ -26,20 +27,20 @@ then sized from its own cells, the ten SRAMs and the eight partitions.
      - utilization at floorplan
      - utilization placed
    * - ``pob_port``
-     - 106.218 x 106.110
-     - 104.058 x 103.950
-     - 58.0%
-     - 59.5%
+     - 106.272 x 106.380
+     - 104.112 x 104.220
+     - 57.9%
+     - 59.4%
    * - ``pob_top``
-     - 376.488 x 562.680
-     - 372.168 x 558.360
-     - 51.9%
+     - 376.974 x 563.220
+     - 372.654 x 558.900
+     - 52.0%
      - 52.9%
 
-The partition stack is 456.8 um tall with 10.8 um channels and is centred on
-the top's core, which leaves a 50.8 um link band above it and a register band
+The partition stack is 457.9 um tall with 10.8 um channels and is centred on
+the top's core, which leaves a 50.5 um link band above it and a register band
 of the same height below. Each SRAM column is 426.0 um with four 12 um gaps,
-centred on the stack. The spine between the columns is 104.7 um wide.
+centred on the stack. The spine between the columns is 105.1 um wide.
 
 Timing after placement
 ----------------------
@@ -54,28 +55,28 @@ Timing after placement
      - TNS after placement (ps)
    * - ``pob_port``
      - core_clk
-     - 116.8
-     - 39.6
+     - 52.6
+     - 42.2
      - 0.0
    * - ``pob_port``
      - port_clk
-     - 187.9
-     - 137.2
+     - 135.8
+     - 165.8
      - 0.0
    * - ``pob_top``
      - core_clk
-     - -91.1
-     - 40.1
+     - -140.6
+     - 77.2
      - 0.0
    * - ``pob_top``
      - port0_clk to port7_clk
-     - 135.9
-     - 135.9
+     - 163.9
+     - 163.9
      - 0.0
    * - ``pob_top``
      - reg_clk
-     - 5718.6
-     - 5747.8
+     - 5708.4
+     - 5741.2
      - 0.0
 
 Both levels meet the stage target of -47 ps on core_clk and -50 ps on the port
@@ -83,21 +84,23 @@ clocks. The top needs the setup repair of detailed placement for it. Before
 that repair its worst endpoints were, by unit::
 
     unit                           worst_ps  failing  worst_endpoint
-    u_port0                           -91.1        9  u_port0/rx_data[151]
-    u_port3                           -52.8        5  u_port3/rx_header[12]
-    u_tx_queue                        -46.0        7  u_tx_queue.slot_dest[1][2]$_DFF_P_/D
-    (top)                             -31.4        2  link_tx_hdr_valid
-    u_port7                           -29.5        3  u_port7/rx_header[39]
+    u_csr                            -140.6        8  u_csr.tx_writes[31]$_DFF_P_/D
+    (top)                             -93.5        5  link_tx_data[13]
+    u_tx_queue                        -47.4       40  u_tx_queue.flag_head_data[119]$_DFF_P_/D
+    u_port3                           -44.1        7  u_port3/rx_header[17]
+    u_port0                           -32.3        4  u_port0/rx_data[126]
 
+The write counter of ``u_csr`` at the south edge counts ``link_tx_hdr_valid``,
+whose register sits at its pin on the north edge, and its 32-bit increment
+follows about 500 um of wire. A register for the count pulse beside the link
+register, and another beside the counter, would take this path off the repair.
 The partition inputs miss because one set of ``u_rx_queue`` registers drives
-the receive bus of all eight partitions, so the far partitions (u_port0 and
-u_port3 in the corners) are reached through about 800 ps of repeaters. A copy
-of those registers for each column side, or each partition, placed where the
-bus leaves the spine, would take this off the repair. ``link_tx_hdr_valid``
-drives both its pin and the write counter of ``u_csr`` at the south edge, and
-a separate register for the counter would keep the pin register at the pin.
+the receive bus of all eight partitions, so the corner partitions (u_port0 and
+u_port3) are reached through about 800 ps of repeaters. A copy of those
+registers for each column side, placed where the bus leaves the spine, would
+shorten that.
 
-After the repair 6.2% of the top's cells and 0.8% of the partition's are SLVT,
+After the repair 4.2% of the top's cells and 1.1% of the partition's are SLVT,
 against the limit of 25%.
 
 Column crossing
@@ -108,22 +111,31 @@ nets that pass the middle of each SRAM column on a horizontal layer, by the
 partition band in which they cross::
 
     partition        M6       M4       M2  M6_tracks M6_share
-    u_port0         293      113       56       1657    17.7%
-    u_port1         679      128      115       1657    41.0%
-    u_port2         624      146      145       1657    37.7%
-    u_port3         230       21        4       1657    13.9%
-    u_port4         377      155      104       1657    22.8%
-    u_port5        1019      204      223       1657    61.5%
-    u_port6         742      192      200       1657    44.8%
-    u_port7         225       34        6       1657    13.6%
+    u_port0         271       51       33       1662    16.3%
+    u_port1        1002      224      207       1662    60.3%
+    u_port2         821      233      204       1662    49.4%
+    u_port3         205       25        4       1662    12.3%
+    u_port4         464      211      156       1662    27.9%
+    u_port5        1120      234      237       1662    67.4%
+    u_port6         897      216      238       1662    54.0%
+    u_port7         199       48       20       1662    12.0%
 
-The busiest band uses 61.5% of its M6 tracks, below the 73% that the plan
+The busiest band uses 67.4% of its M6 tracks, below the 73% that the plan
 estimated for one partition's 949 signals, and the top grid covers 3.0% of M6
-over the transmit column and 2.8% over the receive column. All partition core
-pins are therefore on M6, and M4 is not used for them. The router reports 25
-gcell edges short of tracks, the worst at 141% of capacity near (259.9, 339.7)
-um, in the channel between the receive column and u_port5. Detailed routing
-was not run.
+over each column. All partition core pins are therefore on M6, and M4 is not
+used for them.
+
+The crossing itself fits, but the router still reports 12,751 gcell edges
+short of tracks, up to 380% of capacity near (269.0, 339.7) um, which is the
+middle of the inner edge of u_port5. From b528539 the same flow gave 25 short
+edges and 141% at most, so the figure moves widely with the placement of the
+spine. The demand gathers in the 10.8 um channels, where the wires turn from
+the partition pin order into the spine's, and at the partition pins, which lie
+on the edge of an abstract that blocks M1 to M6 over the whole partition. An
+abstract with merged shapes in place of the full blockage routed without
+overflow, but only because it let the top route over the partitions below M7,
+which the plan forbids, so the flow keeps the full blockage. The crossing is
+left for the routing stage to close. Detailed routing was not run.
 
 Not checked here
 ----------------

@@ -7,3 +7,9 @@ place-b528539,b528539,pob_port,detail_place,39.6,0.0,-6.6,,,6440
 place-b528539,b528539,pob_top,global_place,-91.1,-707.2,-7.0,,,110251
 place-b528539,b528539,pob_top,detail_place,40.1,0.0,-7.0,,,110000
 place-b528539,b528539,pob_top,global_route,,,,25,,110000
+place-9ad72a7,9ad72a7,pob_port,global_place,52.6,0.0,-6.6,,,6443
+place-9ad72a7,9ad72a7,pob_port,detail_place,42.2,0.0,-6.6,,,6447
+place-9ad72a7,9ad72a7,pob_top,global_place,-140.6,-1608.8,-7.0,,,110147
+place-9ad72a7,9ad72a7,pob_top,detail_place,77.2,0.0,-7.0,,,110256
+place-9ad72a7,9ad72a7,pob_top,global_route,,,,12751,,110256
+abstract-trial,9ad72a7,pob_top,global_route,,,,0,,
