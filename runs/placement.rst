@@ -129,13 +129,13 @@ The crossing itself fits, but the router still reports 12,751 gcell edges
 short of tracks, up to 380% of capacity near (269.0, 339.7) um, which is the
 middle of the inner edge of u_port5. From b528539 the same flow gave 25 short
 edges and 141% at most, so the figure moves widely with the placement of the
-spine. The demand gathers in the 10.8 um channels, where the wires turn from
-the partition pin order into the spine's, and at the partition pins, which lie
-on the edge of an abstract that blocks M1 to M6 over the whole partition. An
-abstract with merged shapes in place of the full blockage routed without
-overflow, but only because it let the top route over the partitions below M7,
-which the plan forbids, so the flow keeps the full blockage. The crossing is
-left for the routing stage to close. Detailed routing was not run.
+spine. Nearly all of the overflow is horizontal: two thirds of it in the gcells
+at the partitions' inner edges, which straddle the edge of an abstract that
+blocks M1 to M6 over the whole partition, and most of the rest over the receive
+column. An abstract with merged shapes in place of the full blockage routed
+without overflow, but only because it let the top route over the partitions
+below M7, which the plan forbids, so the flow keeps the full blockage. The
+crossing is left for the routing stage to close. Detailed routing was not run.
 
 Not checked here
 ----------------
