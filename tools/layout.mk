@@ -1,7 +1,7 @@
 # place and route with laypnr, on the OpenROAD stage scripts in flow/
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LAYOUT_RUN = laypnr -threads $(THREADS) -exit
-LAYOUT_PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -exit
+OPENROAD_RUN = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -exit
 
 LAYOUT_NETLIST_pob_port ?= $(BUILD)/pob_port/synth.v
 LAYOUT_NETLIST_pob_top ?= $(BUILD)/pob_top/synth.v
@@ -94,7 +94,7 @@ place-ci: $(BUILD)/pob_port/8_detail_place.odb
 	$(MAKE) floorplan-check-pob_port
 
 # own floorplan and scan check on the placed design
-LAYOUT_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_PICTURE) scripts/check_floorplan.tcl
+LAYOUT_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD_RUN) scripts/check_floorplan.tcl
 floorplan-check: floorplan-check-pob_port floorplan-check-pob_top
 floorplan-check-%: $(BUILD)/%/8_detail_place.odb scripts/check_floorplan.tcl
 	LEVEL=$* SETTINGS=flow/$*.tcl STAGE=floorplan DEF=$(BUILD)/$*/6_scan.def $(LAYOUT_CHECK)
@@ -115,4 +115,4 @@ floorplan-check-cases: $(BUILD)/pob_port/8_detail_place.odb $(BUILD)/pob_top/8_d
 layout-pictures: runs/pob_port_placed.png runs/pob_top_placed.png
 runs/%_placed.png: $(BUILD)/%/8_detail_place.odb scripts/layout_picture.tcl
 	LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/$*/8_detail_place.def PICTURE=$@ \
-		$(LAYOUT_PICTURE) scripts/layout_picture.tcl
+		$(OPENROAD_RUN) scripts/layout_picture.tcl
