@@ -8,6 +8,7 @@ set targets {
   pob_top {utilization 52.0 aspect 1.5 min_layer M2 max_layer M7 supply_layer M7 channel 12.0 column_m6 0.15}
 }
 set target [dict get $targets $level]
+
 # the figure is specified at floorplan with scan flops; after placement the
 # repair buffers may add up to six points
 set stage floorplan
