@@ -115,6 +115,11 @@ module pob_device
 
   // outbound writes
 
+  // a four-beat write after its first beat, whose last two beats cannot yet have left the FIFO
+  function automatic bit write_open();
+    return receiving && expected_beats == 4 && received_beats == 1;
+  endfunction
+
   always @(posedge port_clk) begin
     if (!port_rst_n) begin
       receiving = 0;
@@ -152,8 +157,10 @@ module pob_device
               model.fail($sformatf("dev%0d_out_abort without a core reset during the write", PORT));
             if (out_data !== 0)
               model.fail($sformatf("dev%0d_out aborted beat carries %h", PORT, out_data));
-            if (!aborted)
+            if (!aborted) begin
               abort_count++;
+              aborted_writes[PORT]++;
+            end
             aborted = 1;
           end else if (aborted) begin
             model.fail($sformatf("dev%0d_out beat without abort after an aborted beat", PORT));
@@ -184,8 +191,9 @@ module pob_device
         offered_data = out_data;
       end
 
-      out_ready <= chance(out_ready_percent[PORT]);
+      out_ready <= chance(out_ready_percent[PORT]) && !(out_hold_in_write[PORT] && write_open());
     end
+    out_in_write[PORT] = write_open();
   end
 
 endmodule

@@ -99,6 +99,7 @@ module pob_peer
   peer_write_t release_queue [$];
   int release_port [$];
   int next_port = 0;
+  bit last_token_epoch [8][8] = '{default: '{default: 0}};
 
   bit drive_second = 0;
   logic [255:0] drive_half = '0;
@@ -187,9 +188,14 @@ module pob_peer
         if (hold_from_local[port][dest] >= 0 && captured_stream[port][dest] > hold_from_local[port][dest]) begin
           item.held = 1;
           item.due = cycle + hold_timeout;
+        end else if (item.header[50] && hold_flags[port][dest] > 0 && last_token_epoch[port][dest] != item.header[57]) begin
+          item.held = 1;
+          item.due = cycle + hold_timeout;
         end else begin
           item.due = cycle + random_range(0, link_write_delay_max);
         end
+        if (item.header[50] && hold_flags[port][dest] > 0)
+          hold_flags[port][dest]--;
       end
       KIND_CTL: item.due = cycle + random_range(0, link_ctl_delay_max);
       default: item.due = cycle + random_range(0, link_credit_delay_max);
@@ -204,6 +210,27 @@ module pob_peer
         inbound[i].due = cycle + random_range(0, link_write_delay_max);
       end
     hold_from_local[port][dest] = -1;
+  endfunction
+
+  // a flag is held until the token of the flag after it, which carries the epoch in which the
+  // held flag was released; a flag whose successor's token has already passed is not held
+  function automatic void release_flags(int port, int dest, bit epoch);
+    last_token_epoch[port][dest] = epoch;
+    foreach (inbound[i])
+      if (inbound[i].held && inbound[i].kind == KIND_WRITE && inbound[i].header[50] && inbound[i].header[57] == epoch &&
+          inbound[i].header[53:51] == port && inbound[i].header[56:54] == dest) begin
+        inbound[i].held = 0;
+        inbound[i].due = cycle + random_range(0, link_write_delay_max);
+      end
+  endfunction
+
+  function automatic void release_oldest_held();
+    foreach (inbound[i])
+      if (inbound[i].held) begin
+        inbound[i].held = 0;
+        inbound[i].due = cycle + random_range(0, link_write_delay_max);
+        return;
+      end
   endfunction
 
   function automatic void push_write_out(link_item_t item);
@@ -514,6 +541,8 @@ module pob_peer
       end
       if (link_tx_ctl[39:38] == CTL_TOKEN && hold_from_local[link_tx_ctl[2:0]][link_tx_ctl[5:3]] >= 0)
         release_inbound(link_tx_ctl[2:0], link_tx_ctl[5:3]);
+      if (link_tx_ctl[39:38] == CTL_TOKEN)
+        release_flags(link_tx_ctl[2:0], link_tx_ctl[5:3], link_tx_ctl[11]);
       push_inbound(item);
     end
 
@@ -587,6 +616,9 @@ module pob_peer
       end
 
       capture();
+
+      if (release_held_every > 0 && cycle % release_held_every == 0)
+        release_oldest_held();
 
       for (int n = inbound.size(); n > 0; n--) begin
         index = -1;

@@ -372,14 +372,14 @@ module pob_tb;
     model.core_reset_end();
   endtask
 
-  task automatic port_reset(int port);
+  task automatic port_reset(int port, int cycles = PORT_RESET_CYCLES);
     int start;
     assert_at_random_phase();
     port_rst_n[port] = 0;
     start = port_edges[port];
     model.port_reset_start(port);
-    core_cycles(PORT_RESET_CYCLES);
-    wait (port_edges[port] >= start + PORT_RESET_CYCLES);
+    core_cycles(cycles);
+    wait (port_edges[port] >= start + cycles);
     #0.1;
     port_rst_n[port] = 1;
     model.port_reset_end(port);
@@ -547,6 +547,22 @@ module pob_tb;
 
   // monitors
 
+  int token_log_port = -1;
+  int token_log [$];
+
+  always @(posedge core_clk)
+    if (link_tx_ctl_valid && link_tx_ctl[39:38] == 2'b10 && link_tx_ctl[2:0] == token_log_port)
+      token_log.push_back(int'(link_tx_ctl[5:3]));
+
+  task automatic wait_captured(int count, int limit);
+    int waited;
+    waited = 0;
+    while (captured_writes < count && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+  endtask
+
   always @(posedge core_clk)
     if (model.errors >= model.max_messages) begin
       $display("BENCH FAIL: stopped after %0d errors in test %s", model.errors, test_name);
@@ -665,7 +681,65 @@ module pob_tb;
     local_traffic(0, 30, 25, 0);
     peer_traffic(0, 30, 25);
     drain(20000, "1,024 and 2,048 writes, each followed by a flag");
-    check_counters(8'h13);
+
+    open_window(2, 0, 4);
+    open_window(3, 0, 5);
+    open_window(6, 0, 7);
+    open_window(7, 0, 0);
+    flag_after_held_data();
+    flags_held_in_turn(5, 1, 2);
+    flags_held_in_turn(5, 1, 8);
+    token_ahead_of_data(2, 4);
+    check_counters(8'hFF);
+  endtask
+
+  // every port writes data that the link holds until a token has passed, then after a pause a
+  // flag, which must wait for that token
+  task automatic flag_after_held_data();
+    int dest [8] = '{0, 3, 4, 5, 6, 1, 7, 0};
+    int base [8];
+    int waited;
+    for (int port = 0; port < 8; port++) begin
+      base[port] = captured_stream[port][dest[port]];
+      hold_from_local[port][dest[port]] = base[port];
+      local_send(port, dest[port], 0, 4);
+    end
+    for (int port = 0; port < 8; port++) begin
+      waited = 0;
+      while (captured_stream[port][dest[port]] <= base[port] && waited < 2000) begin
+        core_cycles(1);
+        waited++;
+      end
+      hold_from_local[port][dest[port]] = base[port] + 1000;
+    end
+    core_cycles(20);
+    for (int port = 0; port < 8; port++)
+      local_send(port, dest[port], 1, 1);
+    drain(4000, "flags after data held on the link");
+  endtask
+
+  // each flag of a run is held on the link until the next flag's token has passed it
+  task automatic flags_held_in_turn(int port, int dest, int flags);
+    hold_flags[port][dest] = flags - 1;
+    flag_run(0, port, dest, 1, flags);
+    drain(6000, $sformatf("%0d flags in a row, each held back on the link", flags));
+    hold_flags[port][dest] = 0;
+  endtask
+
+  // the link holds every write of the port to the destination until its credits and transmit
+  // queue are used up, then lets one go every 40 cycles until the flag's token passes them all
+  task automatic token_ahead_of_data(int port, int dest);
+    int base;
+    base = captured_stream[port][dest];
+    hold_from_local[port][dest] = base;
+    for (int i = 0; i < 62; i++)
+      local_send(port, dest, 0, 4);
+    wait_captured(captured_writes + 32, 2000);
+    core_cycles(200);
+    local_send(port, dest, 1, 1);
+    release_held_every = 40;
+    drain(8000, "a token ahead of a full transmit queue");
+    release_held_every = 0;
   endtask
 
   // flags held on two partitions, answered in bursts
@@ -673,39 +747,46 @@ module pob_tb;
     int waited;
     set_link_delays(8, 8, 8);
     start_up();
-    open_windows(8'b0000_0100, 8'hFF);
+    open_windows(8'b0000_1100, 8'hFF);
     open_windows(8'b0100_0000, 8'h0F);
-    open_window(3, 0, 5);
 
+    // port 3 has more flags than tag-table entries, so eight wait for entries that answers free
     peer_hold_answers = 1;
-    for (int dest = 0; dest < 8; dest++)
+    for (int dest = 0; dest < 8; dest++) begin
       flag_run(0, 2, dest, 1, 4);
+      flag_run(0, 3, dest, 1, 5);
+    end
     for (int dest = 0; dest < 4; dest++)
       flag_run(0, 6, dest, 1, 2);
     waited = 0;
-    while ((tokens_received < 12 || local_backlog() > 0 || model.pending_count() > 40) && waited < 6000) begin
+    while ((tokens_received < 19 || source_queue[2].size() > 0 || source_queue[6].size() > 0 ||
+            model.pending_count() > 80) && waited < 6000) begin
       core_cycles(10);
       waited += 10;
     end
-    if (tokens_received < 12)
+    if (tokens_received < 19)
       model.fail($sformatf("only %0d fence tokens arrived while answers were held", tokens_received));
     core_cycles(20);
     u_host.expect_read(port_register(2, 'h104), 32'h00FF_0120, 32'h00FF_013F,
                        "PORT_STATUS of port 2 with 32 flags held");
+    u_host.expect_read(port_register(3, 'h104), 32'h007F_0120, 32'h00FF_013F,
+                       "PORT_STATUS of port 3 with a full tag table");
     u_host.expect_read(port_register(6, 'h104), 32'h000F_0108, 32'h00FF_013F,
                        "PORT_STATUS of port 6 with 8 flags held");
 
-    // stall one destination so that its flags wait behind full queues
+    // stall one destination until its transmit queue is full, so that its flags wait behind
+    // full queues
     peer_drain_percent[5] = 0;
-    flag_run(0, 3, 5, 48, 0);
+    for (int i = 0; i < 64; i++)
+      local_send(3, 5, 0, 4);
     hold_answers_link = 1;
     peer_hold_answers = 0;
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 10; round++) begin
       core_cycles(50);
       hold_answers_link = 0;
       core_cycles(1);
       hold_answers_link = 1;
-      if (round == 2)
+      if (round == 7)
         peer_drain_percent[5] = 100;
     end
     hold_answers_link = 0;
@@ -720,7 +801,61 @@ module pob_tb;
         flag_run(1, port, dest, 1, 1);
       end
     drain(8000, "answers from the bridge");
+
+    answer_then_flag(6, 1);
+    token_turn(2, 0, 7);
     check_counters(8'h4C);
+  endtask
+
+  // a second flag decided in each cycle around the answer that releases the first
+  task automatic answer_then_flag(int port, int dest);
+    int tokens;
+    int waited;
+    set_link_delays(4, 0, 4);
+    for (int offset = 0; offset < 12; offset++) begin
+      tokens = tokens_received;
+      flag_run(0, port, dest, 1, 1);
+      waited = 0;
+      while (tokens_received == tokens && waited < 2000) begin
+        core_cycles(1);
+        waited++;
+      end
+      core_cycles(offset);
+      local_send(port, dest, 1, 1);
+      drain(2000, $sformatf("a flag %0d cycles after the token of the flag before it", offset));
+    end
+  endtask
+
+  // a destination that becomes pending while a lower one keeps its answers coming back quickly
+  // must send its token within eight token slots
+  task automatic token_turn(int port, int low, int high);
+    int ahead;
+    int seen;
+    set_link_delays(0, 0, 0);
+    token_log_port = port;
+    token_log.delete();
+    for (int other = 0; other < 8; other++)
+      if (other != port && reachable(other, 0))
+        flag_run(0, other, 0, 2, 6);
+    flag_run(0, port, low, 1, 1);
+    flag_run(0, port, high, 1, 1);
+    for (int i = 0; i < 16; i++)
+      local_send(port, low, 1, 1);
+    drain(6000, "token turn");
+    ahead = -1;
+    seen = 0;
+    foreach (token_log[i]) begin
+      if (token_log[i] == high && ahead < 0)
+        ahead = seen;
+      if (token_log[i] == low)
+        seen++;
+    end
+    if (ahead < 0)
+      model.fail($sformatf("no token of port %0d to destination %0d", port, high));
+    else if (ahead > 9)
+      model.fail($sformatf("port %0d sent %0d tokens to destination %0d before the pending one to %0d", port, ahead, low,
+                           high));
+    token_log_port = -1;
   endtask
 
   function automatic bit first_beat_taken(int port, bit outbound, bit multi_beat);
@@ -739,6 +874,17 @@ module pob_tb;
     end while (waited < 4000 && !first_beat_taken(port, outbound, multi_beat));
     if (waited >= 4000)
       model.fail($sformatf("no write started at dev%0d_%s", port, outbound ? "out" : "in"));
+  endtask
+
+  task automatic wait_write_open(int port);
+    int waited;
+    waited = 0;
+    while (!out_in_write[port] && waited < 4000) begin
+      @(posedge port_clk[port]);
+      waited++;
+    end
+    if (!out_in_write[port])
+      model.fail($sformatf("no write stayed open at dev%0d_out", port));
   endtask
 
   bit crossing_request [8] = '{default: 0};
@@ -766,8 +912,16 @@ module pob_tb;
     for (int port = 0; port < 8; port++) begin
       mixed_traffic(5, 20);
       core_cycles(random_range(30, 120));
-      port_reset(port);
+      fork
+        port_reset(port, 320);
+        begin
+          core_cycles(60);
+          u_host.expect_read(port_register(port, 'h104), 32'h0, 32'h100, "PORT_STATUS.8 during the port reset");
+        end
+      join
       drain(4000, $sformatf("port %0d reset in traffic", port));
+      core_cycles(100);
+      u_host.expect_read(port_register(port, 'h104), 32'h100, 32'h100, "PORT_STATUS.8 after the port reset");
     end
 
     // a reset in each cycle of a write crossing the FIFOs, both ways
@@ -797,15 +951,28 @@ module pob_tb;
         local_send(port, -1, 0, 4);
       peer_garbage_after_reset = 1;
 
-      // in the second round the reset cuts a write that device 3 is taking
+      // in the second round the reset cuts a four-beat write at every device, which the device
+      // stalls after its first beat so that the last beats are still in the FIFO on every seed
       if (round == 1) begin
-        out_ready_percent[3] = 25;
-        for (int i = 0; i < 4; i++)
-          peer_send(i, 3, 0, 4);
-        wait_first_beat(3, 1, 1);
+        for (int port = 0; port < 8; port++) begin
+          out_ready_percent[port] = 25;
+          out_hold_in_write[port] = 1;
+          for (int i = 0; i < 4; i++)
+            peer_send(i, port, 0, 4);
+        end
+        for (int port = 0; port < 8; port++)
+          wait_write_open(port);
       end
-      core_reset(CORE_RESET_CYCLES);
-      out_ready_percent[3] = 100;
+      fork
+        core_reset(CORE_RESET_CYCLES);
+        begin
+          core_cycles(40);
+          foreach (out_hold_in_write[port])
+            out_hold_in_write[port] = 0;
+        end
+      join
+      foreach (out_ready_percent[port])
+        out_ready_percent[port] = 100;
       u_host.expect_read(window_register(3, 0, 'h10), 32'h0, '1, "WIN_CTRL in the first cycle after core reset");
       wait_link_up(1200);
       drain(4000, "writes queued over a core reset");
@@ -828,8 +995,9 @@ module pob_tb;
       end
     join
     drain(4000, "register port reset");
-    if (abort_count == 0)
-      model.fail("no write was cut off by the core reset at dev3_out");
+    foreach (aborted_writes[port])
+      if (aborted_writes[port] == 0)
+        model.fail($sformatf("no write was cut off by the core reset at dev%0d_out", port));
     check_counters(8'h0F);
   endtask
 
@@ -995,9 +1163,20 @@ module pob_tb;
     local_fragment(7, 1, 0);
     local_fragment(7, 4, 0);
     local_send(7, 1, 0, 3);
+    for (int port = 0; port < 8; port++)
+      for (int i = 0; i <= port; i++)
+        local_send(port, -1, 0, random_range(1, 4));
     drain(12000, "back-pressure");
-    check_counters(8'h85);
+    check_counters(8'hFF);
     u_host.expect_read(port_register(7, 'h104), 32'h0000_0100, '1, "PORT_STATUS of port 7");
+
+    // a distinct value in one register of every window, read back after all are written
+    for (int port = 0; port < 8; port++)
+      for (int w = 0; w < 8; w++)
+        u_host.write(window_register(port, w, 'h4), 32'(16'hB000 + 16'(port * 8 + w)));
+    for (int port = 0; port < 8; port++)
+      for (int w = 0; w < 8; w++)
+        u_host.expect_read(window_register(port, w, 'h4), 32'(16'hB000 + 16'(port * 8 + w)), '1, "WIN_BASE_HI");
   endtask
 
   task automatic test_random();

@@ -65,6 +65,9 @@ package pob_tb_pkg;
   int delivered_local [8] = '{default: 0};
   int delivered_local_total = 0;
   int abort_count = 0;
+  int aborted_writes [8] = '{default: 0};
+  bit out_hold_in_write [8] = '{default: 0};
+  bit out_in_write [8] = '{default: 0};
 
   // throughput marks
   int tx_measure_from = -1;
@@ -80,6 +83,8 @@ package pob_tb_pkg;
   int hold_timeout = 1500;
   int hold_from_local [8][8] = '{default: '{default: -1}};
   int hold_from_peer [8][8] = '{default: '{default: -1}};
+  int hold_flags [8][8] = '{default: '{default: 0}};
+  int release_held_every = 0;
   bit hold_answers_link = 0;
 
   // peer knobs
@@ -114,7 +119,9 @@ package pob_tb_pkg;
     foreach (hold_from_local[p, d]) begin
       hold_from_local[p][d] = -1;
       hold_from_peer[p][d] = -1;
+      hold_flags[p][d] = 0;
     end
+    release_held_every = 0;
     hold_answers_link = 0;
   endfunction
 
