@@ -371,6 +371,14 @@ partition N at 0x1000 + 0x400 N. A partition access sets that partition's
 register port until the next core reset. ``TX_WRITES`` counts headers at
 the link output register and ``RX_WRITES`` writes accepted from the link.
 
+The counters sit in the register band and their pulses start at the north
+edge and in the spine. Each pulse is therefore registered beside its source
+(``u_link_tx`` and ``u_rx_queue``) and again beside its counter, and both
+counters lag the link by two core cycles. The register port cannot observe
+the lag, because its host counts time in ``reg_clk`` cycles of more than ten
+core cycles and a read is sampled in ``core_clk`` only after its request has
+crossed a synchronizer.
+
 Checks in the RTL
 -----------------
 

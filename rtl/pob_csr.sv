@@ -62,6 +62,8 @@ module pob_csr (
   logic [31:0] scratch;
   logic        scratch_clk;
   logic        scratch_write;
+  logic        tx_count;
+  logic        rx_count;
   logic [31:0] tx_writes;
   logic [31:0] rx_writes;
 
@@ -245,13 +247,32 @@ module pob_csr (
     end
   end
 
+  // write counters
+  // the pulses come from registers at the link band and the spine and are
+  // registered again here, so the counters lag the link by two cycles
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_count <= 1'b0;
+      rx_count <= 1'b0;
+    end else begin
+      tx_count <= tx_write;
+      rx_count <= rx_write;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tx_writes <= '0;
+    end else if (tx_count) begin
+      tx_writes <= tx_writes + 32'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       rx_writes <= '0;
-    end else begin
-      tx_writes <= tx_writes + {31'd0, tx_write};
-      rx_writes <= rx_writes + {31'd0, rx_write};
+    end else if (rx_count) begin
+      rx_writes <= rx_writes + 32'd1;
     end
   end
 

@@ -20,7 +20,9 @@ module pob_link_tx (
   output logic         link_tx_ctl_valid,
   output logic [39:0]  link_tx_ctl,
   output logic         link_tx_credit_valid,
-  output logic [2:0]   link_tx_credit
+  output logic [2:0]   link_tx_credit,
+
+  output logic         write_sent
 );
 
   logic data_clk;
@@ -40,6 +42,16 @@ module pob_link_tx (
       link_tx_hdr_valid <= hdr_valid & ~link_error;
       link_tx_ctl_valid <= ctl_valid & ~link_error;
       link_tx_credit_valid <= credit_valid & ~link_error;
+    end
+  end
+
+  // a copy of the header valid for the write counter at the south edge, so
+  // that the pin register drives the pin alone
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_sent <= 1'b0;
+    end else begin
+      write_sent <= hdr_valid & ~link_error;
     end
   end
 

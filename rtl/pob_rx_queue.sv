@@ -14,6 +14,7 @@ module pob_rx_queue (
   output logic [2:0]   write_source,
   output logic [2:0]   write_dest,
   output logic         write_epoch,
+  output logic         write_received,
 
   output logic         credit_valid,
   output logic [2:0]   credit_dest,
@@ -164,8 +165,10 @@ module pob_rx_queue (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
+      write_received <= 1'b0;
     end else begin
       write_valid <= spine_start;
+      write_received <= spine_start;
     end
   end
 

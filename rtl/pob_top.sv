@@ -196,6 +196,8 @@ module pob_top (
   logic [2:0]           write_source;
   logic [2:0]           write_dest;
   logic                 write_epoch;
+  logic                 write_received;
+  logic                 write_sent;
   logic                 accept;
   logic                 send;
   logic                 link_error;
@@ -286,7 +288,8 @@ module pob_top (
     .link_tx_ctl_valid   (link_tx_ctl_valid),
     .link_tx_ctl         (link_tx_ctl),
     .link_tx_credit_valid(link_tx_credit_valid),
-    .link_tx_credit      (link_tx_credit)
+    .link_tx_credit      (link_tx_credit),
+    .write_sent          (write_sent)
   );
 
   // queues
@@ -328,6 +331,7 @@ module pob_top (
     .write_source  (write_source),
     .write_dest    (write_dest),
     .write_epoch   (write_epoch),
+    .write_received(write_received),
     .credit_valid  (tx_credit_valid),
     .credit_dest   (tx_credit),
     .port_rx_valid (port_rx_valid),
@@ -376,8 +380,8 @@ module pob_top (
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .link_status(link_status),
-    .tx_write   (link_tx_hdr_valid),
-    .rx_write   (write_valid),
+    .tx_write   (write_sent),
+    .rx_write   (write_received),
     .cfg_valid  (cfg_valid),
     .cfg_write  (cfg_write),
     .cfg_addr   (cfg_addr),
