@@ -257,8 +257,8 @@ and the path it serves, is handed over with the top's views.
 Open items
 ----------
 
-* The block measures 376.5 by 562.7 um, and the partition 106.2 by
-  106.1 um, at first placement (see Placement of both levels in runs/).
+* The block measures about 377 by 563 um, and the partition about 106 um
+  square, at first placement (see Placement of both levels in runs/).
   These sizes follow the cell area and may change until the RTL is
   frozen.
 * The SRAM macros have a single typical timing view, so their timing and

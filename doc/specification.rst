@@ -638,10 +638,10 @@ netlist.
      - 6,230 um2 (0.25 um2 a cell)
    * - partition core at 58%
      - 9,520 um2, 98 um square
-     - 10,740 um2, 104.1 by 104.0 um
+     - 10,740 um2, about 104 um square
    * - partition with its 1.08 um core margin
      -
-     - 106.2 by 106.1 um
+     - about 106 um square
    * - stack, four partitions and three channels
      - 4 x 98 + 3 x 12 = 428 um
      - 4 x 106 + 3 x 10.8 = 457 um
@@ -677,17 +677,17 @@ Die size
      - 206,500 um2
    * - core at a width to height of 1 to 1.5
      - 346 x 520 um
-     - 372.2 x 558.4 um
+     - about 373 x 559 um
 
 The top's own logic synthesizes to 26,790 cells and 4,061 um2 before scan
 (see Top-level microarchitecture, section Synthesis estimate). That is 49%
 more cells than planned but close to the planned area, and scan flops add
-about 600 um2. Across the width the placed top leaves a spine of 104.7 um
-between two partitions, two channels and two macro columns (16.72 um) on
-each side. Along the height it leaves a link band of 50.8 um above the
-stack and a register band of the same height below it. The link registers
-are held in the link band, where the placer would otherwise pull them
-towards the spine and out of their 301 ps.
+about 600 um2. Across the width the placed top leaves a spine of about
+105 um between two partitions, two channels and two macro columns
+(16.72 um) on each side. Along the height it leaves a link band of about
+50 um above the stack and a register band of the same height below it.
+The link registers are held in the link band, where the placer would
+otherwise pull them towards the spine and out of their 301 ps.
 
 .. list-table::
    :header-rows: 1
@@ -745,10 +745,10 @@ signals all cross one column on their way to the spine:
 At a 64 nm pitch a 98 um span holds 1,531 M6 tracks. The top grid takes at
 most 15% of M6 over the columns, which leaves 1,301 tracks, so the crossing
 uses about 73% of them. The synthesized partition spans 104 um, where 1,408
-tracks are left and the crossing uses 67%. In the trial global route of
-the first placement the busiest band uses 61.5% of its M6 tracks, and the
-top grid covers 3% of M6 over the columns (see Placement of both levels in
-runs/). The macros of a column stand up
+tracks are left and the crossing uses 67%. In the trial global routes of
+the first placements the busiest band uses about two thirds of its M6
+tracks, and the top grid covers 3% of M6 over the columns (see Placement
+of both levels in runs/). The macros of a column stand up
 to 12 um apart, where about 250 M4 tracks cross in each gap as well.
 Partition pins are on M6. The crossing is checked for each partition in the
 global route congestion report of the first top placement.
