@@ -748,10 +748,10 @@ uses about 73% of them. The synthesized partition spans 104 um, where 1,408
 tracks are left and the crossing uses 67%. In the trial global routes of
 the first placements the busiest band uses about two thirds of its M6
 tracks, and the top grid covers 3% of M6 over the columns (see Placement
-of both levels in runs/). The macros of a column stand up
-to 12 um apart, where about 250 M4 tracks cross in each gap as well.
-Partition pins are on M6. The crossing is checked for each partition in the
-global route congestion report of the first top placement.
+of both levels in runs/). The macros of a column stand up to 12 um apart,
+where about 250 M4 tracks cross in each gap as well. Partition pins are on
+M6. The crossing is checked for each partition by a trial global route of
+each top placement (``make layout-crossing``).
 
 Power
 -----
