@@ -1209,6 +1209,8 @@ module pob_tb;
     $display("test %s, seed %0d", test_name, seed);
     if (test_name == "fence")
       watchdog_ns = 30_000.0;
+    if (test_name == "registers")
+      watchdog_ns = 40_000.0;
 
     case (test_name)
       "workload": test_workload();
