@@ -269,7 +269,11 @@ its read request and half-line 1 in the next cycle, with that partition's
 ``rx_valid`` and the shared ``rx_first`` from registers. ``rx_data`` is
 taken through one multiplexer from the read data registers of macros 0
 and 1 or 2 and 3, which ``rx_first`` selects, and ``rx_header`` straight
-from those of the header macro. The partition credit count (0 to 2) starts
+from those of the header macro. The receive wrappers keep two copies of
+their read data registers and the queue two copies of ``rx_first``, one
+for each column side. The west copies drive ``u_port0`` to ``u_port3`` and
+the east copies ``u_port4`` to ``u_port7``, so that no receive bus crosses
+the die within a cycle. The partition credit count (0 to 2) starts
 at zero, rises with each ``rx_credit`` pulse in the same cycle and falls
 with each line delivered.
 

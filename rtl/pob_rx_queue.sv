@@ -19,11 +19,11 @@ module pob_rx_queue (
   output logic         credit_valid,
   output logic [2:0]   credit_dest,
 
-  output logic [7:0]   port_rx_valid,
-  output logic         port_rx_first,
-  output logic [63:0]  port_rx_header,
-  output logic [255:0] port_rx_data,
-  input  logic [7:0]   port_rx_credit
+  output logic [7:0]        port_rx_valid,
+  output logic [1:0]        port_rx_first,
+  output logic [1:0][63:0]  port_rx_header,
+  output logic [1:0][255:0] port_rx_data,
+  input  logic [7:0]        port_rx_credit
 );
 
   function automatic logic [7:0] lowest_set(input logic [7:0] vector);
@@ -81,11 +81,11 @@ module pob_rx_queue (
   logic [3:1]   deliver_valid;
   logic [2:0]   deliver_dest [3:1];
 
-  logic [127:0] low0_out;
-  logic [127:0] low1_out;
-  logic [127:0] high0_out;
-  logic [127:0] high1_out;
-  logic [63:0]  hdr_out;
+  logic [1:0][127:0] low0_out;
+  logic [1:0][127:0] low1_out;
+  logic [1:0][127:0] high0_out;
+  logic [1:0][127:0] high1_out;
+  logic [1:0][63:0]  hdr_out;
 
   // phase
   always_ff @(posedge clk) begin
@@ -246,7 +246,9 @@ module pob_rx_queue (
   end
 
   // receive srams
-  pob_sram_256x128 u_data0 (
+  pob_sram_256x128 #(
+    .READ_COPIES(2)
+  ) u_data0 (
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
@@ -258,7 +260,9 @@ module pob_rx_queue (
     .read_data(low0_out)
   );
 
-  pob_sram_256x128 u_data1 (
+  pob_sram_256x128 #(
+    .READ_COPIES(2)
+  ) u_data1 (
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
@@ -270,7 +274,9 @@ module pob_rx_queue (
     .read_data(low1_out)
   );
 
-  pob_sram_256x128 u_data2 (
+  pob_sram_256x128 #(
+    .READ_COPIES(2)
+  ) u_data2 (
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
@@ -282,7 +288,9 @@ module pob_rx_queue (
     .read_data(high0_out)
   );
 
-  pob_sram_256x128 u_data3 (
+  pob_sram_256x128 #(
+    .READ_COPIES(2)
+  ) u_data3 (
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
@@ -294,7 +302,9 @@ module pob_rx_queue (
     .read_data(high1_out)
   );
 
-  pob_sram_256x64 u_header (
+  pob_sram_256x64 #(
+    .READ_COPIES(2)
+  ) u_header (
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
@@ -324,19 +334,23 @@ module pob_rx_queue (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_rx_valid <= '0;
-      port_rx_first <= 1'b0;
+      port_rx_first <= '0;
     end else begin
       for (int d = 0; d < 8; d++) begin
         port_rx_valid[d] <= (deliver_valid[2] && deliver_dest[2] == d[2:0]) || (deliver_valid[3] && deliver_dest[3] == d[2:0]);
       end
-      port_rx_first <= deliver_valid[2];
+      port_rx_first <= {2{deliver_valid[2]}};
     end
   end
 
   // the half-lines go from the read data registers to the partition pins
-  // through one mux, which saves a cycle of the partition credit loop
-  assign port_rx_data = port_rx_first ? {low1_out, low0_out} : {high1_out, high0_out};
-  assign port_rx_header = hdr_out;
+  // through one mux, which saves a cycle of the partition credit loop; the
+  // read data and rx_first registers have one copy for each column side
+  // (west partitions 0 to 3, east 4 to 7), so that neither crosses the die
+  for (genvar side = 0; side < 2; side++) begin : g_side
+    assign port_rx_data[side] = port_rx_first[side] ? {low1_out[side], low0_out[side]} : {high1_out[side], high0_out[side]};
+    assign port_rx_header[side] = hdr_out[side];
+  end
 
   // link to sram within four cycles, no queue overflow
   logic [1:0] beats_waiting;

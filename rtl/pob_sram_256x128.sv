@@ -1,4 +1,6 @@
-module pob_sram_256x128 (
+module pob_sram_256x128 #(
+  parameter int READ_COPIES = 1
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -7,7 +9,7 @@ module pob_sram_256x128 (
   input  logic [7:0]   req_addr,
   input  logic         data_load,
   input  logic [127:0] req_data,
-  output logic [127:0] read_data
+  output logic [READ_COPIES-1:0][127:0] read_data
 );
 
   logic         macro_enable;
@@ -58,7 +60,8 @@ module pob_sram_256x128 (
     .ce_in  (macro_enable)
   );
 
-  // read data captured before any logic because the macro has a late output
+  // read data captured before any logic because the macro has a late output;
+  // a macro read on both column sides has one copy for each
   pob_clock_gate u_read_gate (
     .clk      (clk),
     .enable   (read_done),
@@ -67,7 +70,7 @@ module pob_sram_256x128 (
   );
 
   always_ff @(posedge read_clk) begin
-    read_data <= macro_rdata;
+    read_data <= {READ_COPIES{macro_rdata}};
   end
 
 endmodule
