@@ -428,8 +428,9 @@ The top was synthesized with the partitions as black boxes, the slow
 corner libraries (RVT and LVT), the functional constraints and no scan.
 The figures are estimates from the synthesis layout model, and the macros
 have a typical view only. The table comes from a run that keeps the unit
-boundaries. The flat run of the project's synthesis script gives 26,790
-cells, 8,183 registers and 4,061 um2.
+boundaries and was made before the write count pulses and the receive read
+data were copied. The flat run of the project's synthesis script now gives
+27,858 cells, 8,764 registers and 4,285 um2.
 
 .. list-table::
    :header-rows: 1

@@ -1,13 +1,14 @@
 Placement of both levels
 ========================
 
-Both levels were built from commit 9ad72a7, with every unit of the RTL
-committed, by ``make synth layout floorplan-check layout-crossing`` in a clean
-checkout. Timing is at the slow corner with the functional constraints of each
-level, with ideal clocks and placement parasitics. The hold figures are
-ideal-clock figures, in which the 8 ps hold uncertainty dominates, and are not
-judged before the clock tree. The same run from commit b528539, whose RTL
-differed in the FIFO reset handshake, is in runs.csv.
+Both levels were built from commit 99da476, with every unit of the RTL
+committed, by the synthesis and layout rules, ``floorplan-check`` and
+``layout-crossing`` in a checkout of that commit. The partition's RTL is the
+same as at 9ad72a7, and so are its figures. Timing is at the slow corner with
+the functional constraints of each level, with ideal clocks and placement
+parasitics. The hold figures are ideal-clock figures, in which the 8 ps hold
+uncertainty dominates, and are not judged before the clock tree. The runs from
+commits b528539, 9ad72a7 and 4606216 are in runs.csv.
 
 Sizes
 -----
@@ -16,7 +17,8 @@ The floorplan stage sizes each core from the synthesized cell area, with every
 flop counted as its scan twin and the taps estimated per row. The partition is
 106.3 um square, against the 98 um estimated in the plan, because its 24,541
 cells take 6,239 um2 with scan (0.254 um2 a cell, against 0.23). The top is
-then sized from its own cells, the ten SRAMs and the eight partitions.
+then sized from its own cells (27,858 from synthesis, 4,924 um2 with scan), the
+ten SRAMs and the eight partitions.
 
 .. list-table::
    :header-rows: 1
@@ -32,15 +34,15 @@ then sized from its own cells, the ten SRAMs and the eight partitions.
      - 57.9%
      - 59.4%
    * - ``pob_top``
-     - 376.974 x 563.220
-     - 372.654 x 558.900
+     - 377.460 x 564.030
+     - 373.140 x 559.710
      - 52.0%
-     - 52.9%
+     - 53.0%
 
 The partition stack is 457.9 um tall with 10.8 um channels and is centred on
-the top's core, which leaves a 50.5 um link band above it and a register band
+the top's core, which leaves a 51.0 um link band above it and a register band
 of the same height below. Each SRAM column is 426.0 um with four 12 um gaps,
-centred on the stack. The spine between the columns is 105.1 um wide.
+centred on the stack. The spine between the columns is 105.5 um wide.
 
 Timing after placement
 ----------------------
@@ -65,18 +67,18 @@ Timing after placement
      - 0.0
    * - ``pob_top``
      - core_clk
-     - -140.6
-     - 77.2
+     - -92.9
+     - 32.9
      - 0.0
    * - ``pob_top``
      - port0_clk to port7_clk
-     - 163.9
-     - 163.9
+     - 164.0
+     - 164.0
      - 0.0
    * - ``pob_top``
      - reg_clk
-     - 5708.4
-     - 5741.2
+     - 5710.4
+     - 5708.3
      - 0.0
 
 Both levels meet the stage target of -47 ps on core_clk and -50 ps on the port
@@ -84,23 +86,17 @@ clocks. The top needs the setup repair of detailed placement for it. Before
 that repair its worst endpoints were, by unit::
 
     unit                           worst_ps  failing  worst_endpoint
-    u_csr                            -140.6        8  u_csr.tx_writes[31]$_DFF_P_/D
-    (top)                             -93.5        5  link_tx_data[13]
-    u_tx_queue                        -47.4       40  u_tx_queue.flag_head_data[119]$_DFF_P_/D
-    u_port3                           -44.1        7  u_port3/rx_header[17]
-    u_port0                           -32.3        4  u_port0/rx_data[126]
+    u_link_rx                         -92.9        8  u_link_rx.data[144]$_DFF_P_/D
+    u_port0                           -28.5        2  u_port0/rx_data[146]
 
-The write counter of ``u_csr`` at the south edge counts ``link_tx_hdr_valid``,
-whose register sits at its pin on the north edge, and its 32-bit increment
-follows about 500 um of wire. A register for the count pulse beside the link
-register, and another beside the counter, would take this path off the repair.
-The partition inputs miss because one set of ``u_rx_queue`` registers drives
-the receive bus of all eight partitions, so the corner partitions (u_port0 and
-u_port3) are reached through about 800 ps of repeaters. A copy of those
-registers for each column side, placed where the bus leaves the spine, would
-shorten that.
+The write counters, the flag staging and the other receive inputs, which led
+at 9ad72a7, no longer fail. The link input registers miss because the scan
+stage recreates each swapped flop outside the ``link_band`` region, so the
+placer pulls them off their pins. With the region kept, the top missed by
+22.9 ps before repair. The record Long top paths mended in the RTL gives
+these runs and the trial.
 
-After the repair 4.2% of the top's cells and 1.1% of the partition's are SLVT,
+After the repair 4.7% of the top's cells and 1.1% of the partition's are SLVT,
 against the limit of 25%.
 
 Column crossing
@@ -111,28 +107,28 @@ nets that pass the middle of each SRAM column on a horizontal layer, by the
 partition band in which they cross::
 
     partition        M6       M4       M2  M6_tracks M6_share
-    u_port0         271       51       33       1662    16.3%
-    u_port1        1002      224      207       1662    60.3%
-    u_port2         821      233      204       1662    49.4%
-    u_port3         205       25        4       1662    12.3%
-    u_port4         464      211      156       1662    27.9%
-    u_port5        1120      234      237       1662    67.4%
-    u_port6         897      216      238       1662    54.0%
-    u_port7         199       48       20       1662    12.0%
+    u_port0         257       51       17       1662    15.5%
+    u_port1        1088      252      237       1662    65.5%
+    u_port2        1054      267      234       1662    63.4%
+    u_port3         202       68       36       1662    12.2%
+    u_port4         644      312      222       1662    38.7%
+    u_port5        1113      257      256       1662    67.0%
+    u_port6         744      212      226       1662    44.8%
+    u_port7         263       54       27       1662    15.8%
 
-The busiest band uses 67.4% of its M6 tracks, below the 73% that the plan
+The busiest band uses 67.0% of its M6 tracks, below the 73% that the plan
 estimated for one partition's 949 signals, and the top grid covers 3.0% of M6
 over each column. All partition core pins are therefore on M6, and M4 is not
 used for them.
 
-The crossing itself fits, but the router still reports 12,751 gcell edges
-short of tracks, up to 380% of capacity near (269.0, 339.7) um, which is the
-middle of the inner edge of u_port5. From b528539 the same flow gave 25 short
-edges and 141% at most, so the figure moves widely with the placement of the
-spine. Nearly all of the overflow is horizontal: two thirds of it in the gcells
-at the partitions' inner edges, which straddle the edge of an abstract that
-blocks M1 to M6 over the whole partition, and most of the rest over the receive
-column. An abstract with merged shapes in place of the full blockage routed
+The crossing itself fits, but the router still reports 19,920 gcell edges
+short of tracks, up to 377% of capacity near (269.0, 345.4) um, which is the
+middle of the inner edge of u_port5. From 9ad72a7 the same flow gave 12,751
+short edges and 380% at most, and from b528539 25 and 141%, so the figure
+moves widely with the placement of the spine. At 9ad72a7 nearly all of the
+overflow was horizontal: two thirds of it in the gcells at the partitions'
+inner edges, which straddle the edge of an abstract that blocks M1 to M6 over
+the whole partition, and most of the rest over the receive column. An abstract with merged shapes in place of the full blockage routed
 without overflow, but only because it let the top route over the partitions
 below M7, which the plan forbids, so the flow keeps the full blockage. The
 crossing is left for the routing stage to close. Detailed routing was not run.

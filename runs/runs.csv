@@ -13,3 +13,11 @@ place-9ad72a7,9ad72a7,pob_top,global_place,-140.6,-1608.8,-7.0,,,110147
 place-9ad72a7,9ad72a7,pob_top,detail_place,77.2,0.0,-7.0,,,110256
 place-9ad72a7,9ad72a7,pob_top,global_route,,,,12751,,110256
 abstract-trial,9ad72a7,pob_top,global_route,,,,0,,
+place-4606216,4606216,pob_top,global_place,-32.1,-104.1,-7.0,,,110154
+place-4606216,4606216,pob_top,detail_place,73.9,0.0,-7.0,,,110409
+place-99da476,99da476,pob_port,global_place,52.6,0.0,-6.6,,,6443
+place-99da476,99da476,pob_port,detail_place,42.2,0.0,-6.6,,,6447
+place-99da476,99da476,pob_top,global_place,-92.9,-408.4,-7.0,,,110447
+place-99da476,99da476,pob_top,detail_place,32.9,0.0,-7.0,,,110757
+place-99da476,99da476,pob_top,global_route,,,,19920,,110757
+band-trial,99da476,pob_top,global_place,-22.9,-27.8,-7.0,,,110929
