@@ -20,8 +20,14 @@ foreach inst [$block getInsts] {
   if {$output eq "NULL"} {
     set output [odb::dbNet_create $block ${name}_shift]
   }
+  set region [$inst getRegion]
   odb::dbInst_destroy $inst
   set flop [odb::dbInst_create $block [$db findMaster [dict get $scan_map $base]_$vt] $name]
+
+  # the new cell keeps the old one's region, or the link band loses its flops
+  if {$region ne "NULL"} {
+    $region addInst $flop
+  }
   [$flop findITerm D] connect $data
   [$flop findITerm CLK] connect $clock
   [$flop findITerm QN] connect $output
