@@ -21,3 +21,6 @@ place-99da476,99da476,pob_top,global_place,-92.9,-408.4,-7.0,,,110447
 place-99da476,99da476,pob_top,detail_place,32.9,0.0,-7.0,,,110757
 place-99da476,99da476,pob_top,global_route,,,,19920,,110757
 band-trial,99da476,pob_top,global_place,-22.9,-27.8,-7.0,,,110929
+place-8ebae17,8ebae17,pob_top,global_place,-22.9,-27.8,-6.5,,,110929
+place-8ebae17,8ebae17,pob_top,detail_place,46.8,0.0,-6.5,,,110786
+place-8ebae17,8ebae17,pob_top,global_route,,,,2,,110786
