@@ -4,7 +4,7 @@ BUILD  ?= build
 THREADS ?= 4
 export THREADS
 
-.PHONY: all model bench mutants early check ci signoff clean
+.PHONY: all model bench mutants ci partition-views floorplan-check-case-pob_port clean
 all: ci
 
 # tool rules (synthesis, layout, simulation, equivalence)
@@ -23,3 +23,17 @@ mutants:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# landing checks, as CI runs them
+ci:
+	bash scripts/ci.sh
+
+# the partition's abstract and timing views, which the top reads
+partition-views: $(foreach corner,slow typical fast,$(BUILD)/pob_port/pob_port_$(corner).lib) $(BUILD)/pob_port/pob_port.lef
+
+# the floorplan check must fail on a partition placed against a wrong utilization
+floorplan-check-case-pob_port: $(BUILD)/pob_port/8_detail_place.odb
+	@mkdir -p $(BUILD)/cases
+	@LEVEL=pob_port SETTINGS=tests/cases/pob_port_utilization.tcl STAGE=placed DEF=$(BUILD)/pob_port/8_detail_place.def \
+		$(LAYOUT_CHECK) > $(BUILD)/cases/utilization.log 2>&1; test $$? -ne 0
+	@grep "^FAIL settings:utilization" $(BUILD)/cases/utilization.log

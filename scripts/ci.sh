@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# landing checks: each step runs to the end, and the summary line counts them
+set -u
+cd "$(dirname "$0")/.."
+
+build=${BUILD:-build}
+threads=${THREADS:-4}
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# a sign-off run passes on PASS, OPEN or PARTIAL (exit 0); FAIL and ERROR stop here
+signoff_step() {
+  local out=$1
+  shift
+  signoff run "$@" -j "$threads" --out "$build/signoff/$out"
+}
+
+# function: lock, design, bench and mutants on the RTL
+step "partition lock and design" signoff_step ci-pob_port-function signoff/pob_port.toml --only lock,design
+step "top lock, design, bench and mutants" signoff_step ci-pob_top-function signoff/pob_top.toml --only lock,design,bench,mutants
+
+# partition through placement, with its own checks
+step "partition synthesis" make synth-pob_port
+step "partition placement and floorplan check" make place-ci
+step "floorplan check fails on a bad input" make floorplan-check-case-pob_port
+step "partition equivalence" make eqcheck-pob_port
+
+# constraints and taps before routing, on every level
+step "partition early sign-off" signoff_step ci-pob_port-early signoff/pob_port.toml --early "$build/pob_port/8_detail_place.def"
+step "partition views" make partition-views
+step "top synthesis" make synth-pob_top
+step "top early sign-off" signoff_step ci-pob_top-early signoff/pob_top.toml --early "$build/pob_top/synth.v"
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
