@@ -176,3 +176,11 @@ selects that absorb them).
 
 The SRAM wrappers' cells include their macros, one each, and the pin
 registers that drive every macro input and take its read data.
+
+Later synthesis
+---------------
+
+At commit 8ebae17 the partition has 24,541 cells (13,499 registers) and the
+top's own logic 27,858 cells (8,764 registers) in the flat netlists. The top
+grew by the write-count pulse registers and the receive read-data copies for
+each column side.
