@@ -29,7 +29,7 @@ Units
      - dual-clock FIFO of ``FIFO_DEPTH`` beats with its own reset handshake
    * - ``pob_port_tx``
      - core
-     - reads the inbound FIFO, assembles lines in two line slots, requests
+     - reads the inbound FIFO, assembles lines in four line slots, requests
        the top and sends half-lines
    * - ``pob_window_map``
      - core
@@ -90,10 +90,13 @@ register, a beat that may be taken in the current cycle and one more.
 Line assembly, map and decision
 -------------------------------
 
-The transmit unit owns two line slots. Each holds a header and four beats
-and is in one of four states: free, filling, queued (waiting for its grant)
-or sending. The slot after the last queued slot is the fill slot. Lines
-move through the stages below, one stage a cycle unless stalled.
+The transmit unit owns four line slots. Each holds a header and four beats
+and is free, filling, busy with a line in M1, M2, D or Q, queued (waiting
+for its grant) or sending. Beats are popped into the fill slot. When a line
+completes, the lowest free slot other than the one just filled becomes the
+fill slot, and if none is free the fill slot moves to the first slot that
+becomes free. Lines move through the stages below, one stage a cycle
+unless stalled.
 
 .. list-table::
    :header-rows: 1
@@ -101,12 +104,12 @@ move through the stages below, one stage a cycle unless stalled.
    * - stage
      - action in the cycle
    * - P (pop)
-     - If the inbound FIFO is not empty, its core side is running, the
-       fill slot is free or filling and no line is in M1, M2 or D, one
-       beat is popped and written into the fill slot at the end of the
-       cycle. A first beat writes the
-       header, writes the beat into position 0 and zeros into positions 1
-       to 3, and opens the line. A beat with ``first`` low continues the
+     - If the inbound FIFO is not empty, its core side is running and the
+       fill slot is free or filling, one beat is popped and written into
+       the fill slot at the end of the cycle. A beat that would complete a
+       line is popped only while no line is in M1, M2 or D. A first beat
+       writes the header, writes the beat into position 0 and zeros into
+       positions 1 to 3, and opens the line. A beat with ``first`` low continues the
        open line or, with no line open, is popped and dropped. A first
        beat while a line is open abandons the open line and starts the new
        one in the same slot. The pop of the last beat completes the line.
@@ -124,6 +127,19 @@ move through the stages below, one stage a cycle unless stalled.
        copied into a tag-table entry and the slot becomes free. A miss is
        counted in ``MISS_COUNT`` and the slot becomes free. D stalls only
        for a held flag when no tag-table entry is free.
+   * - Q (queue)
+     - The decision is registered at the end of D. In Q the destination
+       and epoch are written into the slot, and a queued line joins the
+       grant order behind the lines queued before it. A slot that D freed
+       becomes free at the end of Q.
+
+Pops of the next line go on while a line is in M1, M2 or D, so a port
+that sends four-beat writes keeps one line in the fill slot and the one
+before it in the pipeline. Because the beat that completes a line waits for
+an empty pipeline, at most one line is in M1, M2 or D, and two decisions
+are at least four cycles apart. The address register of the window map is
+loaded with every first beat, which can be popped in the M1 cycle of the
+line before. M1 reads the register before that load takes effect.
 
 A line that has entered M1 always reaches D two cycles later. Because the
 destinations are copied in M1, a register write that lands between M1 and
@@ -269,11 +285,11 @@ Bypasses and stalls
      - the entry is free from A2 and can be allocated from A3, after A2
        has read it. D stalls through A2.
    * - held flag with no free entry
-     - D stalls and the state is reread in every stalled cycle. P waits
-       while the line is in D, so the port stalls once the inbound FIFO
-       is full.
+     - D stalls and the state is reread in every stalled cycle. P can pop
+       the beats of the next line except its last, so the port stalls once
+       the fill slot holds them and the inbound FIFO is full.
    * - no free or filling fill slot
-     - P stalls until a queued slot has been sent.
+     - P stalls until a slot has been sent or freed by D.
    * - released flag in A2
      - no token leaves in that cycle, so a token never meets a flag on the
        flag lane.
@@ -320,6 +336,15 @@ from g+3. ``tx_req`` leaves the granted slot in g+2, so in g+3 it shows
 only whether another line is ready. ``tx_valid``, ``tx_header`` and
 ``tx_data`` are zero in every other cycle. A grant that finds no queued
 slot is ignored.
+
+A four-beat line holds its slot for 13 cycles from its first pop: four
+pops, M1, M2, D and Q, one cycle to load ``tx_req``, one in which the top
+registers its grant, and cycles g to g+2. A grant that waits for the top's
+SRAM phase adds one cycle. Four slots therefore carry a line at least every
+3.5 core cycles, faster than the one line every 4.25 core cycles that a
+port delivers at one beat a port clock. Three slots would carry one line
+every 4.33 to 4.67 cycles, and the inbound FIFO would then fill and drop
+``dev_in_ready``.
 
 Token credits are counted in a three-bit counter that is zero after a core
 reset. A ``tx_flag_credit`` pulse is registered and adds one in the next

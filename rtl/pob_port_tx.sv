@@ -28,37 +28,60 @@ module pob_port_tx (
   output logic [255:0] tx_data
 );
 
+  localparam int SLOTS = 4;
+
   logic         fifo_first;
   logic [50:0]  fifo_header;
   logic [127:0] fifo_beat;
 
-  logic [50:0]  slot_header [2];
-  logic [127:0] slot_beat [2][4];
-  logic [2:0]   slot_dest [2];
-  logic         slot_epoch [2];
-  logic [1:0]   queued;
-  logic [1:0]   sending;
+  logic [50:0]  slot_header [SLOTS];
+  logic [127:0] slot_beat [SLOTS][4];
+  logic [2:0]   slot_dest [SLOTS];
+  logic         slot_epoch [SLOTS];
+  logic [SLOTS-1:0] busy;
 
-  logic         fill_slot;
-  logic         send_slot;
+  logic [1:0]   fill_slot;
+  logic [1:0]   next_fill;
+  logic         next_fill_found;
   logic         line_open;
   logic         line_flag;
   logic [1:0]   beat_index;
   logic [1:0]   last_index;
-  logic         map_stage;
-  logic         select_stage;
-  logic         decide_stage;
   logic [1:0]   first_last;
+  logic         last_beat;
+  logic         pipeline_busy;
   logic         start_line;
   logic         continue_line;
   logic         complete;
+
+  logic         map_stage;
+  logic         map_flag;
+  logic [1:0]   map_slot;
+  logic         select_stage;
+  logic         select_flag;
+  logic [1:0]   select_slot;
+  logic         decide_stage;
+  logic         decision_flag;
+  logic [1:0]   decide_slot;
+
+  logic         decided_queue;
+  logic         decided_drop;
+  logic [1:0]   decided_slot;
+  logic [2:0]   decided_dest;
+  logic         decided_epoch;
+
+  logic [1:0]   order [SLOTS];
+  logic [1:0]   order_next [SLOTS];
+  logic [2:0]   waiting;
+  logic [2:0]   remaining;
 
   logic         address_clock;
   logic         grant_q;
   logic         grant_take;
   logic         second_half;
-  logic         request_other;
-  logic         request_slot;
+  logic [1:0]   send_slot;
+  logic [1:0]   head_slot;
+  logic [1:0]   data_slot;
   logic [63:0]  send_header;
 
   assign fifo_first = fifo_data[179];
@@ -67,10 +90,15 @@ module pob_port_tx (
   assign first_last = fifo_header[50] ? 2'd0 : fifo_header[49:48];
 
   // pop stage
-  assign fifo_pop = fifo_active && fifo_valid && !queued[fill_slot] && !sending[fill_slot] && !map_stage && !select_stage && !decide_stage;
+  // beats of the next line are popped while the last line is mapped and
+  // decided, but the beat that completes a line waits for an empty pipeline,
+  // which keeps decisions at least four cycles apart
+  assign last_beat = fifo_first ? first_last == 2'd0 : line_open && beat_index == last_index;
+  assign pipeline_busy = map_stage || select_stage || decide_stage;
+  assign fifo_pop = fifo_active && fifo_valid && !busy[fill_slot] && !(last_beat && pipeline_busy);
   assign start_line = fifo_pop && fifo_first;
   assign continue_line = fifo_pop && !fifo_first && line_open;
-  assign complete = (start_line && first_last == 2'd0) || (continue_line && beat_index == last_index);
+  assign complete = fifo_pop && last_beat;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -78,9 +106,6 @@ module pob_port_tx (
       line_flag <= 1'b0;
       beat_index <= '0;
       last_index <= '0;
-      map_stage <= 1'b0;
-      select_stage <= 1'b0;
-      decide_stage <= 1'b0;
     end else begin
       if (complete || !fifo_active) begin
         line_open <= 1'b0;
@@ -94,15 +119,6 @@ module pob_port_tx (
         beat_index <= 2'd1;
       end else if (continue_line) begin
         beat_index <= beat_index + 1'b1;
-      end
-
-      map_stage <= complete;
-      select_stage <= map_stage;
-
-      if (select_stage) begin
-        decide_stage <= 1'b1;
-      end else if (decide_done) begin
-        decide_stage <= 1'b0;
       end
     end
   end
@@ -118,16 +134,71 @@ module pob_port_tx (
     map_address <= fifo_header[47:12];
   end
 
+  // fill slot
+  always_comb begin
+    next_fill = fill_slot;
+    next_fill_found = 1'b0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (!busy[s] && 2'(s) != fill_slot) begin
+        next_fill = 2'(s);
+        next_fill_found = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      fill_slot <= '0;
+    end else if ((complete || busy[fill_slot]) && next_fill_found) begin
+      fill_slot <= next_fill;
+    end
+  end
+
+  // map and decision stages
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      map_stage <= 1'b0;
+      select_stage <= 1'b0;
+      decide_stage <= 1'b0;
+    end else begin
+      map_stage <= complete;
+      select_stage <= map_stage;
+
+      if (select_stage) begin
+        decide_stage <= 1'b1;
+      end else if (decide_done) begin
+        decide_stage <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (complete) begin
+      map_flag <= start_line ? fifo_header[50] : line_flag;
+      map_slot <= fill_slot;
+    end
+
+    if (map_stage) begin
+      select_flag <= map_flag;
+      select_slot <= map_slot;
+    end
+
+    if (select_stage) begin
+      decision_flag <= select_flag;
+      decide_slot <= select_slot;
+    end
+  end
+
   assign map_lookup = map_stage;
 
   // line slots
-  for (genvar s = 0; s < 2; s++) begin : g_slot
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic        header_clock;
     logic [50:0] header_q;
 
     pob_clock_gate u_header_gate (
       .clk       (clock),
-      .enable    (start_line && fill_slot == 1'(s)),
+      .enable    (start_line && fill_slot == 2'(s)),
       .scan_en   (scan_en),
       .gated_clk (header_clock)
     );
@@ -144,7 +215,7 @@ module pob_port_tx (
 
       pob_clock_gate u_beat_gate (
         .clk       (clock),
-        .enable    (fill_slot == 1'(s) && (start_line || (continue_line && beat_index == 2'(k)))),
+        .enable    (fill_slot == 2'(s) && (start_line || (continue_line && beat_index == 2'(k)))),
         .scan_en   (scan_en),
         .gated_clk (beat_clock)
       );
@@ -158,69 +229,109 @@ module pob_port_tx (
     end
   end
 
-  // decision stage
+  // decision
   assign decide_valid = decide_stage;
-  assign decide_flag = line_flag;
-  assign hold_address = slot_header[fill_slot][47:0];
-  assign hold_beat = slot_beat[fill_slot][0];
+  assign decide_flag = decision_flag;
+  assign hold_address = slot_header[decide_slot][47:0];
+  assign hold_beat = slot_beat[decide_slot][0];
+
+  // the decision is registered once before it updates the slots, which keeps
+  // the slot state and the request off the order tracker's paths
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      decided_queue <= 1'b0;
+      decided_drop <= 1'b0;
+    end else begin
+      decided_queue <= decide_done && decide_queue;
+      decided_drop <= decide_done && !decide_queue;
+    end
+  end
 
   always_ff @(posedge clock) begin
-    if (decide_done && decide_queue) begin
-      slot_dest[fill_slot] <= decide_dest;
-      slot_epoch[fill_slot] <= decide_epoch;
+    decided_slot <= decide_slot;
+    decided_dest <= decide_dest;
+    decided_epoch <= decide_epoch;
+  end
+
+  always_ff @(posedge clock) begin
+    if (decided_queue) begin
+      slot_dest[decided_slot] <= decided_dest;
+      slot_epoch[decided_slot] <= decided_epoch;
+    end
+  end
+
+  // grant order
+  assign grant_take = grant_q && waiting != '0;
+  assign remaining = waiting - 3'(grant_take);
+  assign head_slot = order[0];
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (grant_take && i < SLOTS - 1) begin
+        order_next[i] = order[i + 1];
+      end else begin
+        order_next[i] = order[i];
+      end
+
+      if (decided_queue && remaining == 3'(i)) begin
+        order_next[i] = decided_slot;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      waiting <= '0;
+      for (int i = 0; i < SLOTS; i++) begin
+        order[i] <= '0;
+      end
+    end else begin
+      waiting <= remaining + 3'(decided_queue);
+      order <= order_next;
     end
   end
 
   // slot states
-  assign grant_take = grant_q && queued[send_slot];
-
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      fill_slot <= 1'b0;
-      send_slot <= 1'b0;
-      queued <= '0;
-      sending <= '0;
+      busy <= '0;
+      send_slot <= '0;
       grant_q <= 1'b0;
       second_half <= 1'b0;
     end else begin
       grant_q <= tx_grant;
       second_half <= grant_take;
 
-      if (decide_done && decide_queue) begin
-        queued[fill_slot] <= 1'b1;
-        fill_slot <= !fill_slot;
-      end
-
       if (grant_take) begin
-        queued[send_slot] <= 1'b0;
-        sending[send_slot] <= 1'b1;
+        send_slot <= head_slot;
       end
 
-      if (second_half) begin
-        sending[send_slot] <= 1'b0;
-        send_slot <= !send_slot;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (complete && fill_slot == 2'(s)) begin
+          busy[s] <= 1'b1;
+        end else if ((decided_drop && decided_slot == 2'(s)) || (second_half && send_slot == 2'(s))) begin
+          busy[s] <= 1'b0;
+        end
       end
     end
   end
 
   // request
-  assign request_other = queued[!send_slot];
-  assign request_slot = (queued[send_slot] && !grant_take) ? send_slot : !send_slot;
-
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       tx_req <= 1'b0;
       tx_req_dest <= '0;
     end else begin
-      tx_req <= (queued[send_slot] && !grant_take) || request_other;
-      tx_req_dest <= slot_dest[request_slot];
+      tx_req <= remaining != '0;
+      tx_req_dest <= slot_dest[grant_take ? order[1] : order[0]];
     end
   end
 
   // half-line registers
-  assign send_header = {6'd0, slot_epoch[send_slot], slot_dest[send_slot], 3'd0, slot_header[send_slot][50],
-                        slot_header[send_slot][50] ? 2'd0 : slot_header[send_slot][49:48],
-                        slot_header[send_slot][47:0]};
+  assign send_header = {6'd0, slot_epoch[head_slot], slot_dest[head_slot], 3'd0, slot_header[head_slot][50],
+                        slot_header[head_slot][50] ? 2'd0 : slot_header[head_slot][49:48],
+                        slot_header[head_slot][47:0]};
+  assign data_slot = grant_take ? head_slot : send_slot;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -233,9 +344,9 @@ module pob_port_tx (
   always_ff @(posedge clock) begin
     tx_header <= grant_take ? send_header : '0;
     if (grant_take) begin
-      tx_data <= {slot_beat[send_slot][1], slot_beat[send_slot][0]};
+      tx_data <= {slot_beat[data_slot][1], slot_beat[data_slot][0]};
     end else if (second_half) begin
-      tx_data <= {slot_beat[send_slot][3], slot_beat[send_slot][2]};
+      tx_data <= {slot_beat[data_slot][3], slot_beat[data_slot][2]};
     end else begin
       tx_data <= '0;
     end
