@@ -24,3 +24,8 @@ band-trial,99da476,pob_top,global_place,-22.9,-27.8,-7.0,,,110929
 place-8ebae17,8ebae17,pob_top,global_place,-22.9,-27.8,-6.5,,,110929
 place-8ebae17,8ebae17,pob_top,detail_place,46.8,0.0,-6.5,,,110786
 place-8ebae17,8ebae17,pob_top,global_route,,,,2,,110786
+place-88c407b,88c407b,pob_port,global_place,88.6,0.0,-6.5,,,6985
+place-88c407b,88c407b,pob_port,detail_place,85.7,0.0,-6.6,,,6984
+place-88c407b,88c407b,pob_top,global_place,-66.5,-568.6,-6.5,,,117704
+place-88c407b,88c407b,pob_top,detail_place,46.7,0.0,-6.5,,,117950
+place-88c407b,88c407b,pob_top,global_route,,,,1911,,117950
