@@ -61,8 +61,8 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks port_clk]
 
 # port reset
 # port_rst_n is asserted asynchronously and released through one pob_reset_sync
-# on port_clk, so it is bounded to that synchronizer and has no hold check; the
-# core side learns of the reset only through the FIFO handshake
+# on port_clk, so it is bounded to that synchronizer and has no hold check.
+# the core side sees the reset only through the FIFO handshake
 set_max_delay -ignore_clock_latency 941 -from [get_ports port_rst_n]
 set_false_path -hold -from [get_ports port_rst_n]
 
