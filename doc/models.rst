@@ -103,10 +103,9 @@ device port.
 
 The token leaves in a step of its own after the flag's decision, as the
 partition's pending state does, so writes decided in between are counted
-in the token's epoch. The Fence protocol section of the interface manual
-reads as if the token left with the decision. The model follows the
-partition, and the interface manual should say that the token counts every
-write decided before it leaves.
+in the token's epoch. The Dibrugarh-POB interface, section Fence protocol,
+gives the same rule: the token's count includes every write counted before
+it leaves.
 
 A bridge may send its acknowledge before its own start. The interface
 manual allows this and the top sends it only after its own start, so the
@@ -190,14 +189,24 @@ turn and the credit input) change at the end of the cycle.
 Decisions
 ~~~~~~~~~
 
-A line moves from its last pop through M1 and M2 to D, and P pops only
-while no line is in M1, M2 or D, so decisions are at least four cycles
-apart. The beats, the inbound FIFO and the window compare are not
+A line moves from its last pop through M1 and M2 to D. The partition pops
+the beats of the next line while a line is in M1, M2 or D, but it pops the
+beat that completes a line only while none of these stages holds one, so
+decisions are at least four cycles apart. The model's pop input is that
+last pop. The beats, the inbound FIFO and the window compare are not
 modelled, and every line hits a window, because a miss does not touch the
 ordering state.
 
-A grant frees a queued slot in any later cycle. An answer may arrive in
-any cycle after the top has sent the token, at most one every two cycles.
+The partition has four line slots and a registered stage Q after D, which
+writes the destination and epoch that D chose into the slot. The model has
+two slots and no Q, because Q changes no ordering state. Two slots still
+give every decision timing that the partition can show, because a grant
+frees a queued slot in any later cycle. The model can therefore always
+have a slot free for a last pop four or more cycles after the previous
+one.
+
+An answer may arrive in any cycle after the top has sent the token, at
+most one every two cycles.
 Whether the peer may answer yet is the message model's part, so the
 answer is not tied to the writes of its epoch.
 
@@ -369,8 +378,8 @@ What the models leave out
        destinations, three tags and a two-bit count
      - testbench and the RTL assertions
    * - pipeline
-     - beats, the FIFOs, the window compare, the ``tx_`` handshake and the
-       top's answer queue
+     - beats, the FIFOs, the window compare, stage Q, two of the four
+       line slots, the ``tx_`` handshake and the top's answer queue
      - testbench and the partition's own checks
    * - both
      - fairness. Progress is shown by invariants and enabled arrivals,
