@@ -335,11 +335,10 @@ destination still missing at the peer are at least the modulus of the
 count. In the full run at most two such writes are in flight before a
 flag, against a modulus of four, and the check never fails. With a
 modulus of two, ``message_alias`` fails after two writes, which confirms
-that the check detects aliasing. At full size the specification, section
-Ordering and progress, bounds the missing writes at 76 lines (4 in the
-partition and top pipelines, 32 in the transmit destination queue, 32
-under the link credits and 8 in the link and receive pipelines). That is
-under 128 and far under 1,024, so the claim holds. The models check the
+that the check detects aliasing. At full size the Dibrugarh-POB
+specification, section The peer's compare cannot alias, bounds the missing
+writes at 78 lines, which is under 128 and far under 1,024, so the claim
+holds. The models check the
 condition, not the queue sizes, which are properties of the RTL.
 
 One epoch bit is enough while one fence is in flight for each port and

@@ -13,9 +13,9 @@ The pins, formats, ordering rule, fence protocol, start exchange, registers
 and the behaviour of each reset are specified in the Dibrugarh-POB
 interface. This manual gives the structure behind them, the sizes and
 margins of the implementation and the reasons for them. Figures marked as
-estimates rest on the planned cell counts and on the SRAMs' single typical
-timing view. They are replaced by the figures of the first synthesis and
-placement, which are recorded in runs/.
+estimates rest on the planned cell counts or on the SRAMs' single typical
+timing view. A measured figure names the run that gave it, and the runs
+are recorded in runs/.
 
 Levels and units
 ----------------
@@ -48,7 +48,9 @@ default is set after the first synthesis to the depth that brings the
 partition nearest 24,000 cells, and it is never overridden at an instance,
 because the eight instances share one hardened layout. At first synthesis
 depth 8 gives 24,974 cells, 9 gives 25,823 and 10 gives 26,230 (units kept
-apart), so the default stays at 8.
+apart), so the default stays at 8. The two line slots added to the
+transmit unit since then cost about 2,350 cells at every depth, which
+leaves depth 8 the nearest.
 
 Partition units, in data-flow order:
 
@@ -75,8 +77,8 @@ Partition units, in data-flow order:
      - 32 entries holding flag writes until their fence is answered
    * - ``pob_port_tx``
      - core
-     - line assembly, requests to the top, half-lines, released flags and
-       tokens
+     - line assembly in four line slots, requests to the top, half-lines,
+       released flags and tokens
    * - ``pob_port_rx``
      - core
      - two line buffers feeding the outbound FIFO
@@ -126,12 +128,21 @@ Transmit direction
 A device offers a write at its ``devN_in_`` pins, one beat per port cycle.
 The beats go straight into the ingress registers and from there into the
 inbound FIFO, which carries them into ``core_clk``. On the core side
-``pob_port_tx`` pops the beats into a line slot. In the two cycles after
-the last pop the window map compares the header with the windows and
-selects the destination, and in the next the order tracker decides the
-line: it counts a data write or a flag released at once and queues the
-line, holds any other flag in the tag table, or drops a write that missed
-all windows. The stages are described in Port partition
+``pob_port_tx`` pops the beats into one of four line slots. In the two
+cycles after the last pop of a line the window map compares the header
+with the windows and selects the destination. In the next cycle the order
+tracker decides the line, and the decision is registered and written into
+the slot in the cycle after that. A data write or a flag released at once
+is counted and queued, any other flag is held in the tag table, and a
+write that missed all windows is dropped.
+
+The beats of the next line are popped while a line is mapped and decided.
+Only the beat that completes a line waits until no line is being mapped or
+decided, so decisions are at least four cycles apart. A port therefore
+sustains one beat per port clock, which is 4.25 core cycles for a
+four-beat write. One port sending four-beat writes alone takes 4.24 core
+cycles a write at commit 88c407b (see Port rate and the second placement
+of both levels in runs/). The stages are described in Port partition
 microarchitecture, section Line assembly, map and decision.
 
 A queued line raises ``tx_req`` with its destination. The top decides
@@ -169,8 +180,8 @@ in one cycle and half-line 1 in the next, and sends the write from the
 half-line 1. One write leaves every two cycles at full rate. Read data is
 registered beside the macro before any logic, because of the macros' late
 clock to output. The path from that register to a link register is the
-longest wire of the top, up to about 430 um from the south end of the
-column to the north edge.
+longest wire of the top, up to about 500 um from the south end of the
+column to the north edge in run place-88c407b.
 
 Receive direction
 ~~~~~~~~~~~~~~~~~
@@ -410,8 +421,8 @@ FF for 0.102 um2, so each picosecond of missing hold delay costs about
 planned 4,140 um2 of cells per picosecond. A late offset L needs 42 + L ps
 a pin, which is 3.2% of the top's cell area at L = 0, 7% at L = 50 ps and
 11% at L = 100 ps, against a limit of 10% for all sources together. Against
-the 4,660 um2 of the first synthesis with scan the shares fall by a tenth,
-and a late offset of 100 ps still takes the whole limit.
+the 4,924 um2 with scan of run place-88c407b the shares fall by a sixth,
+and a late offset of 100 ps still takes 9.2%, nearly the whole limit.
 
 Resets
 ------
@@ -556,9 +567,9 @@ of the chains.
 All other registers are scan flops. Each partition has four chains and
 the top four more, 36 in all, and each partition chain has separate pins
 at the top (see Dibrugarh-POB interface, section Top pins). Chains are
-balanced within a level and ordered by placement. A partition holds
-13,499 registers at first synthesis, so its chains are about 3,400 flops
-long and shift in 34 us at 100 MHz.
+balanced within a level and ordered by placement. The partition of run
+place-88c407b has 14,657 scan flops, so its chains are about 3,660 flops
+long and shift in 37 us at 100 MHz.
 
 Clock gates are instantiated through ``pob_clock_gate``, an integrated
 clock gate whose test input takes ``scan_en``, so all gates are open in
@@ -596,8 +607,8 @@ holds ``pob_csr``.
 Partition size
 ~~~~~~~~~~~~~~
 
-The plan took the area per cell from the registers, which are about half
-of the partition's cells:
+Registers are about half of the partition's cells, so its area is
+estimated from its storage:
 
 .. list-table::
    :header-rows: 1
@@ -608,51 +619,54 @@ of the partition's cells:
      - 2,900
    * - tag table, 32 entries of address, beat, next pointer and free bit
      - 5,820
-   * - two transmit line slots and two receive line buffers, 576 bits each
-     - 2,300
+   * - four transmit line slots and two receive line buffers, 576 bits
+       each
+     - 3,460
    * - windows, order state, counters and pin registers
      - 1,800
    * - total
-     - about 12,800
+     - about 14,000
 
-At 0.365 um2 a scan flop and about 0.08 um2 for each other cell, this
-gives 0.23 um2 a cell. The first synthesis and placement replace the
-estimate (see Cell counts at first synthesis and Placement of both levels
-in runs/). Scan flops add 0.073 um2 to each register of the synthesized
-netlist.
+The plan had two transmit line slots and 12,800 registers. At 0.365 um2 a
+scan flop and about 0.08 um2 for each other cell, its 24,000 cells gave
+0.23 um2 a cell. Scan flops add 0.073 um2 to each register of the
+synthesized netlist. The measured column below is from run place-88c407b
+(see Port rate and the second placement of both levels in runs/), whose
+floorplan stage sizes the partition from the synthesized cell area with
+every flop counted as its scan twin.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - plan
-     - first synthesis and placement
+     - place-88c407b
    * - cells
      - 24,000
-     - 24,561
+     - 26,892
    * - registers
      - 12,800
-     - 13,499
+     - 14,663
    * - cell area with scan
      - 5,570 um2 (0.23 um2 a cell)
-     - 6,230 um2 (0.25 um2 a cell)
+     - 6,758 um2 (0.25 um2 a cell)
    * - partition core at 58%
      - 9,520 um2, 98 um square
-     - 10,740 um2, about 104 um square
+     - 11,734 um2, 108.4 x 108.3 um
    * - partition with its 1.08 um core margin
      -
-     - about 106 um square
+     - 110.5 x 110.4 um
    * - stack, four partitions and three channels
      - 4 x 98 + 3 x 12 = 428 um
-     - 4 x 106 + 3 x 10.8 = 457 um
+     - 4 x 110.4 + 3 x 10.8 = 474.1 um
    * - SRAM column, 4 x 84 um + 42 um and four gaps of up to 12 um
      - 378 to 426 um
-     - 378 to 426 um
+     - 426 um
 
 The floorplan uses channels of 10.8 um (40 rows), inside the 12 um limit.
-With the synthesized partition the stack is taller than the column, so
-the column is centred on the stack with gaps of 12 um, and only some gaps
-can stand in line with partition channels.
+The stack is taller than the column, so the column is centred on the
+stack with gaps of 12 um, and only some gaps can stand in line with
+partition channels.
 
 Die size
 ~~~~~~~~
@@ -662,32 +676,40 @@ Die size
 
    * - content
      - plan
-     - first synthesis and placement
+     - place-88c407b
    * - eight partitions
      - 76,830 um2
-     - 90,070 um2
+     - 97,654 um2
    * - eight 256x128 and two 256x64 macros
      - 12,640 um2
      - 12,640 um2
    * - top cells with scan
      - 4,140 um2 (18,000 x 0.23)
-     - 4,660 um2
+     - 4,924 um2
+   * - tap cells
+     -
+     - about 630 um2
    * - total at 52% utilization
      - 180,000 um2
-     - 206,500 um2
+     - 222,787 um2
    * - core at a width to height of 1 to 1.5
      - 346 x 520 um
-     - about 373 x 559 um
+     - 385.4 x 578.1 um
+   * - die with its 2.16 um core margin
+     -
+     - 389.7 x 582.4 um
 
-The top's own logic synthesizes to 26,790 cells and 4,061 um2 before scan
-(see Top-level microarchitecture, section Synthesis estimate). That is 49%
+The top's own logic synthesizes to 27,858 cells and 4,285 um2 before scan
+(see Top-level microarchitecture, section Synthesis estimate). That is 55%
 more cells than planned but close to the planned area, and scan flops add
-about 600 um2. Across the width the placed top leaves a spine of about
-105 um between two partitions, two channels and two macro columns
-(16.72 um) on each side. Along the height it leaves a link band of about
-50 um above the stack and a register band of the same height below it.
-The link registers are held in the link band, where the placer would
-otherwise pull them towards the spine and out of their 301 ps.
+about 640 um2. The core is taller than the stack, so its height follows
+from the utilization and not from the stack. Across the width the placed
+top leaves a spine of about 109 um between two partitions, two channels
+and two macro columns (16.72 um) on each side. Along the height it leaves
+a link band of about 52 um above the stack and a register band of the
+same height below it. The link registers are held in the link band, where
+the placer would otherwise pull them towards the spine and out of their
+301 ps.
 
 .. list-table::
    :header-rows: 1
@@ -744,11 +766,12 @@ signals all cross one column on their way to the spine:
 
 At a 64 nm pitch a 98 um span holds 1,531 M6 tracks. The top grid takes at
 most 15% of M6 over the columns, which leaves 1,301 tracks, so the crossing
-uses about 73% of them. The synthesized partition spans 104 um, where 1,408
-tracks are left and the crossing uses 67%. In the trial global routes of
-the first placements the busiest band uses about two thirds of its M6
-tracks, and the top grid covers 3% of M6 over the columns (see Placement
-of both levels in runs/). The macros of a column stand up to 12 um apart,
+uses about 73% of them. The partition of run place-88c407b spans 110.4 um,
+where 1,466 tracks are left and the crossing uses 65%. In the trial global
+route of that run the busiest band (``u_port5``) uses 65.9% of its 1,725
+M6 tracks (see Port rate and the second placement of both levels in
+runs/). The top grid covers 3% of M6 over the columns (see Placement of
+both levels in runs/). The macros of a column stand up to 12 um apart,
 where about 250 M4 tracks cross in each gap as well. Partition pins are on
 M6. The crossing is checked for each partition by a trial global route of
 each top placement (``make layout-crossing``).
@@ -901,8 +924,8 @@ by the space they can occupy:
 
    * - place
      - lines at most
-   * - line assembly and pipeline registers of the partition and the top
-     - 4
+   * - four line slots of the partition and the top's pipeline registers
+     - 6
    * - transmit destination queue
      - 32
    * - link and the peer's input, bounded by the link credits
@@ -910,7 +933,7 @@ by the space they can occupy:
    * - link and receive pipeline registers
      - 8
    * - total
-     - 76
+     - 78
 
 So fewer than 128 writes can be missing, far fewer than 1,024, and a match
 means that all writes of the epoch have been written at the peer. The
