@@ -50,6 +50,7 @@
       "+test=resets",
       "+test=link_error",
       "+test=registers",
+      "+test=windows",
       "+test=start",
       "+test=random +seed=1"
     ]

@@ -1030,7 +1030,12 @@ by name:
        acknowledges and writes sent across the exchange
    * - ``registers``
      - all registers, unmapped addresses, window edges and overlaps,
-       back-pressure, misses and fragments
+       back-pressure, misses and fragments, and every field of every
+       window of ports 0 to 3 written with its own value and read back
+       after all are written
+   * - ``windows``
+     - every field of every window of ports 4 to 7, written and read
+       back in the same way
    * - ``random``
      - random traffic, link delays and device back-pressure on all ports
 

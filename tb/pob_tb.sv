@@ -1170,13 +1170,41 @@ module pob_tb;
     check_counters(8'hFF);
     u_host.expect_read(port_register(7, 'h104), 32'h0000_0100, '1, "PORT_STATUS of port 7");
 
-    // a distinct value in one register of every window, read back after all are written
-    for (int port = 0; port < 8; port++)
+    sweep_windows(0, 3);
+  endtask
+
+  // base below limit in every window, destination bits equal to the window and enable low,
+  // and other bits in each field that differ from the same bits of every other field
+  function automatic logic [31:0] sweep_value(int port, int w, int field);
+    logic [7:0] index;
+    index = 8'(port * 8 + w);
+    if (field == 4)
+      return {index ^ 8'hC3, 8'h00, index, 8'(w << 4) | 8'h0E};
+    return {8'(field * 16 + 3), index, index ^ 8'h5A, 8'(field)};
+  endfunction
+
+  // every field of every window of the ports given, read back after all are written
+  task automatic sweep_windows(int first_port, int last_port);
+    string names [5] = '{"WIN_BASE_LO", "WIN_BASE_HI", "WIN_LIMIT_LO", "WIN_LIMIT_HI", "WIN_CTRL"};
+    logic [15:0] address;
+    for (int port = first_port; port <= last_port; port++)
       for (int w = 0; w < 8; w++)
-        u_host.write(window_register(port, w, 'h4), 32'(16'hB000 + 16'(port * 8 + w)));
-    for (int port = 0; port < 8; port++)
+        for (int field = 0; field < 5; field++)
+          u_host.write(window_register(port, w, 4 * field), sweep_value(port, w, field));
+
+    for (int port = first_port; port <= last_port; port++)
       for (int w = 0; w < 8; w++)
-        u_host.expect_read(window_register(port, w, 'h4), 32'(16'hB000 + 16'(port * 8 + w)), '1, "WIN_BASE_HI");
+        for (int field = 0; field < 5; field++) begin
+          address = window_register(port, w, 4 * field);
+          u_host.expect_read(address, sweep_value(port, w, field) & model.register_mask(address), '1,
+                             $sformatf("%s of window %0d of port %0d", names[field], w, port));
+        end
+  endtask
+
+  // window fields of ports 4 to 7, the registers run takes ports 0 to 3
+  task automatic test_windows();
+    start_up();
+    sweep_windows(4, 7);
   endtask
 
   task automatic test_random();
@@ -1209,8 +1237,8 @@ module pob_tb;
     $display("test %s, seed %0d", test_name, seed);
     if (test_name == "fence")
       watchdog_ns = 30_000.0;
-    if (test_name == "registers")
-      watchdog_ns = 40_000.0;
+    if (test_name == "registers" || test_name == "windows")
+      watchdog_ns = 50_000.0;
 
     case (test_name)
       "workload": test_workload();
@@ -1222,6 +1250,7 @@ module pob_tb;
       "start": test_start();
       "link_error": test_link_error();
       "registers": test_registers();
+      "windows": test_windows();
       "random": test_random();
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
