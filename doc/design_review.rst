@@ -19,7 +19,7 @@ Dibrugarh-POB interface, which adopts a fix for all four.
      - covered by
    * - R1
      - 1,024 data writes to one destination, then a flag. The 10-bit count
-       has wrapped to 0, so the flag is released at once while up to 76
+       has wrapped to 0, so the flag is released at once while up to 78
        of the writes are still queued or on the link.
      - high
      - A written bit per destination, set by any write of the epoch,
@@ -77,8 +77,8 @@ Dibrugarh-POB interface, which adopts a fix for all four.
        from registers beside the macro pins, and the hold-buffer area is
        budgeted by source (see Dibrugarh-POB specification, section
        Clocks).
-     - planned (skew schedule on the routed tree, hold-buffer area
-       script)
+     - not yet covered. The skew schedule check on the routed tree and
+       the hold-buffer area script wait for the clock tree and routing.
    * - R7
      - M5 and M7 run north to south and the macros block M1 to M4, so a
        partition's 949 core signals must cross a column on 1,531 M6 tracks
@@ -87,8 +87,10 @@ Dibrugarh-POB interface, which adopts a fix for all four.
      - The top grid takes at most 15% of M6 over the columns, macros stand
        up to 12 um apart so that M2 and M4 cross in the gaps, and
        partition core pins are on M6.
-     - ``make layout-crossing``, the global route count across the
-       columns
+     - ``make layout-crossing``. In run place-88c407b the busiest band
+       uses 65.9% of its M6 tracks, and global routing still leaves 1,911
+       gcell edges short, most at the partitions' inner edges. Detailed
+       routing has not been run.
    * - R8
      - At ``FIFO_DEPTH`` 10 the pointers run 0 to 19, and the Gray code of
        19 to 0 changes three bits. A sample in mid-change reads 15 entries
@@ -107,8 +109,10 @@ Dibrugarh-POB interface, which adopts a fix for all four.
      - medium
      - 10% derate on both macros in all modes and corners. Budgets use
        240 ps and 196 ps clock to output.
-     - 10% macro derate in the constraints of both levels, sign-off
-       constraint check planned
+     - 10% macro derate in the top's functional constraints, checked by
+       the sign-off constraint check, which passes in the early run of
+       both levels. The top's shift constraints do not carry it yet, and
+       the partition has no macros.
    * - R10
      - The shipped SRAM model ORs each write into the old contents and
        starts unknown, so the first line read back mismatches the
@@ -157,7 +161,8 @@ Dibrugarh-POB interface, which adopts a fix for all four.
        handshake between the two sides (see Port partition
        microarchitecture, section Reset handshake).
      - ``port_reset`` and ``resets`` runs, ``resets`` from four random
-       start states, crossing check planned
+       start states, the sign-off crossing check, which passes on the
+       placed partition and top
    * - S4
      - A core reset cuts off an outbound write that a running device has
        partly taken, with no indication, so the device merges it with the

@@ -206,8 +206,8 @@ each on its own pins.
 
 ``test_mode`` holds the resets inactive and must be static in each mode.
 ``scan_en`` needs a buffer tree at chip level like any high-fanout test
-signal. A partition chain is about 3,400 flops long at first synthesis,
-which takes 34 us to shift at 100 MHz.
+signal. The chain lengths and shift times are given in the Dibrugarh-POB
+specification, section Modes, scan and clock gating.
 
 Power
 -----
@@ -219,8 +219,8 @@ block is limited to 3% of the supply per rail, of which 1% is spent in a
 partition and 2% in the top, measured from the M7 connection points. The
 chip grid's own drop comes on top of this. The SRAM macros are counted at
 3 mW for each of the eight 256x128 and 1.5 mW for each of the two 256x64,
-27 mW in all. The cell power comes from the workload run and is recorded
-in runs/.
+27 mW in all. The cell power is to be taken from the activity of the
+workload run and has not been computed yet.
 
 Hand-off views
 --------------
@@ -257,10 +257,10 @@ and the path it serves, is handed over with the top's views.
 Open items
 ----------
 
-* The block measures about 377 by 563 um, and the partition about 106 um
-  square, at first placement (see Placement of both levels in runs/).
-  These sizes follow the cell area and may change until the RTL is
-  frozen.
+* The block measures 389.7 by 582.4 um, and the partition 110.5 um
+  square, in run place-88c407b (see Port rate and the second placement of
+  both levels in runs/). These sizes follow the cell area and may change
+  until the RTL is frozen.
 * The SRAM macros have a single typical timing view, so their timing and
   power figures are estimates.
 * The block is not yet signed off. The sign-off status and any target still
