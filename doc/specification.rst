@@ -1035,7 +1035,10 @@ by name:
        after all are written
    * - ``windows``
      - every field of every window of ports 4 to 7, written and read
-       back in the same way
+       back in the same way, while every port sends more than 256
+       one-beat writes that hit no window. Hits follow, and
+       ``MISS_COUNT`` and ``WRITE_COUNT`` of every port must read exactly
+       the model's counts.
    * - ``random``
      - random traffic, link delays and device back-pressure on all ports
 

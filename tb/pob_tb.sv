@@ -1201,10 +1201,26 @@ module pob_tb;
         end
   endtask
 
-  // window fields of ports 4 to 7, the registers run takes ports 0 to 3
+  // misses while the upper ports' windows are swept with enable low, then hits in window 0
   task automatic test_windows();
+    logic [47:0] base;
+    set_link_delays(4, 4, 4);
     start_up();
+    for (int port = 0; port < 8; port++)
+      for (int i = 0; i < 280 + port; i++)
+        local_send(port, -1, 0, 1);
     sweep_windows(4, 7);
+
+    for (int port = 0; port < 8; port++) begin
+      u_host.write(window_register(port, 0, 'h10), 32'(1 | (((port + 2) % 8) << 4)));
+      base = {model.windows[port][0].base_hi[15:0], model.windows[port][0].base_lo[31:12], 12'h0};
+      for (int i = 0; i < 20 + 3 * port; i++)
+        local_send_address(port, base | 48'(64 * i), 0, 1);
+      for (int i = 0; i < 4; i++)
+        local_send(port, -1, 0, 1);
+    end
+    drain(6000, "misses and hits after the window sweep");
+    check_counters(8'hFF);
   endtask
 
   task automatic test_random();
