@@ -367,7 +367,8 @@ What the models leave out
      - the specification's derivation, the testbench ``answers`` run
    * - message
      - traffic in the other direction, window misses and register writes
-     - testbench ``workload``, ``registers`` and ``random`` runs
+     - testbench ``workload``, ``registers``, ``windows`` and ``random``
+       runs
    * - message
      - a core reset after the exchange, the link error and a start that
        arrives while the peer is in reset

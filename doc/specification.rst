@@ -312,8 +312,8 @@ takes one whole line in and gives one whole line out. A line is 64 bytes,
 so this is one 64-byte write every two core cycles (34 GB/s) in each
 direction, which is the bridge's throughput requirement. The limit lies in
 the SRAMs and the link. A single port offers at most one line every four
-port cycles (4.25 core cycles), which the grant spacing of four core cycles
-never holds back, and busy ports share the two-cycle rate.
+port cycles, which the grant spacing of four core cycles never holds back,
+and busy ports share the two-cycle rate.
 
 The macros have a single typical timing view. They take a 10% delay derate
 at all corners, which gives 240 ps clock to output late and 196 ps early,
