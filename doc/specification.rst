@@ -49,8 +49,9 @@ partition nearest 24,000 cells, and it is never overridden at an instance,
 because the eight instances share one hardened layout. At first synthesis
 depth 8 gives 24,974 cells, 9 gives 25,823 and 10 gives 26,230 (units kept
 apart), so the default stays at 8. The two line slots added to the
-transmit unit since then cost about 2,350 cells at every depth, which
-leaves depth 8 the nearest.
+transmit unit since then take the flat netlist at depth 8 from 24,541 to
+26,892 cells. They do not depend on the depth, so depth 8 stays the
+nearest.
 
 Partition units, in data-flow order:
 
