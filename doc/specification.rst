@@ -1132,5 +1132,10 @@ each level. The project's own scripts cover what it does not measure:
    * - column crossing
      - global route congestion over each partition's crossing
 
+The floorplan and scan targets check and the column crossing run now, and
+the timing stage of the layout reports the SLVT share. The scan shift,
+four-state reset, flat timing, hold-buffer and skew schedule scripts are
+not written yet.
+
 The tools that run synthesis, layout, simulation and equivalence, with
 their versions, are listed in tools/.
