@@ -109,10 +109,9 @@ Dibrugarh-POB interface, which adopts a fix for all four.
      - medium
      - 10% derate on both macros in all modes and corners. Budgets use
        240 ps and 196 ps clock to output.
-     - 10% macro derate in the top's functional constraints, checked by
-       the sign-off constraint check, which passes in the early run of
-       both levels. The top's shift constraints do not carry it yet, and
-       the partition has no macros.
+     - 10% macro derate in the top's functional and shift constraints,
+       checked by the sign-off constraint check, which passes in the early
+       run of both levels. The partition has no macros.
    * - R10
      - The shipped SRAM model ORs each write into the old contents and
        starts unknown, so the first line read back mismatches the
