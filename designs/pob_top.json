@@ -43,6 +43,7 @@
     "data": [],
     "plusargs": [
       "+test=workload",
+      "+test=port_rate",
       "+test=fence",
       "+test=answers",
       "+test=port_reset",

@@ -1006,6 +1006,12 @@ by name:
        ``FIGURE rx_cycles_per_kwrite``, the core cycles for 1,000
        consecutive writes in steady state, which must both be at most
        2,000. Its activity is used for power.
+   * - ``port_rate``
+     - each port alone sends 32 four-beat writes at one beat per port
+       cycle to a destination whose device always takes them. At most
+       135 port cycles may pass from the first to the last beat taken at
+       ``devN_in_``, which is 127 at one beat per port cycle and eight for
+       the first line's map, decision and grant.
    * - ``fence``
      - 1,024 and 2,048 writes to one destination, then a flag, while the
        link holds back early writes, and two and eight flags in a row

@@ -1201,6 +1201,64 @@ module pob_tb;
         end
   endtask
 
+  bit rate_watch [8] = '{default: 0};
+  int rate_beats [8] = '{default: 0};
+  realtime rate_first [8];
+  realtime rate_last [8];
+
+  for (genvar n = 0; n < 8; n++) begin : gen_rate
+    always @(posedge port_clk[n])
+      if (rate_watch[n] && dev_in_valid[n] && dev_in_ready[n]) begin
+        if (rate_beats[n] == 0)
+          rate_first[n] = $realtime;
+        rate_last[n] = $realtime;
+        rate_beats[n]++;
+      end
+  end
+
+  // each port alone at one beat per port cycle into a destination that always takes its lines
+  task automatic test_port_rate();
+    localparam int WRITES = 32;
+    localparam int BEATS = 4 * WRITES;
+    localparam realtime PORT_PERIOD = 1.0;
+
+    // the first line waits for its map, decision and grant while the FIFO fills behind it
+    localparam int FIRST_GRANT = 8;
+
+    int cycles;
+    int waited;
+    set_link_delays(4, 4, 4);
+    start_up();
+    open_single_windows(1);
+
+    for (int port = 0; port < 8; port++) begin
+      rate_beats[port] = 0;
+      rate_watch[port] = 1;
+      for (int i = 0; i < WRITES; i++)
+        local_send(port, (port + 1) % 8, 0, 4);
+
+      waited = 0;
+      while (rate_beats[port] < BEATS && waited < 2000) begin
+        core_cycles(1);
+        waited++;
+      end
+      rate_watch[port] = 0;
+
+      if (rate_beats[port] < BEATS) begin
+        model.fail($sformatf("dev%0d_in took %0d of %0d beats", port, rate_beats[port], BEATS));
+      end else begin
+        cycles = int'((rate_last[port] - rate_first[port]) / PORT_PERIOD);
+        $display("dev%0d_in took %0d four-beat writes in %0d port cycles, %.2f core cycles a write", port,
+                 WRITES, cycles + 1, real'(cycles + 1) * PORT_PERIOD / core_period / WRITES);
+        if (cycles > BEATS - 1 + FIRST_GRANT)
+          model.fail($sformatf("dev%0d_in took %0d port cycles from first to last of %0d beats, more than %0d",
+                               port, cycles, BEATS, BEATS - 1 + FIRST_GRANT));
+      end
+      drain(4000, $sformatf("port %0d alone at full rate", port));
+    end
+    check_counters(8'hFF);
+  endtask
+
   // misses while the upper ports' windows are swept with enable low, then hits in window 0
   task automatic test_windows();
     logic [47:0] base;
@@ -1267,6 +1325,7 @@ module pob_tb;
       "link_error": test_link_error();
       "registers": test_registers();
       "windows": test_windows();
+      "port_rate": test_port_rate();
       "random": test_random();
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
