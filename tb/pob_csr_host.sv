@@ -17,6 +17,7 @@ module pob_csr_host
   localparam int ACK_TIMEOUT = 400;
 
   bit was_acked = 0;
+  realtime ended_at = -1.0;
 
   initial begin
     csr_req = 0;
@@ -44,7 +45,11 @@ module pob_csr_host
     int cycles;
     done = 0;
     data = '0;
-    @(posedge reg_clk);
+
+    // an access that follows another at once starts on the edge where the last one saw its
+    // acknowledge fall, which saves a register cycle on each access of a long sweep
+    if ($realtime != ended_at)
+      @(posedge reg_clk);
     csr_write <= write;
     csr_addr <= address;
     csr_wdata <= value;
@@ -75,6 +80,7 @@ module pob_csr_host
     if (csr_ack)
       model.fail($sformatf("csr_ack stays high after the access to %h", address));
     done = 1;
+    ended_at = $realtime;
   endtask
 
   task automatic write(input logic [15:0] address, input logic [31:0] value);
