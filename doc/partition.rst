@@ -57,14 +57,18 @@ Both clocks enter through ``pob_clock_mux``, which selects ``scan_clk``
 under ``test_mode``. ``core_rst_n`` passes through a ``pob_reset_sync`` on
 the core clock although the top has already synchronized it, and
 ``port_rst_n`` through one on the port clock. Every other register resets
-synchronously from these two. Neither reset reaches the other clock domain
-directly. Each FIFO learns of the other side's reset only through the
-handshake described under Dual-clock FIFOs. Wide groups that load under an
+synchronously from these two, except the input registers described under
+Pin registers. Neither reset reaches the other clock domain directly. Each
+FIFO learns of the other side's reset only through the handshake described
+under Dual-clock FIFOs. Wide groups that load under an
 enable (FIFO entries, line slots, line buffers, tag-table entries and
 window registers) are clocked through ``pob_clock_gate`` with ``scan_en``
 on its test input, and hold no reset except the window registers, which
 read zero after a core reset. ``scan_out`` is tied low until scan
 insertion.
+
+Pin registers
+-------------
 
 Every pin is driven by a register or goes straight into one, with one
 exception. ``dev_out_ready`` enables the load of the ``dev_out_`` output
@@ -72,6 +76,54 @@ registers through one gate, because a valid that must be held until taken
 cannot be advanced in the cycle after a transfer without seeing the ready
 of that transfer. The path has the 450 ps device budget outside and about
 500 ps inside.
+
+The input registers load their pins in every cycle and have neither a
+reset nor an enable, so the net of every input pin reaches only the D pins
+of flops in the synthesized netlist. A reset in front of such a register
+would put a gate between the pin and the flop. A valid must still read low
+in reset and in the first cycle after it, as a cleared register would, so
+it is qualified at the register's output, either by state that the reset
+has cleared or by the core reset delayed one cycle in a register of its
+own. Each input is used in the same cycle as with a cleared register, and
+the cycle timing of every path below is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - unit
+     - qualified at the register output by
+   * - ``dev_in_valid``
+     - ``pob_port_ingress``
+     - the register of ``dev_in_ready``, which the reset clears
+   * - ``tx_grant``
+     - ``pob_port_tx``
+     - the count of queued slots, which the reset clears
+   * - ``tok_valid``
+     - ``pob_order_track``
+     - the fence state, because the reset leaves no fence in flight
+   * - ``tx_flag_credit``
+     - ``pob_order_track``
+     - the delayed core reset
+   * - ``rx_valid``
+     - ``pob_port_rx``
+     - the delayed core reset
+   * - ``cfg_valid``
+     - ``pob_port_cfg``
+     - the delayed core reset
+   * - ``dev_in_first``, ``dev_in_header``, ``dev_in_data``, ``tok_tag``,
+       ``rx_first``, ``rx_header``, ``rx_data``, ``cfg_write``,
+       ``cfg_addr``, ``cfg_wdata``
+     - ``pob_port_ingress``, ``pob_order_track``, ``pob_port_rx``,
+       ``pob_port_cfg``
+     - nothing, because they are read only with their valid
+
+Header bits that the partition does not use (``dev_in_header`` bits 63:51
+and ``rx_header`` bits 63:54) have no load. Clock, reset and test pins are
+outside the rule. The clocks enter ``pob_clock_mux``, the two resets drive
+the asynchronous clears of their ``pob_reset_sync``, and ``scan_en`` and
+``test_mode`` reach the clock gates, the clock multiplexers and the reset
+synchronizers.
 
 Inbound path
 ------------

@@ -45,6 +45,7 @@ module pob_order_track (
 
   logic       answer_valid;
   logic       credit_in;
+  logic       reset_q;
   logic [2:0] credit;
 
   logic       epoch [8];
@@ -81,18 +82,14 @@ module pob_order_track (
   logic [7:0] started;
 
   // input registers
+  // these take no reset, because an answer finds no fence in flight in reset
+  // or in the cycle after it, and a credit is masked with the reset delayed
+  // by a cycle
   always_ff @(posedge clock) begin
+    answer_valid <= tok_valid;
     answer_tag <= tok_tag;
-  end
-
-  always_ff @(posedge clock) begin
-    if (!reset_n) begin
-      answer_valid <= 1'b0;
-      credit_in <= 1'b0;
-    end else begin
-      answer_valid <= tok_valid;
-      credit_in <= tx_flag_credit;
-    end
+    credit_in <= tx_flag_credit;
+    reset_q <= reset_n;
   end
 
   // token slot
@@ -231,7 +228,7 @@ module pob_order_track (
       token_turn <= '0;
       tx_flag_token_valid <= 1'b0;
     end else begin
-      credit <= credit + 3'(credit_in) - 3'(token_fire);
+      credit <= credit + 3'(credit_in && reset_q) - 3'(token_fire);
       if (token_fire) begin
         token_turn <= token_dest + 3'd1;
       end

@@ -30,6 +30,8 @@ module pob_port_cfg (
   localparam logic [7:0] WRITE_COUNT = 8'h42;
 
   logic        valid_q;
+  logic        reset_q;
+  logic        access_valid;
   logic        hit_q;
   logic        miss_q;
   logic        write_q;
@@ -45,19 +47,17 @@ module pob_port_cfg (
   logic [31:0] read_data;
 
   // pin registers
+  // the valid is masked with the reset delayed by a cycle, so that it reads
+  // low in reset and in the cycle after it as a cleared register would
   always_ff @(posedge clock) begin
+    valid_q <= cfg_valid;
     write_q <= cfg_write;
     addr_q <= cfg_addr;
     wdata_q <= cfg_wdata;
+    reset_q <= reset_n;
   end
 
-  always_ff @(posedge clock) begin
-    if (!reset_n) begin
-      valid_q <= 1'b0;
-    end else begin
-      valid_q <= cfg_valid;
-    end
-  end
+  assign access_valid = valid_q && reset_q;
 
   // decode and read
   assign read_index = addr_q[5:3];
@@ -82,8 +82,8 @@ module pob_port_cfg (
       cfg_ready <= 1'b0;
       cfg_rdata <= '0;
     end else begin
-      cfg_ready <= valid_q;
-      cfg_rdata <= (valid_q && !write_q) ? read_data : '0;
+      cfg_ready <= access_valid;
+      cfg_rdata <= (access_valid && !write_q) ? read_data : '0;
     end
   end
 
@@ -92,13 +92,13 @@ module pob_port_cfg (
     if (!reset_n) begin
       window_write <= 1'b0;
     end else begin
-      window_write <= valid_q && write_q && window_access;
+      window_write <= access_valid && write_q && window_access;
     end
   end
 
   pob_clock_gate u_write_gate (
     .clk       (clock),
-    .enable    (valid_q),
+    .enable    (access_valid),
     .scan_en   (scan_en),
     .gated_clk (write_clock)
   );

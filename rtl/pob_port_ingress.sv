@@ -30,6 +30,7 @@ module pob_port_ingress #(
 
   // pin registers
   always_ff @(posedge clock) begin
+    valid_q <= dev_in_valid;
     first_q <= dev_in_first;
     header_q <= dev_in_header;
     data_q <= dev_in_data;
@@ -37,14 +38,14 @@ module pob_port_ingress #(
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      valid_q <= 1'b0;
       ready_q <= 1'b0;
     end else begin
-      valid_q <= dev_in_valid;
       ready_q <= dev_in_ready;
     end
   end
 
+  // the valid register has no reset, because ready_q is low in reset and in
+  // the cycle after it
   assign taken = valid_q && ready_q;
 
   // fragment filter

@@ -19,6 +19,8 @@ module pob_port_rx #(
 );
 
   logic         valid_q;
+  logic         reset_q;
+  logic         half_valid;
   logic         first_q;
   logic [53:0]  pin_header;
   logic [255:0] data_q;
@@ -36,24 +38,22 @@ module pob_port_rx #(
   logic [255:0] drain_half;
 
   // pin registers
+  // the valid is masked with the reset delayed by a cycle, so that it reads
+  // low in reset and in the cycle after it as a cleared register would
   always_ff @(posedge clock) begin
+    valid_q <= rx_valid;
     first_q <= rx_first;
     pin_header <= rx_header;
     data_q <= rx_data;
+    reset_q <= reset_n;
   end
 
-  always_ff @(posedge clock) begin
-    if (!reset_n) begin
-      valid_q <= 1'b0;
-    end else begin
-      valid_q <= rx_valid;
-    end
-  end
+  assign half_valid = valid_q && reset_q;
 
   // last beat of each line, kept off the drain path
   always_ff @(posedge clock) begin
     for (int b = 0; b < 2; b++) begin
-      if (valid_q && first_q && fill_buffer == 1'(b)) begin
+      if (half_valid && first_q && fill_buffer == 1'(b)) begin
         buffer_last[b] <= pin_header[50] ? 2'd0 : pin_header[49:48];
       end
     end
@@ -67,7 +67,7 @@ module pob_port_rx #(
     for (genvar h = 0; h < 2; h++) begin : g_half
       pob_clock_gate u_gate (
         .clk       (clock),
-        .enable    (valid_q && fill_buffer == 1'(b) && first_q == (h == 0)),
+        .enable    (half_valid && fill_buffer == 1'(b) && first_q == (h == 0)),
         .scan_en   (scan_en),
         .gated_clk (half_clock[h])
       );
@@ -105,7 +105,7 @@ module pob_port_rx #(
       drain_buffer <= 1'b0;
       beat_index <= '0;
     end else begin
-      if (valid_q && !first_q) begin
+      if (half_valid && !first_q) begin
         full[fill_buffer] <= 1'b1;
         fill_buffer <= !fill_buffer;
       end

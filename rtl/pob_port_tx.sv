@@ -260,7 +260,14 @@ module pob_port_tx (
     end
   end
 
+  // grant pin register
+  always_ff @(posedge clock) begin
+    grant_q <= tx_grant;
+  end
+
   // grant order
+  // the grant register has no reset, because no line waits in reset or in the
+  // cycle after it
   assign grant_take = grant_q && waiting != '0;
   assign remaining = waiting - 3'(grant_take);
   assign head_slot = order[0];
@@ -296,10 +303,8 @@ module pob_port_tx (
     if (!reset_n) begin
       busy <= '0;
       send_slot <= '0;
-      grant_q <= 1'b0;
       second_half <= 1'b0;
     end else begin
-      grant_q <= tx_grant;
       second_half <= grant_take;
 
       if (grant_take) begin
