@@ -70,3 +70,19 @@ busier with the taller stacks (up to 65.9% of the M6 tracks of a band at
 ``u_port5``), and global routing leaves 1,911 gcell edges short of free
 tracks, most of them at the partitions' inner edges. Detailed routing was
 not run.
+
+Placement at ab2d206
+--------------------
+
+Run ``place-ab2d206`` placed both levels again after the partition's input
+pins were made plain registers (commit ab2d206). The partition meets with
++85.2 ps on core_clk before repair and +82.9 ps after, and +113.0 ps on
+port_clk. The top misses by 73.6 ps before repair (TNS -282.2 ps, 9
+endpoints) and meets with +48.6 ps after it. Before repair the worst
+endpoints are now ``u_port0/rx_data`` (-73.6 ps) and ``u_port4/rx_data``
+(-22.4 ps), the receive half-lines from the column-side read registers to
+the partitions at the north ends of the stacks, and one transmit SRAM
+write-data register (-29.5 ps). Which of the long top paths is worst moves
+between runs with the placement of the spine. Global routing leaves 6
+gcell edges short of free tracks, and the busiest crossing of a memory
+column (``u_port5``) takes 52.6% of the M6 tracks of its band.

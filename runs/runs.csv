@@ -29,3 +29,8 @@ place-88c407b,88c407b,pob_port,detail_place,85.7,0.0,-6.6,,,6984
 place-88c407b,88c407b,pob_top,global_place,-66.5,-568.6,-6.5,,,117704
 place-88c407b,88c407b,pob_top,detail_place,46.7,0.0,-6.5,,,117950
 place-88c407b,88c407b,pob_top,global_route,,,,1911,,117950
+place-ab2d206,ab2d206,pob_port,global_place,85.2,0.0,-6.5,,,6966
+place-ab2d206,ab2d206,pob_port,detail_place,82.9,0.0,-6.6,,,6966
+place-ab2d206,ab2d206,pob_top,global_place,-73.6,-282.2,-6.4,,,118157
+place-ab2d206,ab2d206,pob_top,detail_place,48.6,0.0,-6.4,,,117863
+place-ab2d206,ab2d206,pob_top,global_route,,,,6,,117863
