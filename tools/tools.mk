@@ -56,6 +56,9 @@ EQ_COMMON := \
   "threads: 4" \
   "budget_wall_s: 1800"
 
+# tool-neutral name for the landing checks
+equivalence-pob_port: eqcheck-pob_port
+
 eqcheck-pob_port: $(BUILD)/pob_port/synth.v $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/inputs
