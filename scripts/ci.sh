@@ -39,7 +39,7 @@ step "top lock, design, bench and mutants" signoff_step ci-pob_top-function sign
 step "partition synthesis" make synth-pob_port
 step "partition placement and floorplan check" make place-ci
 step "floorplan check fails on a bad input" make floorplan-check-case-pob_port
-step "partition equivalence" make eqcheck-pob_port
+step "partition equivalence" make equivalence-pob_port
 
 # constraints and taps before routing, on every level
 step "partition early sign-off" signoff_step ci-pob_port-early signoff/pob_port.toml --early "$build/pob_port/8_detail_place.def"
