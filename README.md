@@ -120,8 +120,8 @@ judges it.
   state reports differences in states that no reset reaches, left by the
   timing repair.
 - `dev_out_ready` reaches the load of the `dev_out_` registers through one
-  gate, the one exception to registered partition pins (doc/interface.rst,
-  Partition pins).
+  gate, the one exception to registered partition pins (Dibrugarh-POB
+  interface, section Partition pins).
 - The SRAM macros have a typical timing view only, so every SRAM timing
   and power figure is an estimate.
 - The bench's twelve runs take about 31 s of the 40 s that the sign-off
