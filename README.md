@@ -114,7 +114,7 @@ judges it.
   the test-mode bypass of a reset synchronizer (the functional bench holds
   test_mode low), a synchronizer's reset value, two FIFO reset states and
   the fence unit's count clear. The partition's own configuration, run
-  alone, catches 25 of 30 (listed).
+  alone, catches 24 of 30 (listed; runs/signoff.rst).
 - The partition's placed netlist is proved equal to its RTL in two steps
   (RTL to synthesis, synthesis to placement from reset); a proof from any
   state reports differences in states that no reset reaches, left by the
