@@ -738,6 +738,16 @@ the placer would otherwise pull them towards the spine and out of their
      - partition M2 to M6, top M2 to M7, only M7 over a partition
      - sign-off and own script
 
+The project's floorplan check judges these targets on the floorplan with
+scan flops and again on the final layout of each level. On the final
+layout each partition must stand on its edge of the core, ``u_port0`` to
+``u_port3`` from north to south on the west and ``u_port4`` to ``u_port7``
+on the east, and every channel beside a partition must be the planned
+10.8 um to within one row (0.27 um). The gaps in a memory column may be up
+to 12 um. The final die must be the floorplan's. Its utilization, which
+includes the clock tree and the repair and hold buffers but no fillers, is
+reported without a limit, because the target is stated at floorplan.
+
 Column crossing
 ~~~~~~~~~~~~~~~
 
@@ -880,6 +890,13 @@ The hold-buffer limit is shared out by source (estimates):
    * - total
      - 9%
      - 9%
+
+Hold repair names every cell that it adds ``holdN``. The hold-buffer
+share is the area of these cells over that of the level's own standard
+cells, with fillers, taps, memories and partitions left out. The SLVT share
+is the number of those standard cells whose names end in ``_ASAP7_75t_SL``
+over the number of all of them. Both are judged on the final layout of each
+level, and the SLVT share by area is reported as well.
 
 The delay cells that the platform's default settings exclude are allowed
 for hold, and so are the scan flops and clock-gate cells. SLVT cells are
@@ -1128,8 +1145,9 @@ each level. The project's own scripts cover what it does not measure:
      - setup and hold across the partition boundary with the partitions'
        parasitics
    * - floorplan and scan targets
-     - utilization, keep-outs, pin sides, macro orientation, chains and
-       routing layers, in CI after global placement
+     - utilization, shapes, partition places, channels, keep-outs, pin
+       sides, macro orientation, chains and routing layers, in CI after
+       placement and on the final layout
    * - hold buffers and SLVT
      - hold-buffer area and SLVT share at each level
    * - skew schedule
@@ -1138,10 +1156,11 @@ each level. The project's own scripts cover what it does not measure:
    * - column crossing
      - global route congestion over each partition's crossing
 
-The floorplan and scan targets check and the column crossing run now, and
-the timing stage of the layout reports the SLVT share. The scan shift,
-four-state reset, flat timing, hold-buffer and skew schedule scripts are
-not written yet.
+The floorplan and scan targets, the hold-buffer and SLVT check and the
+column crossing run now. ``make layout-checks`` runs the first two on both
+levels, and ``make layout-checks-cases`` requires each of their checks to
+fail on a bad input of tests/cases. The scan shift, four-state reset, flat
+timing and skew schedule scripts are not written yet.
 
 The tools that run synthesis, layout, simulation and equivalence, with
 their versions, are listed in tools/.

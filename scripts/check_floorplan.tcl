@@ -10,12 +10,13 @@ set targets {
 set target [dict get $targets $level]
 
 # the figure is specified at floorplan with scan flops; after placement the
-# repair buffers may add up to six points
+# repair buffers may add up to six points, and on the final layout, with its
+# clock tree and hold buffers, the figure is reported but not judged
 set stage floorplan
 if {[info exists ::env(STAGE)]} {
   set stage $::env(STAGE)
 }
-lassign [dict get {floorplan {0.5 0.5} placed {1.0 6.0}} $stage] utilization_below utilization_above
+lassign [dict get {floorplan {0.5 0.5} placed {1.0 6.0} final {}} $stage] utilization_below utilization_above
 set aspect_tolerance 0.1
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -78,6 +79,9 @@ set macros {}
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   set cell_area [expr {$cell_area + $area}]
   if {[$master isBlock]} {
@@ -88,12 +92,40 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $cell_area / $core_area}]
 set specified [dict get $target utilization]
-result [expr {$utilization >= $specified - $utilization_below && $utilization <= $specified + $utilization_above}] \
-  utilization [format "%.1f%% at %s against %.1f%% specified at floorplan (allowed %.1f to %.1f)" \
-  $utilization $stage $specified [expr {$specified - $utilization_below}] [expr {$specified + $utilization_above}]]
+if {$stage eq "final"} {
+  puts [format "FIGURE utilization: %.1f%% after clock tree and repair, %.1f of %.1f um2, fillers left out (%.1f%% specified at floorplan)" \
+    $utilization $cell_area $core_area $specified]
+} else {
+  result [expr {$utilization >= $specified - $utilization_below && $utilization <= $specified + $utilization_above}] \
+    utilization [format "%.1f%% at %s against %.1f%% specified at floorplan (allowed %.1f to %.1f)" \
+    $utilization $stage $specified [expr {$specified - $utilization_below}] [expr {$specified + $utilization_above}]]
+}
 set shape [expr {$core_height / $core_width}]
 result [expr {abs($shape - [dict get $target aspect]) <= $aspect_tolerance}] shape \
   [format "core %.2f x %.2f um, height to width %.3f" $core_width $core_height $shape]
+set die [$block getDieArea]
+set die_shape [expr {double([$die dy]) / [$die dx]}]
+result [expr {abs($die_shape - [dict get $target aspect]) <= $aspect_tolerance}] die_shape \
+  [format "die %.2f x %.2f um, height to width %.3f" [um [$die dx]] [um [$die dy]] $die_shape]
+
+# the floorplan's utilization stands for the final layout only on the same die
+proc die_area {file} {
+  set area ""
+  set def [open $file]
+  while {[gets $def line] >= 0} {
+    if {[regexp {^DIEAREA (.*) ;} $line -> area]} {
+      break
+    }
+  }
+  close $def
+  return $area
+}
+if {[info exists ::env(FLOORPLAN_DEF)]} {
+  set floorplan_die [die_area $::env(FLOORPLAN_DEF)]
+  set final_die [die_area $::env(DEF)]
+  result [expr {$floorplan_die ne "" && $floorplan_die eq $final_die}] floorplan_die \
+    "die $final_die, at floorplan $floorplan_die"
+}
 
 # macros: legal, oriented, and their channels
 set orient_of {}
@@ -152,9 +184,43 @@ foreach a [dict keys $boxes] {
   }
 }
 result [expr {$overlaps == 0}] macro_overlap "[expr {$overlaps / 2}] overlapping pairs"
+
+# channels: beside a partition as the plan sets them, to within a row, and
+# between memories up to the plan's gap
+set row_site [[lindex [$block getRows] 0] getSite]
 foreach channel $channels {
   lassign $channel a b gap
-  result [expr {$gap <= [dict get $target channel] + 0.001}] channel:$a:$b [format "%.2f um" $gap]
+  if {[[[$block findInst $a] getMaster] getName] eq $partition_cell || [[[$block findInst $b] getMaster] getName] eq $partition_cell} {
+    set planned [expr {abs($gap - $partition_channel) < [um [$row_site getHeight]]}]
+    set plan "$partition_channel um planned"
+  } else {
+    set planned [expr {$gap <= $sram_gap_limit + 0.001}]
+    set plan "up to $sram_gap_limit um planned"
+  }
+  result [expr {$planned && $gap <= [dict get $target channel] + 0.001}] channel:$a:$b \
+    [format "%.2f um, %s, at most %.1f um specified" $gap $plan [dict get $target channel]]
+}
+
+# partitions: each on its edge of the core, stacked north to south in the
+# order of the settings
+if {$level eq "pob_top"} {
+  result [expr {[llength $west_partitions] == 4 && [llength $east_partitions] == 4}] settings:partitions \
+    "west $west_partitions, east $east_partitions"
+  foreach names [list $west_partitions $east_partitions] side {west east} {
+    set below ""
+    foreach name $names {
+      if {![dict exists $boxes $name]} {
+        result 0 edge:$name "no partition of that name is placed"
+        continue
+      }
+      lassign [dict get $boxes $name] x0 y0 x1 y1
+      set offset [expr {$side eq "west" ? $x0 - [um [$core xMin]] : [um [$core xMax]] - $x1}]
+      set stacked [expr {$below eq "" || $y1 <= $below}]
+      result [expr {abs($offset) < [um [$row_site getWidth]] && $stacked}] edge:$name \
+        [format "%.3f um from the %s edge of the core%s" $offset $side [expr {$stacked ? "" : ", north of the partition listed before it"}]]
+      set below $y0
+    }
+  }
 }
 
 # keep-outs: no cell within macro_keepout of a macro
@@ -175,7 +241,6 @@ if {[llength $macros] > 0} {
 }
 
 # pins: edge and layer
-set die [$block getDieArea]
 proc pin_place {port} {
   set box [[lindex [$port getBPins] 0] getBBox]
   set layer [[[lindex [[lindex [$port getBPins] 0] getBoxes] 0] getTechLayer] getName]
@@ -368,8 +433,8 @@ foreach inst $cells {
 }
 result [expr {[llength $plain] == 0 && $scan_flops > 0}] scan_flops \
   "$scan_flops scan flops, [llength $plain] plain flops outside the reset synchronizers [lrange $plain 0 4]"
-# chains, once stitched: from each scan input through shift inputs, buffers
-# and inverters to a scan output, covering every scan flop once
+# chains, once stitched: from each scan input through shift inputs, buffers,
+# inverters and lockup latches to a scan output, covering every scan flop once
 set chain_lengths {}
 set chained 0
 foreach port [$block getBTerms] {
@@ -390,7 +455,8 @@ foreach port [$block getBTerms] {
       if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         incr length
         set next [[$inst findITerm QN] getNet]
-      } elseif {$next eq "NULL" && ([string match BUF* $master] || [string match INV* $master] || [string match HB* $master])} {
+      } elseif {$next eq "NULL" && ([string match BUF* $master] || [string match INV* $master] || [string match HB* $master] ||
+                ([string match D?Lx* $master] && [[$iterm getMTerm] getName] eq "D"))} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal]} {
             set next [$output getNet]
