@@ -409,7 +409,9 @@ while {[gets $def line] >= 0} {
   }
 }
 close $def
-if {$segments == 0} {
+if {$segments == 0 && $stage eq "final"} {
+  result 0 routing_layers "no signal wires in the final layout"
+} elseif {$segments == 0} {
   puts "NOTE routing_layers: no signal wires yet, layers judged from the settings only"
 } else {
   result [expr {$outside_layers == 0}] routing_layers "$outside_layers of $segments segments outside $min_routing_layer to $max_routing_layer"
@@ -433,53 +435,66 @@ foreach inst $cells {
 }
 result [expr {[llength $plain] == 0 && $scan_flops > 0}] scan_flops \
   "$scan_flops scan flops, [llength $plain] plain flops outside the reset synchronizers [lrange $plain 0 4]"
-# chains, once stitched: from each scan input through shift inputs, buffers,
-# inverters and lockup latches to a scan output, covering every scan flop once
+# chains, once stitched: from each scan output back to a scan input through
+# shift inputs, buffers, inverters and lockup latches, covering every scan
+# flop once; going backwards, each net has one driver, where going forwards a
+# flop output also feeds its functional loads
 set chain_lengths {}
 set chained 0
+set broken {}
 foreach port [$block getBTerms] {
-  if {![string match {scan_in*} [$port getName]] || [set net [$port getNet]] eq "NULL"} {
+  if {![string match {scan_out*} [$port getName]] || [set net [$port getNet]] eq "NULL"} {
     continue
   }
   set length 0
   set visited {}
+  set start ""
   while {$net ne "NULL" && $net ni $visited} {
     lappend visited $net
-    set next "NULL"
+    set driver ""
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-        incr length
-        set next [[$inst findITerm QN] getNet]
-      } elseif {$next eq "NULL" && ([string match BUF* $master] || [string match INV* $master] || [string match HB* $master] ||
-                ([string match D?Lx* $master] && [[$iterm getMTerm] getName] eq "D"))} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal]} {
-            set next [$output getNet]
-          }
-        }
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
       }
     }
-    set net $next
+    if {$driver eq ""} {
+      foreach source [$net getBTerms] {
+        if {[string match {scan_in*} [$source getName]]} {
+          set start [$source getName]
+        }
+      }
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match SDF* $master]} {
+      incr length
+      set net [[$driver findITerm SI] getNet]
+    } elseif {[string match D?Lx* $master]} {
+      set net [[$driver findITerm D] getNet]
+    } elseif {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
   }
   if {$length > 0} {
     lappend chain_lengths $length
     incr chained $length
+    if {$start eq ""} {
+      lappend broken [$port getName]
+    }
   }
 }
 if {[llength $chain_lengths] == 0} {
-  set note "chains not stitched yet, no scan input reaches a shift input"
+  set note "chains not stitched yet, no scan output is driven through a shift input"
   if {[info exists ::env(REQUIRE_CHAINS)] && $::env(REQUIRE_CHAINS)} {
     result 0 scan_chains $note
   } else {
     puts "NOTE scan_chains: $note"
   }
 } else {
-  result [expr {$chained == $scan_flops}] scan_chains "chains of $chain_lengths flops, $chained of $scan_flops scan flops"
+  result [expr {$chained == $scan_flops && [llength $broken] == 0}] scan_chains \
+    "chains of $chain_lengths flops, $chained of $scan_flops scan flops[expr {[llength $broken] ? ", no scan input reached from $broken" : ""}]"
 }
 
 puts "floorplan check $level at $stage: $passed passed, $failed failed"
