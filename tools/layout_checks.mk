@@ -1,0 +1,57 @@
+# own layout checks with laypnr: floorplan targets on the final layout,
+# hold-buffer area and SLVT share, each level until its final DEF exists on
+# its placed one
+LAYOUT_CHECK_RUN = PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_RUN)
+LAYOUT_CHECK_LOGS = $(BUILD)/checks/cells
+layout_check_def = $(firstword $(wildcard $(BUILD)/$(1)/final.def $(BUILD)/$(1)/9_detail_place.def \
+	$(BUILD)/$(1)/8_detail_place.def) $(BUILD)/$(1)/final.def)
+layout_check_stage = $(if $(filter %/final.def,$(call layout_check_def,$(1))),final,placed)
+
+# verdicts and figures of one log, or its end where the check stopped early
+layout_check_show = grep -E '^(FAIL|FIGURE|NOTE) |^PASS (utilization|die_shape|hold_buffers|slvt):' $(1); \
+	grep -E ' check .*: [0-9]+ passed, [0-9]+ failed$$' $(1) || { echo "stopped early, $(1):"; tail -15 $(1); }
+
+.PHONY: layout-checks layout-checks-cases
+layout-checks: $(foreach level,$(LEVELS),layout-checks-$(level))
+
+layout-checks-%: $(BUILD)/%/6_scan.odb $$(call layout_check_def,$$*) scripts/check_floorplan.tcl scripts/check_cells.tcl
+	@mkdir -p $(LAYOUT_CHECK_LOGS)
+	@echo "layout checks $* on $(call layout_check_def,$*)"
+	@status=0; \
+	LEVEL=$* SETTINGS=flow/$*.tcl STAGE=floorplan DEF=$(BUILD)/$*/6_scan.def \
+		$(LAYOUT_CHECK_RUN) scripts/check_floorplan.tcl > $(LAYOUT_CHECK_LOGS)/$*_floorplan.log 2>&1 || status=1; \
+	LEVEL=$* SETTINGS=flow/$*.tcl STAGE=$(call layout_check_stage,$*) DEF=$(call layout_check_def,$*) \
+		FLOORPLAN_DEF=$(BUILD)/$*/6_scan.def $(if $(filter final,$(call layout_check_stage,$*)),REQUIRE_CHAINS=1) \
+		$(LAYOUT_CHECK_RUN) scripts/check_floorplan.tcl > $(LAYOUT_CHECK_LOGS)/$*_layout.log 2>&1 || status=1; \
+	LEVEL=$* DEF=$(call layout_check_def,$*) \
+		$(LAYOUT_CHECK_RUN) scripts/check_cells.tcl > $(LAYOUT_CHECK_LOGS)/$*_cells.log 2>&1 || status=1; \
+	for step in floorplan layout cells; do \
+		$(call layout_check_show,$(LAYOUT_CHECK_LOGS)/$*_$$step.log); \
+	done; \
+	exit $$status
+
+# every check must fail on its bad input of tests/cases
+LAYOUT_CASES = $(LAYOUT_CHECK_LOGS)/cases
+layout_case = $(LAYOUT_CHECK_RUN) scripts/$(1).tcl > $(LAYOUT_CASES)/$(2).log 2>&1; test $$? -ne 0 \
+	|| { echo "case $(2): the check passed"; exit 1; }; \
+	for line in $(3); do grep "^FAIL $$line" $(LAYOUT_CASES)/$(2).log \
+	|| { echo "case $(2): no FAIL $$line"; exit 1; }; done
+layout-checks-cases: floorplan-check-cases $(foreach level,$(LEVELS),$(call layout_check_def,$(level)))
+	@mkdir -p $(LAYOUT_CASES)
+	@awk -f tests/cases/pob_port_tall_die.awk $(call layout_check_def,pob_port) > $(LAYOUT_CASES)/tall_die.def
+	@LEVEL=pob_port SETTINGS=flow/pob_port.tcl STAGE=placed DEF=$(LAYOUT_CASES)/tall_die.def \
+		FLOORPLAN_DEF=$(BUILD)/pob_port/6_scan.def $(call layout_case,check_floorplan,tall_die,die_shape: floorplan_die:)
+	@awk -f tests/cases/pob_top_partition_off_edge.awk $(call layout_check_def,pob_top) > $(LAYOUT_CASES)/off_edge.def
+	@LEVEL=pob_top SETTINGS=flow/pob_top.tcl STAGE=placed DEF=$(LAYOUT_CASES)/off_edge.def \
+		$(call layout_case,check_floorplan,off_edge,edge:u_port6:)
+	@awk -f tests/cases/pob_top_wide_channels.awk $(call layout_check_def,pob_top) > $(LAYOUT_CASES)/channels.def
+	@LEVEL=pob_top SETTINGS=flow/pob_top.tcl STAGE=placed DEF=$(LAYOUT_CASES)/channels.def \
+		$(call layout_case,check_floorplan,channels,channel:u_port3:u_port2: channel:u_tx_queue.u_data0.u_macro:u_tx_queue.u_header.u_macro:)
+	@sed -f tests/cases/pob_port_open_shift_input.sed $(call layout_check_def,pob_port) > $(LAYOUT_CASES)/open_shift_input.def
+	@LEVEL=pob_port SETTINGS=flow/pob_port.tcl STAGE=placed REQUIRE_CHAINS=1 DEF=$(LAYOUT_CASES)/open_shift_input.def \
+		$(call layout_case,check_floorplan,open_shift_input,scan_chains:)
+	@sed -f tests/cases/pob_port_hold_names.sed $(call layout_check_def,pob_port) > $(LAYOUT_CASES)/hold.def
+	@LEVEL=pob_port DEF=$(LAYOUT_CASES)/hold.def $(call layout_case,check_cells,hold,hold_buffers:)
+	@sed -f tests/cases/pob_port_slvt_flops.sed $(call layout_check_def,pob_port) > $(LAYOUT_CASES)/slvt.def
+	@LEVEL=pob_port DEF=$(LAYOUT_CASES)/slvt.def $(call layout_case,check_cells,slvt,slvt:)
+	@echo "layout check cases: 6 passed, 0 failed"
