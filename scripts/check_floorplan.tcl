@@ -371,38 +371,72 @@ if {$level eq "pob_top"} {
   }
 }
 
-# routing layers of signal wires, where there are any
+# routing layers of signal wires, where there are any: wires and patches
+# within the layers, and vias no higher; a via down to M1 is a cell pin's
+# access. At the top a wire may reach a partition pin, which lies within
+# 0.07 um of the partition's edge, so the partitions are judged a row inside
+# their outline.
 set max_level [layer_number $max_routing_layer]
 set min_level [layer_number $min_routing_layer]
+set pin_margin [um [$row_site getHeight]]
 set segments 0
 set outside_layers 0
 set over_partitions 0
 set def [open $::env(DEF)]
+set def_units 1000.0
 set in_nets 0
 while {[gets $def line] >= 0} {
-  if {[regexp {^NETS } $line]} {
+  if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units]} {
+    set def_units [expr {double($def_units)}]
+  } elseif {[regexp {^NETS } $line]} {
     set in_nets 1
   } elseif {[regexp {^END NETS} $line]} {
     set in_nets 0
   }
-  if {!$in_nets || ![regexp {(?:ROUTED|NEW) (M\d+) \( (\S+) (\S+) [^)]*\)(?: \( (\S+) (\S+))?} $line -> layer x0 y0 x1 y1]} {
+  if {!$in_nets || ![regexp {(?:ROUTED|NEW) (M\d+)(?: TAPER)? \( (\S+) (\S+)[^)]*\) ?(.*)$} $line -> layer x0 y0 rest]} {
     continue
   }
   incr segments
-  set routing_level [layer_number $layer]
-  if {$routing_level > $max_level || $routing_level < $min_level} {
-    incr outside_layers
-  }
-  if {$level eq "pob_top" && $layer ni $partition_routing_layers} {
+  set x1 $x0
+  set y1 $y0
+  set low [layer_number $layer]
+  set high $low
+  if {[regexp {^\( (\S+) (\S+)} $rest -> x1 y1]} {
     foreach coordinate {x1 y1} start {x0 y0} {
-      if {[set $coordinate] in {"" "*"}} {
+      if {[set $coordinate] eq "*"} {
         set $coordinate [set $start]
       }
     }
+  } elseif {[regexp {^([^ ;]+)} $rest -> via_name] && $via_name ne "RECT"} {
+    set via [$tech findVia $via_name]
+    if {$via eq "NULL"} {
+      set via [$block findVia $via_name]
+    }
+    if {$via ne "NULL"} {
+      set low [[$via getBottomLayer] getRoutingLevel]
+      set high [[$via getTopLayer] getRoutingLevel]
+    }
+  }
+  if {$high > $max_level || ($low < $min_level && $low == $high)} {
+    incr outside_layers
+  }
+  if {$level ne "pob_top"} {
+    continue
+  }
+  set under_partition_layers 0
+  for {set routing_level $low} {$routing_level <= $high} {incr routing_level} {
+    if {[[$tech findRoutingLayer $routing_level] getName] ni $partition_routing_layers} {
+      set under_partition_layers 1
+    }
+  }
+  if {$under_partition_layers} {
+    set wx0 [expr {min($x0, $x1) / $def_units}]
+    set wx1 [expr {max($x0, $x1) / $def_units}]
+    set wy0 [expr {min($y0, $y1) / $def_units}]
+    set wy1 [expr {max($y0, $y1) / $def_units}]
     foreach name [concat $west_partitions $east_partitions] {
       lassign [dict get $boxes $name] px0 py0 px1 py1
-      if {[um [expr {min($x0, $x1)}]] < $px1 && [um [expr {max($x0, $x1)}]] > $px0 &&
-          [um [expr {min($y0, $y1)}]] < $py1 && [um [expr {max($y0, $y1)}]] > $py0} {
+      if {$wx0 < $px1 - $pin_margin && $wx1 > $px0 + $pin_margin && $wy0 < $py1 - $pin_margin && $wy1 > $py0 + $pin_margin} {
         incr over_partitions
       }
     }
@@ -414,9 +448,9 @@ if {$segments == 0 && $stage eq "final"} {
 } elseif {$segments == 0} {
   puts "NOTE routing_layers: no signal wires yet, layers judged from the settings only"
 } else {
-  result [expr {$outside_layers == 0}] routing_layers "$outside_layers of $segments segments outside $min_routing_layer to $max_routing_layer"
+  result [expr {$outside_layers == 0}] routing_layers "$outside_layers of $segments wires and vias outside $min_routing_layer to $max_routing_layer"
   if {$level eq "pob_top"} {
-    result [expr {$over_partitions == 0}] over_partitions "$over_partitions segments below [lindex $partition_routing_layers 0] over a partition"
+    result [expr {$over_partitions == 0}] over_partitions "$over_partitions wires and vias below [lindex $partition_routing_layers 0] over a partition"
   }
 }
 
