@@ -1,0 +1,87 @@
+source scripts/timing_session.tcl
+
+# crossings inside the partitions
+# the top's constraints see a partition only through its timing view, which has
+# no path between its clocks, so the clock-to-clock exceptions of the
+# partition's own constraints are applied to each copy here, with its clocks
+# renamed to the top clocks that reach its pins
+set partition_clocks {}
+set exceptions {}
+set source [open $::env(PORT_SDC)]
+foreach line [split [read $source] \n] {
+  set line [string trim $line]
+  if {[regexp {^create_clock .*-name (\S+) .*\[get_ports (\S+)\]} $line -> clock pin]} {
+    dict set partition_clocks $clock $pin
+  }
+  if {[regexp {^set_(max_delay|min_delay|false_path|multicycle_path) } $line] && [string match "*get_clocks*" $line] &&
+      ![regexp {get_(ports|pins|cells|nets)} $line]} {
+    lappend exceptions $line
+  }
+}
+close $source
+foreach partition $partitions {
+  set names {}
+  dict for {clock pin} $partition_clocks {
+    set reaching [get_property [get_pins [get_full_name $partition]/$pin] clocks]
+    if {[llength $reaching] == 1} {
+      lappend names "get_clocks $clock\]" "get_clocks [get_name [lindex $reaching 0]]\]"
+    }
+  }
+  foreach exception $exceptions {
+    set exception [string map $names $exception]
+    puts "INFO [get_full_name $partition]: $exception"
+    eval $exception
+  }
+}
+
+# worst slack, total and count of failing endpoints, each side
+set results {}
+foreach {side delay} {setup max hold min} {
+  set worst 0.0
+  set found 0
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {!$found || $slack < $worst} {
+      set worst $slack
+      set found 1
+    }
+  }
+  set total 0.0
+  set failing [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+  foreach path $failing {
+    set total [expr {$total + [get_property $path slack]}]
+  }
+  if {!$found} {
+    set worst nan
+  }
+  dict set results $side [list $worst $total [llength $failing]]
+}
+
+# summary row and the worst paths
+lassign [dict get $results setup] setup_wns setup_tns setup_failing
+lassign [dict get $results hold] hold_wns hold_tns hold_failing
+set name $mode/$corner
+set passed [expr {$setup_wns ne "nan" && $hold_wns ne "nan" && $setup_failing == 0 && $hold_failing == 0}]
+set row [open $::env(ROW) w]
+puts $row [format "%-6s %-8s %12.1f %12.1f %12.1f %8d %12.1f %8d  %s" $mode $corner $setup_wns $hold_wns \
+  $setup_tns $setup_failing $hold_tns $hold_failing [expr {$passed ? "pass" : "FAIL"}]]
+close $row
+
+set report $::env(REPORT)
+report_checks -path_delay max -sort_by_slack -group_path_count 10 -endpoint_path_count 1 -format end -digits 1 > $report
+report_checks -path_delay min -sort_by_slack -group_path_count 10 -endpoint_path_count 1 -format end -digits 1 >> $report
+foreach delay {max min} {
+  set worst [lindex [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1] 0]
+  if {$worst ne ""} {
+    report_checks -path_delay $delay -to [get_property $worst endpoint] -format full_clock_expanded -fields {slew fanout} -digits 1 >> $report
+  }
+}
+
+set summary [format "flat:%s setup %.1f ps (%d failing, TNS %.1f ps), hold %.1f ps (%d failing, TNS %.1f ps)" $name \
+  $setup_wns $setup_failing $setup_tns $hold_wns $hold_failing $hold_tns]
+if {$passed} {
+  puts "PASS $summary"
+} else {
+  puts "FAIL $summary"
+  exit 1
+}
