@@ -1,0 +1,120 @@
+# own timing checks through the hierarchy, run in laypnr: flat setup and hold,
+# clock insertion, skew, offsets and clock slew
+TIMING_CHECKS := $(BUILD)/checks/timing
+TIMING_RUN = PLATFORM_DIR=$(PLATFORM_DIR) laypnr -threads $(THREADS) -exit
+
+# the routed hand-off files; TIMING_STAGE names a stage database instead
+# (9_detail_place, 10_cts), timed with estimated parasitics and, before the
+# tree, ideal clocks
+TIMING_STAGE ?= final
+ifeq ($(TIMING_STAGE),final)
+TIMING_NETLIST_pob_top ?= $(BUILD)/pob_top/final.v
+TIMING_NETLIST_pob_port ?= $(BUILD)/pob_port/final.v
+TIMING_SPEF_pob_top ?= $(BUILD)/pob_top/final.spef
+TIMING_SPEF_pob_port ?= $(BUILD)/pob_port/final.spef
+FLAT_CLOCKS ?= propagated
+else
+TIMING_NETLIST_pob_top ?= $(TIMING_CHECKS)/$(TIMING_STAGE)/pob_top.v
+TIMING_NETLIST_pob_port ?= $(TIMING_CHECKS)/$(TIMING_STAGE)/pob_port.v
+TIMING_SPEF_pob_top ?= $(TIMING_CHECKS)/$(TIMING_STAGE)/pob_top.spef
+TIMING_SPEF_pob_port ?= $(TIMING_CHECKS)/$(TIMING_STAGE)/pob_port.spef
+FLAT_CLOCKS ?= $(if $(filter 1 2 3 4 5 6 7 8 9,$(firstword $(subst _, ,$(TIMING_STAGE)))),ideal,propagated)
+endif
+CLOCK_OFFSETS ?= $(BUILD)/pob_top/clock_offsets.tsv
+TIMING_INPUTS := $(TIMING_NETLIST_pob_top) $(TIMING_NETLIST_pob_port) $(TIMING_SPEF_pob_top) $(TIMING_SPEF_pob_port)
+
+FLAT_SESSIONS := $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)-$(corner)))
+CLOCK_SESSIONS := $(foreach level,pob_top pob_port,$(foreach mode,func shift,$(foreach corner,slow typical fast,$(level)-$(mode)-$(corner))))
+
+.PHONY: flat-timing flat-timing-case clock-tree-check clock-tree-check-case \
+	$(addprefix flat-timing-,$(FLAT_SESSIONS)) $(addprefix clock-tree-check-,$(CLOCK_SESSIONS))
+
+# netlist and estimated parasitics of a stage database
+$(TIMING_CHECKS)/$(TIMING_STAGE)/%.spef: $(BUILD)/%/$(TIMING_STAGE).odb scripts/estimated_views.tcl
+	@mkdir -p $(@D)
+	@LEVEL=$* INPUT_DB=$< NETLIST=$(@D)/$*.v SPEF=$@ $(TIMING_RUN) scripts/estimated_views.tcl > $(@D)/$*.log 2>&1 \
+		|| { tail -25 $(@D)/$*.log; rm -f $@; exit 1; }
+$(TIMING_CHECKS)/$(TIMING_STAGE)/%.v: $(TIMING_CHECKS)/$(TIMING_STAGE)/%.spef
+	@test -f $@
+
+# $(call flat_run,MODE,CORNER,TOP SDC,TOP NETLIST,FOLDER)
+flat_run = LEVEL=pob_top MODE=$(1) CORNER=$(2) CLOCKS=$(FLAT_CLOCKS) SDC=$(3) PORT_SDC=constraints/pob_port.$(1).sdc \
+	TOP_NETLIST=$(4) PORT_NETLIST=$(TIMING_NETLIST_pob_port) TOP_SPEF=$(TIMING_SPEF_pob_top) PORT_SPEF=$(TIMING_SPEF_pob_port) \
+	ROW=$(5)/$(1)_$(2).row REPORT=$(5)/$(1)_$(2).rpt $(TIMING_RUN) scripts/flat_timing.tcl > $(5)/$(1)_$(2).log 2>&1
+
+# $(call clock_run,LEVEL,MODE,CORNER,SDC,TOP NETLIST,OFFSETS,FOLDER)
+clock_run = LEVEL=$(1) MODE=$(2) CORNER=$(3) CLOCKS=propagated SDC=$(4) FUNC_SDC=constraints/$(1).func.sdc \
+	TOP_NETLIST=$(5) PORT_NETLIST=$(TIMING_NETLIST_pob_port) TOP_SPEF=$(TIMING_SPEF_pob_top) PORT_SPEF=$(TIMING_SPEF_pob_port) \
+	OFFSETS=$(6) TABLE=$(7)/$(1)_$(2)_$(3).txt $(TIMING_RUN) scripts/clock_tree_check.tcl > $(7)/$(1)_$(2)_$(3).log 2>&1
+
+# flat setup and hold, one corner a session
+define flat_session
+flat-timing-$(1)-$(2): $(TIMING_INPUTS)
+	@mkdir -p $(TIMING_CHECKS)/flat
+	@rm -f $(TIMING_CHECKS)/flat/$(1)_$(2).row
+	@$(call flat_run,$(1),$(2),constraints/pob_top.$(1).sdc,$(TIMING_NETLIST_pob_top),$(TIMING_CHECKS)/flat); \
+		grep -h '^PASS\|^FAIL' $(TIMING_CHECKS)/flat/$(1)_$(2).log || tail -5 $(TIMING_CHECKS)/flat/$(1)_$(2).log
+endef
+$(foreach session,$(FLAT_SESSIONS),$(eval $(call flat_session,$(word 1,$(subst -, ,$(session))),$(word 2,$(subst -, ,$(session))))))
+
+flat-timing: $(addprefix flat-timing-,$(FLAT_SESSIONS))
+	@printf '%-6s %-8s %12s %12s %12s %8s %12s %8s  %s\n' mode corner setup_wns_ps hold_wns_ps setup_tns_ps failing \
+		hold_tns_ps failing result > $(TIMING_CHECKS)/flat_timing.txt
+	@for session in $(subst -,_,$(FLAT_SESSIONS)); do \
+		cat $(TIMING_CHECKS)/flat/$$session.row 2>/dev/null || echo "$$session FAIL: no result"; \
+	done >> $(TIMING_CHECKS)/flat_timing.txt
+	@cat $(TIMING_CHECKS)/flat_timing.txt
+	@! grep -q FAIL $(TIMING_CHECKS)/flat_timing.txt
+
+# clock insertion, skew, offsets and slew, flat from the top's clock pins and
+# for the partition alone from its own
+define clock_session
+clock-tree-check-$(1)-$(2)-$(3): $(if $(filter pob_top,$(1)),$(TIMING_INPUTS),$(TIMING_NETLIST_pob_port) $(TIMING_SPEF_pob_port))
+	@mkdir -p $(TIMING_CHECKS)/clock_tree
+	@$(call clock_run,$(1),$(2),$(3),constraints/$(1).$(2).sdc,$(TIMING_NETLIST_pob_top),$(CLOCK_OFFSETS),$(TIMING_CHECKS)/clock_tree); \
+		grep -h '^clock tree' $(TIMING_CHECKS)/clock_tree/$(1)_$(2)_$(3).log || tail -5 $(TIMING_CHECKS)/clock_tree/$(1)_$(2)_$(3).log
+endef
+$(foreach session,$(CLOCK_SESSIONS),$(eval $(call clock_session,$(word 1,$(subst -, ,$(session))),$(word 2,$(subst -, ,$(session))),$(word 3,$(subst -, ,$(session))))))
+
+clock-tree-check: $(addprefix clock-tree-check-,$(CLOCK_SESSIONS))
+	@printf '%-9s %-6s %-8s %-10s %-10s %7s %8s %8s %8s\n' level mode corner clock group sinks min_ps mean_ps max_ps \
+		> $(TIMING_CHECKS)/clock_tree.txt
+	@rm -f $(TIMING_CHECKS)/clock_tree_results.txt
+	@for session in $(subst -,_,$(CLOCK_SESSIONS)); do \
+		grep -hv '^level ' $(TIMING_CHECKS)/clock_tree/$$session.txt >> $(TIMING_CHECKS)/clock_tree.txt 2>/dev/null; \
+		grep -h '^PASS\|^FAIL\|^INFO' $(TIMING_CHECKS)/clock_tree/$$session.log >> $(TIMING_CHECKS)/clock_tree_results.txt; \
+		grep -q '^clock tree' $(TIMING_CHECKS)/clock_tree/$$session.log \
+			|| echo "FAIL $$session: no result, see $(TIMING_CHECKS)/clock_tree/$$session.log" >> $(TIMING_CHECKS)/clock_tree_results.txt; \
+	done
+	@cat $(TIMING_CHECKS)/clock_tree.txt
+	@grep '^FAIL' $(TIMING_CHECKS)/clock_tree_results.txt || true
+	@echo "clock tree check: $$(grep -c '^PASS' $(TIMING_CHECKS)/clock_tree_results.txt) passed," \
+		"$$(grep -c '^FAIL' $(TIMING_CHECKS)/clock_tree_results.txt) failed"
+	@! grep -q '^FAIL' $(TIMING_CHECKS)/clock_tree_results.txt
+
+# each check must fail on the bad inputs of tests/cases
+TIMING_CASES := $(TIMING_CHECKS)/cases
+
+flat-timing-case: $(TIMING_INPUTS)
+	@mkdir -p $(TIMING_CASES)/short_period
+	@sed -f tests/cases/pob_top_short_period.sed constraints/pob_top.func.sdc > $(TIMING_CASES)/short_period/pob_top.func.sdc
+	@$(call flat_run,func,slow,$(TIMING_CASES)/short_period/pob_top.func.sdc,$(TIMING_NETLIST_pob_top),$(TIMING_CASES)/short_period); \
+		test $$? -ne 0
+	@grep '^FAIL flat:func/slow setup -' $(TIMING_CASES)/short_period/func_slow.log
+	@echo "flat timing cases: 1 passed, 0 failed"
+
+clock-tree-check-case: $(TIMING_INPUTS)
+	@mkdir -p $(TIMING_CASES)/offset_200ps $(TIMING_CASES)/late_partition_clock $(TIMING_CASES)/tight_slew
+	@$(call clock_run,pob_top,func,slow,constraints/pob_top.func.sdc,$(TIMING_NETLIST_pob_top),tests/cases/clock_offsets_200ps.tsv,$(TIMING_CASES)/offset_200ps); \
+		test $$? -ne 0
+	@grep '^FAIL offset:pob_top/func/slow/u_tx_queue.u_data0.u_macro: 200.0 ps early' $(TIMING_CASES)/offset_200ps/pob_top_func_slow.log
+	@sed -f tests/cases/pob_top_late_partition_clock.sed $(TIMING_NETLIST_pob_top) > $(TIMING_CASES)/late_partition_clock/pob_top.v
+	@grep -q '\.core_clk(late_core_clk_6)' $(TIMING_CASES)/late_partition_clock/pob_top.v
+	@$(call clock_run,pob_top,func,slow,constraints/pob_top.func.sdc,$(TIMING_CASES)/late_partition_clock/pob_top.v,$(CLOCK_OFFSETS),$(TIMING_CASES)/late_partition_clock); \
+		test $$? -ne 0
+	@grep '^FAIL balance:pob_top/func/slow/core_clk/u_port3:' $(TIMING_CASES)/late_partition_clock/pob_top_func_slow.log
+	@sed -f tests/cases/clock_slew_tight.sed constraints/pob_port.func.sdc > $(TIMING_CASES)/tight_slew/pob_port.func.sdc
+	@$(call clock_run,pob_port,func,slow,$(TIMING_CASES)/tight_slew/pob_port.func.sdc,$(TIMING_NETLIST_pob_top),$(CLOCK_OFFSETS),$(TIMING_CASES)/tight_slew); \
+		test $$? -ne 0
+	@grep '^FAIL slew:pob_port/func/slow/core_clk: .* over the limit of 5 ps' $(TIMING_CASES)/tight_slew/pob_port_func_slow.log
+	@echo "clock tree check cases: 3 passed, 0 failed"
