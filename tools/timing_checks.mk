@@ -26,16 +26,23 @@ TIMING_INPUTS := $(TIMING_NETLIST_pob_top) $(TIMING_NETLIST_pob_port) $(TIMING_S
 FLAT_SESSIONS := $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)-$(corner)))
 CLOCK_SESSIONS := $(foreach level,pob_top pob_port,$(foreach mode,func shift,$(foreach corner,slow typical fast,$(level)-$(mode)-$(corner))))
 
-.PHONY: flat-timing flat-timing-case clock-tree-check clock-tree-check-case \
+.PHONY: flat-timing flat-timing-case clock-tree-check clock-tree-check-case timing-stage-always \
 	$(addprefix flat-timing-,$(FLAT_SESSIONS)) $(addprefix clock-tree-check-,$(CLOCK_SESSIONS))
 
-# netlist and estimated parasitics of a stage database
-$(TIMING_CHECKS)/$(TIMING_STAGE)/%.spef: $(BUILD)/%/$(TIMING_STAGE).odb scripts/estimated_views.tcl
+# netlist and estimated parasitics of a stage database, written again whenever
+# the database is newer; the database is no prerequisite, so that a check
+# never restarts the layout
+TIMING_STAGE_DB = $(BUILD)/$*/$(TIMING_STAGE).odb
+$(TIMING_CHECKS)/$(TIMING_STAGE)/%.spef: timing-stage-always
+	@test -f $(TIMING_STAGE_DB) || { echo "FAIL: no database $(TIMING_STAGE_DB)"; exit 1; }
 	@mkdir -p $(@D)
-	@LEVEL=$* INPUT_DB=$< NETLIST=$(@D)/$*.v SPEF=$@ $(TIMING_RUN) scripts/estimated_views.tcl > $(@D)/$*.log 2>&1 \
-		|| { tail -25 $(@D)/$*.log; rm -f $@; exit 1; }
+	@if [ ! -f $@ ] || [ $(TIMING_STAGE_DB) -nt $@ ]; then \
+		LEVEL=$* INPUT_DB=$(TIMING_STAGE_DB) NETLIST=$(@D)/$*.v SPEF=$@ $(TIMING_RUN) scripts/estimated_views.tcl \
+			> $(@D)/$*.log 2>&1 || { tail -25 $(@D)/$*.log; rm -f $@; exit 1; }; \
+	fi
 $(TIMING_CHECKS)/$(TIMING_STAGE)/%.v: $(TIMING_CHECKS)/$(TIMING_STAGE)/%.spef
 	@test -f $@
+timing-stage-always:
 
 # $(call flat_run,MODE,CORNER,TOP SDC,TOP NETLIST,FOLDER)
 flat_run = LEVEL=pob_top MODE=$(1) CORNER=$(2) CLOCKS=$(FLAT_CLOCKS) SDC=$(3) PORT_SDC=constraints/pob_port.$(1).sdc \
