@@ -66,6 +66,12 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks port_clk]
 set_max_delay -ignore_clock_latency 941 -from [get_ports port_rst_n]
 set_false_path -hold -from [get_ports port_rst_n]
 
+# core reset
+# core_rst_n comes registered from the top, but inside the partition it only
+# clears u_core_reset_sync asynchronously, whose release is synchronized; its
+# input budget bounds recovery, and removal has no hold check
+set_false_path -hold -from [get_ports core_rst_n]
+
 # scan pins
 # scan data moves only in mode shift, where these pins are timed against
 # scan_clk; a chain may start or end in either functional clock, so here the

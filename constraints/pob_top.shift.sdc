@@ -46,3 +46,8 @@ set_input_delay {*}$scan_side -max 4000 $scan_inputs
 set_input_delay {*}$scan_side -min 0 $scan_inputs
 set_output_delay {*}$scan_side -max 4000 $scan_outputs
 set_output_delay {*}$scan_side -min 0 $scan_outputs
+
+# resets
+# the resets stay inactive while the chains shift, and clear only the reset
+# synchronizers, whose flops are outside the chains; removal has no hold check
+set_false_path -hold -from [get_ports {core_rst_n reg_rst_n port*_rst_n}]

@@ -15,7 +15,7 @@ close $target
 set ::env(SDC) $views_sdc
 source flow/constraints.tcl
 
-estimate_parasitics -placement
+read_spef $::env(SPEF)
 write_timing_model -library_name ${design}_$corner $build/${design}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/$design.lef

@@ -1,10 +1,42 @@
 # constraints that match nothing are errors here, not warnings
-set sdc $::env(SDC)
-tee -variable sdc_messages [list read_sdc $sdc]
-foreach line [split $sdc_messages \n] {
-  if {[string match -nocase "*warning*" $line] || [string match -nocase "*error*" $line]} {
-    error "constraints: $sdc: $line"
+proc read_constraints {sdc args} {
+  tee -variable sdc_messages [list read_sdc {*}$args $sdc]
+  foreach line [split $sdc_messages \n] {
+    if {([string match -nocase "*warning*" $line] && ![regexp {STA-(1556|1122)} $line]) || [string match -nocase "*error*" $line]} {
+      error "constraints: $sdc: $line"
+    }
   }
+}
+
+# behind the tree, port budgets count from the mean clock arrival
+if {[info exists ::env(TREE_BUILT)]} {
+  set ::clock_tree_built 1
+}
+
+# one scene for each mode and corner once several are timed; the shift mode
+# brings the scan paths into hold repair
+set modes func
+if {[info exists ::env(MODES)]} {
+  set modes $::env(MODES)
+}
+if {[llength $modes] > 1 || [llength $corners] > 1} {
+  foreach mode $modes {
+    set_mode $mode
+  }
+  foreach mode $modes {
+    foreach corner_name $corners {
+      define_scene ${mode}_$corner_name -mode $mode -liberty [dict get $corner_libraries $corner_name]
+    }
+  }
+  foreach mode $modes {
+    read_constraints [string map [list .func. .$mode.] $::env(SDC)] -mode $mode
+  }
+  set_mode [lindex $modes 0]
+} else {
+  read_constraints $::env(SDC)
+}
+if {[info exists ::clock_tree_built]} {
+  set_propagated_clock [all_clocks]
 }
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}

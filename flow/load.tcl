@@ -2,20 +2,29 @@ set level $::env(LEVEL)
 source flow/$level.tcl
 set platform $::env(PLATFORM_DIR)
 set build build/$level
-set corner slow
-if {[info exists ::env(CORNER)]} {
-  set corner $::env(CORNER)
+set corners slow
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
 }
+if {[info exists ::env(CORNER)]} {
+  set corners [list $::env(CORNER)]
+}
+set corner [lindex $corners 0]
 
 # technology and cells
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-set corner_tag [dict get {slow SS fast FF typical TT} $corner]
-foreach vt {RVT LVT SLVT} {
-  foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_$release
+set corner_libraries [dict create]
+foreach corner_name $corners {
+  set corner_tag [dict get {slow SS fast FF typical TT} $corner_name]
+  foreach vt {RVT LVT SLVT} {
+    foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+      set library $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_$release
+      read_liberty $library
+      dict lappend corner_libraries $corner_name $library
+    }
   }
 }
 
@@ -24,9 +33,15 @@ if {$level eq "pob_top"} {
   foreach memory [list $payload_cell $header_cell] {
     read_lef $platform/lef/$memory.lef
     read_liberty $platform/lib/NLDM/$memory.lib
+    foreach corner_name $corners {
+      dict lappend corner_libraries $corner_name $platform/lib/NLDM/$memory.lib
+    }
   }
   read_lef build/$partition_cell/$partition_cell.lef
-  read_liberty build/$partition_cell/${partition_cell}_$corner.lib
+  foreach corner_name $corners {
+    read_liberty build/$partition_cell/${partition_cell}_$corner_name.lib
+    dict lappend corner_libraries $corner_name build/$partition_cell/${partition_cell}_$corner_name.lib
+  }
 }
 
 if {[info exists ::env(INPUT_DB)]} {

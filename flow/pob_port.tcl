@@ -31,3 +31,36 @@ set reset_sync_pattern {*reset_sync*}
 # placement
 set strict_setup_checks 1
 set place_density 0.68
+
+# scan chains, stitched by location after global placement
+set scan_chain_count 4
+set scan_band_rows 4
+set lockup_master DLLx1_ASAP7_75t_R
+set scan_port_buffer BUFx2_ASAP7_75t_R
+# synchronizer stages by name, the first stage's index captured
+set sync_first_stage {_sync\.stage\\?\[(0)\\?\]}
+set sync_second_stage {_sync\.stage\\?\[1\\?\]}
+
+# clock tree
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_max_slew 55
+set clock_cluster_size 32
+
+# repair margins behind the tree: hold inside the partition reads a few ps
+# worse in flat timing than alone
+set setup_margin 0
+set hold_margin 0
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# routing: clocks from M4 up, every layer derated for the grid and pin access
+set min_clock_layer M4
+set routing_adjustment 0.25
+
+# repair on the routed database
+set eco_setup_margin 5
+set eco_hold_margin 5
+
+# fillers
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -53,3 +53,41 @@ set reset_sync_pattern {*reset_sync*}
 # unconstrained at the top, so setup findings there are kept, not fatal
 set strict_setup_checks 0
 set place_density 0.62
+
+# scan chains, stitched by location after global placement
+set scan_chain_count 4
+set scan_band_rows 4
+set lockup_master DLLx1_ASAP7_75t_R
+set scan_port_buffer BUFx2_ASAP7_75t_R
+# synchronizer stages by name, the first stage's index captured
+set sync_first_stage {_sync\.stage\\?\[(0)\\?\]}
+set sync_second_stage {_sync\.stage\\?\[1\\?\]}
+
+# clock tree; the memories are clocked early by the skew schedule, off the
+# tree while it is built
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_max_slew 55
+set clock_cluster_size 32
+set memory_clock core_clk
+set memory_clock_pin clk
+set memory_clock_levels 1
+set memory_clock_offset 80
+set memory_wire_allowance 10
+
+# repair margins behind the tree
+set setup_margin 0
+set hold_margin 0
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# routing: clocks from M4 up, every layer derated for the grid and pin access
+set min_clock_layer M4
+set routing_adjustment 0.25
+
+# repair on the routed database
+set eco_setup_margin 5
+set eco_hold_margin 5
+
+# fillers
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

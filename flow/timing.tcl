@@ -1,6 +1,10 @@
 source flow/load.tcl
 source flow/constraints.tcl
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 set report $::env(OUTPUT_REPORT)
 set out [open $report w]
 

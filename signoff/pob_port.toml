@@ -3,7 +3,7 @@ design = "designs/pob_port.json"
 
 # the layout's latest database, as DEF
 [vars]
-layout = "build/pob_port/8_detail_place.def"
+layout = "build/pob_port/final.def"
 
 [files]
 synth = "build/pob_port/synth.v"
@@ -83,12 +83,8 @@ names = ["dev_out_header[54]", "dev_out_header[55]", "dev_out_header[56]", "dev_
          "dev_out_header[59]", "dev_out_header[60]", "dev_out_header[61]", "dev_out_header[62]", "dev_out_header[63]"]
 reason = "the bridge drives the device's header with bits 53:0 of the received header and zeros above"
 
+# scan
 [[allow]]
-what = "unread_input"
-names = ["scan_in"]
-reason = "the RTL leaves the scan pins open; the chains are stitched after global placement"
-
-[[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "the RTL ties the scan outputs low; the chains are stitched after global placement"
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain moves from one clock tree to another, transparent while the launching clock is low"

@@ -3,7 +3,7 @@ design = "designs/pob_top.json"
 
 # the layout's latest database, as DEF, and the partition's views
 [vars]
-layout = "build/pob_top/8_detail_place.def"
+layout = "build/pob_top/final.def"
 port_views = "build/pob_port"
 
 [files]
@@ -90,12 +90,8 @@ names = ["link_rx_ctl[22]", "link_rx_ctl[23]", "link_rx_ctl[24]", "link_rx_ctl[2
          "link_rx_ctl[37]"]
 reason = "no control message uses bits 37:22, which the peer sends as zero"
 
+# scan
 [[allow]]
-what = "unread_input"
-names = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]"]
-reason = "the RTL leaves the top's own scan pins open; the chains are stitched after global placement"
-
-[[allow]]
-what = "constant_output"
-names = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
-reason = "the RTL ties the top's own scan outputs low; the chains are stitched after global placement"
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain moves from one clock tree to another, transparent while the launching clock is low"

@@ -1,0 +1,54 @@
+import glob
+import os
+import sys
+
+import klayout.db as db
+
+level = os.environ["LEVEL"]
+platform = os.environ["PLATFORM_DIR"]
+def_file = os.environ["DEF"]
+gds_file = os.environ["GDS"]
+
+# the kit's layer map and LEF views; cells come in as empty references that the
+# cell layouts then fill
+technology = db.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+lefdef = options.lefdef_config
+lefdef.macro_resolution_mode = 1
+lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
+lefs += sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
+cell_layouts = sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_[RLS]*_220121a.gds")))
+empty_allowed = []
+if level == "pob_top":
+    lefs += [os.path.join(platform, "lef", name + ".lef") for name in ("fakeram_256x128", "fakeram_256x64")]
+    lefs.append(os.environ["BLOCK_LEF"])
+    cell_layouts.append(os.environ["BLOCK_GDS"])
+    # the kit ships the memories as views without a layout
+    empty_allowed = ["fakeram_256x128", "fakeram_256x64"]
+lefdef.lef_files = lefs
+lefdef.read_lef_with_def = False
+
+layout = db.Layout()
+layout.read(def_file, options)
+top = layout.cell(level)
+if top is None:
+    sys.exit(f"gds: {def_file} holds no cell {level}")
+for path in cell_layouts:
+    layout.read(path)
+
+# every cell that the design places must have a layout by now
+missing = []
+for index in top.each_child_cell():
+    cell = layout.cell(index)
+    if cell.is_empty() and cell.child_cells() == 0 and cell.name not in empty_allowed:
+        missing.append(cell.name)
+if missing:
+    sys.exit("gds: no layout for " + ", ".join(sorted(missing)))
+
+# only the design's own tree goes out
+result = db.Layout()
+result.dbu = layout.dbu
+result.create_cell(level).copy_tree(top)
+result.write(gds_file)
+print(f"gds: wrote {gds_file}, {result.cells()} cells")
