@@ -8,8 +8,10 @@ LAYOUT_NETLIST_pob_top ?= $(BUILD)/pob_top/synth.v
 LAYOUT_SDC_pob_port ?= constraints/pob_port.func.sdc
 LAYOUT_SDC_pob_top ?= constraints/pob_top.func.sdc
 
-LAYOUT_STAGES_pob_port := 1_floorplan 2_pins 4_taps 5_grid 6_scan 7_global_place 8_detail_place
-LAYOUT_STAGES_pob_top := 1_floorplan 2_pins 3_macros 4_taps 5_grid 6_scan 7_global_place 8_detail_place
+LAYOUT_STAGES_pob_port := 1_floorplan 2_pins 4_taps 5_grid 6_scan 7_global_place 8_stitch 9_detail_place \
+	10_cts 11_global_route 12_detail_route 13_eco 14_final
+LAYOUT_STAGES_pob_top := 1_floorplan 2_pins 3_macros 4_taps 5_grid 6_scan 7_global_place 8_stitch 9_detail_place \
+	10_cts 11_global_route 12_detail_route 13_eco 14_final
 LAYOUT_SCRIPT_1_floorplan := floorplan
 LAYOUT_SCRIPT_2_pins := pins
 LAYOUT_SCRIPT_3_macros := macros
@@ -17,7 +19,21 @@ LAYOUT_SCRIPT_4_taps := taps
 LAYOUT_SCRIPT_5_grid := grid
 LAYOUT_SCRIPT_6_scan := scan
 LAYOUT_SCRIPT_7_global_place := global_place
-LAYOUT_SCRIPT_8_detail_place := detail_place
+LAYOUT_SCRIPT_8_stitch := stitch
+LAYOUT_SCRIPT_9_detail_place := detail_place
+LAYOUT_SCRIPT_10_cts := cts
+LAYOUT_SCRIPT_11_global_route := global_route
+LAYOUT_SCRIPT_12_detail_route := detail_route
+LAYOUT_SCRIPT_13_eco := eco
+LAYOUT_SCRIPT_14_final := final
+
+# stages from the clock tree on time both modes at the slow and fast corners,
+# and those behind it see the tree as built
+LAYOUT_ENV_10_cts := CORNERS="slow fast" MODES="func shift"
+LAYOUT_ENV_11_global_route := CORNERS="slow fast" MODES="func shift" TREE_BUILT=1
+LAYOUT_ENV_12_detail_route := CORNERS="slow fast" MODES="func shift" TREE_BUILT=1
+LAYOUT_ENV_13_eco := CORNERS="slow fast" MODES="func shift" TREE_BUILT=1
+LAYOUT_ENV_14_final := TREE_BUILT=1
 
 .PHONY: layout layout-pob_port layout-pob_top layout-crossing place-ci floorplan-check floorplan-check-cases layout-pictures FORCE
 layout: layout-pob_port layout-pob_top
@@ -34,17 +50,19 @@ FORCE:
 layout_hash = $(BUILD)/$(1)/hash/$(subst /,@,$(2)).sha
 layout_common = $(foreach f,flow/load.tcl flow/$(1).tcl,$(call layout_hash,$(1),$(f)))
 layout_inputs_pob_port =
-layout_inputs_pob_top = $(foreach f,pob_port.lef pob_port_slow.lib,$(call layout_hash,pob_top,$(BUILD)/pob_port/$(f))) \
+layout_inputs_pob_top = $(foreach f,pob_port.lef pob_port_slow.lib pob_port_fast.lib,$(call layout_hash,pob_top,$(BUILD)/pob_port/$(f))) \
 	$(call layout_hash,pob_top,flow/top_plan.tcl)
 
 # one rule a stage: the previous stage's database in, this stage's out
 define layout_stage
 $(BUILD)/$(1)/$(2).odb: $(if $(3),$(call layout_hash,$(1),$(BUILD)/$(1)/$(3).odb),$(call layout_hash,$(1),$(LAYOUT_NETLIST_$(1)))) \
 		$(call layout_hash,$(1),flow/$(LAYOUT_SCRIPT_$(2)).tcl) $(call layout_common,$(1)) $(layout_inputs_$(1)) \
-		$(if $(filter 7_% 8_%,$(2)),$(call layout_hash,$(1),$(LAYOUT_SDC_$(1))) $(call layout_hash,$(1),flow/constraints.tcl))
+		$(if $(filter 1_% 2_% 3_% 4_% 5_% 6_%,$(2)),,$(foreach mode,func shift,$(call layout_hash,$(1),constraints/$(1).$(mode).sdc)) \
+			$(call layout_hash,$(1),flow/constraints.tcl)) \
+		$(if $(filter 10_%,$(2)),$(call layout_hash,$(1),flow/memory_clocks.tcl))
 	@mkdir -p $(BUILD)/$(1)
 	@echo "layout $(1) $(2)"
-	@LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(LAYOUT_NETLIST_$(1)) SDC=$(LAYOUT_SDC_$(1)) \
+	@LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(LAYOUT_NETLIST_$(1)) SDC=$(LAYOUT_SDC_$(1)) $(LAYOUT_ENV_$(2)) \
 		$(if $(3),INPUT_DB=$(BUILD)/$(1)/$(3).odb) OUTPUT_DB=$$@ \
 		$(LAYOUT_RUN) flow/$(LAYOUT_SCRIPT_$(2)).tcl > $(BUILD)/$(1)/$(2).log 2>&1 \
 		|| { tail -25 $(BUILD)/$(1)/$(2).log; rm -f $$@; exit 1; }
@@ -53,66 +71,81 @@ $(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),$(word 1,$(LAYOUT_
 $(foreach level,$(LEVELS),$(foreach i,$(wordlist 2,99,$(shell seq 1 $(words $(LAYOUT_STAGES_$(level))))), \
 	$(eval $(call layout_stage,$(level),$(word $(i),$(LAYOUT_STAGES_$(level))),$(word $(shell expr $(i) - 1),$(LAYOUT_STAGES_$(level)))))))
 
-# timing at the slow corner, before and after the setup repair of detailed placement
+# timing at the slow corner in functional mode: at global placement, after
+# the setup repair of detailed placement, behind the tree and at the end
 define layout_timing
-$(BUILD)/$(1)/$(2)_timing.rpt: $(call layout_hash,$(1),$(BUILD)/$(1)/$(3).odb) $(call layout_hash,$(1),flow/timing.tcl) \
+$(BUILD)/$(1)/$(2)_timing.rpt: $(call layout_hash,$(1),$(BUILD)/$(1)/$(2).odb) $(call layout_hash,$(1),flow/timing.tcl) \
 		$(call layout_hash,$(1),flow/constraints.tcl) $(call layout_hash,$(1),$(LAYOUT_SDC_$(1))) $(call layout_common,$(1))
-	@echo "layout $(1) timing at $(3)"
-	@LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(LAYOUT_SDC_$(1)) INPUT_DB=$(BUILD)/$(1)/$(3).odb OUTPUT_REPORT=$$@ \
+	@echo "layout $(1) timing at $(2)"
+	@LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(LAYOUT_SDC_$(1)) INPUT_DB=$(BUILD)/$(1)/$(2).odb OUTPUT_REPORT=$$@ \
+		$(if $(filter 7_% 9_%,$(2)),,TREE_BUILT=1) $(if $(filter 14_%,$(2)),SPEF=$(BUILD)/$(1)/final.spef) \
 		$(LAYOUT_RUN) flow/timing.tcl > $(BUILD)/$(1)/$(2)_timing.log 2>&1 \
 		|| { tail -25 $(BUILD)/$(1)/$(2)_timing.log; rm -f $$@; exit 1; }
 	@cat $$@
 endef
-$(foreach level,$(LEVELS),$(eval $(call layout_timing,$(level),7,7_global_place)))
-$(foreach level,$(LEVELS),$(eval $(call layout_timing,$(level),9,8_detail_place)))
+LAYOUT_REPORTS := 7_global_place 9_detail_place 10_cts 11_global_route 14_final
+$(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_REPORTS),$(eval $(call layout_timing,$(level),$(stage)))))
 
-# partition views for the top, one corner a session
-$(BUILD)/pob_port/pob_port_%.lib: $(call layout_hash,pob_port,$(BUILD)/pob_port/8_detail_place.odb) \
+# hand-off files of the last stage
+$(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/14_final.odb ;
+
+# partition views for the top, one corner a session, from the routed and
+# extracted partition
+$(BUILD)/pob_port/pob_port_%.lib: $(call layout_hash,pob_port,$(BUILD)/pob_port/14_final.odb) \
 		$(call layout_hash,pob_port,flow/abstract.tcl) $(call layout_hash,pob_port,$(LAYOUT_SDC_pob_port))
 	@echo "layout pob_port views $*"
-	@LEVEL=pob_port PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(LAYOUT_SDC_pob_port) CORNER=$* \
-		INPUT_DB=$(BUILD)/pob_port/8_detail_place.odb \
+	@LEVEL=pob_port PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(LAYOUT_SDC_pob_port) CORNER=$* TREE_BUILT=1 \
+		INPUT_DB=$(BUILD)/pob_port/14_final.odb SPEF=$(BUILD)/pob_port/final.spef \
 		$(LAYOUT_RUN) flow/abstract.tcl > $(BUILD)/pob_port/abstract_$*.log 2>&1 \
 		|| { tail -25 $(BUILD)/pob_port/abstract_$*.log; rm -f $@; exit 1; }
 $(BUILD)/pob_port/pob_port.lef: $(BUILD)/pob_port/pob_port_slow.lib
 
-layout-pob_port: $(BUILD)/pob_port/7_timing.rpt $(BUILD)/pob_port/9_timing.rpt \
-	$(foreach corner,slow typical fast,$(BUILD)/pob_port/pob_port_$(corner).lib)
-layout-pob_top: $(BUILD)/pob_top/7_timing.rpt $(BUILD)/pob_top/9_timing.rpt
+# GDS: the routed DEF with the cells' layouts, merged by KLayout
+$(BUILD)/pob_port/pob_port.gds: $(BUILD)/pob_port/14_final.odb scripts/gds.py
+	LEVEL=pob_port PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/pob_port/final.def GDS=$@ \
+		$(PYTHON_EXE) scripts/gds.py > $(BUILD)/pob_port/gds.log 2>&1 || { tail -25 $(BUILD)/pob_port/gds.log; rm -f $@; exit 1; }
+$(BUILD)/pob_top/pob_top.gds: $(BUILD)/pob_top/14_final.odb $(BUILD)/pob_port/pob_port.gds scripts/gds.py
+	LEVEL=pob_top PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/pob_top/final.def GDS=$@ \
+		BLOCK_LEF=$(BUILD)/pob_port/pob_port.lef BLOCK_GDS=$(BUILD)/pob_port/pob_port.gds \
+		$(PYTHON_EXE) scripts/gds.py > $(BUILD)/pob_top/gds.log 2>&1 || { tail -25 $(BUILD)/pob_top/gds.log; rm -f $@; exit 1; }
+
+layout-pob_port: $(foreach stage,$(LAYOUT_REPORTS),$(BUILD)/pob_port/$(stage)_timing.rpt) \
+	$(foreach corner,slow typical fast,$(BUILD)/pob_port/pob_port_$(corner).lib) $(BUILD)/pob_port/pob_port.gds
+layout-pob_top: $(foreach stage,$(LAYOUT_REPORTS),$(BUILD)/pob_top/$(stage)_timing.rpt) $(BUILD)/pob_top/pob_top.gds
 
 # trial global route of the placed top: partition buses across the memory columns
-layout-crossing: $(BUILD)/pob_top/10_crossing.rpt
-$(BUILD)/pob_top/10_crossing.rpt: $(BUILD)/pob_top/8_detail_place.odb flow/crossing.tcl
+layout-crossing: $(BUILD)/pob_top/crossing.rpt
+$(BUILD)/pob_top/crossing.rpt: $(BUILD)/pob_top/11_global_route.odb flow/crossing.tcl
 	@echo "layout pob_top crossing at global route"
 	@LEVEL=pob_top PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(LAYOUT_SDC_pob_top) INPUT_DB=$< OUTPUT_REPORT=$@ \
-		$(LAYOUT_RUN) flow/crossing.tcl > $(BUILD)/pob_top/10_crossing.log 2>&1 \
-		|| { tail -25 $(BUILD)/pob_top/10_crossing.log; rm -f $@; exit 1; }
+		$(LAYOUT_RUN) flow/crossing.tcl > $(BUILD)/pob_top/crossing.log 2>&1 \
+		|| { tail -25 $(BUILD)/pob_top/crossing.log; rm -f $@; exit 1; }
 	@cat $@
 
 # the partition through placement, with its checks, for every landing
-place-ci: $(BUILD)/pob_port/8_detail_place.odb
+place-ci: $(BUILD)/pob_port/9_detail_place.odb
 	$(MAKE) floorplan-check-pob_port
 
 # own floorplan and scan check on the placed design
 LAYOUT_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD_RUN) scripts/check_floorplan.tcl
 floorplan-check: floorplan-check-pob_port floorplan-check-pob_top
-floorplan-check-%: $(BUILD)/%/8_detail_place.odb scripts/check_floorplan.tcl
+floorplan-check-%: $(BUILD)/%/9_detail_place.odb scripts/check_floorplan.tcl
 	LEVEL=$* SETTINGS=flow/$*.tcl STAGE=floorplan DEF=$(BUILD)/$*/6_scan.def $(LAYOUT_CHECK)
-	LEVEL=$* SETTINGS=flow/$*.tcl STAGE=placed DEF=$(BUILD)/$*/8_detail_place.def $(LAYOUT_CHECK)
+	LEVEL=$* SETTINGS=flow/$*.tcl STAGE=placed DEF=$(BUILD)/$*/9_detail_place.def $(LAYOUT_CHECK)
 
 # the same check must fail on the bad inputs of tests/cases
-floorplan-check-cases: $(BUILD)/pob_port/8_detail_place.odb $(BUILD)/pob_top/8_detail_place.odb
+floorplan-check-cases: $(BUILD)/pob_port/9_detail_place.odb $(BUILD)/pob_top/9_detail_place.odb
 	@mkdir -p $(BUILD)/cases
-	@LEVEL=pob_port SETTINGS=tests/cases/pob_port_utilization.tcl STAGE=placed DEF=$(BUILD)/pob_port/8_detail_place.def \
+	@LEVEL=pob_port SETTINGS=tests/cases/pob_port_utilization.tcl STAGE=placed DEF=$(BUILD)/pob_port/9_detail_place.def \
 		$(LAYOUT_CHECK) > $(BUILD)/cases/utilization.log 2>&1; test $$? -ne 0
 	@grep "^FAIL settings:utilization" $(BUILD)/cases/utilization.log
-	@sed -f tests/cases/pob_top_rotated_partition.sed $(BUILD)/pob_top/8_detail_place.def > $(BUILD)/cases/rotated.def
+	@sed -f tests/cases/pob_top_rotated_partition.sed $(BUILD)/pob_top/9_detail_place.def > $(BUILD)/cases/rotated.def
 	@LEVEL=pob_top SETTINGS=flow/pob_top.tcl STAGE=placed DEF=$(BUILD)/cases/rotated.def \
 		$(LAYOUT_CHECK) > $(BUILD)/cases/rotated.log 2>&1; test $$? -ne 0
 	@grep "^FAIL orientation:u_port5" $(BUILD)/cases/rotated.log
 	@echo "floorplan check cases: 2 passed, 0 failed"
 
 layout-pictures: runs/pob_port_placed.png runs/pob_top_placed.png
-runs/%_placed.png: $(BUILD)/%/8_detail_place.odb scripts/layout_picture.tcl
-	LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/$*/8_detail_place.def PICTURE=$@ \
+runs/%_placed.png: $(BUILD)/%/9_detail_place.odb scripts/layout_picture.tcl
+	LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/$*/9_detail_place.def PICTURE=$@ \
 		$(OPENROAD_RUN) scripts/layout_picture.tcl
