@@ -1,10 +1,10 @@
 # levels and build folder
 LEVELS := pob_port pob_top
 BUILD  ?= build
-THREADS ?= 4
+THREADS ?= 8
 export THREADS
 
-.PHONY: all model bench mutants ci partition-views floorplan-check-case-pob_port clean
+.PHONY: all model bench mutants ci signoff partition-views floorplan-check-case-pob_port clean
 all: ci
 
 # tool rules (synthesis, layout, simulation, equivalence)
@@ -28,12 +28,16 @@ clean:
 ci:
 	bash scripts/ci.sh
 
+# both levels to GDS, the sign-off command on each and the project's own checks
+signoff:
+	bash scripts/signoff.sh
+
 # the partition's abstract and timing views, which the top reads
 partition-views: $(foreach corner,slow typical fast,$(BUILD)/pob_port/pob_port_$(corner).lib) $(BUILD)/pob_port/pob_port.lef
 
 # the floorplan check must fail on a partition placed against a wrong utilization
-floorplan-check-case-pob_port: $(BUILD)/pob_port/8_detail_place.odb
+floorplan-check-case-pob_port: $(BUILD)/pob_port/9_detail_place.odb
 	@mkdir -p $(BUILD)/cases
-	@LEVEL=pob_port SETTINGS=tests/cases/pob_port_utilization.tcl STAGE=placed DEF=$(BUILD)/pob_port/8_detail_place.def \
+	@LEVEL=pob_port SETTINGS=tests/cases/pob_port_utilization.tcl STAGE=placed DEF=$(BUILD)/pob_port/9_detail_place.def \
 		$(LAYOUT_CHECK) > $(BUILD)/cases/utilization.log 2>&1; test $$? -ne 0
 	@grep "^FAIL settings:utilization" $(BUILD)/cases/utilization.log

@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 build=${BUILD:-build}
-threads=${THREADS:-4}
+threads=${THREADS:-8}
 passed=0
 failed=0
 failures=()
@@ -32,8 +32,10 @@ signoff_step() {
 }
 
 # function: lock, design, bench and mutants on the RTL
-step "partition lock and design" signoff_step ci-pob_port-function signoff/pob_port.toml --only lock,design
-step "top lock, design, bench and mutants" signoff_step ci-pob_top-function signoff/pob_top.toml --only lock,design,bench,mutants
+step "partition lock, design and coverage" signoff_step ci-pob_port-function signoff/pob_port.toml --only lock,design,coverage
+step "top lock, design, bench, coverage and mutants" signoff_step ci-pob_top-function signoff/pob_top.toml --only lock,design,bench,coverage,mutants
+step "four-state reset at both levels" make reset-x
+step "four-state reset fails on a bad input" make reset-x-case
 
 # partition through placement, with its own checks
 step "partition synthesis" make synth-pob_port
@@ -42,8 +44,12 @@ step "floorplan check fails on a bad input" make floorplan-check-case-pob_port
 step "partition equivalence" make equivalence-pob_port
 
 # constraints and taps before routing, on every level
-step "partition early sign-off" signoff_step ci-pob_port-early signoff/pob_port.toml --early "$build/pob_port/8_detail_place.def"
+step "partition early sign-off" signoff_step ci-pob_port-early signoff/pob_port.toml --early "$build/pob_port/9_detail_place.def"
+
+# partition routed, its views for the top, and its chains shifted
 step "partition views" make partition-views
+step "partition scan shift" make scan-shift-pob_port
+step "scan shift fails on a bad input" make scan-shift-case
 step "top synthesis" make synth-pob_top
 step "top early sign-off" signoff_step ci-pob_top-early signoff/pob_top.toml --early "$build/pob_top/synth.v"
 
