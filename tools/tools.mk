@@ -43,7 +43,7 @@ $(BUILD)/pob_port/depth%/synth.v: tools/synth.tcl constraints/pob_port.func.sdc 
 # layout repair may use any threshold flavour, so every one is read
 # eqcheck refuses paths through links and inputs in its own folder, so it runs
 # in the real folder with its inputs one below
-EQ_NETLIST ?= $(BUILD)/pob_port/8_detail_place.v
+EQ_NETLIST ?= $(BUILD)/pob_port/9_detail_place.v
 EQ_STAGES ?= $(BUILD)/pob_port/stages
 EQ_DIR := $(BUILD)/pob_port/eqcheck
 EQ_COMMON := \
