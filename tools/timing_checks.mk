@@ -65,8 +65,8 @@ endef
 $(foreach session,$(FLAT_SESSIONS),$(eval $(call flat_session,$(word 1,$(subst -, ,$(session))),$(word 2,$(subst -, ,$(session))))))
 
 flat-timing: $(addprefix flat-timing-,$(FLAT_SESSIONS))
-	@printf '%-6s %-8s %12s %12s %12s %8s %12s %8s  %s\n' mode corner setup_wns_ps hold_wns_ps setup_tns_ps failing \
-		hold_tns_ps failing result > $(TIMING_CHECKS)/flat_timing.txt
+	@printf '%-6s %-8s %12s %12s %12s %8s %12s %8s %12s %12s  %s\n' mode corner setup_wns_ps hold_wns_ps setup_tns_ps \
+		failing hold_tns_ps failing pins_setup_ps pins_hold_ps result > $(TIMING_CHECKS)/flat_timing.txt
 	@for session in $(subst -,_,$(FLAT_SESSIONS)); do \
 		cat $(TIMING_CHECKS)/flat/$$session.row 2>/dev/null || echo "$$session FAIL: no result"; \
 	done >> $(TIMING_CHECKS)/flat_timing.txt
