@@ -6,20 +6,36 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# memories: clock pins off the tree while it is built, hung on it early after
-set memory_clocks {}
-if {[info exists memory_clock_levels]} {
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in [list $payload_cell $header_cell]} {
-      set pin [$inst findITerm $memory_clock_pin]
-      lappend memory_clocks $inst [$pin getNet]
-      $pin disconnect
-    }
-  }
-}
-
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size
+
+# a clock with a single far sink, such as a port clock that runs straight to
+# its partition, gets no tree: its wire is cut by buffers in line
+foreach port [expr {[llength $clock_line_ports] ? [get_ports $clock_line_ports] : {}}] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  set bterm_box [[$block findBTerm [get_full_name $port]] getBBox]
+  set from [list [$bterm_box xCenter] [$bterm_box yCenter]]
+  set loads [$net getITerms]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set sink_box [[lindex $loads 0] getBBox]
+  set to [list [$sink_box xCenter] [$sink_box yCenter]]
+  set dbu [$block getDbUnitsPerMicron]
+  set length [expr {(abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])) / double($dbu)}]
+  set count [expr {int(ceil($length / $clock_max_wire)) - 1}]
+  for {set k 1} {$k <= $count} {incr k} {
+    set share [expr {double($k) / ($count + 1)}]
+    set x [expr {([lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0])) / double($dbu)}]
+    set y [expr {([lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1])) / double($dbu)}]
+    set name [get_full_name $port]_line_$k
+    insert_buffer -net [$net getName] -buffer_cell $clock_line_buffer -location [list $x $y] \
+      -buffer_name $name -net_name ${name}_net
+    set net [$block findNet ${name}_net]
+  }
+  puts [format "clock line: %s, %.0f um, %d buffers" [get_full_name $port] $length $count]
+}
+detailed_placement
 
 # constraints again behind the tree: port budgets count from the mean arrival
 set ::clock_tree_built 1
@@ -31,9 +47,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # each memory clock joins the tree early, as the skew schedule sets
-if {[llength $memory_clocks]} {
+if {[info exists memory_clock_levels]} {
   source flow/memory_clocks.tcl
-  estimate_parasitics -placement
 }
 
 # the platform bars the delay cells, which buy hold for less area than buffers

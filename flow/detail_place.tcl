@@ -1,6 +1,43 @@
 source flow/load.tcl
 source flow/constraints.tcl
 
+# inputs that reach gates, not only registers, get a buffer at the pin
+set block [ord::get_db_block]
+foreach port $buffered_inputs {
+  set bterm [$block findBTerm $port]
+  set box [$bterm getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax]) / double($dbu)}]
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell $input_buffer -location [list $x $y] \
+    -buffer_name input_buffer_$port -net_name ${port}_buffered
+}
+
+# each clock mux beside its functional clock pin, so that the tree starts
+# at the pin: the mux is the cell that the pin and scan_clk both reach
+set scan_net [[$block findBTerm scan_clk] getNet]
+foreach port $clock_mux_ports {
+  set bterm [$block findBTerm $port]
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    set mux 0
+    foreach other [$inst getITerms] {
+      if {[$other getNet] eq $scan_net} {
+        set mux 1
+      }
+    }
+    if {$mux} {
+      set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+      set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+      $inst setLocation $x $y
+      puts "clock mux [$inst getName] moved to the pin of $port"
+    }
+  }
+}
+
 detailed_placement
 
 # setup repair against ideal clocks, then legal again

@@ -11,7 +11,16 @@ write_guides $stem.guide
 # repair on the global routes, then the routes of what changed
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# pins held by case analysis in every mode still need their slews and loads
+# within limits
+foreach port $static_inputs {
+  unset_case_analysis [get_ports $port]
+}
 repair_design
+foreach port $static_inputs {
+  set_case_analysis 0 [get_ports $port]
+}
 repair_timing -setup -setup_margin $setup_margin -few_cells
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25

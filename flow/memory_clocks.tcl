@@ -1,62 +1,43 @@
-# late arrival of a rising clock edge at a pin, in ps
+# late arrival of a rising clock edge at a pin, in ps, in the main scene
 proc clock_arrival {pin clock} {
-  set text [report_arrival_text $pin]
+  with_output_to_variable text [list report_arrival -scene [lindex $::modes 0]_$::corner -digits 3 $pin]
   if {![regexp "\\($clock \\^\\) r \[-0-9.]+:(\[-0-9.]+)" $text -> late]} {
     error "memory clocks: no arrival of $clock at $pin"
   }
   return $late
 }
-proc report_arrival_text {pin} {
-  tee -variable text -quiet [list report_arrival -digits 3 $pin]
-  return $text
-}
 
-set mean [mean_clock_arrival $memory_clock [lindex $modes 0]_$corner]
-set target [expr {$mean - $memory_clock_offset}]
-puts [format "memory clocks: mean register arrival %.1f ps, memory target %.1f ps" $mean $target]
-
-# the tree's buffers and their output arrivals
-set taps {}
+# each memory clock pin moves up the tree from its leaf buffer, so that it is
+# clocked earlier by that many buffer stages
+set memories {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} {
+  if {[[$inst getMaster] getName] ni [list $payload_cell $header_cell]} {
     continue
   }
-  set output [$inst findITerm Y]
-  if {[$output getNet] eq "NULL"} {
-    continue
-  }
-  if {[catch {clock_arrival [$inst getName]/Y $memory_clock} arrival]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  lappend taps [list $arrival $x $y [$output getNet]]
-}
-puts "memory clocks: [llength $taps] buffers of $memory_clock"
-
-# each memory on the nearest buffer that is early enough
-set dbu [$block getDbUnitsPerMicron]
-foreach {inst net} $memory_clocks {
   set pin [$inst findITerm $memory_clock_pin]
-  set box [$pin getBBox]
-  set px [expr {([$box xMin] + [$box xMax]) / 2}]
-  set py [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_cost 1e18
-  foreach tap $taps {
-    lassign $tap arrival x y tap_net
-    if {$arrival > $target - $memory_wire_allowance} {
-      continue
+  set net [$pin getNet]
+  for {set level 0} {$level < $memory_clock_levels} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
     }
-    set distance [expr {(abs($x - $px) + abs($y - $py)) / double($dbu)}]
-    set cost [expr {$distance + ($target - $arrival)}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best $tap
-    }
+    set net [[[$driver getInst] findITerm A] getNet]
   }
-  if {$best eq ""} {
-    error "memory clocks: no buffer of $memory_clock arrives early enough for [$inst getName]"
-  }
-  $pin connect [lindex $best 3]
-  puts [format "memory clocks: %s on %s, %.1f ps at the buffer" [$inst getName] [[lindex $best 3] getName] [lindex $best 0]]
+  $pin disconnect
+  $pin connect $net
+  lappend memories $inst $level
 }
+estimate_parasitics -placement
+
+# the offsets as built, against the mean arrival at the registers
+set mean [mean_clock_arrival $memory_clock [lindex $modes 0]_$corner]
+set schedule [open [file dirname $::env(OUTPUT_DB)]/clock_offsets.tsv w]
+puts $schedule "instance\toffset_ps\tlevels\tserves"
+foreach {inst level} $memories {
+  set arrival [clock_arrival [$inst getName]/$memory_clock_pin $memory_clock]
+  set offset [expr {$mean - $arrival}]
+  puts $schedule [format "%s\t%.1f\t%d\t%s" [$inst getName] $offset $level $memory_clock_serves]
+  puts [format "memory clocks: %s %d levels up, %.1f ps before the mean register arrival of %.1f ps" \
+    [$inst getName] $level $offset $mean]
+}
+close $schedule

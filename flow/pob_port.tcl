@@ -29,6 +29,12 @@ set scan_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DF
 set reset_sync_pattern {*reset_sync*}
 
 # placement
+# inputs that reach gates rather than registers are buffered at the pin
+set buffered_inputs {dev_out_ready port_rst_n}
+set input_buffer BUFx4_ASAP7_75t_R
+
+# clock muxes go beside these pins
+set clock_mux_ports {core_clk port_clk}
 set strict_setup_checks 1
 set place_density 0.68
 
@@ -47,12 +53,18 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_max_skew 30
 set clock_max_slew 55
 set clock_cluster_size 32
+set clock_max_wire 120
+set clock_line_ports {}
+set clock_line_buffer BUFx12f_ASAP7_75t_L
 
 # repair margins behind the tree: hold inside the partition reads a few ps
 # worse in flat timing than alone
 set setup_margin 0
 set hold_margin 0
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# static test pins, repaired for slew without their case analysis
+set static_inputs {test_mode}
 
 # routing: clocks from M4 up, every layer derated for the grid and pin access
 set min_clock_layer M4

@@ -49,6 +49,12 @@ set scan_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DF
 set reset_sync_pattern {*reset_sync*}
 
 # placement
+# inputs that reach gates rather than registers are buffered at the pin
+set buffered_inputs {}
+set input_buffer BUFx4_ASAP7_75t_R
+
+# clock muxes go beside these pins
+set clock_mux_ports {core_clk reg_clk}
 # the partitions' abstracts leave their constant outputs and port_rst_n
 # unconstrained at the top, so setup findings there are kept, not fatal
 set strict_setup_checks 0
@@ -63,23 +69,32 @@ set scan_port_buffer BUFx2_ASAP7_75t_R
 set sync_first_stage {_sync\.stage\\?\[(0)\\?\]}
 set sync_second_stage {_sync\.stage\\?\[1\\?\]}
 
-# clock tree; the memories are clocked early by the skew schedule, off the
-# tree while it is built
+# clock tree; the memories are clocked early by the skew schedule: their
+# clock pins move up the tree by a number of buffer stages
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
 set clock_max_slew 55
 set clock_cluster_size 32
+set clock_max_wire 120
+set clock_line_ports {port*_clk}
+set clock_line_buffer BUFx12f_ASAP7_75t_L
 set memory_clock core_clk
 set memory_clock_pin clk
-set memory_clock_levels 1
-set memory_clock_offset 80
-set memory_wire_allowance 10
+set memory_clock_levels 2
+set memory_clock_serves "read data to the queue registers, and hold at the memory inputs"
+
+# device ports run straight to the partitions' device pins; their budgets
+# hold against the partitions' own trees, which the views contain
+set unrepaired_ports {dev*}
 
 # repair margins behind the tree
 set setup_margin 0
 set hold_margin 0
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# static test pins, repaired for slew without their case analysis
+set static_inputs {test_mode}
 
 # routing: clocks from M4 up, every layer derated for the grid and pin access
 set min_clock_layer M4
