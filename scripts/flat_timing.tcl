@@ -48,10 +48,14 @@ proc worst_of {paths} {
 set results {}
 foreach {side delay} {setup max hold min} {
   set worst [worst_of [find_timing_paths -path_delay $delay -group_path_count 1]]
-  set failing [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+  set failing {}
   set total 0.0
-  foreach path $failing {
-    set total [expr {$total + [get_property $path slack]}]
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+    set slack [get_property $path slack]
+    if {$slack < 0} {
+      lappend failing $path
+      set total [expr {$total + $slack}]
+    }
   }
   dict set results $side [list $worst $total [llength $failing]]
   dict set failing_paths $side $failing
