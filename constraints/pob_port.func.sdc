@@ -43,7 +43,7 @@ set_output_delay {*}$port_side -min 0 $device_outputs
 # (250 ps) and 100 ps of skew between the trees, with 150 ps to spare; 353 ps
 # inside covers clock to output and a buffered run of up to 40 um to the pin
 set core_side [at_mean_arrival core_clk]
-set core_inputs [get_ports {core_rst_n tx_grant tx_flag_credit rx_valid rx_first rx_header* rx_data* tok_valid tok_tag* cfg_valid cfg_write cfg_addr* cfg_wdata*}]
+set core_inputs [get_ports {tx_grant tx_flag_credit rx_valid rx_first rx_header* rx_data* tok_valid tok_tag* cfg_valid cfg_write cfg_addr* cfg_wdata*}]
 set core_outputs [get_ports {tx_req tx_req_dest* tx_valid tx_header* tx_data* tx_flag_valid tx_flag_header* tx_flag_data* tx_flag_token* rx_credit cfg_ready cfg_rdata*}]
 set_input_delay {*}$core_side -max 560 $core_inputs
 set_input_delay {*}$core_side -min 0 $core_inputs
@@ -68,8 +68,9 @@ set_false_path -hold -from [get_ports port_rst_n]
 
 # core reset
 # core_rst_n comes registered from the top, but inside the partition it only
-# clears u_core_reset_sync asynchronously, whose release is synchronized; its
-# input budget bounds recovery, and removal has no hold check
+# clears u_core_reset_sync asynchronously, whose release is synchronized on
+# core_clk, so it is bounded like the port reset and has no hold check
+set_max_delay -ignore_clock_latency 941 -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # scan pins

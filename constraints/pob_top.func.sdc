@@ -94,8 +94,10 @@ set_false_path -hold -from [get_ports {core_rst_n reg_rst_n port*_rst_n}]
 # scan pins
 # scan data moves only in mode shift, where these pins are timed against
 # scan_clk; a chain may start or end in any functional clock, so here the pins
-# are only bounded
-set_max_delay -ignore_clock_latency 500 -from [get_ports scan_in*]
-set_max_delay -ignore_clock_latency 500 -to [get_ports scan_out*]
+# are only bounded. A partition's chain ends behind its own clock tree, which
+# its timing view counts into the arc to its scan_out pin, so the bound is two
+# core periods
+set_max_delay -ignore_clock_latency 1882 -from [get_ports scan_in*]
+set_max_delay -ignore_clock_latency 1882 -to [get_ports scan_out*]
 set_false_path -hold -from [get_ports scan_in*]
 set_false_path -hold -to [get_ports scan_out*]

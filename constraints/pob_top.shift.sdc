@@ -17,6 +17,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# the resets stay inactive while the chains shift
+set_case_analysis 1 [get_ports {core_rst_n reg_rst_n port*_rst_n}]
+
 # the functional clocks are stopped while the chains shift; the clock muxes are
 # built with a term that would otherwise keep them live at their outputs
 set_case_analysis 0 [get_ports {core_clk port*_clk reg_clk}]
@@ -39,15 +42,10 @@ source /opt/signoff/sdc.tcl
 
 # every pin against scan_clk, 40% of its period outside each way
 set scan_side [at_mean_arrival scan_clk]
-set held_inputs [get_ports {core_clk port*_clk reg_clk test_mode scan_en}]
+set held_inputs [get_ports {core_clk port*_clk reg_clk test_mode scan_en core_rst_n reg_rst_n port*_rst_n}]
 set scan_inputs [delete_from_list [all_inputs -no_clocks] $held_inputs]
 set scan_outputs [all_outputs]
 set_input_delay {*}$scan_side -max 4000 $scan_inputs
 set_input_delay {*}$scan_side -min 0 $scan_inputs
 set_output_delay {*}$scan_side -max 4000 $scan_outputs
 set_output_delay {*}$scan_side -min 0 $scan_outputs
-
-# resets
-# the resets stay inactive while the chains shift, and clear only the reset
-# synchronizers, whose flops are outside the chains; removal has no hold check
-set_false_path -hold -from [get_ports {core_rst_n reg_rst_n port*_rst_n}]

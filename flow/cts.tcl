@@ -6,6 +6,18 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# memories: clock pins off the tree while it is built, hung on it early after
+set memory_clocks {}
+if {[info exists memory_clock_offset]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in [list $payload_cell $header_cell]} {
+      set pin [$inst findITerm $memory_clock_pin]
+      lappend memory_clocks $inst [$pin getNet]
+      $pin disconnect
+    }
+  }
+}
+
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size
 
@@ -47,7 +59,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # each memory clock joins the tree early, as the skew schedule sets
-if {[info exists memory_clock_levels]} {
+if {[llength $memory_clocks]} {
   source flow/memory_clocks.tcl
 }
 

@@ -15,26 +15,21 @@ foreach port $buffered_inputs {
 }
 
 # each clock mux beside its functional clock pin, so that the tree starts
-# at the pin: the mux is the cell that the pin and scan_clk both reach
-set scan_net [[$block findBTerm scan_clk] getNet]
+# at the pin: the mux is the one gate on the pin's net
 foreach port $clock_mux_ports {
   set bterm [$block findBTerm $port]
   set box [$bterm getBBox]
   set core [$block getCoreArea]
   foreach iterm [[$bterm getNet] getITerms] {
     set inst [$iterm getInst]
-    set mux 0
-    foreach other [$inst getITerms] {
-      if {[$other getNet] eq $scan_net} {
-        set mux 1
-      }
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst findITerm CLK] ne "NULL"} {
+      continue
     }
-    if {$mux} {
-      set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
-      set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
-      $inst setLocation $x $y
-      puts "clock mux [$inst getName] moved to the pin of $port"
-    }
+    set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    puts "clock mux [$inst getName] moved to the pin of $port"
   }
 }
 

@@ -22,9 +22,16 @@ foreach clock [lsort $clocks] {
   }
   set worst [find_timing_paths -path_group $clock -path_delay max]
   set hold [find_timing_paths -path_group $clock -path_delay min]
-  set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "nan"}]
-  set hold_wns [expr {[llength $hold] ? [get_property [lindex $hold 0] slack] : "nan"}]
-  puts $out [format "%-12s %10.1f %12.1f %10.1f %10d" $clock $wns $tns $hold_wns [llength $setup]]
+  set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "-"}]
+  set hold_wns [expr {[llength $hold] ? [get_property [lindex $hold 0] slack] : "-"}]
+  foreach name {wns hold_wns} {
+    if {[string is double -strict [set $name]] && abs([set $name]) < 1e9} {
+      set $name [format %.1f [set $name]]
+    } else {
+      set $name -
+    }
+  }
+  puts $out [format "%-12s %10s %12.1f %10s %10d" $clock $wns $tns $hold_wns [llength $setup]]
 }
 
 # failing endpoints by unit, so that the RTL can be mended where it binds

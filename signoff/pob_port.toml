@@ -21,7 +21,7 @@ sdc = ["constraints/pob_port.shift.sdc"]
 # core-side pins, registered at both ends; the split of the cycle with the top
 # is derived in the functional constraints
 [[timing.port]]
-name = ["tx_*", "rx_*", "tok_*", "cfg_*", "core_rst_n"]
+name = ["tx_*", "rx_*", "tok_*", "cfg_*"]
 modes = ["func"]
 input_ns = [0.0, 0.560]
 output_ns = [0.0, 0.560]
@@ -48,9 +48,9 @@ reason = "scan flops replace the plain ones after the floorplan, and the chains 
 # clock-domain crossings
 [[crossing]]
 scheme = "reset"
-from = ["port_rst_n"]
+from = ["port_rst_n", "core_rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously and released through u_port_reset_sync on the port clock"
+reason = "asserted asynchronously and released through u_port_reset_sync on the port clock and u_core_reset_sync on the core clock"
 
 [[crossing]]
 scheme = "synchroniser"
