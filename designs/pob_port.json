@@ -20,7 +20,7 @@
   "clocks": [
     {"port": "core_clk", "period_ns": 0.941, "target_ns": 0.941},
     {"port": "port_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [

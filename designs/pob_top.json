@@ -15,7 +15,7 @@
     {"port": "port6_clk", "period_ns": 1.0, "target_ns": 1.0},
     {"port": "port7_clk", "period_ns": 1.0, "target_ns": 1.0},
     {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [

@@ -22,10 +22,16 @@ module pob_tb;
   string test_name = "workload";
   int unsigned seed = 1;
 
-  logic core_clk = 0;
-  logic reg_clk = 0;
+  logic core_clk;
+  logic reg_clk;
   logic scan_clk = 0;
   logic port_clk [8];
+  logic functional_core_clk = 0;
+  logic functional_reg_clk = 0;
+  logic functional_port_clk [8];
+  bit   functional_clocks = 1;
+  bit   scan_clocks = 0;
+  logic test_mode = 0;
   logic core_rst_n = 0;
   logic reg_rst_n = 0;
   logic port_rst_n [8];
@@ -77,20 +83,34 @@ module pob_tb;
   end
 
   always begin
-    #(core_period - core_high) core_clk = 1;
-    #(core_high) core_clk = 0;
+    #(core_period - core_high) functional_core_clk = functional_clocks;
+    #(core_high) functional_core_clk = 0;
   end
-  always #5.0 reg_clk = ~reg_clk;
+  always #5.0 functional_reg_clk = !functional_reg_clk && functional_clocks;
 
   // port clocks are spaced by an eighth of their period, so that a rising edge of one
   // falls on a falling edge of another and the simulator has fewer time steps to evaluate
   for (genvar n = 0; n < 8; n++) begin : gen_port_clock
     initial begin
-      port_clk[n] = 0;
+      functional_port_clk[n] = 0;
       port_rst_n[n] = 0;
       #(0.125 * n);
-      forever #0.5 port_clk[n] = ~port_clk[n];
+      forever #0.5 functional_port_clk[n] = !functional_port_clk[n] && functional_clocks;
     end
+  end
+
+  always begin
+    wait (scan_clocks);
+    #5.0 scan_clk = 1;
+    #5.0 scan_clk = 0;
+  end
+
+  // the models and tasks of the bench run on scan_clk while the functional clocks are stopped
+  assign core_clk = functional_core_clk | scan_clk;
+  assign reg_clk = functional_reg_clk | scan_clk;
+
+  for (genvar n = 0; n < 8; n++) begin : gen_bench_port_clock
+    assign port_clk[n] = functional_port_clk[n] | scan_clk;
   end
 
   int port_edges [8] = '{default: 0};
@@ -107,16 +127,16 @@ module pob_tb;
   // design under test
 
   pob_top dut (
-    .core_clk(core_clk),
+    .core_clk(functional_core_clk),
     .core_rst_n(core_rst_n),
-    .port0_clk(port_clk[0]),
-    .port1_clk(port_clk[1]),
-    .port2_clk(port_clk[2]),
-    .port3_clk(port_clk[3]),
-    .port4_clk(port_clk[4]),
-    .port5_clk(port_clk[5]),
-    .port6_clk(port_clk[6]),
-    .port7_clk(port_clk[7]),
+    .port0_clk(functional_port_clk[0]),
+    .port1_clk(functional_port_clk[1]),
+    .port2_clk(functional_port_clk[2]),
+    .port3_clk(functional_port_clk[3]),
+    .port4_clk(functional_port_clk[4]),
+    .port5_clk(functional_port_clk[5]),
+    .port6_clk(functional_port_clk[6]),
+    .port7_clk(functional_port_clk[7]),
     .port0_rst_n(port_rst_n[0]),
     .port1_rst_n(port_rst_n[1]),
     .port2_rst_n(port_rst_n[2]),
@@ -125,11 +145,11 @@ module pob_tb;
     .port5_rst_n(port_rst_n[5]),
     .port6_rst_n(port_rst_n[6]),
     .port7_rst_n(port_rst_n[7]),
-    .reg_clk(reg_clk),
+    .reg_clk(functional_reg_clk),
     .reg_rst_n(reg_rst_n),
     .scan_clk(scan_clk),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in(36'b0),
     .scan_out(scan_out),
     .link_tx_data_valid(link_tx_data_valid),
@@ -425,6 +445,16 @@ module pob_tb;
     wait (reg_edges >= reg_start + REG_RESET_CYCLES);
     #0.3;
     reg_rst_n = 1;
+  endtask
+
+  // the functional clocks stop before test_mode rises and scan_clk starts only after it, so
+  // that the static pin never changes while a clock runs
+  task automatic enter_test_mode();
+    functional_clocks = 0;
+    #10.0;
+    test_mode = 1;
+    #10.0;
+    scan_clocks = 1;
   endtask
 
   // ready must still be low in the first port cycle after a reset ends
@@ -1026,6 +1056,18 @@ module pob_tb;
     mixed_traffic(6, 20);
     drain(4000, "after the resets");
     check_counters(8'hF0);
+
+    // the same traffic with test_mode high, every register on scan_clk and back-pressure at
+    // both ends of every port
+    enter_test_mode();
+    for (int port = 0; port < 8; port++) begin
+      out_ready_percent[port] = 50;
+      in_gap_percent[port] = 20;
+      peer_drain_percent[port] = 40;
+    end
+    mixed_traffic(10, 20);
+    drain(4000, "test mode");
+    check_counters(8'h0F);
   endtask
 
   // start exchange with skewed releases and a reordering link
@@ -1313,6 +1355,8 @@ module pob_tb;
       watchdog_ns = 30_000.0;
     if (test_name == "registers" || test_name == "windows")
       watchdog_ns = 50_000.0;
+    if (test_name == "resets")
+      watchdog_ns = 100_000.0;
 
     case (test_name)
       "workload": test_workload();
