@@ -1304,6 +1304,7 @@ module pob_tb;
   // misses while the upper ports' windows are swept with enable low, then hits in window 0
   task automatic test_windows();
     logic [47:0] base;
+    int tokens;
     set_link_delays(4, 4, 4);
     start_up();
     for (int port = 0; port < 8; port++)
@@ -1320,6 +1321,22 @@ module pob_tb;
         local_send(port, -1, 0, 1);
     end
     drain(6000, "misses and hits after the window sweep");
+    check_counters(8'hFF);
+
+    // a core reset clears both counters, and a flag that is the first write of its port and
+    // destination after the reset leaves at once, without a fence token
+    core_reset(CORE_RESET_CYCLES);
+    wait_link_up(1200);
+    open_single_windows(3);
+    tokens = tokens_received;
+    for (int port = 0; port < 8; port++) begin
+      local_send(port, (port + 3) % 8, 1, 1);
+      local_send(port, -1, 0, 1);
+    end
+    drain(4000, "first flags after a core reset");
+    if (tokens_received != tokens)
+      model.fail($sformatf("%0d fence tokens for flags that were the first writes after a core reset",
+                           tokens_received - tokens));
     check_counters(8'hFF);
   endtask
 
