@@ -52,6 +52,7 @@
     "instance": "dut.u_port0",
     "plusargs": [
       "+test=workload",
+      "+test=port_rate",
       "+test=fence",
       "+test=answers",
       "+test=port_reset",
@@ -59,6 +60,7 @@
       "+test=resets",
       "+test=link_error",
       "+test=registers",
+      "+test=windows",
       "+test=start",
       "+test=random +seed=1"
     ]
