@@ -371,8 +371,8 @@ of systematic skew.
 
 The skew limits hold outside scheduled offsets, and each offset is at most
 150 ps. Each offset, with the path it serves, is listed in the skew
-schedule, which is checked on the routed tree. Offsets are used in three
-places:
+schedule, which is checked on the routed tree. Offsets are allowed in
+three places:
 
 * SRAM clock pins, early by up to 150 ps (below).
 * The link registers, to give the read path from the transmit SRAMs and
@@ -381,6 +381,77 @@ places:
   change the time left at the pins.
 * The tag loop in the partition, where the answer register may be early
   and the release registers late.
+
+The layout schedules only the SRAM clock pins. The link registers and the
+tag loop are balanced with the other registers of their clock.
+
+Clock trees
+~~~~~~~~~~~
+
+Each level builds its trees from its own clock pins. Before the tree is
+built, the ``pob_clock_mux`` of each functional clock is placed beside its
+pin, so that the tree starts at the pin and the same tree carries
+``scan_clk`` in shift mode. The trees are made of SLVT buffers,
+``BUFx4`` to ``BUFx12f`` with a ``BUFx16f`` at the root. Clock wires are
+estimated on M5, whose resistance is far below the platform's default
+estimate. The tree is built for 30 ps of skew, a slew of 60 ps and at most
+32 sinks to a cluster. The constraints of both modes limit the slew on
+every clock path to 60 ps (``set_max_transition -clock_path``), and the
+project's clock-tree check measures it at every pin of each tree on the
+final layout.
+
+Behind the tree, setup and then hold are repaired in both modes at the
+slow and fast corners together. The platform bars the delay cells
+``HB1xp67`` to ``HB4xp67``, and the flow frees them for hold repair from
+this stage on, because they buy hold delay for less area than buffers.
+
+At the top a port clock has a single far sink, the clock pin of its
+partition. It gets no tree, and its wire is cut by ``BUFx12f`` buffers in
+line, one for every 80 um. The SRAM clock pins are kept off the
+``core_clk`` tree while it is built. Each is then connected to the tree
+buffer whose arrival comes nearest to its scheduled arrival, the mean
+arrival at the registers less 80 ps, with the distance to the buffer priced
+at 0.3 ps a micron. A ``BUFx12f`` of its own beside each SRAM clock pin
+keeps the slew there within the limit, and the tap is chosen 25 ps earlier
+to allow for its delay. The offsets as built, measured against the mean
+register arrival, are written with the tree net of each macro and the paths
+that they serve to build/pob_top/clock_offsets.tsv, which is the skew
+schedule.
+
+The partition's trees as built in the first routed run, with the arrival
+at the register clock pins from the partition's clock pins, in functional
+mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - registers
+     - buffers
+     - arrival at SS, min, mean and max
+     - skew at SS
+     - arrival at FF, min, mean and max
+     - largest clock slew at SS
+   * - ``core_clk``
+     - 12,796
+     - 812
+     - 261, 269 and 282 ps
+     - 20.5 ps
+     - 162, 168 and 176 ps
+     - 56.5 ps
+   * - ``port_clk``
+     - 1,871
+     - 172
+     - 248, 252 and 256 ps
+     - 7.7 ps
+     - 153, 157 and 160 ps
+     - 46.3 ps
+
+In shift mode ``scan_clk`` reaches all 14,667 registers through the same
+trees, with 20.5 ps of skew at SS. The partition's ``core_clk`` insertion
+of 282 ps is 32 ps over its planned share of 250 ps, so the top has 318 ps
+of the 600 ps to the partition pins. Its ``port_clk`` insertion of 256 ps
+leaves 94 ps of the 350 ps for the top's line buffers.
 
 SRAM clock offsets
 ~~~~~~~~~~~~~~~~~~
@@ -413,6 +484,9 @@ flop setup of 25 ps (estimates from the library tables).
    * - SRAM output to register, hold
      - 196 - 8 - 20 - 5 (flop hold) = 163 ps of slack
      - 163 - E, which limits E to about 160 ps
+
+The layout aims at E = 80 ps, which clears the 42 ps of hold with room for
+the spread of the tree and stays well inside the 150 ps limit.
 
 A late offset costs hold buffers on the macro inputs instead. The ten
 macros have about 1,250 inputs (138 on each 256x128 and 74 on each 256x64,
@@ -567,10 +641,47 @@ of the chains.
 
 All other registers are scan flops. Each partition has four chains and
 the top four more, 36 in all, and each partition chain has separate pins
-at the top (see Dibrugarh-POB interface, section Top pins). Chains are
-balanced within a level and ordered by placement. The partition of run
-place-88c407b has 14,657 scan flops, so its chains are about 3,660 flops
-long and shift in 37 us at 100 MHz.
+at the top (``scan_in[4N+7:4N+4]`` and ``scan_out[4N+7:4N+4]`` for
+``u_portN``, see Dibrugarh-POB interface, section Top pins).
+
+The chains are stitched after global placement, by location. The scan
+flops of a level are grouped by clock root, which is the net behind the
+level's clock mux, and each group is ordered in a serpentine over bands of
+four rows. The order is then cut into four chains of equal length. The two
+stages of a ``pob_sync`` stay next to each other, first stage first, so
+the output of a first stage reaches only its second stage and no chain
+ends on a first stage. Where a chain moves from one clock tree to another,
+a ``DLLx1`` lockup latch clocked by the clock of the last flop holds its
+bit through the high phase of that clock. Each ``scan_in`` and
+``scan_out`` pin has a ``BUFx2`` beside it. The stitch stage lists the
+chains of each level, with the length, lockup latches and polarity of
+each, in build/LEVEL/scan_chains.tsv, and the shift order in
+scan_chains.order. Every scan flop of the library has an inverted output
+only, so a chain of odd length inverts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - scan flops
+     - chain lengths
+     - lockup latches
+   * - ``pob_port``
+     - 14,660 (12,792 on ``core_clk``, 1,868 on ``port_clk``)
+     - 3,665 each
+     - one, in chain 3, from the core tree to the port tree
+   * - ``pob_top``, own registers
+     - 8,758 (8,673 on ``core_clk``, 85 on ``reg_clk``)
+     - 2,190, 2,190, 2,190 and 2,188
+     - one, in chain 3, from the core tree to the register tree
+
+All 36 chains shift at once, so a full load takes 3,665 cycles of
+``scan_clk``, 36.7 us at 100 MHz.
+
+In shift mode the resets are held inactive by case analysis. The checks
+from clock to functional data input of every ``SDFH`` scan flop are
+disabled, because with ``scan_en`` high every flop captures its shift
+input.
 
 Clock gates are instantiated through ``pob_clock_gate``, an integrated
 clock gate whose test input takes ``scan_en``, so all gates are open in
@@ -784,8 +895,51 @@ M6 tracks (see Port rate and the second placement of both levels in
 runs/). The top grid covers 3% of M6 over the columns (see Placement of
 both levels in runs/). The macros of a column stand up to 12 um apart,
 where about 250 M4 tracks cross in each gap as well. Partition pins are on
-M6. The crossing is checked for each partition by a trial global route of
-each top placement (``make layout-crossing``).
+M6. The crossing is checked on the top's global routes. ``make
+layout-crossing``, which ``make layout-pob_top`` includes, routes the top
+database of the global routing stage again and counts, for each partition
+band, the nets that cross the middle of its column on M6, M4 and M2, with
+their share of the band's M6 tracks (build/pob_top/crossing.rpt).
+
+Routing
+~~~~~~~
+
+Routing keeps to the layers of the targets above, M2 to M6 in the
+partition and M2 to M7 at the top, with clocks from M4 up. Global
+routing holds back 0.25 of every layer in the partition, for the grid and
+pin access, but only 0.05 at the top. At 0.25 the top's channels beside the
+partitions' core edges overflowed, with 2,321 gcell edges short of tracks
+beside ``u_port5``.
+
+The design is repaired for slew, setup and hold on the global routes, and
+the nets that changed are routed again. Detailed routing follows and ends
+with a final pass over the remaining violations. Antennas are checked, but
+ASAP7 has no antenna rules, so nothing is repaired. An ECO stage then
+repairs setup and hold on extracted wires, in up to three rounds with
+margins of 5 ps, and reroutes what it changed. The last stage fills the
+rows, writes the final DEF and netlist and extracts the parasitics with
+the kit's single set of RC rules, which serves every corner.
+
+The partition of the first routed run, timed in functional mode at SS on
+its extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``pob_port``
+   * - setup WNS, ``core_clk``
+     - +31.0 ps
+   * - setup WNS, ``port_clk``
+     - +107.6 ps
+   * - hold WNS at SS, ``core_clk`` and ``port_clk``
+     - +14.8 ps and +21.5 ps
+   * - detailed routing violations
+     - 0
+   * - wire length
+     - 268,010 um
+   * - utilization after the tree and repair, fillers left out
+     - 63.0%
 
 Power
 -----
@@ -844,6 +998,13 @@ parasitics in place. On the device side ``dev_out_ready`` is the one pin
 with logic behind it. It enables the load of the ``dev_out_`` registers,
 through a buffer tree of about 200 loads, within the 520 ps left inside.
 
+The resets are asynchronous inputs at both levels. Each reset is released
+through a ``pob_reset_sync`` in every domain that it clears, so its path
+from the pin is bounded by one core period (941 ps, without clock latency)
+and has no hold check. This holds for ``core_rst_n`` in the partition too.
+The top drives it from a register, but inside the partition it only clears
+``u_core_reset_sync``, so it is timed like ``port_rst_n``.
+
 .. list-table::
    :header-rows: 1
 
@@ -898,9 +1059,27 @@ is the number of those standard cells whose names end in ``_ASAP7_75t_SL``
 over the number of all of them. Both are judged on the final layout of each
 level, and the SLVT share by area is reported as well.
 
-The delay cells that the platform's default settings exclude are allowed
-for hold, and so are the scan flops and clock-gate cells. SLVT cells are
-kept for the tag loop, the SRAM read paths and the link paths.
+Hold is repaired with the ``HB1xp67`` to ``HB4xp67`` delay cells, which the
+platform bars by default, as well as buffers (see Clock trees above). The
+clock trees are SLVT throughout, because SLVT buffers cut the partition's
+mean ``core_clk`` insertion by about 60 ps against LVT ones. Other cells
+become SLVT only where timing repair swaps them.
+
+Measured on the final layout of the first routed run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - hold buffers
+     - share of cell area
+     - SLVT cells
+     - SLVT share by count and by area
+   * - ``pob_port``
+     - 3,299 cells, 229.4 um2 of 7,351.1 um2
+     - 3.1%
+     - 1,439 of 32,912
+     - 4.4% and 3.1%
 
 Ordering and progress
 ---------------------
@@ -1129,38 +1308,81 @@ check. Each counterexample is a testbench case:
    * - token slots to the lowest pending destination
      - ``token_slot_wait``
 
+Sign-off and own checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
 Sign-off uses the installed sign-off command, configured in signoff/ for
-each level. The project's own scripts cover what it does not measure:
+each level. The project's own checks cover what it does not measure. Each
+has a make target, and a target of the same name ending in ``-case``
+requires it to fail on its bad input from tests/cases:
 
 .. list-table::
    :header-rows: 1
+   :widths: 16 54 30
 
-   * - script
+   * - target
      - checks
-   * - scan shift
-     - a pattern shifted through each of the 36 chains
-   * - four-state reset
-     - no control output unknown after each reset
-   * - flat timing
-     - setup and hold across the partition boundary with the partitions'
-       parasitics
-   * - floorplan and scan targets
-     - utilization, shapes, partition places, channels, keep-outs, pin
-       sides, macro orientation, chains and routing layers, in CI after
-       placement and on the final layout
-   * - hold buffers and SLVT
-     - hold-buffer area and SLVT share at each level
-   * - skew schedule
-     - each offset on the routed tree against its listed value and the
-       150 ps limit
-   * - column crossing
-     - global route congestion over each partition's crossing
+     - bad input
+   * - ``scan-shift``
+     - A random pattern through every chain of the final netlists in
+       shift mode, starting from an unknown state. Each chain must give
+       back the pattern after exactly its listed length, with its listed
+       polarity. The top is simulated with the partitions' netlists, so
+       all 36 chains shift.
+     - the partition with the shift inputs of two flops in the middle of
+       chain 1 swapped
+   * - ``reset-x``
+     - The RTL of each level in the four-state simulator. After each
+       reset, alone and with the others, no valid, ready, request, first,
+       abort, credit or acknowledge output may be unknown in any core
+       cycle.
+     - the egress with the reset of its abort state removed
+   * - ``flat-timing``
+     - Setup and hold of the top with all eight partition copies and
+       their extracted parasitics, in both modes at SS and FF, with the
+       failing paths sorted into top ports, between levels, inside the top
+       and inside a partition.
+     - a ``core_clk`` period of 500 ps
+   * - ``clock-tree-check``
+     - At SS, TT and FF, from the top's clock pins and from the
+       partition's own: insertion (600 ps for ``core_clk`` and 350 ps for
+       the port clocks at the top, 250 ps and 300 ps inside the
+       partition), skew outside the schedule, each SRAM offset against its
+       listed value and the 150 ps limit, and the mean arrival of each
+       partition copy against the top's registers, all in functional
+       mode. The slew at every pin of every tree against the constraints'
+       limit, in both modes.
+     - an offset of 200 ps, the ``core_clk`` pin of ``u_port3`` behind
+       six hold buffers, a slew limit of 5 ps
+   * - ``layout-checks``
+     - At floorplan and on the final layout of each level: utilization,
+       core and die shape, partition places and orientation, channels,
+       keep-outs, pin sides and order, macro orientation, grid and routing
+       layers, scan flops and chains. Hold-buffer area and SLVT share on
+       the final layout.
+     - a wrong utilization setting, a rotated partition, a tall die, a
+       partition off its edge, wide channels, an open shift input, cells
+       named as hold buffers, SLVT scan flops
 
-The floorplan and scan targets, the hold-buffer and SLVT check and the
-column crossing run now. ``make layout-checks`` runs the first two on both
-levels, and ``make layout-checks-cases`` requires each of their checks to
-fail on a bad input of tests/cases. The scan shift, four-state reset, flat
-timing and skew schedule scripts are not written yet.
+``make layout-crossing`` reports the column crossing of each partition
+(see Floorplan, section Column crossing) without a verdict. ``make
+signoff`` builds both levels from a clean checkout to GDS, runs the
+sign-off command on each and then every check above with its bad input,
+and counts the steps that fail. The landing checks (``make ci``) run the
+four-state reset, the floorplan check on the placed partition and the scan
+shift of the routed partition, each with its bad input.
+
+The sign-off command's coverage check requires the testbench to cover 90%
+of the RTL's lines and branches at each level. CI runs it at both levels
+on every landing. At its last run the top's RTL, which includes the
+partition, was covered to 99.1% of lines and 98.5% of branches.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ab2d206, the last commit that changed rtl/.
+A later change to the RTL needs a reason from a report, a review or a
+failing test, and its commit message gives it.
 
 The tools that run synthesis, layout, simulation and equivalence, with
 their versions, are listed in tools/.
