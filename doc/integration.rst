@@ -225,6 +225,12 @@ workload run and has not been computed yet.
 Hand-off views
 --------------
 
+The block measures 389.7 by 582.4 um, and the partition 110.5 by
+110.4 um. ``make signoff`` builds every view together with its checks, and
+``make layout`` builds the same views alone. They are written to the build
+folder, build/pob_port for the partition and build/pob_top for the top.
+The constraints are handed over as they stand in constraints/.
+
 .. list-table::
    :header-rows: 1
 
@@ -232,35 +238,70 @@ Hand-off views
      - ``pob_port``
      - ``pob_top``
    * - GDS
-     - yes
-     - yes, with the partitions and macros merged
+     - pob_port.gds
+     - pob_top.gds, with the partition's GDS in it
    * - LEF abstract
-     - yes
-     - yes
-   * - Liberty, slow and fast corners
-     - yes
-     - yes
+     - pob_port.lef
+     - not built
+   * - Liberty at SS, TT and FF
+     - pob_port_slow.lib, pob_port_typical.lib, pob_port_fast.lib
+     - not built
    * - netlist, with scan chains
-     - yes
-     - yes
-   * - SPEF, routed
-     - yes
-     - yes
+     - final.v
+     - final.v
+   * - DEF, placed and routed
+     - final.def
+     - final.def
+   * - SPEF, one set for every corner
+     - final.spef
+     - final.spef
    * - SDC, modes ``func`` and ``shift``
-     - yes
-     - yes
+     - constraints/pob_port.func.sdc, constraints/pob_port.shift.sdc
+     - constraints/pob_top.func.sdc, constraints/pob_top.shift.sdc
+   * - scan chains
+     - scan_chains.tsv, scan_chains.order
+     - scan_chains.tsv, scan_chains.order
+   * - skew schedule
+     -
+     - clock_offsets.tsv
 
-Each view is to be built by make from a clean checkout into the build
-folder, one subfolder for each level. The skew schedule, with each offset
-and the path it serves, is handed over with the top's views.
+The GDS is the routed DEF merged with the layouts of the standard cells in
+KLayout, and at the top with the partition's GDS as well. The kit has no
+layout for the SRAM macros, so ``fakeram_256x128`` and ``fakeram_256x64``
+stay empty cells in the top's GDS. The netlist is written after the rows
+are filled, so it lists the filler and tap cells too. The SPEF is
+extracted from the final layout with the kit's single set of RC rules,
+which serves every corner.
+
+The partition's abstract and its timing models are made from the routed
+partition with its extracted parasitics, each corner in a session of its
+own. The abstract covers every layer that the partition occupies, so the
+top routes over a partition on M7 only. The timing models are written
+from the functional constraints without their ``set_driving_cell``,
+which would otherwise be counted into every arc of the model. Their arcs
+from ``core_clk`` and ``port_clk`` include the partition's own trees.
+
+The constraints take the input and output delays of each interface from
+the mean clock arrival at the registers behind it, through the sign-off
+command's SDC helpers, which they read. The scan chain table gives, for
+each chain, its scan input and output, its length in flops, its lockup
+latches and whether it inverts. The order file lists each chain's flops in
+shift order. The skew schedule lists each SRAM macro with its offset in ps
+ahead of the mean register arrival, the tree net that clocks it and the
+paths that the offset serves.
+
+The top reads the partition only through its views. Its layout reads
+pob_port.lef and the Liberty model of each corner that a stage times, and
+any change in these files makes the top's layout run again. The sign-off
+command reads the abstract, the GDS and the three Liberty models, and the
+GDS merge reads the abstract and the GDS. The project's own flat timing
+and clock-tree checks read the partition's netlist and SPEF instead, once
+for each of the eight copies, so that paths through the hierarchy are
+timed on wires and not on a model.
 
 Open items
 ----------
 
-* The block measures 389.7 by 582.4 um, and the partition 110.5 um
-  square, in run place-88c407b (see Port rate and the second placement of
-  both levels in runs/). These sizes follow the cell area and may change
-  until the RTL is frozen.
 * The SRAM macros have a single typical timing view, so their timing and
   power figures are estimates.
 * The block is not yet signed off. The sign-off status and any target still
@@ -268,7 +309,6 @@ Open items
 * The SRAMs have no built-in self-test, and capture with ``test_mode`` high
   and ``scan_en`` low is not one of the signed-off modes.
 * The insertion delays to balance against are planned figures until the
-  clock tree has been built.
-* The make rules for the hand-off views are still to be written. So far
-  the build makes the partition's LEF and Liberty views, which the top's
-  layout reads.
+  top's clock trees have been built. The partition's trees are built (see
+  Dibrugarh-POB specification, section Clock trees).
+* The top has no LEF abstract or Liberty model of its own yet.
