@@ -8,6 +8,9 @@ create_clock -name port_clk -period 1000 [get_ports port_clk]
 set_clock_uncertainty -setup 30 [get_clocks port_clk]
 set_clock_uncertainty -hold 8 [get_clocks port_clk]
 
+# clock slew at every register and memory clock pin
+set_max_transition -clock_path 60 [get_clocks {core_clk port_clk}]
+
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

@@ -3,6 +3,9 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 30 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
+# clock slew at every register and memory clock pin
+set_max_transition -clock_path 60 [get_clocks {scan_clk}]
+
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -12,6 +15,10 @@ set_timing_derate -late 1.05
 # every clock gate
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
+
+# with scan_en high every scan flop captures its shift input, so the checks
+# of the functional data input are off while the chains shift
+set_disable_timing -from CLK -to D [get_cells -hierarchical -filter "ref_name =~ SDFHx*"]
 
 # the resets stay inactive while the chains shift
 set_case_analysis 1 [get_ports {core_rst_n port_rst_n}]

@@ -41,9 +41,9 @@ foreach port [expr {[llength $clock_line_ports] ? [get_ports $clock_line_ports] 
     set x [expr {([lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0])) / double($dbu)}]
     set y [expr {([lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1])) / double($dbu)}]
     set name [get_full_name $port]_line_$k
-    insert_buffer -net [$net getName] -buffer_cell $clock_line_buffer -location [list $x $y] \
-      -buffer_name $name -net_name ${name}_net
-    set net [$block findNet ${name}_net]
+    set buffer [insert_buffer -net [$net getName] -buffer_cell $clock_line_buffer -location [list $x $y] \
+      -buffer_name $name -net_name ${name}_net]
+    set net [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
   }
   puts [format "clock line: %s, %.0f um, %d buffers" [get_full_name $port] $length $count]
 }

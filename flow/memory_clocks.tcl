@@ -10,7 +10,7 @@ proc clock_arrival {pin clock} {
 # each memory clock pin joins the buffer of the tree that comes closest to
 # the scheduled arrival, with its distance priced in ps per um
 set mean [mean_clock_arrival $memory_clock [lindex $modes 0]_$corner]
-set target [expr {$mean - $memory_clock_offset}]
+set target [expr {$mean - $memory_clock_offset - $memory_buffer_delay}]
 set taps {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]] || [[$inst findITerm Y] getNet] eq "NULL"} {
@@ -42,7 +42,14 @@ foreach {inst net} $memory_clocks {
   }
   [$inst findITerm $memory_clock_pin] connect [lindex $best 3]
   lappend memories $inst [[lindex $best 3] getName]
+
+  # a buffer of its own beside the pin keeps the slew there within limits
+  set name [string map {. _} [$inst getName]]_clock
+  insert_buffer -load_pins [list [$inst getName]/$memory_clock_pin] -buffer_cell $memory_clock_buffer \
+    -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
+    -buffer_name $name -net_name ${name}_net
 }
+detailed_placement
 estimate_parasitics -placement
 
 # the offsets as built, against the mean arrival at the registers

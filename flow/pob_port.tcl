@@ -30,7 +30,7 @@ set reset_sync_pattern {*reset_sync*}
 
 # placement
 # inputs that reach gates rather than registers are buffered at the pin
-set buffered_inputs {dev_out_ready port_rst_n}
+set buffered_inputs {dev_out_ready port_rst_n core_rst_n}
 set input_buffer BUFx4_ASAP7_75t_R
 
 # clock muxes go beside these pins
@@ -65,8 +65,8 @@ set setup_margin 0
 set hold_margin 0
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
-# static test pins, repaired for slew without their case analysis
-set static_inputs {test_mode}
+# design repair on the global routes
+set route_design_repair 1
 
 # routing: clocks from M4 up, every layer derated for the grid and pin access
 set min_clock_layer M4

@@ -78,13 +78,15 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUF
 set clock_max_skew 30
 set clock_max_slew 60
 set clock_cluster_size 32
-set clock_max_wire 120
+set clock_max_wire 80
 set clock_line_ports {port*_clk}
 set clock_line_buffer BUFx12f_ASAP7_75t_L
 set memory_clock core_clk
 set memory_clock_pin clk
 set memory_clock_offset 80
 set memory_wire_price 0.3
+set memory_clock_buffer BUFx12f_ASAP7_75t_SL
+set memory_buffer_delay 25
 set memory_clock_serves "read data to the queue registers, and hold at the memory inputs"
 
 # device ports run straight to the partitions' device pins; their budgets
@@ -96,8 +98,8 @@ set setup_margin 0
 set hold_margin 0
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
-# static test pins, repaired for slew without their case analysis
-set static_inputs {test_mode}
+# design repair on the global routes
+set route_design_repair 0
 
 # routing: clocks from M4 up; at 0.25 of every layer held back the channels
 # beside the partitions' core edges overflow (2,321 gcell edges short at
