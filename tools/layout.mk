@@ -111,7 +111,8 @@ $(BUILD)/pob_top/pob_top.gds: $(BUILD)/pob_top/14_final.odb $(BUILD)/pob_port/po
 
 layout-pob_port: $(foreach stage,$(LAYOUT_REPORTS),$(BUILD)/pob_port/$(stage)_timing.rpt) \
 	$(foreach corner,slow typical fast,$(BUILD)/pob_port/pob_port_$(corner).lib) $(BUILD)/pob_port/pob_port.gds
-layout-pob_top: $(foreach stage,$(LAYOUT_REPORTS),$(BUILD)/pob_top/$(stage)_timing.rpt) $(BUILD)/pob_top/pob_top.gds
+layout-pob_top: $(foreach stage,$(LAYOUT_REPORTS),$(BUILD)/pob_top/$(stage)_timing.rpt) $(BUILD)/pob_top/pob_top.gds \
+	$(BUILD)/pob_top/crossing.rpt
 
 # trial global route of the placed top: partition buses across the memory columns
 layout-crossing: $(BUILD)/pob_top/crossing.rpt
@@ -145,7 +146,10 @@ floorplan-check-cases: $(BUILD)/pob_port/9_detail_place.odb $(BUILD)/pob_top/9_d
 	@grep "^FAIL orientation:u_port5" $(BUILD)/cases/rotated.log
 	@echo "floorplan check cases: 2 passed, 0 failed"
 
-layout-pictures: runs/pob_port_placed.png runs/pob_top_placed.png
+layout-pictures: runs/pob_port_routed.png runs/pob_top_routed.png
+runs/%_routed.png: $(BUILD)/%/final.def scripts/layout_picture.tcl
+	LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/$*/final.def PICTURE=$@ \
+		$(OPENROAD_RUN) scripts/layout_picture.tcl
 runs/%_placed.png: $(BUILD)/%/9_detail_place.odb scripts/layout_picture.tcl
 	LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/$*/9_detail_place.def PICTURE=$@ \
 		$(OPENROAD_RUN) scripts/layout_picture.tcl
