@@ -434,24 +434,24 @@ mode:
      - largest clock slew at SS
    * - ``core_clk``
      - 12,796
-     - 812
-     - 261, 269 and 282 ps
-     - 20.5 ps
-     - 162, 168 and 176 ps
-     - 56.5 ps
+     - 808
+     - 262, 270 and 281 ps
+     - 19.5 ps
+     - 162, 169 and 176 ps
+     - 53.4 ps
    * - ``port_clk``
      - 1,871
-     - 172
-     - 248, 252 and 256 ps
-     - 7.7 ps
-     - 153, 157 and 160 ps
-     - 46.3 ps
+     - 174
+     - 243, 248 and 253 ps
+     - 9.4 ps
+     - 150, 154 and 157 ps
+     - 46.0 ps
 
 In shift mode ``scan_clk`` reaches all 14,667 registers through the same
-trees, with 20.5 ps of skew at SS. The partition's ``core_clk`` insertion
-of 282 ps is 32 ps over its planned share of 250 ps, so the top has 318 ps
-of the 600 ps to the partition pins. Its ``port_clk`` insertion of 256 ps
-leaves 94 ps of the 350 ps for the top's line buffers.
+trees, with 19.5 ps of skew at SS. The partition's ``core_clk`` insertion
+of 281 ps is 31 ps over its planned share of 250 ps, so the top has 319 ps
+of the 600 ps to the partition pins. Its ``port_clk`` insertion of 253 ps
+leaves 97 ps of the 350 ps for the top's line buffers.
 
 SRAM clock offsets
 ~~~~~~~~~~~~~~~~~~
@@ -911,8 +911,11 @@ pin access, but only 0.05 at the top. At 0.25 the top's channels beside the
 partitions' core edges overflowed, with 2,321 gcell edges short of tracks
 beside ``u_port5``.
 
-The design is repaired for slew, setup and hold on the global routes, and
-the nets that changed are routed again. Detailed routing follows and ends
+Setup and hold are repaired on the global routes, and the nets that
+changed are routed again. The partition is repaired for slew and load
+there as well. The top keeps the slew repair of placement, because a
+second pass on its global routes buffered 30,901 nets and left 1,114 gcell
+edges short beside ``u_port5``. Detailed routing follows and ends
 with a final pass over the remaining violations. Antennas are checked, but
 ASAP7 has no antenna rules, so nothing is repaired. An ECO stage then
 repairs setup and hold on extracted wires, in up to three rounds with
@@ -931,13 +934,13 @@ its extracted parasitics:
    * - setup WNS, ``core_clk``
      - +31.0 ps
    * - setup WNS, ``port_clk``
-     - +107.6 ps
+     - +101.2 ps
    * - hold WNS at SS, ``core_clk`` and ``port_clk``
-     - +14.8 ps and +21.5 ps
+     - +16.3 ps and +22.6 ps
    * - detailed routing violations
      - 0
    * - wire length
-     - 268,010 um
+     - 267,179 um
    * - utilization after the tree and repair, fillers left out
      - 63.0%
 
@@ -1076,10 +1079,10 @@ Measured on the final layout of the first routed run:
      - SLVT cells
      - SLVT share by count and by area
    * - ``pob_port``
-     - 3,299 cells, 229.4 um2 of 7,351.1 um2
+     - 3,326 cells, 229.3 um2 of 7,348.9 um2
      - 3.1%
-     - 1,439 of 32,912
-     - 4.4% and 3.1%
+     - 1,437 of 32,938
+     - 4.4% and 3.0%
 
 Ordering and progress
 ---------------------
