@@ -453,6 +453,42 @@ of 281 ps is 31 ps over its planned share of 250 ps, so the top has 319 ps
 of the 600 ps to the partition pins. Its ``port_clk`` insertion of 253 ps
 leaves 97 ps of the 350 ps for the top's line buffers.
 
+Through the hierarchy, from the top's clock pins, the project's clock-tree
+check gives these arrivals on the first routed run, at SS in functional
+mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock and sinks
+     - arrival, min, mean and max
+     - against the targets
+   * - ``core_clk``, 8,677 top registers
+     - 593, 637 and 668 ps
+     - insertion 668 ps, over 600 ps. Skew 107.6 ps, over 100 ps, from a
+       register of ``u_port0`` to one of the receive spine.
+   * - ``core_clk``, 12,796 registers in each partition
+     - 561 to 627 ps, means 570 to 603 ps
+     - each copy's mean within 67 ps of the top's registers
+   * - ``core_clk``, 10 SRAM clock pins
+     - 513 to 548 ps
+     - 46 to 80 ps early, within 150 ps
+   * - ``port1_clk`` to ``port3_clk``, ``port5_clk`` to ``port7_clk``
+     - 283 to 293 ps
+     - within 350 ps, skew 9.4 ps
+   * - ``port0_clk``, ``port4_clk``
+     - 388 to 399 ps
+     - 47 and 49 ps over 350 ps, skew 9.4 ps
+   * - ``reg_clk``, 88 registers
+     - 189 to 196 ps
+     -
+
+The slew exceeds 60 ps at 20 pins of the ``core_clk`` network, by up to
+103 ps at the input of an SRAM's own clock buffer, and at three pins of
+each of the two long port clock lines (74 and 75 ps). The skew schedule of
+that run lists offsets of 34 to 95 ps, measured on the tree before
+routing.
+
 SRAM clock offsets
 ~~~~~~~~~~~~~~~~~~
 
@@ -899,7 +935,10 @@ M6. The crossing is checked on the top's global routes. ``make
 layout-crossing``, which ``make layout-pob_top`` includes, routes the top
 database of the global routing stage again and counts, for each partition
 band, the nets that cross the middle of its column on M6, M4 and M2, with
-their share of the band's M6 tracks (build/pob_top/crossing.rpt).
+their share of the band's M6 tracks (build/pob_top/crossing.rpt). In the
+first routed run each band carries 446 to 633 nets across on M6, 25.9% to
+36.7% of its 1,725 tracks (the most at ``u_port2``), and 16 to 223 on M4
+and 5 to 156 on M2 in the gaps.
 
 Routing
 ~~~~~~~
@@ -923,26 +962,43 @@ margins of 5 ps, and reroutes what it changed. The last stage fills the
 rows, writes the final DEF and netlist and extracts the parasitics with
 the kit's single set of RC rules, which serves every corner.
 
-The partition of the first routed run, timed in functional mode at SS on
-its extracted parasitics:
+Both levels of the first routed run, timed in functional mode at SS on
+their extracted parasitics. The port clocks have no path of their own at
+the top, because they only reach the partitions.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - ``pob_port``
+     - ``pob_top``
    * - setup WNS, ``core_clk``
      - +31.0 ps
-   * - setup WNS, ``port_clk``
+     - -44.8 ps, 107 endpoints failing, -773.2 ps in all
+   * - setup WNS, ``port_clk`` or ``reg_clk``
      - +101.2 ps
-   * - hold WNS at SS, ``core_clk`` and ``port_clk``
+     - +5,314.0 ps
+   * - hold WNS at SS, ``core_clk`` and the other clock
      - +16.3 ps and +22.6 ps
+     - -18.8 ps and +41.8 ps
+   * - global routing, gcell edges over capacity
+     - 0
+     - 1, by one track
    * - detailed routing violations
      - 0
+     - 448
    * - wire length
      - 267,179 um
+     - 1,865,053 um
    * - utilization after the tree and repair, fillers left out
      - 63.0%
+     - 53.3%
+
+At the top the ECO stage undid all three of its rounds, because each
+brought new violations or lost a check that had been met, so the final
+layout keeps the detailed route. The top's worst setup paths end at the write data registers of the
+transmit SRAMs and at the link input registers. Two wires of the top run
+below M7 over a partition, which the floorplan check fails.
 
 Power
 -----
@@ -1083,6 +1139,13 @@ Measured on the final layout of the first routed run:
      - 3.1%
      - 1,437 of 32,938
      - 4.4% and 3.0%
+   * - ``pob_top``
+     - 10,986 cells, 729.3 um2 of 7,980.9 um2
+     - 9.1%
+     - 3,704 of 61,390
+     - 6.0% and 6.3%
+
+The top's share is close to the limit and above the 9% planned by source.
 
 Ordering and progress
 ---------------------
