@@ -43,10 +43,11 @@ Clocks
 
 The block's input and output delays are taken at the mean clock arrival of
 the registers behind each interface, so the chip must balance the clock of
-the link controller and of each port controller against the insertion
-delay that the block's timing views report (600 ps for ``core_clk`` and
-350 ps for the port clocks as planned). The block leaves these times
-outside its pins, each way:
+the link controller and of each port controller against the block's
+insertion delay. It is planned at 600 ps for ``core_clk`` and 350 ps for
+the port clocks, and the figures as built are given in the Dibrugarh-POB
+specification, section Clock trees. The block leaves these times outside
+its pins, each way:
 
 .. list-table::
    :header-rows: 1
@@ -308,7 +309,7 @@ Open items
   missed are listed in signoff/pending and in the README.
 * The SRAMs have no built-in self-test, and capture with ``test_mode`` high
   and ``scan_en`` low is not one of the signed-off modes.
-* The insertion delays to balance against are planned figures until the
-  top's clock trees have been built. The partition's trees are built (see
-  Dibrugarh-POB specification, section Clock trees).
+* The top's clock trees of the first routed run miss the insertion, skew
+  and slew targets, so the insertion delays to balance against may still
+  change.
 * The top has no LEF abstract or Liberty model of its own yet.
