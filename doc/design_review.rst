@@ -77,8 +77,10 @@ Dibrugarh-POB interface, which adopts a fix for all four.
        from registers beside the macro pins, and the hold-buffer area is
        budgeted by source (see Dibrugarh-POB specification, section
        Clocks).
-     - not yet covered. The skew schedule check on the routed tree and
-       the hold-buffer area script wait for the clock tree and routing.
+     - ``make clock-tree-check`` (each SRAM offset against the skew
+       schedule and the 150 ps limit) and the hold-buffer check of ``make
+       layout-checks``. In the first routed run the SRAM clocks arrive 46
+       to 80 ps early and hold buffers take 9.1% of the top's cell area.
    * - R7
      - M5 and M7 run north to south and the macros block M1 to M4, so a
        partition's 949 core signals must cross a column on 1,531 M6 tracks
@@ -87,10 +89,10 @@ Dibrugarh-POB interface, which adopts a fix for all four.
      - The top grid takes at most 15% of M6 over the columns, macros stand
        up to 12 um apart so that M2 and M4 cross in the gaps, and
        partition core pins are on M6.
-     - ``make layout-crossing``. In run place-88c407b the busiest band
-       uses 65.9% of its M6 tracks, and global routing still leaves 1,911
-       gcell edges short, most at the partitions' inner edges. Detailed
-       routing has not been run.
+     - ``make layout-crossing``, on the top's global routes. In the first
+       routed run the busiest band (``u_port2``) uses 36.7% of its M6
+       tracks, global routing leaves one gcell edge over capacity by one
+       track, and detailed routing leaves 448 violations.
    * - R8
      - At ``FIFO_DEPTH`` 10 the pointers run 0 to 19, and the Gray code of
        19 to 0 changes three bits. A sample in mid-change reads 15 entries
