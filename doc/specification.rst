@@ -483,9 +483,9 @@ mode:
      - 189 to 196 ps
      -
 
-The slew exceeds 60 ps at 20 pins of the ``core_clk`` network, by up to
-103 ps at the input of an SRAM's own clock buffer, and at three pins of
-each of the two long port clock lines (74 and 75 ps). The skew schedule of
+The slew exceeds 60 ps at 20 pins of the ``core_clk`` network, with
+103 ps at worst at the input of an SRAM's own clock buffer, and at three
+pins of each of the two long port clock lines (74 and 75 ps at worst). The skew schedule of
 that run lists offsets of 34 to 95 ps, measured on the tree before
 routing.
 
@@ -954,17 +954,17 @@ Setup and hold are repaired on the global routes, and the nets that
 changed are routed again. The partition is repaired for slew and load
 there as well. The top keeps the slew repair of placement, because a
 second pass on its global routes buffered 30,901 nets and left 1,114 gcell
-edges short beside ``u_port5``. Detailed routing follows and ends
-with a final pass over the remaining violations. Antennas are checked, but
-ASAP7 has no antenna rules, so nothing is repaired. An ECO stage then
+edges short beside ``u_port5``. Detailed routing follows and ends with a
+final pass over the remaining violations. Antennas are checked, but ASAP7
+has no antenna rules, so nothing is repaired. An ECO stage then
 repairs setup and hold on extracted wires, in up to three rounds with
 margins of 5 ps, and reroutes what it changed. The last stage fills the
 rows, writes the final DEF and netlist and extracts the parasitics with
 the kit's single set of RC rules, which serves every corner.
 
-Both levels of the first routed run, timed in functional mode at SS on
-their extracted parasitics. The port clocks have no path of their own at
-the top, because they only reach the partitions.
+The table gives both levels of the first routed run, timed in functional
+mode at SS on their extracted parasitics. The port clocks have no path of
+their own at the top, because they only reach the partitions.
 
 .. list-table::
    :header-rows: 1
@@ -996,9 +996,10 @@ the top, because they only reach the partitions.
 
 At the top the ECO stage undid all three of its rounds, because each
 brought new violations or lost a check that had been met, so the final
-layout keeps the detailed route. The top's worst setup paths end at the write data registers of the
-transmit SRAMs and at the link input registers. Two wires of the top run
-below M7 over a partition, which the floorplan check fails.
+layout keeps the detailed route. The top's worst setup paths end at the
+write data registers of the transmit SRAMs and at the link input
+registers. Two wires of the top run below M7 over a partition, which the
+floorplan check fails.
 
 Power
 -----
@@ -1145,7 +1146,8 @@ Measured on the final layout of the first routed run:
      - 3,704 of 61,390
      - 6.0% and 6.3%
 
-The top's share is close to the limit and above the 9% planned by source.
+The top's hold-buffer share is just above the 9% planned by source and
+close to the limit.
 
 Ordering and progress
 ---------------------
