@@ -1382,7 +1382,8 @@ Sign-off and own checks
 Sign-off uses the installed sign-off command, configured in signoff/ for
 each level. The project's own checks cover what it does not measure. Each
 has a make target, and a target of the same name ending in ``-case``
-requires it to fail on its bad input from tests/cases:
+(``-cases`` for the layout checks) requires it to fail on its bad inputs
+from tests/cases:
 
 .. list-table::
    :header-rows: 1
@@ -1434,9 +1435,9 @@ requires it to fail on its bad input from tests/cases:
 
 ``make layout-crossing`` reports the column crossing of each partition
 (see Floorplan, section Column crossing) without a verdict. ``make
-signoff`` builds both levels from a clean checkout to GDS, runs the
-sign-off command on each and then every check above with its bad input,
-and counts the steps that fail. The landing checks (``make ci``) run the
+signoff`` builds both levels to GDS, runs the sign-off command on each and
+then every check above with its bad input, and counts the steps that
+fail. The landing checks (``make ci``) run the
 four-state reset, the floorplan check on the placed partition and the scan
 shift of the routed partition, each with its bad input.
 
@@ -1445,12 +1446,12 @@ of the RTL's lines and branches at each level. CI runs it at both levels
 on every landing. At its last run the top's RTL, which includes the
 partition, was covered to 99.1% of lines and 98.5% of branches.
 
+The tools that run synthesis, layout, simulation and equivalence, with
+their versions, are listed in tools/.
+
 RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit ab2d206, the last commit that changed rtl/.
 A later change to the RTL needs a reason from a report, a review or a
 failing test, and its commit message gives it.
-
-The tools that run synthesis, layout, simulation and equivalence, with
-their versions, are listed in tools/.
