@@ -7,6 +7,34 @@ dict for {name place} $plan {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
+# the channels between each stack and its memory column, and the gaps in the
+# columns, carry the partitions' core-side buses across the column; soft
+# blockages keep the placer's logic out of them, so that their tracks stay
+# free for those wires (the channel beside u_port5 overflowed by 2,163 nets
+# against 1,990 tracks)
+proc soft_blockage {x0 y0 x1 y1} {
+  global block dbu
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  $blockage setSoft
+}
+set stack_bottom [expr {$stack_top - $stack_height}]
+soft_blockage [expr {$core_lx + $partition_width}] $stack_bottom $transmit_x $stack_top
+soft_blockage [expr {$receive_x + $memory_width}] $stack_bottom [expr {$core_ux - $partition_width}] $stack_top
+foreach pattern [list $transmit_pattern $receive_pattern] x [list $transmit_x $receive_x] {
+  set spans {}
+  dict for {name place} $plan {
+    if {[string match $pattern $name]} {
+      set height [lindex [master_size [[[$block findInst $name] getMaster] getName]] 1]
+      lappend spans [list [lindex $place 1] [expr {[lindex $place 1] + $height}]]
+    }
+  }
+  set spans [lsort -real -index 0 $spans]
+  for {set k 1} {$k < [llength $spans]} {incr k} {
+    soft_blockage $x [lindex $spans [expr {$k - 1}] 1] [expr {$x + $memory_width}] [lindex $spans $k 0]
+  }
+}
+
 # link registers in the band between the stacks and the north edge, where
 # the budget of the link puts them
 set band [odb::dbRegion_create $block link_band]

@@ -22,8 +22,9 @@ cell_layouts = sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_[R
 empty_allowed = []
 if level == "pob_top":
     lefs += [os.path.join(platform, "lef", name + ".lef") for name in ("fakeram_256x128", "fakeram_256x64")]
-    lefs.append(os.environ["BLOCK_LEF"])
-    cell_layouts.append(os.environ["BLOCK_GDS"])
+    # the reader takes relative LEF paths from the DEF's folder
+    lefs.append(os.path.abspath(os.environ["BLOCK_LEF"]))
+    cell_layouts.append(os.path.abspath(os.environ["BLOCK_GDS"]))
     # the kit ships the memories as views without a layout
     empty_allowed = ["fakeram_256x128", "fakeram_256x64"]
 lefdef.lef_files = lefs
@@ -50,5 +51,8 @@ if missing:
 result = db.Layout()
 result.dbu = layout.dbu
 result.create_cell(level).copy_tree(top)
-result.write(gds_file)
+# no time stamps, so that the same layout gives the same file
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(gds_file, save_options)
 print(f"gds: wrote {gds_file}, {result.cells()} cells")
