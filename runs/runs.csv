@@ -34,3 +34,11 @@ place-ab2d206,ab2d206,pob_port,detail_place,82.9,0.0,-6.6,,,6966
 place-ab2d206,ab2d206,pob_top,global_place,-73.6,-282.2,-6.4,,,118157
 place-ab2d206,ab2d206,pob_top,detail_place,48.6,0.0,-6.4,,,117863
 place-ab2d206,ab2d206,pob_top,global_route,,,,6,,117863
+route-a9bca21,a9bca21,pob_port,detail_place,52.3,0.0,-6.6,,,
+route-a9bca21,a9bca21,pob_port,cts,32.5,0.0,14.4,,,
+route-a9bca21,a9bca21,pob_port,global_route,32.7,0.0,15.3,0,,
+route-a9bca21,a9bca21,pob_port,final,31.0,0.0,16.3,,0,7396
+route-a9bca21,a9bca21,pob_top,detail_place,0.0,0.0,-6.2,,,
+route-a9bca21,a9bca21,pob_top,cts,-69.7,-2340.2,-26.5,,,
+route-a9bca21,a9bca21,pob_top,global_route,-97.2,-4053.4,-18.9,0,,
+route-a9bca21,a9bca21,pob_top,final,-44.8,-773.2,-18.8,,513,118777
