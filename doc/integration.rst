@@ -269,8 +269,8 @@ The constraints are handed over as they stand in constraints/.
 The GDS is the routed DEF merged with the layouts of the standard cells in
 KLayout, and at the top with the partition's GDS as well. The kit has no
 layout for the SRAM macros, so ``fakeram_256x128`` and ``fakeram_256x64``
-stay empty cells in the top's GDS. The netlist is written after the rows
-are filled, so it lists the filler and tap cells too. The SPEF is
+stay empty cells in the top's GDS. The netlist is written before the rows
+are filled, so it lists the tap cells but no fillers. The SPEF is
 extracted from the final layout with the kit's single set of RC rules,
 which serves every corner.
 
