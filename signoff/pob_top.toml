@@ -67,6 +67,13 @@ modes = ["func"]
 reason = "each port reset goes straight to its partition, which releases it through its own pob_reset_sync; the partition's sign-off checks that chain"
 
 [[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_port*.scan_in"]
+modes = ["func"]
+reason = "the partitions' chain inputs are read only in shift mode, where scan_en selects every flop's shift input; in functional mode no flop captures them"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_csr.request_level", "u_csr.ack_level"]
 reason = "four-phase request and acknowledge of the register port, each level through a two-stage pob_sync"
