@@ -134,6 +134,12 @@ spacing faults on M6 at the partitions' pins (listed in signoff/pending).
 Unchecked or open
 -----------------
 
+No run of this pass called for a change of the RTL, which stays at commit
+ab2d206. The four-state reset check found ``tx_req_dest`` unknown after reset
+until the first line, since the transmit slot's destination has no reset; the
+top reads it only together with ``tx_req``, so it is no control output and
+was left as written.
+
 The top's repair on the routed database undid all three rounds, because each
 brought new routing faults, so the top's final layout is its detailed route.
 The partition's pins on M6 stand on every other track along its core-side

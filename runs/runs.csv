@@ -41,4 +41,4 @@ route-a9bca21,a9bca21,pob_port,final,31.0,0.0,16.3,,0,7396
 route-a9bca21,a9bca21,pob_top,detail_place,0.0,0.0,-6.2,,,
 route-a9bca21,a9bca21,pob_top,cts,-69.7,-2340.2,-26.5,,,
 route-a9bca21,a9bca21,pob_top,global_route,-97.2,-4053.4,-18.9,0,,
-route-a9bca21,a9bca21,pob_top,final,-44.8,-773.2,-18.8,,513,118777
+route-a9bca21,a9bca21,pob_top,final,-44.8,-773.2,-18.8,,448,118777

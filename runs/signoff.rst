@@ -1,11 +1,10 @@
-Sign-off runs before routing
-============================
+Sign-off runs on the routed levels
+==================================
 
-These are the sign-off command's own lines, shortened, from the runs made
-at the landed RTL (commit ab2d206 and the testbench of 700f556). The
-partition's whole run read the placement of run ``place-ab2d206``. No level
-is routed, so every check that needs extraction or a GDS is open and listed
-in signoff/pending.
+These are the sign-off command's own lines, shortened, from the whole runs on
+the layout of run ``route-a9bca21`` (the flow of commit a9bca21 on RTL
+ab2d206), partition first. Both runs were made with ``--record``, which wrote
+runs/signoff.csv. The figures in the tables are from each run's report.
 
 Partition, whole run
 --------------------
@@ -16,60 +15,124 @@ Partition, whole run
    PASS  placement    4 of 4 items passed
    PASS  size         2 of 2 items passed
    PASS  structure    7 of 7 items passed
-   PASS  grid         7 of 7 items passed
    PASS  design       14 of 14 items passed
-   PASS  crossings    5 of 5 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  lvs          7 of 7 items passed
    PASS  equiv        5 of 5 items passed
-   PASS  bench        15 of 15 items passed
+   PASS  crossings    5 of 5 items passed
+   PASS  bench        17 of 17 items passed
    PASS  coverage     3 of 3 items passed
    PASS  rtl          5 of 5 items passed
-   PASS  gatesim      20 of 20 items passed
-   OPEN  mutants      1 of 2 items passed
-           fail all: 80 % (at least 85), 24 of 30 caught
-   OPEN  routing      3 of 5 items passed
-           fail opens: 29186 of 29216 signal nets open
-   OPEN  slack        error run: extraction found no routed net
-   OPEN  drc          error run: files.gds: there is no file build/pob_port/pob_port.gds
-   figures: bench_tx_cycles_per_kwrite=2000 bench_rx_cycles_per_kwrite=2000 synth_cells=26896
-            die_area_um2=12207 core_area_um2=11734 cell_area_um2=6919.2
-   SIGNOFF OPEN pob_port (not signed off): 12 passed; open: mutants, routing, power, ir,
-            drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained,
-            exceptions, record
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        33 of 33 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  power        4 of 4 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  sdc          22 of 22 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS pob_port: 26 passed; not applicable: frozen, macros, antenna,
+            rebuilt, levels, goals, faults, record
 
-The partition's own draw of mutants differs from the top's, which tests the
-partition where it stands; the top's draw passes (below).
+.. list-table::
+   :header-rows: 1
 
-Landing checks
+   * - figure
+     - slow (SS)
+     - typical (TT)
+     - fast (FF)
+   * - setup slack, func
+     - 38.4 ps
+     - 191.4 ps
+     - 231.3 ps
+   * - hold slack, func
+     - 15.7 ps
+     - 12.3 ps
+     - 5.3 ps
+   * - setup slack, shift
+     - 4,794.6 ps
+     - 4,841.6 ps
+     - 4,868.0 ps
+   * - hold slack, shift
+     - 15.7 ps
+     - 12.3 ps
+     - 5.3 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - placed cells, utilisation
+     - 32,938, 63.0%
+   * - clock latency, skew, clock-pin slew (the level's own registers)
+     - 310.3 ps, 19.0 ps, 38.5 ps
+   * - power of the workload, static drop
+     - 4.69 mW, 0.82% (5.7 mV) against 1%
+   * - router violations, wire length, vias
+     - 0, 267,180 um, 384,266
+   * - coverage, lines and branches
+     - 99.6%, 99.6%
+   * - mutants, all and control
+     - 90% (27 of 30), 95% (19 of 20)
+
+Top, whole run
 --------------
 
-From the landing checks (``make ci``) on a clean checkout of commit 39ab690,
-whose RTL and testbench are those above:
+The top's run had judged these checks when this record was written; routing,
+DRC, LVS, power, drop, clocks, the constraint checks, levels and the record
+were still running. The pending rows of rtl, parasitics and corners were
+removed after it, and the crossing of the partitions' chain inputs is listed
+in signoff/pob_top.toml since (a run of the crossings check alone then
+passed).
 
 .. code-block:: text
 
+   PASS  lock         2 of 2 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
    PASS  design       14 of 14 items passed
+   PASS  equiv        6 of 6 items passed
    PASS  bench        25 of 25 items passed
+   PASS  coverage     3 of 3 items passed
+   FAIL  rtl          6 of 7 items passed
+           fail pending/registers: nothing fails under the pending row pob_top:rtl:registers
+   PASS  gatesim      24 of 24 items passed
+   PASS  grid         7 of 7 items passed
+   FAIL  crossings    5 of 6 items passed
+           fail unlisted/func: 32 crossings with no [[crossing]] entry: scan_in[35]
+                (asynchronous) to u_port7.scan_in[3] (core_clk)
+   PASS  placement    4 of 4 items passed
    PASS  mutants      2 of 2 items passed
-   SIGNOFF PARTIAL pob_top (not signed off): 3 passed
+   FAIL  parasitics   3 of 4 items passed
+           fail pending/*: nothing fails under the pending row pob_top:parasitics
+   OPEN  electrical   6 of 13 items passed
+           fail slew/func/SS: 14 pins over; worst _34603_/A1 1.184 ns (at most 0.32)
+           fail port_buffers: 3008 ports meet logic with no buffer or pad between:
+                csr_req, dev0_in_data[0], dev0_in_data[100] and 3005 more
+   OPEN  slack        34 of 39 items passed
+           fail setup/func/SS: -0.055545 ns, u_port7/tx_data[2] to
+                u_tx_queue.u_data0.macro_wdata[2]$_DFF_P_/D; 258 of 23317 endpoints miss
+           fail output_setup/func/SS: -0.18393 ns, u_port4/dev_out_data[98] to
+                dev4_out_data[98]; 456 of 1924 endpoints miss
+           fail hold/func/SS: -0.36022 ns, dev4_out_ready to u_port4/dev_out_ready;
+                1458 of 23223 endpoints miss
+           fail hold/func/TT: -0.28298 ns; 1464 of 23223 endpoints miss
+           fail hold/func/FF: -0.24026 ns; 1560 of 23223 endpoints miss
+   FAIL  corners      11 of 12 items passed
+           fail pending/*: nothing fails under the pending row pob_top:corners
+   PASS  macros       15 of 15 items passed
 
-   floorplan check pob_port at floorplan: 11 passed, 0 failed
-   floorplan check pob_port at placed: 11 passed, 0 failed
-   FAIL settings:utilization: 70.0% set, 58.0% specified      (the bad input, as expected)
-
-   PASS  placement    2 of 2 items passed                       (partition, early)
-   PASS  constrained  19 of 19 items passed
-   OPEN  exceptions   2 of 3 items passed
-           fail paths: 4 of 16 exceptions match no path in any mode (the scan pins' bounds)
-   PASS  sdc          22 of 22 items passed
-   SIGNOFF PARTIAL pob_port (not signed off): 3 passed; open: exceptions
-
-   PASS  exceptions   2 of 2 items passed                       (top, early, on its netlist)
-   PASS  constrained  19 of 19 items passed
-   PASS  sdc          30 of 30 items passed
-   SIGNOFF PARTIAL pob_top (not signed off): 3 passed
-
-   10 passed, 0 failed
-
-The lock check was not applicable in that trial, because the clean checkout
-stood where no locked limits lay beside it; in the working checkout it
-passes (2 of 2). The top has had no whole run since commit 4606216.
+The slew misses sit on the scan inputs of the core and register clock muxes:
+scan_clk runs from its south pin to the mux beside core_clk on the north edge
+without a tree. The port-buffer item counts the device ports, which run
+straight to the partitions' device pins, and the register port's inputs. The
+hold and output-setup misses are those of the device ports, whose budgets the
+top judges against the ideal port clock while the partitions' port trees lie
+inside their views (runs/first_pass.rst).
