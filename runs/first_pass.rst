@@ -87,7 +87,11 @@ The first tree at the top started deep in the die: the core clock mux sat
 where the placer had left it, the partitions' core_clk pins hang on the same
 net as the mux, and the tree balanced both with six stages ahead of the mux.
 The top's registers had a mean arrival of 871 ps. Placing each clock mux beside
-its pin and building the tree with SLVT buffers brought the mean to 590 ps.
+its pin and building the tree with SLVT buffers brought the mean to 590 ps
+on that placement. The final run, on the placement that the soft blockages
+below give, estimates a mean of 719 ps at the tree stage, and its latest sink
+through the hierarchy arrives at 668 ps once routed and extracted (own clock
+tree check).
 
 Hold repair at that first tree inserted 10,851 buffers, most of them on
 device-port paths that run straight through the top into the partitions'

@@ -112,8 +112,8 @@ judges it.
 - The top's sign-off timing misses in three classes (slow corner unless
   noted). Hold misses by -360.2 ps (-240.3 ps fast) at 1,458 endpoints, the
   worst at device inputs into the partitions, with the link receive
-  registers among them, and output setup by -183.9 ps at 456 device outputs. The top has
-  no register of its own on a port clock, so its device budgets are judged
+  registers among them, and output setup by -183.9 ps at 456 device
+  outputs. The top has no register of its own on a port clock, so its device budgets are judged
   against the ideal port clock at its pin, while the partitions' port trees
   (about 250 ps, and 180 ps more of clock line to u_port0 and u_port4) lie
   inside their views; the flow leaves these ports to sign-off. Core setup
@@ -138,9 +138,8 @@ judges it.
   was made (runs/signoff.rst); routing, DRC, LVS, power, drop, clocks and
   the constraint checks were still running, so their rows in signoff/pending
   rest on the router's own report and the flow's timing, not on the command.
-
-- The top's clock tree reaches its registers at a mean of 590 ps and the
-  latest sink through the hierarchy at 668 ps, over the 600 ps limit. The
+- The top's clock tree reaches its latest sink through the hierarchy at
+  668 ps once routed, over the 600 ps limit. The
   partition's own tree takes 281 ps against its planned 250 ps share,
   because the clock gates in front of most registers keep every path at eight
   stages or more, and the partitions' core_clk pins hang on the same net as
@@ -157,9 +156,6 @@ judges it.
   buffers that no tree balances, so the first flop of a partition chain misses
   hold by up to 501.9 ps against its scan_in pin; the partitions' views carry
   no scan_clk arcs, so neither level's sign-off sees it.
-- The top's device ports are timed by sign-off only: their budgets hold at
-  the partitions' own port-clock trees, which the views contain, and the flow
-  does not repair them.
 - The top's repair on the routed database undid each of its three rounds,
   because each brought new routing faults, so its final layout is its
   detailed route.
