@@ -138,6 +138,9 @@ judges it.
   was made (runs/signoff.rst); routing, DRC, LVS, power, drop, clocks and
   the constraint checks were still running, so their rows in signoff/pending
   rest on the router's own report and the flow's timing, not on the command.
+  The top's free rows are filled with 3.4 million of the kit's one-site
+  fillers, so its final DEF is 390 MB, and each of the command's timing
+  sessions on it took about 40 minutes on one thread.
 - The top's clock tree reaches its latest sink through the hierarchy at
   668 ps once routed, over the 600 ps limit. The
   partition's own tree takes 281 ps against its planned 250 ps share,
