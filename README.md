@@ -139,8 +139,8 @@ judges it.
   the constraint checks were still running, so their rows in signoff/pending
   rest on the router's own report and the flow's timing, not on the command.
   The top's free rows are filled with 3.4 million of the kit's one-site
-  fillers, so its final DEF is 390 MB, and each of the command's timing
-  sessions on it took about 40 minutes on one thread.
+  fillers, so its final DEF is 390 MB, and each of the command's constraint
+  audits on it (one a mode) ran for 35 to 40 minutes on one thread.
 - The top's clock tree reaches its latest sink through the hierarchy at
   668 ps once routed, over the 600 ps limit. The
   partition's own tree takes 281 ps against its planned 250 ps share,
