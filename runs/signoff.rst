@@ -86,9 +86,9 @@ Top, whole run
 --------------
 
 The top's run had judged these checks when this record was written; routing,
-DRC, LVS, power, drop, clocks, the constraint checks, levels and the record
-were still running. The pending rows of rtl, parasitics and corners were
-removed after it, and the crossing of the partitions' chain inputs is listed
+DRC, LVS, drop, levels and the record were still running. The pending rows
+of rtl, parasitics, corners, exceptions, constrained, sdc and power had
+nothing under them and were removed, and the crossing of the partitions' chain inputs is listed
 in signoff/pob_top.toml since (a run of the crossings check alone then
 passed).
 
@@ -128,6 +128,20 @@ passed).
    FAIL  corners      11 of 12 items passed
            fail pending/*: nothing fails under the pending row pob_top:corners
    PASS  macros       15 of 15 items passed
+   OPEN  clocks       10 of 13 items passed
+           fail port_skew/func/SS/core_clk: 0.047797 ns (at most 0.04705),
+                u_link_tx.link_tx_data[10]$_DFF_P_/CLK at 0.6004, mean 0.6482;
+                2 of 718 port registers over
+           fail slew/func/TT: 61.524 ps (at most 60),
+                u_link_tx.link_tx_data[59]$_DFF_P_/CLK; 8 of 8765 pins over
+   FAIL  exceptions   3 of 4 items passed
+           fail pending/*: nothing fails under the pending row pob_top:exceptions
+   FAIL  constrained  19 of 20 items passed
+           fail pending/*: nothing fails under the pending row pob_top:constrained
+   FAIL  sdc          30 of 31 items passed
+           fail pending/*: nothing fails under the pending row pob_top:sdc
+   FAIL  power        12 of 13 items passed
+           fail pending/*: nothing fails under the pending row pob_top:power
 
 The slew misses sit on the scan inputs of the core and register clock muxes:
 scan_clk runs from its south pin to the mux beside core_clk on the north edge

@@ -134,10 +134,12 @@ judges it.
 - `make signoff` has not been run end to end as one command: its steps (both
   layouts, both whole runs and every own check with its bad inputs) were run
   one by one on the files of run route-a9bca21.
-- The top's whole run on this layout had judged 15 checks when this landing
-  was made (runs/signoff.rst); routing, DRC, LVS, power, drop, clocks and
-  the constraint checks were still running, so their rows in signoff/pending
-  rest on the router's own report and the flow's timing, not on the command.
+- The top's whole run on this layout had judged 20 checks when this landing
+  was made (runs/signoff.rst); routing, DRC, LVS and drop were still
+  running, so their rows in signoff/pending rest on the router's own report,
+  not on the command. Its clocks check misses by a little: two link transmit
+  registers 47.8 ps from the mean against 47.05 ps of port skew, and eight
+  link transmit clock pins at 61.5 ps of slew at the typical corner.
   The top's free rows are filled with 3.4 million of the kit's one-site
   fillers, so its final DEF is 390 MB, and each of the command's constraint
   audits on it (one a mode) ran for 35 to 40 minutes on one thread.
