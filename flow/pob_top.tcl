@@ -111,5 +111,9 @@ set routing_adjustment 0.05
 set eco_setup_margin 5
 set eco_hold_margin 5
 
-# fillers
-set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# fillers: the top's rows are half empty, and one- and two-site fillers made
+# 3.4 million instances (a 390 MB DEF); decap cells of up to 22 sites fill the
+# wide gaps first. They go in after routing, which leaves no signal wire on M1
+# (routing starts at M2), so their M1 shapes meet only the rails they share.
+set filler_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
