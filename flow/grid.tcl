@@ -24,8 +24,12 @@ if {$level eq "pob_top"} {
   # take an explicit cut pitch
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $upper_cut_pitch
 
-  # partitions: M7 straps land on their M6 supply pins
-  define_pdn_grid -name partitions -macro -cells $partition_cell -halo 0
+  # partitions: M7 straps land on their M6 supply pins. The core's M5 and M6
+  # straps stop one keepout short of them, as the rows do: ended at their
+  # edges, an M5 strap 0.16 um beside the west stack's core-side pins and the
+  # M6 strap ends beside the pins in line with them left those pins no way out
+  # on M6, and the router's vias onto them broke cut spacing.
+  define_pdn_grid -name partitions -macro -cells $partition_cell -halo $macro_keepout
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $upper_cut_pitch
 
   # memories: M5 straps across their M4 supply pins, up to the M6 straps
