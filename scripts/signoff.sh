@@ -25,10 +25,11 @@ step() {
   fi
 }
 
-# the verdict line decides: PASS passes, OPEN and FAIL are counted as misses
+# the verdict line decides: PASS passes, OPEN and FAIL are counted as misses;
+# each run writes its figures to runs/signoff.csv
 signoff_level() {
   local level=$1
-  signoff run "signoff/$level.toml" -j "$threads" --out "$build/signoff/$level" | tee "$build/signoff/$level.log"
+  signoff run "signoff/$level.toml" -j "$threads" --record --out "$build/signoff/$level" | tee "$build/signoff/$level.log"
   tail -1 "$build/signoff/$level.log" | grep -q "^SIGNOFF PASS"
 }
 
