@@ -18,13 +18,54 @@ if {[info exists memory_clock_offset]} {
   }
 }
 
+# clock gates take the clock buffers' threshold flavour, so that gated and
+# free branches of a tree scale alike from corner to corner
+if {[info exists clock_gate_flavour]} {
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(ICGx[0-9a-zA-Z]+_ASAP7_75t)_[A-Z]+$} $name -> base] && $name ne "${base}_$clock_gate_flavour"} {
+      $inst swapMaster [[ord::get_db] findMaster ${base}_$clock_gate_flavour]
+      incr swapped
+    }
+  }
+  puts "clock gates: $swapped moved to flavour $clock_gate_flavour"
+}
+
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size
 
 # a clock with a single far sink, such as a port clock that runs straight to
-# its partition, gets no tree: its wire is cut by buffers in line
+# its partition, gets no tree: its wire is cut by buffers in line. A buffer
+# that the tree builder put between such a pin and its one sink goes first:
+# placed clear of the partition, it drew the wire of port0_clk and port4_clk
+# 170 um round the partition and back to a pin 2 um from their own.
 foreach port [expr {[llength $clock_line_ports] ? [get_ports $clock_line_ports] : {}}] {
   set net [[$block findBTerm [get_full_name $port]] getNet]
+  while {[llength [$net getITerms]] == 1} {
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    set master [$buffer getMaster]
+    if {![string match clkbuf_* [$buffer getName]] || [llength [$master getMTerms]] < 2} {
+      break
+    }
+    set output [$buffer findITerm Y]
+    set input [$buffer findITerm A]
+    if {$output eq "NULL" || $input eq "NULL" || [[$output getNet] getITerms] eq ""} {
+      break
+    }
+    set inner [$output getNet]
+    set sinks [lsearch -all -inline -not [$inner getITerms] $output]
+    if {[llength $sinks] != 1} {
+      break
+    }
+    puts "clock line: [get_full_name $port] loses tree buffer [$buffer getName]"
+    $input disconnect
+    $output disconnect
+    [lindex $sinks 0] disconnect
+    [lindex $sinks 0] connect $net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $inner
+  }
   set bterm_box [[$block findBTerm [get_full_name $port]] getBBox]
   set from [list [$bterm_box xCenter] [$bterm_box yCenter]]
   set loads [$net getITerms]

@@ -50,7 +50,7 @@ set reset_sync_pattern {*reset_sync*}
 
 # placement
 # inputs that reach gates rather than registers are buffered at the pin
-set buffered_inputs {}
+set buffered_inputs {csr_req}
 set input_buffer BUFx4_ASAP7_75t_R
 
 # clock muxes go beside these pins
@@ -79,6 +79,7 @@ set clock_max_skew 30
 set clock_max_slew 60
 set clock_cluster_size 32
 set clock_max_wire 80
+set clock_gate_flavour SL
 set clock_line_ports {port*_clk}
 set clock_line_buffer BUFx12f_ASAP7_75t_L
 set memory_clock core_clk
