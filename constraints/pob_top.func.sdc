@@ -58,11 +58,53 @@ set_input_delay {*}$link_side -min 0 [get_ports link_rx_*]
 set_output_delay {*}$link_side -max 612 [get_ports link_tx_*]
 set_output_delay {*}$link_side -min 0 [get_ports link_tx_*]
 
-# device ports, 450 ps outside each way beside each partition
+# device ports, 450 ps outside each way at each partition's outer edge,
+# counted as in the partition from the mean clock arrival at its port
+# registers. Where the partition is a hardened block, those registers lie
+# inside its timing view, where at_mean_arrival finds none; a virtual clock
+# for each port then stands for them, its latency the port clock's arrival at
+# the partition's port_clk pin plus the partition's own mean arrival behind
+# that pin, at this corner, as the partition's views record it
+# (flow/abstract.tcl). Timed flat, the registers are seen and counted directly.
+if {[info exists ::env(SIGNOFF_CORNER)]} {
+  set device_corner [dict get {SS slow TT typical FF fast} $::env(SIGNOFF_CORNER)]
+} elseif {[info exists ::corner]} {
+  set device_corner $::corner
+} else {
+  set device_corner slow
+}
+set device_tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+set partition_mean_arrival(port_clk) 0.0
+if {$device_tree_built} {
+  source build/pob_port/pob_port_${device_corner}_clocks.tcl
+}
+proc device_pin_arrival {pin clock} {
+  # a layout session with several scenes names one: its first, the main corner's
+  if {[catch {with_output_to_variable text [list report_arrival -digits 3 $pin]}]} {
+    set scene [[lindex [sta::scenes] 0] name]
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  }
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "device ports: no arrival of $clock at $pin"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
 for {set n 0} {$n < 8} {incr n} {
-  set device_side [at_mean_arrival port${n}_clk]
   set device_inputs [get_ports "dev${n}_in_valid dev${n}_in_first dev${n}_in_header* dev${n}_in_data* dev${n}_out_ready"]
   set device_outputs [get_ports "dev${n}_in_ready dev${n}_out_valid dev${n}_out_first dev${n}_out_abort dev${n}_out_header* dev${n}_out_data*"]
+  if {[get_property [get_cells u_port$n] is_hierarchical]} {
+    set device_side [at_mean_arrival port${n}_clk]
+  } else {
+    create_clock -name port${n}_device_clk -period 1000
+    set_clock_uncertainty -setup 30 [get_clocks port${n}_device_clk]
+    set_clock_uncertainty -hold 8 [get_clocks port${n}_device_clk]
+    if {$device_tree_built} {
+      set_propagated_clock [get_clocks port${n}_clk]
+      set_clock_latency [expr {[device_pin_arrival u_port${n}/port_clk port${n}_clk] + $partition_mean_arrival(port_clk)}] \
+        [get_clocks port${n}_device_clk]
+    }
+    set device_side [list -clock port${n}_device_clk]
+  }
   set_input_delay {*}$device_side -max 450 $device_inputs
   set_input_delay {*}$device_side -min 0 $device_inputs
   set_output_delay {*}$device_side -max 450 $device_outputs

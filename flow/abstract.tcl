@@ -16,6 +16,15 @@ set ::env(SDC) $views_sdc
 source flow/constraints.tcl
 
 read_spef $::env(SPEF)
+
+# the mean clock arrival at the registers behind each clock pin, at this
+# corner: the top's port budgets count from it, and the view hides it
+set means [open $build/${design}_${corner}_clocks.tcl w]
+puts $means "# [file tail $build]/${design}_${corner}_clocks.tcl: written by flow/abstract.tcl from the routed layout"
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+  puts $means [format "set partition_mean_arrival(%s) %.3f" $clock [mean_clock_arrival $clock]]
+}
+close $means
 write_timing_model -library_name ${design}_$corner $build/${design}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/$design.lef
