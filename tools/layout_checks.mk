@@ -11,8 +11,18 @@ layout_check_stage = $(if $(filter %/final.def,$(call layout_check_def,$(1))),fi
 layout_check_show = grep -E '^(FAIL|FIGURE|NOTE) |^PASS (utilization|die_shape|hold_buffers|slvt):' $(1); \
 	grep -E ' check .*: [0-9]+ passed, [0-9]+ failed$$' $(1) || { echo "stopped early, $(1):"; tail -15 $(1); }
 
-.PHONY: layout-checks layout-checks-cases
-layout-checks: $(foreach level,$(LEVELS),layout-checks-$(level))
+.PHONY: layout-checks layout-checks-cases port-cells port-cells-case
+layout-checks: $(foreach level,$(LEVELS),layout-checks-$(level)) port-cells
+
+# the top's ports that run straight into a partition, read through to the
+# partition's boundary cells (the sign-off command sees only its abstract)
+PORT_CELLS = python3 scripts/port_cells.py
+PORT_CELLS_SKIP = core_clk 'port*_clk' reg_clk scan_clk
+port-cells: $(BUILD)/pob_top/final.v $(BUILD)/pob_port/final.v scripts/port_cells.py
+	@mkdir -p $(LAYOUT_CHECK_LOGS)
+	@$(PORT_CELLS) $(BUILD)/pob_top/final.v $(BUILD)/pob_port/final.v pob_port $(PORT_CELLS_SKIP) \
+		> $(LAYOUT_CHECK_LOGS)/port_cells.log; status=$$?; \
+		grep -E '^(FAIL|NOTE port_cells:) |^port cells check' $(LAYOUT_CHECK_LOGS)/port_cells.log; exit $$status
 
 layout-checks-%: $(BUILD)/%/6_scan.odb $$(call layout_check_def,$$*) scripts/check_floorplan.tcl scripts/check_cells.tcl
 	@mkdir -p $(LAYOUT_CHECK_LOGS)
@@ -54,4 +64,15 @@ layout-checks-cases: floorplan-check-cases $(foreach level,$(LEVELS),$(call layo
 	@LEVEL=pob_port DEF=$(LAYOUT_CASES)/hold.def $(call layout_case,check_cells,hold,hold_buffers:)
 	@sed -f tests/cases/pob_port_slvt_flops.sed $(call layout_check_def,pob_port) > $(LAYOUT_CASES)/slvt.def
 	@LEVEL=pob_port DEF=$(LAYOUT_CASES)/slvt.def $(call layout_case,check_cells,slvt,slvt:)
-	@echo "layout check cases: 6 passed, 0 failed"
+	@$(MAKE) --no-print-directory port-cells-case
+	@echo "layout check cases: 7 passed, 0 failed"
+
+# a partition whose delay cells on its inputs became gates must fail
+port-cells-case: $(BUILD)/pob_top/final.v $(BUILD)/pob_port/final.v scripts/port_cells.py
+	@mkdir -p $(LAYOUT_CASES)
+	@sed -f tests/cases/pob_port_gated_inputs.sed $(BUILD)/pob_port/final.v > $(LAYOUT_CASES)/gated_inputs.v
+	@$(PORT_CELLS) $(BUILD)/pob_top/final.v $(LAYOUT_CASES)/gated_inputs.v pob_port $(PORT_CELLS_SKIP) \
+		> $(LAYOUT_CASES)/gated_inputs.log; test $$? -eq 1 || { echo "case gated_inputs: the check did not fail"; exit 1; }
+	@grep -q "^FAIL port_cells:dev[0-7]_in_data.*meets logic inside the partition" $(LAYOUT_CASES)/gated_inputs.log \
+		|| { echo "case gated_inputs: no FAIL on a device input"; exit 1; }
+	@echo "case gated_inputs: the port cells check fails"
