@@ -14,6 +14,28 @@ foreach port $buffered_inputs {
     -buffer_name input_buffer_$port -net_name ${port}_buffered
 }
 
+# inputs that fan out to the partition pins of the same name get one more
+# buffer beside each partition pin, behind the tree that the placement's
+# repair built: test_mode reached u_port4 at 271 ps of slew against that
+# pin's 267.5 ps limit once routed
+if {[info exists partition_pin_buffers]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  foreach port $partition_pin_buffers {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $partition_cell || [set iterm [$inst findITerm $port]] eq "NULL"} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax]) / double($dbu)}]
+      set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax]) / double($dbu)}]
+      insert_buffer -load_pins [list [$inst getName]/$port] -buffer_cell $input_buffer \
+        -location [list $x $y] -buffer_name ${port}_buffer_[$inst getName] -net_name ${port}_[$inst getName]
+      puts "partition pin buffer: [$inst getName]/$port"
+    }
+  }
+}
+
 # each clock mux beside its functional clock pin, so that the tree starts
 # at the pin: the mux is the one gate on the pin's net
 foreach port $clock_mux_ports {

@@ -51,6 +51,9 @@ set reset_sync_pattern {*reset_sync*}
 # placement
 # inputs that reach gates rather than registers are buffered at the pin
 set buffered_inputs {csr_req}
+# inputs held by case analysis in every mode, which repair passes by, that
+# run to every partition: a buffer beside each partition pin
+set partition_pin_buffers {test_mode}
 set input_buffer BUFx4_ASAP7_75t_R
 
 # clock muxes go beside these pins
