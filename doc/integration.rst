@@ -247,6 +247,10 @@ The constraints are handed over as they stand in constraints/.
    * - Liberty at SS, TT and FF
      - pob_port_slow.lib, pob_port_typical.lib, pob_port_fast.lib
      - not built
+   * - mean register clock arrival at SS, TT and FF
+     - pob_port_slow_clocks.tcl, pob_port_typical_clocks.tcl,
+       pob_port_fast_clocks.tcl
+     - not built
    * - netlist, with scan chains
      - final.v
      - final.v
@@ -284,7 +288,13 @@ from ``core_clk`` and ``port_clk`` include the partition's own trees.
 
 The constraints take the input and output delays of each interface from
 the mean clock arrival at the registers behind it, through the sign-off
-command's SDC helpers, which they read. The scan chain table gives, for
+command's SDC helpers, which they read. At the top the registers behind
+the device ports are inside the partitions' views, so the top's
+constraints read each partition's mean port-clock arrival at the corner
+from its ``_clocks.tcl`` file and give each device port a virtual clock
+with that latency added to the port clock's arrival at the partition pin;
+the file is written by the same session as the Liberty view of that
+corner. The scan chain table gives, for
 each chain, its scan input and output, its length in flops, its lockup
 latches and whether it inverts. The order file lists each chain's flops in
 shift order. The skew schedule lists each SRAM macro with its offset in ps

@@ -1058,6 +1058,17 @@ parasitics in place. On the device side ``dev_out_ready`` is the one pin
 with logic behind it. It enables the load of the ``dev_out_`` registers,
 through a buffer tree of about 200 loads, within the 520 ps left inside.
 
+The device budgets count, at both levels, from the mean clock arrival at the
+partition's port registers. In the partition's SDC that is the register
+nearest the mean (``at_mean_arrival``). At the top those registers lie
+inside the partition's timing view, so the top's SDC gives each port a
+virtual clock, ``portN_device_clk``, whose latency is the port clock's
+arrival at the partition's ``port_clk`` pin plus the partition's own mean
+arrival behind that pin at the same corner. The partition's view sessions
+write that mean beside each Liberty view (``pob_port_CORNER_clocks.tcl``).
+Timed flat, with the partition's netlist in place, the SDC counts from the
+registers themselves.
+
 The resets are asynchronous inputs at both levels. Each reset is released
 through a ``pob_reset_sync`` in every domain that it clears, so its path
 from the pin is bounded by one core period (941 ps, without clock latency)
