@@ -12,7 +12,8 @@ layout_check_show = grep -E '^(FAIL|FIGURE|NOTE) |^PASS (utilization|die_shape|h
 	grep -E ' check .*: [0-9]+ passed, [0-9]+ failed$$' $(1) || { echo "stopped early, $(1):"; tail -15 $(1); }
 
 .PHONY: layout-checks layout-checks-cases port-cells port-cells-case
-layout-checks: $(foreach level,$(LEVELS),layout-checks-$(level)) port-cells
+# the port cells check first, so that a miss of the others does not keep it from running
+layout-checks: port-cells $(foreach level,$(LEVELS),layout-checks-$(level))
 
 # the top's ports that run straight into a partition, read through to the
 # partition's boundary cells (the sign-off command sees only its abstract)
