@@ -405,18 +405,23 @@ slow and fast corners together. The platform bars the delay cells
 ``HB1xp67`` to ``HB4xp67``, and the flow frees them for hold repair from
 this stage on, because they buy hold delay for less area than buffers.
 
-At the top a port clock has a single far sink, the clock pin of its
-partition. It gets no tree, and its wire is cut by ``BUFx12f`` buffers in
-line, one for every 80 um. The SRAM clock pins are kept off the
-``core_clk`` tree while it is built. Each is then connected to the tree
-buffer whose arrival comes nearest to its scheduled arrival, the mean
-arrival at the registers less 80 ps, with the distance to the buffer priced
-at 0.3 ps a micron. A ``BUFx12f`` of its own beside each SRAM clock pin
-keeps the slew there within the limit, and the tap is chosen 25 ps earlier
-to allow for its delay. The offsets as built, measured against the mean
-register arrival, are written with the tree net of each macro and the paths
-that they serve to build/pob_top/clock_offsets.tsv, which is the skew
-schedule.
+At the top a port clock has a single sink, the clock pin of its partition,
+2 um from its own pin. It gets no tree: a buffer that the tree builder puts
+between the two is taken out, and a longer wire would be cut by ``BUFx12f``
+buffers in line, one for every 80 um. The clock gates take the SLVT flavour
+of the tree buffers before the tree is built, so that gated and free
+branches scale alike from corner to corner. The SRAM clock pins are kept
+off the ``core_clk`` tree while it is built. Each is then connected to the
+buffer of its own tree (reached from its original net through buffers
+only, never behind a clock gate) whose arrival comes nearest to its
+scheduled arrival, the mean arrival at the registers less 80 ps, with the
+distance to the buffer priced at 0.3 ps a micron. A ``BUFx12f`` of its own
+beside each SRAM clock pin keeps the slew there within the limit, and the
+tap is chosen 25 ps earlier to allow for its delay; a wire longer than
+80 um gets buffers in line, each counted at the same 25 ps. The offsets as
+built, measured against the mean register arrival, are written with the
+tree net of each macro and the paths that they serve to
+build/pob_top/clock_offsets.tsv, which is the skew schedule.
 
 The partition's trees as built in the first routed run, with the arrival
 at the register clock pins from the partition's clock pins, in functional
@@ -454,7 +459,7 @@ of the 600 ps to the partition pins. Its ``port_clk`` insertion of 253 ps
 leaves 97 ps of the 350 ps for the top's line buffers.
 
 Through the hierarchy, from the top's clock pins, the project's clock-tree
-check gives these arrivals on the first routed run, at SS in functional
+check gives these arrivals on run ``signoff-b41b6de``, at SS in functional
 mode:
 
 .. list-table::
@@ -464,30 +469,29 @@ mode:
      - arrival, min, mean and max
      - against the targets
    * - ``core_clk``, 8,677 top registers
-     - 593, 637 and 668 ps
-     - insertion 668 ps, over 600 ps. Skew 107.6 ps, over 100 ps, from a
-       register of ``u_port0`` to one of the receive spine.
+     - 565, 587 and 604 ps
+     - insertion 604.0 ps, 4 ps over 600 ps; skew 61.2 ps through the
+       hierarchy, within 100 ps
    * - ``core_clk``, 12,796 registers in each partition
-     - 561 to 627 ps, means 570 to 603 ps
-     - each copy's mean within 67 ps of the top's registers
+     - 553 to 604 ps, means 561 to 582 ps
+     - each copy's mean within 27 ps of the top's registers
    * - ``core_clk``, 10 SRAM clock pins
-     - 513 to 548 ps
-     - 46 to 80 ps early, within 150 ps
-   * - ``port1_clk`` to ``port3_clk``, ``port5_clk`` to ``port7_clk``
-     - 283 to 293 ps
+     - 465 to 521 ps
+     - 32 to 85 ps early in the schedule, within 150 ps
+   * - ``port0_clk`` to ``port7_clk``
+     - 244 to 253 ps
      - within 350 ps, skew 9.4 ps
-   * - ``port0_clk``, ``port4_clk``
-     - 388 to 399 ps
-     - 47 and 49 ps over 350 ps, skew 9.4 ps
    * - ``reg_clk``, 88 registers
-     - 189 to 196 ps
+     - 162 to 166 ps
      -
 
-The slew exceeds 60 ps at 20 pins of the ``core_clk`` network, with
-103 ps at worst at the input of an SRAM's own clock buffer, and at three
-pins of each of the two long port clock lines (74 and 75 ps at worst). The skew schedule of
-that run lists offsets of 34 to 95 ps, measured on the tree before
-routing.
+At TT and FF the latest ``core_clk`` sink is at 464.1 and 389.5 ps. The
+clock-pin slew stays within 60 ps in functional mode (58.1 ps at worst, at
+SS); in shift mode ``scan_clk`` reaches the partitions' own scan clock
+buffers at up to 77.0 ps. The first routed run (``route-a9bca21``), before
+the clock gates took the SLVT flavour and the port clocks lost their tree
+buffer, gave 668 ps of insertion, 107.6 ps of skew and 397 and 399 ps on
+``port0_clk`` and ``port4_clk``.
 
 SRAM clock offsets
 ~~~~~~~~~~~~~~~~~~

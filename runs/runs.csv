@@ -42,3 +42,21 @@ route-a9bca21,a9bca21,pob_top,detail_place,0.0,0.0,-6.2,,,
 route-a9bca21,a9bca21,pob_top,cts,-69.7,-2340.2,-26.5,,,
 route-a9bca21,a9bca21,pob_top,global_route,-97.2,-4053.4,-18.9,0,,
 route-a9bca21,a9bca21,pob_top,final,-44.8,-773.2,-18.8,,448,118777
+route-cc686ea,cc686ea,pob_top,global_place,-133.1,-2584.7,-6.0,,,
+route-cc686ea,cc686ea,pob_top,detail_place,0.0,0.0,-6.2,,,
+route-cc686ea,cc686ea,pob_top,cts,-55.3,-4178.3,18.9,,,
+route-cc686ea,cc686ea,pob_top,global_route,-67.9,-15926.6,21.4,,,
+route-cc686ea,cc686ea,pob_top,final,-95.1,-11158.4,42.2,,0,
+trial-9fcf285,9fcf285,pob_top,cts,-26.4,-4154.9,22.3,,,
+trial-9fcf285,9fcf285,pob_top,global_route,-28.1,-265.9,11.0,,,
+trial-9fcf285,9fcf285,pob_top,final,-4.2,-12.7,32.7,,0,
+route-f680139,f680139,pob_port,global_place,50.0,0.0,-6.5,,,
+route-f680139,f680139,pob_port,detail_place,52.3,0.0,-6.6,,,
+route-f680139,f680139,pob_port,cts,32.5,0.0,14.4,,,
+route-f680139,f680139,pob_port,global_route,32.7,0.0,15.3,0,,
+route-f680139,f680139,pob_port,final,31.0,0.0,16.3,,0,
+route-f680139,f680139,pob_top,global_place,-86.2,-1737.6,-2.2,,,
+route-f680139,f680139,pob_top,detail_place,0.0,0.0,-2.5,,,
+route-f680139,f680139,pob_top,cts,-10.4,-44.9,16.0,,,
+route-f680139,f680139,pob_top,global_route,-33.5,-2601.1,35.6,2,,
+route-f680139,f680139,pob_top,final,0.0,0.0,35.1,,0,

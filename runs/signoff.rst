@@ -1,13 +1,16 @@
 Sign-off runs on the routed levels
 ==================================
 
-These are the sign-off command's own lines, shortened, from the whole runs on
-the layout of run ``route-a9bca21`` (the flow of commit a9bca21 on RTL
-ab2d206), partition first. Both runs were made with ``--record``, which wrote
-runs/signoff.csv. The figures in the tables are from each run's report.
+These are the sign-off command's own lines, shortened, from the whole runs
+that ``make signoff`` made on a clean checkout (run ``signoff-b41b6de``). It
+built both levels from their RTL (the layouts of run ``route-f680139``: the
+flow did not change after commit f680139, and the commits after it change
+only signoff/pending and documents) and ran the command on each level,
+partition first, with ``--record``, which wrote runs/signoff.csv. The figures
+in the tables are from each run's report.
 
-Partition, whole run
---------------------
+Partition, whole run (23 minutes)
+---------------------------------
 
 .. code-block:: text
 
@@ -19,23 +22,23 @@ Partition, whole run
    PASS  grid         7 of 7 items passed
    PASS  lvs          7 of 7 items passed
    PASS  equiv        5 of 5 items passed
-   PASS  crossings    5 of 5 items passed
-   PASS  bench        17 of 17 items passed
-   PASS  coverage     3 of 3 items passed
-   PASS  rtl          5 of 5 items passed
    PASS  parasitics   3 of 3 items passed
    PASS  electrical   13 of 13 items passed
    PASS  slack        33 of 33 items passed
    PASS  corners      11 of 11 items passed
+   PASS  crossings    5 of 5 items passed
+   PASS  bench        17 of 17 items passed
+   PASS  rtl          5 of 5 items passed
    PASS  routing      5 of 5 items passed
-   PASS  power        4 of 4 items passed
-   PASS  drc          3 of 3 items passed
-   PASS  ir           2 of 2 items passed
-   PASS  exceptions   3 of 3 items passed
-   PASS  constrained  19 of 19 items passed
    PASS  clocks       13 of 13 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  exceptions   3 of 3 items passed
    PASS  sdc          22 of 22 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  power        4 of 4 items passed
    PASS  gatesim      24 of 24 items passed
+   PASS  ir           2 of 2 items passed
    PASS  mutants      2 of 2 items passed
    SIGNOFF PASS pob_port: 26 passed; not applicable: frozen, macros, antenna,
             rebuilt, levels, goals, faults, record
@@ -63,6 +66,10 @@ Partition, whole run
      - 15.7 ps
      - 12.3 ps
      - 5.3 ps
+   * - mean clock arrival, core_clk and port_clk
+     - 268.7 ps, 245.2 ps
+     - 202.6 ps, 184.5 ps
+     - 167.9 ps, 152.5 ps
 
 .. list-table::
    :header-rows: 1
@@ -71,26 +78,22 @@ Partition, whole run
      - value
    * - placed cells, utilisation
      - 32,938, 63.0%
-   * - clock latency, skew, clock-pin slew (the level's own registers)
-     - 310.3 ps, 19.0 ps, 38.5 ps
+   * - clock latency, skew, port skew, clock-pin slew (the level's own registers)
+     - 310.3 ps (scan_clk, shift), 19.0 ps, 7.2 ps, 38.5 ps
    * - power of the workload, static drop
      - 4.69 mW, 0.82% (5.7 mV) against 1%
    * - router violations, wire length, vias
-     - 0, 267,180 um, 384,266
+     - 0, 267,179 um, 384,266
    * - coverage, lines and branches
      - 99.6%, 99.6%
    * - mutants, all and control
      - 90% (27 of 30), 95% (19 of 20)
 
-Top, whole run
---------------
+The partition's layout is the same as that of run ``route-a9bca21``, and so
+are these figures.
 
-The top's run had judged these checks when this record was written; routing,
-DRC, LVS, drop, levels and the record were still running. The pending rows
-of rtl, parasitics, corners, exceptions, constrained, sdc and power had
-nothing under them and were removed, and the crossing of the partitions' chain inputs is listed
-in signoff/pob_top.toml since (a run of the crossings check alone then
-passed).
+Top, whole run (72 minutes)
+---------------------------
 
 .. code-block:: text
 
@@ -98,55 +101,121 @@ passed).
    PASS  size         2 of 2 items passed
    PASS  structure    7 of 7 items passed
    PASS  design       14 of 14 items passed
-   PASS  equiv        6 of 6 items passed
+   PASS  crossings    7 of 7 items passed
+   PASS  placement    4 of 4 items passed
    PASS  bench        25 of 25 items passed
    PASS  coverage     3 of 3 items passed
-   FAIL  rtl          6 of 7 items passed
-           fail pending/registers: nothing fails under the pending row pob_top:rtl:registers
-   PASS  gatesim      24 of 24 items passed
+   PASS  equiv        6 of 6 items passed
    PASS  grid         7 of 7 items passed
-   FAIL  crossings    5 of 6 items passed
-           fail unlisted/func: 32 crossings with no [[crossing]] entry: scan_in[35]
-                (asynchronous) to u_port7.scan_in[3] (core_clk)
-   PASS  placement    4 of 4 items passed
-   PASS  mutants      2 of 2 items passed
-   FAIL  parasitics   3 of 4 items passed
-           fail pending/*: nothing fails under the pending row pob_top:parasitics
-   OPEN  electrical   6 of 13 items passed
-           fail slew/func/SS: 14 pins over; worst _34603_/A1 1.184 ns (at most 0.32)
-           fail port_buffers: 3008 ports meet logic with no buffer or pad between:
-                csr_req, dev0_in_data[0], dev0_in_data[100] and 3005 more
-   OPEN  slack        34 of 39 items passed
-           fail setup/func/SS: -0.055545 ns, u_port7/tx_data[2] to
-                u_tx_queue.u_data0.macro_wdata[2]$_DFF_P_/D; 258 of 23317 endpoints miss
-           fail output_setup/func/SS: -0.18393 ns, u_port4/dev_out_data[98] to
-                dev4_out_data[98]; 456 of 1924 endpoints miss
-           fail hold/func/SS: -0.36022 ns, dev4_out_ready to u_port4/dev_out_ready;
-                1458 of 23223 endpoints miss
-           fail hold/func/TT: -0.28298 ns; 1464 of 23223 endpoints miss
-           fail hold/func/FF: -0.24026 ns; 1560 of 23223 endpoints miss
-   FAIL  corners      11 of 12 items passed
-           fail pending/*: nothing fails under the pending row pob_top:corners
+   PASS  parasitics   3 of 3 items passed
+   OPEN  electrical   12 of 13 items passed
+           fail port_buffers: 2941 ports meet logic with no buffer or pad between:
+                dev0_in_data[0], dev0_in_data[100] ... and 2936 more [open: tool: ...]
+   OPEN  slack        38 of 39 items passed
+           fail setup/func/SS: -0.01155 ns (at least 0), link_rx_data[240] to
+                u_link_rx.data[240]$_DFF_P_/D; 47 of 23317 endpoints miss [open: ...]
+   PASS  corners      11 of 11 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  power        12 of 12 items passed
    PASS  macros       15 of 15 items passed
-   OPEN  clocks       10 of 13 items passed
-           fail port_skew/func/SS/core_clk: 0.047797 ns (at most 0.04705),
-                u_link_tx.link_tx_data[10]$_DFF_P_/CLK at 0.6004, mean 0.6482;
-                2 of 718 port registers over
-           fail slew/func/TT: 61.524 ps (at most 60),
-                u_link_tx.link_tx_data[59]$_DFF_P_/CLK; 8 of 8765 pins over
-   FAIL  exceptions   3 of 4 items passed
-           fail pending/*: nothing fails under the pending row pob_top:exceptions
-   FAIL  constrained  19 of 20 items passed
-           fail pending/*: nothing fails under the pending row pob_top:constrained
-   FAIL  sdc          30 of 31 items passed
-           fail pending/*: nothing fails under the pending row pob_top:sdc
-   FAIL  power        12 of 13 items passed
-           fail pending/*: nothing fails under the pending row pob_top:power
+   PASS  lvs          7 of 7 items passed
+   FAIL  ir           1 of 2 items passed
+           fail drop/VSS: 2.5651 % (at most 2), 18 mV at u_rx_queue.u_header.u_macro
+                (257.786, 483.312)
+   PASS  rtl          7 of 7 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          30 of 30 items passed
+   FAIL  drc          3 of 4 items passed
+           fail rule/M4.S.2: 984 of 'Min. horizontal spacing between M4 : 40nm' at
+                (249.47, 432.40) in pob_top ... and 981 more; stock blocks have none
+   PASS  levels       1 of 1 items passed
+   PASS  goals        2 of 2 items passed
+   SIGNOFF FAIL pob_top (not signed off): 25 passed; failed: ir, drc;
+            open: slack, electrical; not applicable: frozen, antenna, rebuilt,
+            faults, record
 
-The slew misses sit on the scan inputs of the core and register clock muxes:
-scan_clk runs from its south pin to the mux beside core_clk on the north edge
-without a tree. The port-buffer item counts the device ports, which run
-straight to the partitions' device pins, and the register port's inputs. The
-hold and output-setup misses are those of the device ports, whose budgets the
-top judges against the ideal port clock while the partitions' port trees lie
-inside their views (runs/first_pass.rst).
+The drop and the DRC misses had no row in signoff/pending when the run
+started, since no whole run had reached those checks on the top before; they
+are listed there now, so that the same layout would read SIGNOFF OPEN.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow (SS)
+     - typical (TT)
+     - fast (FF)
+   * - setup slack, func
+     - -11.6 ps
+     - 85.2 ps
+     - 128.1 ps
+   * - hold slack, func
+     - 41.8 ps
+     - 23.7 ps
+     - 8.4 ps
+   * - setup slack, shift
+     - 4,590.9 ps
+     - 4,670.3 ps
+     - 4,716.2 ps
+   * - hold slack, shift
+     - 44.7 ps
+     - 26.0 ps
+     - 11.4 ps
+   * - mean clock arrival at the top's registers, core_clk
+     - 604.9 ps
+     - 466.3 ps
+     - 392.1 ps
+   * - port skew of core_clk (link registers, limit 47.05 ps)
+     - 22.6 ps
+     - 17.1 ps
+     - 13.7 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - placed cells (the top's own), cell area, utilisation
+     - 71,018, 9,117 um2, 53.8% (macros 110,294 um2)
+   * - clock-pin slew at TT
+     - 54.0 ps (limit 60)
+   * - power of the workload (TT), of it the SRAMs
+     - 109.1 mW, 94.7 mW
+   * - static drop, VDD and VSS
+     - 1.69% and 2.57% against 2%
+   * - router violations, wire length, vias
+     - 0, 1,869,382 um, 839,709
+   * - coverage, lines and branches
+     - 99.1%, 98.75%
+   * - mutants, all and control
+     - 90% (27 of 30), 85% (17 of 20)
+
+The port-buffer item lists the device ports, which run straight to the
+partitions' device pins; it is a ``tool:`` row, and the own port cells check
+stands in (3,021 port bits pass, run ``signoff-b41b6de``). The setup miss is
+on the link receive inputs: their budget counts from a reference register
+whose late arrival stands 87 ps after the receive registers' early arrival
+under the derates, and the delay cells that fast-corner hold needs there cost
+187 ps at the slow corner. The drop sits at an SRAM of the receive column,
+whose current reaches M7 through the few M6 straps that the columns allow.
+The DRC markers lie along the memories' pin edges (x = 140.2 and 249.5 um),
+where the router's M4 wires end at the SRAMs' M4 pins closer than 40 nm end
+to end.
+
+Own checks of the same run
+--------------------------
+
+``make signoff`` then ran the own checks: scan shift (4 partition chains of
+3,665 flops; 4 top chains of 2,188 to 2,190 and the 32 partition chains
+through the top) and the four-state reset check pass, and each fails on its
+bad input. Flat timing, the clock-tree check and the layout checks fail as
+listed in signoff/pending; each fails on its bad inputs as it must. The
+layout check stopped at the top's hold-buffer miss before the port cells
+check, which was then run alone on the same files (3,021 passed); it now runs
+first (commit d2ea431). The run
+ended with 10 steps passed and 4 failed (top sign-off, flat timing, clock
+trees, layout checks).

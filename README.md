@@ -17,41 +17,48 @@ the fence unit and the register port. It is implemented in ASAP7 at
 Both levels are taken from RTL to GDS: scan chains stitched, clock trees
 built, routed, repaired on the routed database, filled and extracted, with
 the partition's abstract and per-corner timing views written from its routed
-layout and the top built on them. The RTL is frozen at commit ab2d206. The
-partition passes the sign-off command's whole run (SIGNOFF PASS). The
-top does not: its whole run fails on timing, the electrical limits and the
-routing of the partitions' pins, listed in signoff/pending and below (its
-state at this landing is in runs/signoff.rst). Nothing is signed off at the
-top.
+layout and the top built on them. The RTL is frozen at commit ab2d206.
+`make signoff`, run end to end on a clean checkout (run `signoff-b41b6de`),
+rebuilt both levels and ran the sign-off command's whole run on each and
+every own check. The partition passes (SIGNOFF PASS). The top does not: its
+run passes 25 checks, among them routing (no violation of the router's own
+rules), LVS, clocks, gate-level simulation, power and the constraint
+audits, and fails on four items (a link-input setup miss of 11.6 ps, the
+port-buffer item, which the command cannot judge through the partitions'
+abstracts, VSS drop and M4 spacing at the SRAM pins), listed below and in
+signoff/pending. Nothing is signed off at the top.
 
-Layout figures come from run `route-a9bca21` (the flow of commit a9bca21 on
-RTL ab2d206, slow corner, functional mode, unless a row says otherwise);
-runs/runs.csv has every layout run and runs/first_pass.rst the causes and
-fixes of this pass. Sign-off figures come from the whole runs on that layout
-(runs/signoff.rst, runs/signoff.csv); own-check figures from the own checks'
-make targets on the same files.
+Figures come from run `signoff-b41b6de`: the layouts of run `route-f680139`
+(the flow of commit f680139 on RTL ab2d206; the commits after it change only
+the pending list, documents and the order of the own layout checks), slow
+corner and functional mode unless a row says otherwise. runs/runs.csv has
+every layout run, runs/first_pass.rst and runs/second_pass.rst the causes and
+fixes of each pass, and runs/signoff.rst the two whole runs (their figures in
+runs/signoff.csv). Own-check figures are from the own checks of the same run.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | transmit throughput | at most 2,000 core cycles per 1,000 writes | 2,000 | sign-off bench check, `test=workload` |
 | receive throughput | at most 2,000 core cycles per 1,000 writes | 2,000 (2,001 to 2,002 on two of five other seeds, see Open) | sign-off bench check, `test=workload` |
-| partition cells | about 24,000 | 24,561 at first synthesis (ac1b7e1); 32,938 placed at the end, with scan, tree, hold and repair cells | runs/cells.rst, own layout check |
-| top own cells | about 18,000 | 26,790 at first synthesis (ac1b7e1); 61,390 placed at the end (10,986 of them hold buffers) | runs/cells.rst, own layout check |
-| partition utilization, square | 58% | 58.0% at floorplan, 63.0% at the end; die 110.538 x 110.430 um, core 108.378 x 108.270 um | `route-a9bca21` |
-| top utilization, shape | 52%, about 1:1.5 | 51.9% at floorplan, 53.3% at the end; die 389.718 x 582.390 um, core 385.398 x 578.070 um (1:1.50) | `route-a9bca21` |
-| partition timing, routed | met at every corner and mode | setup +31.0 ps (core_clk), +101.2 ps (port_clk), hold +16.3 ps; sign-off slack passes | `route-a9bca21`, sign-off |
-| top timing, routed | met at every corner and mode | flow: core_clk setup -44.8 ps (107 endpoints), hold -18.8 ps; sign-off: setup -55.5 ps, output setup -183.9 ps, hold -360.2 ps (slow) | `route-a9bca21`, sign-off |
-| flat timing through the hierarchy | met | func: setup -58.6 ps slow, hold -53.6 ps slow, -45.7 ps fast; shift: hold -501.9 ps slow, -341.7 ps fast | own flat timing check |
-| core_clk insertion through the hierarchy | at most 600 ps | 668.4 ps slow, 510.3 ps typical, 427.3 ps fast; partition alone 281.0 ps slow | own clock tree check |
-| core_clk skew through the hierarchy | at most 100 ps outside the offsets | 107.6 ps slow, 82.4 ps typical, 75.8 ps fast | own clock tree check |
-| port clock insertion | at most 350 ps | 396.9 ps (port0) and 399.2 ps (port4); the other six 293 ps | own clock tree check |
-| SRAM clock offsets | early, at most 150 ps | 46 to 80 ps early | build/pob_top/clock_offsets.tsv, own clock tree check |
-| clock-pin slew | at most 60 ps (SDC) | partition met; top 103.2 ps at an SRAM clock buffer, 73.6 ps on the long port clock lines | own clock tree check |
-| hold-buffer area | under 10% of cell area per level | partition 3.12%, top 9.14% | own layout check |
-| SLVT share | at most 25% of cells per level | partition 4.36%, top 6.03% | own layout check |
-| M6 crossing of the memory columns | the top grid takes at most 15% of M6 | busiest partition band 36.7% of its M6 tracks (u_port2) | build/pob_top/crossing.rpt |
-| coverage | 90% of lines and of branches at both levels | top 99.1% lines, 98.5% branches; partition 99.6% and 99.6% | sign-off coverage check, in CI |
-| mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30 and 17 of 20; partition's own draw 27 of 30 and 19 of 20 | sign-off mutants check |
+| partition cells | about 24,000 | 24,561 at first synthesis (ac1b7e1); 32,938 placed at the end, with scan, tree, hold and repair cells | runs/cells.rst, sign-off size |
+| top own cells | about 18,000 | 26,790 at first synthesis (ac1b7e1); 71,018 placed at the end (14,300 of them hold buffers) | runs/cells.rst, sign-off placement |
+| partition utilization, square | 58% | 58.0% at floorplan, 63.0% at the end; die 110.538 x 110.430 um, core 108.378 x 108.270 um | sign-off size |
+| top utilization, shape | 52%, about 1:1.5 | 51.9% at floorplan, 53.8% at the end; die 389.664 x 582.390 um, core 385.344 x 578.070 um (1:1.50) | sign-off size, own layout check |
+| partition timing, routed | met at every corner and mode | sign-off: setup +38.4 ps, hold +5.3 ps (fast); flow: +31.0 ps, hold +16.3 ps | sign-off slack |
+| top timing, routed | met at every corner and mode | sign-off: setup -11.6 ps (47 link receive inputs), +85.2 ps typical, +128.1 ps fast; hold +8.4 ps (fast), device ports included; flow: setup 0.0 ps, hold +35.1 ps | sign-off slack |
+| flat timing through the hierarchy | met | func: setup -51.5 ps slow, hold -4.9 ps fast; shift: hold -420.9 ps slow, -291.6 ps fast | own flat timing check |
+| core_clk insertion through the hierarchy | at most 600 ps | 604.0 ps slow, 464.1 ps typical, 389.5 ps fast; partition alone 281.0 ps slow | own clock tree check |
+| core_clk skew through the hierarchy | at most 100 ps outside the offsets | 61.2 ps slow, 41.7 ps typical, 41.4 ps fast | own clock tree check |
+| port clock insertion | at most 350 ps | 253.2 to 253.4 ps, all eight | own clock tree check |
+| SRAM clock offsets | early, at most 150 ps | 32 to 85 ps early | build/pob_top/clock_offsets.tsv, own clock tree check |
+| clock-pin slew | at most 60 ps (SDC) | partition met; top 58.1 ps (core_clk, slow), 54.0 ps at typical (sign-off); scan_clk 77.0 ps in shift mode at the partitions' scan clock buffers | own clock tree check, sign-off clocks |
+| port skew | 5% of the period | top 22.6 ps, partition 7.2 ps | sign-off clocks |
+| static drop | 2% top, 1% partition | top VDD 1.69%, VSS 2.57%; partition 0.82% | sign-off ir |
+| hold-buffer area | under 10% of cell area per level | partition 3.12%, top 11.15% | own layout check |
+| SLVT share | at most 25% of cells per level | partition 4.36%, top 11.31% | own layout check |
+| M6 crossing of the memory columns | the top grid takes at most 15% of M6 | busiest partition band 34.4% of its M6 tracks in signal wires (u_port2) | build/pob_top/crossing.rpt |
+| coverage | 90% of lines and branches at both levels | top 99.1% lines, 98.75% branches; partition 99.6% and 99.6% | sign-off coverage check, in CI |
+| mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30 and 17 of 20; partition 27 of 30 and 19 of 20 | sign-off mutants check |
 | scan | four chains a level, full shift | partition 4 x 3,665 flops; top 2,190, 2,190, 2,190, 2,188; all 36 top-level chains shift | own scan shift check |
 
 ## Use
@@ -73,8 +80,11 @@ rebuilds both levels from a clean checkout to GDS, runs the sign-off command
 on each, partition first, and then the project's own checks with their bad
 inputs: scan shift, four-state reset, flat timing through the hierarchy,
 clock insertion, skew, offsets and clock-pin slew, utilization, shapes and
-channels, hold-buffer area and SLVT share. It ends with a line counting the
-steps that passed and failed.
+channels, hold-buffer area, SLVT share and the boundary cells behind the
+top's device ports. Each whole run writes its figures to runs/signoff.csv.
+It ends with a line counting the steps that passed and failed; on a clean
+checkout it took about 1 hour 45 minutes on 8 threads (run
+`signoff-b41b6de`).
 
 | target | does |
 |---|---|
@@ -106,66 +116,51 @@ limits in signoff/; only its verdict SIGNOFF PASS counts as signed off.
 
 ## Open
 
-Each of these is also a row in signoff/pending where the sign-off command
-judges it.
+The first nine items are also rows in signoff/pending (figures of run
+`signoff-b41b6de`); rows whose key starts with `own:` are the own checks'.
 
-- The top's sign-off timing misses in three classes (slow corner unless
-  noted). Hold misses by -360.2 ps (-240.3 ps fast) at 1,458 endpoints, the
-  worst at device inputs into the partitions, with the link receive
-  registers among them, and output setup by -183.9 ps at 456 device
-  outputs. The top has no register of its own on a port clock, so its device budgets are judged
-  against the ideal port clock at its pin, while the partitions' port trees
-  (about 250 ps, and 180 ps more of clock line to u_port0 and u_port4) lie
-  inside their views; the flow leaves these ports to sign-off. Core setup
-  -55.5 ps at 258 endpoints, from the partitions' transmit data into the
-  transmit SRAM write-data registers.
-- The top's electrical check: 14 pins over the 320 ps slew limit, worst
-  1.184 ns at the scan input of the core clock mux, because scan_clk runs
-  from its south pin to the mux beside core_clk on the north edge with no
-  tree; and 3,008 ports meet logic with no buffer, because the device ports
-  run straight to the partitions' device pins and the register port's inputs
-  to their first gates.
-- The top's detailed route leaves 513 violations (448 in the router's check
-  of the final layout), shorts and spacing faults
-  on M6 at the partitions' core-side pins and pin-access faults at the device
-  pins of the east stack. The partition's core-side pins stand on every other
-  M6 track along its edge, and the top's router reaches them with little room
-  to turn.
-- `make signoff` has not been run end to end as one command: its steps (both
-  layouts, both whole runs and every own check with its bad inputs) were run
-  one by one on the files of run route-a9bca21.
-- The top's whole run on this layout had judged 20 checks when this landing
-  was made (runs/signoff.rst); routing, DRC, LVS and drop were still
-  running, so their rows in signoff/pending rest on the router's own report,
-  not on the command. Its clocks check misses by a little: two link transmit
-  registers 47.8 ps from the mean against 47.05 ps of port skew, and eight
-  link transmit clock pins at 61.5 ps of slew at the typical corner.
-  The top's free rows are filled with 3.4 million of the kit's one-site
-  fillers, so its final DEF is 390 MB, and each of the command's constraint
-  audits on it (one a mode) ran for 35 to 40 minutes on one thread.
-- The top's clock tree reaches its latest sink through the hierarchy at
-  668 ps once routed, over the 600 ps limit. The
-  partition's own tree takes 281 ps against its planned 250 ps share,
-  because the clock gates in front of most registers keep every path at eight
-  stages or more, and the partitions' core_clk pins hang on the same net as
-  the top's clock mux (runs/first_pass.rst). The skew through the hierarchy
-  is 107.6 ps, over 100 ps.
-- The port clocks of u_port0 and u_port4 run 170 um from their pins and
-  arrive 397 and 399 ps deep, over 350 ps; their in-line buffers and the
-  memories' own clock buffers are over the 60 ps clock-pin slew limit.
+- Top timing: setup misses by 11.6 ps at 47 link receive inputs at the slow
+  corner. Their 612 ps budget counts from a reference register whose late
+  arrival stands 87 ps after the receive registers' early arrival under the
+  5% derates, with no common clock path credited, and the delay cells that
+  fast-corner hold needs on those inputs cost 187 ps at the slow corner.
+  Every device-port path passes at every corner.
+- Top static drop: VSS 2.57% (18 mV) at the receive header SRAM against 2%
+  (VDD 1.69%); over the memory columns the top's M6 straps are held to 15% of
+  the tracks for the partitions' buses.
+- Top DRC: 984 markers of M4 end-to-end spacing (40 nm) along the SRAMs' pin
+  edges, where the router's M4 wires end at the memories' M4 pins; the
+  router's technology rules do not hold that spacing. The router's own check
+  and LVS pass.
+- The top's port-buffer item (a `tool:` row): the command looks for a buffer
+  at the top's own level and reads each partition by its abstract, so it
+  lists the 2,941 device ports, which run by wire to partition pins. Behind
+  each, the partition's own boundary cell serves as the port's buffer. The
+  own port cells check (`scripts/port_cells.py`, in `make layout-checks`)
+  reads every such port through the partition's routed netlist and stands
+  in: 3,021 port bits pass, and it fails on its bad input.
+- Hold buffers take 11.15% of the top's cell area, over the 10% limit: the
+  first repair round on the routed database inserted 5,611 hold buffers for
+  21 endpoints, and the round was kept. In a trial layout whose round was
+  undone the share was 6.16% (runs/second_pass.rst).
+- core_clk reaches its latest sink through the hierarchy at 604.0 ps, over
+  600 ps by 4 ps; the partition's own tree takes 281.0 ps against its planned
+  250 ps share, because the clock gates in front of most registers keep every
+  path at eight stages or more.
 - Flat timing through the hierarchy misses in both modes. In functional mode
-  the link outputs and a transmit SRAM write-data register miss setup by up
-  to 58.6 ps, and the link receive registers miss hold by up to 53.6 ps,
-  against the mean clock arrival of every register in the hierarchy.
-  In shift mode the top's scan_clk reaches the partitions through a chain of
-  buffers that no tree balances, so the first flop of a partition chain misses
-  hold by up to 501.9 ps against its scan_in pin; the partitions' views carry
-  no scan_clk arcs, so neither level's sign-off sees it.
-- The top's repair on the routed database undid each of its three rounds,
-  because each brought new routing faults, so its final layout is its
-  detailed route.
-- The top's hold buffers take 9.14% of its cell area, under the 10% limit
-  but with little room.
+  the link transmit outputs miss setup by up to 51.5 ps (slow) and the link
+  receive inputs hold by 4.9 ps (fast): flat, the link budget counts from
+  the mean clock of every register in the hierarchy, partitions included.
+  In shift mode scan paths miss hold by up to 420.9 ps: the top's scan_clk
+  tree is built without the partitions' insertion (their views are written
+  in functional mode and carry no scan_clk arcs), so the top's flops, the
+  partitions' chains and the scan pins are clocked up to 0.4 ns apart.
+- scan_clk reaches the partitions' own scan clock buffers at 77.0 ps of slew
+  in shift mode at the slow corner, over the SDC's 60 ps, through the wire
+  from each partition's scan_clk pin to its root buffer.
+- A whole sign-off run of the top takes 72 minutes on 8 cores; the
+  constraint audit takes about 30 minutes a mode on one thread, and DRC most
+  of the rest.
 - Both levels are over their planned cell counts (runs/cells.rst).
   `FIFO_DEPTH` stays at 8, the depth nearest the plan.
 - The receive figure is 2,000 on the bench's seed, but 2,001 and 2,002 on
