@@ -80,7 +80,9 @@ Dibrugarh-POB interface, which adopts a fix for all four.
      - ``make clock-tree-check`` (each SRAM offset against the skew
        schedule and the 150 ps limit) and the hold-buffer check of ``make
        layout-checks``. In the first routed run the SRAM clocks arrive 46
-       to 80 ps early and hold buffers take 9.1% of the top's cell area.
+       to 80 ps early and hold buffers take 9.1% of the top's cell area;
+       in run ``signoff-b41b6de`` 32 to 85 ps early and 11.15%, over the
+       limit after a repair round on the routed database.
    * - R7
      - M5 and M7 run north to south and the macros block M1 to M4, so a
        partition's 949 core signals must cross a column on 1,531 M6 tracks
@@ -92,7 +94,10 @@ Dibrugarh-POB interface, which adopts a fix for all four.
      - ``make layout-crossing``, on the top's global routes. In the first
        routed run the busiest band (``u_port2``) uses 36.7% of its M6
        tracks, global routing leaves one gcell edge over capacity by one
-       track, and detailed routing leaves 448 violations.
+       track, and detailed routing leaves 448 violations, at the partitions'
+       pins beside the core grid's straps. Once those straps stop 1.08 um
+       short of the partitions, run ``signoff-b41b6de`` uses 34.4% in the
+       busiest band and routes with none.
    * - R8
      - At ``FIFO_DEPTH`` 10 the pointers run 0 to 19, and the Gray code of
        19 to 0 changes three bits. A sample in mid-change reads 15 entries
