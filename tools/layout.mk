@@ -169,13 +169,13 @@ floorplan-check-cases: $(BUILD)/pob_port/9_detail_place.odb $(BUILD)/pob_top/9_d
 	@grep "^FAIL orientation:u_port5" $(BUILD)/cases/rotated.log
 	@echo "floorplan check cases: 2 passed, 0 failed"
 
-layout-pictures: runs/pob_port_routed.png runs/pob_top_routed.png runs/pob_top_blocks.png
+layout-pictures: runs/pob_port_routed.png runs/pob_top_routed.png runs/pob_top_placement.png
 runs/%_routed.png: $(BUILD)/%/final.def scripts/layout_picture.tcl
 	LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/$*/final.def PICTURE=$@ \
 		$(OPENROAD_RUN) scripts/layout_picture.tcl
-runs/%_blocks.png: $(BUILD)/%/final.def scripts/layout_picture.tcl
-	LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/$*/final.def PICTURE=$@ PICTURE_MODE=placement \
-		$(OPENROAD_RUN) scripts/layout_picture.tcl
+runs/pob_top_placement.png: $(BUILD)/pob_top/final.def $(BUILD)/pob_port/final.def scripts/placement_picture.py
+	PLATFORM_DIR=$(PLATFORM_DIR) TOP_DEF=$(BUILD)/pob_top/final.def PARTITION_DEF=$(BUILD)/pob_port/final.def PICTURE=$@ \
+		$(PYTHON_EXE) scripts/placement_picture.py
 runs/%_placed.png: $(BUILD)/%/9_detail_place.odb scripts/layout_picture.tcl
 	LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/$*/9_detail_place.def PICTURE=$@ \
 		$(OPENROAD_RUN) scripts/layout_picture.tcl
