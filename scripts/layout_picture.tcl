@@ -12,20 +12,9 @@ if {$level eq "pob_top"} {
 }
 read_def $::env(DEF)
 
-# rails and their vias hidden, so that cells, macros and straps show; the
-# floorplan picture hides every layer, so that the partitions and the
-# memory columns show without the wires over them
+# rails and their vias hidden, so that cells, macros and straps show
 set hidden {}
-set layers {M1 M2 V1 V2}
-if {[info exists ::env(PICTURE_MODE)] && $::env(PICTURE_MODE) eq "placement"} {
-  set layers {}
-  foreach layer [[[ord::get_db] getTech] getLayers] {
-    if {[$layer getType] in {ROUTING CUT}} {
-      lappend layers [$layer getName]
-    }
-  }
-}
-foreach layer $layers {
+foreach layer {M1 M2 V1 V2} {
   lappend hidden -display_option [list Layers/$layer false]
 }
 set width [expr {$level eq "pob_top" ? 480 : 460}]

@@ -10,9 +10,11 @@ with the transmit and receive queues in ten SRAMs, the 256-bit socket link,
 the fence unit and the register port. It is implemented in ASAP7 at
 1.0625 GHz (941 ps).
 
-<img src="runs/pob_top_blocks.png" alt="pob_top: the eight partitions and the two memory columns, wires left out" width="260">
+<img src="runs/pob_top_placement.png" alt="pob_top placement: standard-cell density of the top and of the eight partitions, with the two SRAM columns, wires left out" width="520">
 
-The routed layouts are in runs/pob_top_routed.png and runs/pob_port_routed.png.
+The picture shades the density of the standard cells of the top and of each
+partition, drawn from the routed DEFs of run `signoff-fd9f714`. The routed
+layouts are in runs/pob_top_routed.png and runs/pob_port_routed.png.
 
 ## Status
 
@@ -154,8 +156,6 @@ Rows of signoff/pending are marked (pending); rows whose key starts with
   more behind its clock gates); the 600 ps of the specification are now
   split 300 ps to the partition pins and 300 ps inside, from the trees as
   built, rather than moving the gates higher in their branches.
-- The README picture shows the partitions and memory columns but not the
-  standard-cell placement, whose cells are under a pixel at that size.
 - The partition's views for shift mode are mean-arrival files, not timing
   models: the top's scan trunk is balanced against them, and the level's
   sign-off, which takes one view per corner, times shift mode through the
