@@ -1,13 +1,109 @@
 Dibrugarh-POB integration notes
 ===============================
 
-Dibrugarh-POB is delivered as one hardened block, ``pob_top``, which
-contains eight placements of the hardened partition ``pob_port`` and ten
-SRAM macros. There is one bridge per socket, and the two bridges talk
-through the chip's socket link controller. The pins, formats and protocols
-are specified in the Dibrugarh-POB interface, and the design and its
-budgets in the Dibrugarh-POB specification. This manual lists what the
-chip must provide around the block.
+Dibrugarh-POB is placed in the chip as one hard block, ``pob_top``, once
+for each socket. The block contains eight placements of the hardened port
+partition ``pob_port``, four in R0 on the west edge and four mirrored on the
+east, and ten SRAM macros in two columns down the middle. The socket link
+enters at the north edge, the device ports at the west and east edges beside
+their partitions, and the register port at the south edge. The pins,
+formats, protocols and reset behaviour are specified in the Dibrugarh-POB
+interface, and the structure and budgets behind them in the Dibrugarh-POB
+specification.
+
+The figures measured on the layout are kept in section Measured figures,
+each table with the run that gave it. The block is not yet signed off. What
+stands open is listed in section Open items.
+
+Placement
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``pob_top``
+     - ``pob_port``
+   * - outline
+     - 389.664 x 582.390 um
+     - 110.538 x 110.430 um
+   * - core margin
+     - 2.16 um
+     - 1.08 um
+   * - metal layers used
+     - M1 to M7, only M7 over a partition
+     - M1 to M6
+   * - signal pins
+     - 4,040
+     - 1,353, all on M6: 404 on the outer (device) edge and 949 on the
+       inner (core) edge
+   * - supply pins
+     - ``VDD`` and ``VSS`` on M7
+     - ``VDD`` and ``VSS`` on M6
+
+The block uses the layers up to M7, with M7 power straps across the die
+from south to north, so chip wires cross it on M8 and above. The north edge
+faces the socket link controller. The partitions stand at x = 2.160 um in
+R0 (``u_port0`` to ``u_port3``) and at x = 276.966 um mirrored (``u_port4``
+to ``u_port7``), with their origins at y = 417.984, 296.768, 175.552 and
+54.272 um from north to south.
+
+The top's pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - place
+   * - north
+     - M5
+     - ``link_tx_*`` (367), ``link_rx_*`` (367), ``core_clk``,
+       ``core_rst_n``
+     - transmit pins between x = 143.9 and 194.8 um, receive pins between
+       194.9 and 266.1 um, ``core_clk`` at the centre
+   * - west
+     - M6
+     - for N = 0 to 3: ``devN_in_*``, ``devN_out_*``, ``portN_clk``,
+       ``portN_rst_n``, ``scan_in[4N+7:4N+4]``, ``scan_out[4N+7:4N+4]``
+       (401 for each partition)
+     - level with the pins of partition N, over its height
+   * - east
+     - M6
+     - the same for N = 4 to 7
+     - as on the west edge
+   * - south
+     - M5
+     - ``csr_*`` (83), ``reg_clk``, ``reg_rst_n``, ``scan_clk``,
+       ``scan_en``, ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - between x = 143.0 and 205.0 um, except ``csr_addr[1:0]``, which
+       have no load, and ``scan_in[3:0]``, which lie at the corners
+
+Each west and east pin is joined by about 2.2 um of wire to the partition pin
+level with it, with no cell of the top in between. The partition's
+boundary cell therefore drives or loads the chip's wire directly.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, with no power domains,
+switches or retention. Its supply pins are the top's M7 straps, 0.544 um
+wide and 21.6 um apart for each supply, running north to south over the
+whole die (19 shapes of ``VDD`` and 20 of ``VSS``). The chip grid connects
+to them from above. Inside the block the M7 straps land on the M6 supply
+pins of each partition (0.288 um wide, 10.8 um apart for each supply, east
+to west) and on the M6 straps of the SRAM grid.
+
+The static IR drop inside the block may take 3% of the supply on each
+rail, counted from the top's M7 pins with ideal supplies there. The drops of
+the two levels add, so the limit is shared out: 2% in the top, from its M7
+pins to its cells and to the partition pins, and 1% in a partition, from its
+M6 pins to its cells (Dibrugarh-POB specification, section Power). The drop
+in the chip grid above the M7 pins is outside this budget. The drop is
+computed from the power of the workload run, with each 256x128 macro at
+3 mW and each 256x64 macro at 1.5 mW, so it rests on an estimate (section
+Estimates).
 
 Clocks
 ------
@@ -15,179 +111,270 @@ Clocks
 .. list-table::
    :header-rows: 1
 
-   * - clock
-     - source
+   * - pin
      - frequency
-     - pin location
-     - relation
+     - source
+     - place
+     - clocks
    * - ``core_clk``
+     - 1.0625 GHz (941 ps)
      - fabric PLL
-     - 1.0625 GHz
      - north edge, centre
-     - the link controller runs on the same clock
+     - the top, the partitions' core sides, the SRAMs and the link
+       registers
    * - ``port0_clk`` to ``port7_clk``
-     - device port controller N
      - 1.0 GHz
+     - device port controller N
      - beside partition N
-     - asynchronous to ``core_clk`` and to each other
+     - the port side of partition N
    * - ``reg_clk``
+     - 100 MHz
      - management controller
-     - 100 MHz
      - south edge
-     - asynchronous
+     - the register port's front end (88 registers)
    * - ``scan_clk``
-     - tester
      - 100 MHz
+     - tester
      - south edge
-     - shift mode only
+     - all registers in shift mode
 
-The block's input and output delays are taken at the mean clock arrival of
-the registers behind each interface, so the chip must balance the clock of
-the link controller and of each port controller against the block's
-insertion delay. It is planned at 600 ps for ``core_clk`` and 350 ps for
-the port clocks, and the figures as built are given in the Dibrugarh-POB
-specification, section Clock trees. The block leaves these times outside
-its pins, each way:
+The port clocks and ``reg_clk`` are asynchronous to ``core_clk`` and to
+each other. Inside the block each crossing between them is synchronized,
+so the chip needs no phase relation between these clocks.
 
-.. list-table::
-   :header-rows: 1
+The budgets of section Port budgets count from clock arrivals inside the
+block, and the chip must clock its interface registers at the same
+time. The link controller is balanced against the ``core_clk`` arrival at
+the top's registers, each device controller against its port clock's mean
+arrival at the port registers of partition N, and the register host against
+``reg_clk`` at the register port. Table Clock arrivals gives these arrivals
+at SS, TT and FF. Any difference between the chip's arrival and the block's
+comes off the outside budget of that interface.
 
-   * - interface
-     - outside the block
-   * - socket link (``link_tx_``, ``link_rx_``)
-     - 612 ps
-   * - device ports (``devN_in_``, ``devN_out_``)
-     - 450 ps
-   * - register port (``csr_``)
-     - 4 ns
+The constraints take every input as driven by a ``BUFx4_ASAP7_75t_R``, the
+clock pins included, and limit the slew on all clock paths to 60 ps. The
+``core_clk`` pin drives the root of the clock trunk and a second buffer
+about 55 um from the pin, whose input slew is close to that limit at SS (table
+Clock arrivals). The chip's clock driver must therefore give a transition
+at the pin no slower than the assumed buffer's.
 
-Each clock must run while a reset that clears its domain is asserted,
-because the minimum lengths count cycles of running clocks. A port whose
-device is absent still needs its port clock, or the reset handshake of its
-FIFOs never completes and lines for that port collect in the receive
-queue.
+Some sinks are clocked early on purpose: the ten SRAM clock pins and the
+351 link receive registers. These offsets lie inside the block and are
+covered by its timing. The chip balances against the arrivals above, not
+against an offset. Each offset, the tree net that clocks it and
+the path that it serves are listed in the Dibrugarh-POB skew schedule.
+
+Each port clock runs straight to its partition's clock pin without a tree
+at the top. A port whose device is absent still needs its clock and its
+reset. Without the port clock the FIFO reset handshake of that partition
+does not complete, and lines that the peer sends to that port stay in the
+receive queue and hold the peer's credits for it.
+
+``test_mode`` switches each clock root between the functional clock and
+``scan_clk`` through a plain multiplexer (``pob_clock_mux``). It must
+change only while both clocks are stopped, to avoid a short pulse on the
+trees.
 
 Resets
 ------
 
-All three resets are active low, may be asserted at any time without
-regard to the clock, and may be released at any time. The block
-synchronizes them itself.
+All resets are active low. Each is asserted asynchronously and released
+through a synchronizer in each domain that it clears, so the chip may
+assert and release it at any point of the clocks. The constraints bound the
+path from each reset pin to its synchronizers by one core period (941 ps)
+and check no hold on it. Each clock must run while a reset of its domain is
+asserted, because the minimum lengths count clock cycles, and
+``test_mode`` must be low, since it holds every reset inactive.
 
 .. list-table::
    :header-rows: 1
 
    * - reset
      - minimum length
-     - rule
+     - release
+     - alone, it
    * - ``core_rst_n``
      - 64 ``core_clk`` cycles
-     - asserted at both sockets together and released within 128
-       ``core_clk`` cycles of each other
+     - at both sockets from one reset event, which also resets the link
+       controller, released within 128 ``core_clk`` cycles of each other
+     - clears the core side of the top and of all partitions, and loses
+       all writes not yet delivered at a device port in both directions
    * - ``portN_rst_n``
      - 32 ``portN_clk`` cycles and 32 ``core_clk`` cycles
-     - any time, alone or with the others
+     - at any time
+     - clears the port side of partition N and both of its FIFOs, and
+       loses the writes of port N still in them
    * - ``reg_rst_n``
      - 16 ``reg_clk`` cycles
-     - any time
+     - at any time
+     - clears the register port's front end and loses the access in
+       progress
 
-The link and the core sides of both bridges form one reset domain. The
-chip must drive the two sockets' ``core_rst_n`` from one reset event and
-reset the link controller with it. A core reset of one socket alone is a
-link error at the peer: the peer sets ``LINK_STATUS.error`` and stops
-sending until both sockets have been reset again. The release window of
-128 cycles is what keeps a start message from arriving at a bridge still
-in reset, so it must hold across all reset sequences of the chip,
-including the first after power-up.
+The table summarizes the Dibrugarh-POB interface, section Clocks and
+resets, which states what each reset keeps and loses. No order is needed
+between the three kinds of reset. The release window of 128 cycles keeps a
+start message from reaching a bridge that is still in reset, so it must hold
+for all resets of the chip, the first after power-up included. A core reset
+of one socket alone is a link error at the peer, which sets
+``LINK_STATUS.error`` and sends nothing more until both sockets have been
+reset again.
 
-What each reset loses is listed in the Dibrugarh-POB interface, section
-Clocks and resets. In short, a core reset loses all writes not yet
-delivered at a device port in both directions, a port reset loses the
-writes of that port not yet through its inbound FIFO and the lines in its
-outbound FIFO, and a register reset loses the access in progress.
+At power-up:
 
-Socket link controller
-----------------------
+#. Hold ``test_mode`` and ``scan_en`` low and start all clocks.
+#. Assert all resets for at least their minimum lengths.
+#. Release ``core_rst_n`` at both sockets within the window, and the port
+   and register resets in any order.
+#. Bring the block up through the register port (section Register port).
 
-The link controller must do the following:
+Scan shift leaves the registers in an arbitrary state, so the same
+sequence follows each return from shift mode to functional mode.
 
-* Run on ``core_clk`` and meet 612 ps each way at the block's north-edge
-  pins.
-* Keep a write's header and two half-lines together. The receiving bridge
-  must see the header and half-line 0 in one cycle and half-line 1 in the
-  next, with no other write on the data lane in between.
-* Deliver every write, control message and credit exactly once, the start
-  and its acknowledge included. The order between them may change freely.
-* Discard everything it holds when the core reset is asserted, and deliver
-  nothing from before the reset after it.
-* Carry one message a cycle on each lane in each direction. The lanes have
-  no back-pressure. Data flow is limited by the bridges' credits, and
-  a bridge sends at most one answer every two cycles.
-
-The controller never needs to interpret the lanes. The start exchange, the
-credits and the fence protocol are carried end to end between the two
-bridges.
-
-Device ports
+Port budgets
 ------------
 
-A device controller connects to ``devN_in_`` and ``devN_out_`` with the
-valid and ready rules of the Dibrugarh-POB interface, sections Device port
-in and Device port out. In addition it must:
-
-* Drive bits 63:51 of ``devN_in_header`` as zero.
-* Discard each outbound write in which it sees ``devN_out_abort``. A core
-  reset that cuts off a write in progress completes it with aborted beats,
-  and the device must keep taking them.
-* Take outbound writes without waiting for its own inbound writes to be
-  accepted. A device that makes ``devN_out_ready`` depend on
-  ``devN_in_ready`` can stall the bridges of both sockets, because the
-  peer's credits return only as lines are delivered.
-* Expect ``devN_in_ready`` to stay low during any reset of the port or the
-  core side, and until the FIFOs of the partition have been cleared.
-
-Register port
--------------
-
-The register port is a four-phase request and acknowledge handshake on
-``reg_clk`` (see Dibrugarh-POB interface, section Top pins). The host
-starts the next access only after ``csr_ack`` has fallen.
-
-Bring-up after each core reset:
-
-#. Keep all clocks running and release the resets as above.
-#. Read ``ID`` (0x504F4201) to check the port.
-#. Program the windows of each port in use (``WIN_BASE_LO`` to
-   ``WIN_CTRL``). Windows read as disabled after a core reset, and a write
-   that hits no window is dropped and counted in ``MISS_COUNT``.
-#. Poll ``LINK_STATUS`` until bit 3 (link up) is set, and check that bit 4
-   (error) is clear.
-#. Let the devices send.
-
-Writes accepted before the link is up are kept in the transmit queue and
-sent once the start exchange is complete. A window change applies from a
-point inside the port's stream of writes (see Dibrugarh-POB interface,
-section Registers), so a window should be changed only while its port is
-idle.
-
-Scan
-----
-
-The block has 36 scan chains, four in the top and four in each partition,
-each on its own pins.
+The constraints place the chip's side of each interface outside the block
+as an input and output delay against a reference clock inside the block,
+the same at both levels and in flat timing. An input may change no earlier
+than the reference edge and must be settled by the maximum delay after it.
+An output changes no earlier than the reference edge and is settled by the
+period less the maximum delay after it. Setup is met at SS and hold at FF,
+with 5% OCV and the uncertainties of the specification inside the block.
+How the rest of each cycle is spent inside is given in the Dibrugarh-POB
+specification, sections Budgets and Link window.
 
 .. list-table::
    :header-rows: 1
 
-   * - pins
-     - chains
-     - location
-   * - ``scan_in[3:0]``, ``scan_out[3:0]``
-     - top
-     - south edge
-   * - ``scan_in[4N+7:4N+4]``, ``scan_out[4N+7:4N+4]``
-     - partition N
-     - beside partition N
+   * - interface
+     - pins
+     - reference
+     - outside, each way
+     - assumed drive and load
+   * - socket link
+     - ``link_tx_*``, ``link_rx_*``
+     - ``core_clk`` at the top's register nearest the mean arrival of the
+       top's own registers
+     - 612 ps, minimum 0
+     - ``BUFx4_ASAP7_75t_R``, 10 fF on each output
+   * - device port N
+     - ``devN_in_*``, ``devN_out_*``
+     - ``portN_clk`` at the mean arrival at the port registers of
+       partition N
+     - 450 ps, minimum 0
+     - ``BUFx4_ASAP7_75t_R``, 5 fF
+   * - register port
+     - ``csr_*``
+     - ``reg_clk`` at the mean arrival at the register port's registers
+     - 4 ns, minimum 0
+     - ``BUFx4_ASAP7_75t_R``, 5 fF
+   * - resets
+     - ``core_rst_n``, ``portN_rst_n``, ``reg_rst_n``
+     - none
+     - 941 ps from the pin to the synchronizers, no hold check
+     - ``BUFx4_ASAP7_75t_R``
+   * - test controls
+     - ``test_mode``, ``scan_en``
+     - none
+     - not timed, constant in each mode
+     - ``BUFx4_ASAP7_75t_R``
+   * - all signal pins in shift mode
+     - all but the clocks, resets and test controls
+     - ``scan_clk`` at the top's register nearest the mean arrival of the
+       top's own registers
+     - 4 ns, minimum 0
+     - as in functional mode
+
+A stronger load or a weaker driver than assumed comes off the slack inside
+the block. The worst setup path of the top at SS begins at a link receive
+input, with little slack left (table Timing, drop and power), so the link
+budget leaves the chip no more than its 612 ps.
+
+Socket link controller
+~~~~~~~~~~~~~~~~~~~~~~
+
+The controller runs on ``core_clk`` and carries the four lanes of each
+direction as the Dibrugarh-POB interface, section Socket link, describes.
+For the bridges it must:
+
+* meet 612 ps each way at the north-edge pins,
+* keep a write's header and half-line 0 in one cycle and half-line 1 in
+  the next, with no other write on the data lane between them,
+* deliver each write, control message and credit once, in any order,
+* carry one message a cycle on each lane with no back-pressure,
+* discard what it holds when the core resets are asserted, and deliver
+  nothing from before the reset after it.
+
+The controller never interprets the lanes. The start exchange, the credits
+and the fence protocol run end to end between the two bridges.
+
+Device ports
+~~~~~~~~~~~~
+
+A device controller connects to ``devN_in_`` and ``devN_out_`` with the
+valid and ready rules of the Dibrugarh-POB interface, sections Device port
+in and Device port out. It must also:
+
+* drive bits 63:51 of ``devN_in_header`` as zero,
+* discard each outbound write in which it sees ``devN_out_abort`` and keep
+  taking the aborted beats, which complete a write cut off by a core reset,
+* take outbound writes without waiting for its own inbound writes to be
+  accepted, because the peer's credits return only as lines are delivered,
+  and a device whose ``devN_out_ready`` waits on ``devN_in_ready`` can
+  stall the bridges of both sockets,
+* expect ``devN_in_ready`` to stay low during any reset of its port or of
+  the core side, and until the partition's FIFOs have been cleared.
+
+Every device pin is registered inside the partition except
+``devN_out_ready``, which reaches the load enable of the ``devN_out_``
+registers through one gate and a pin buffer (Dibrugarh-POB interface,
+section Partition pins). Its budget is the same 450 ps.
+
+Register port
+~~~~~~~~~~~~~
+
+The register port is the four-phase handshake on ``reg_clk`` of the
+Dibrugarh-POB interface, section Top pins, and the host starts the next
+access only after ``csr_ack`` has fallen. After each core reset:
+
+#. Read ``ID`` and compare it with the value in the interface.
+#. Program the windows of each port in use (``WIN_BASE_LO`` to
+   ``WIN_CTRL``). Windows read as disabled after a core reset, and a write
+   that hits no window is dropped and counted in ``MISS_COUNT``.
+#. Poll ``LINK_STATUS`` until the link-up bit is set, and check that the
+   error bit is clear.
+#. Let the devices send.
+
+Writes accepted before the link is up wait in the transmit queue. A window
+change takes effect at a point inside the port's stream of writes
+(Dibrugarh-POB interface, section Registers), so a window is changed only
+while its port is idle.
+
+Scan
+----
+
+The block has 36 scan chains, four of the top and four of each partition,
+each on its own pins. All registers are scan flops except the flops of the
+reset synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - pins
+     - length in flops
+     - lockup latches
+     - inverts
+   * - top, 0 to 3
+     - ``scan_in[3:0]``, ``scan_out[3:0]`` (south)
+     - 2,190, 2,190, 2,190, 2,188
+     - one in chain 3, from the ``core_clk`` tree to the ``reg_clk`` tree
+     - no
+   * - partition N, 0 to 3
+     - ``scan_in[4N+7:4N+4]``, ``scan_out[4N+7:4N+4]`` (beside partition N)
+     - 3,665 each
+     - one in chain 3, from the core tree to the port tree
+     - yes
 
 .. list-table::
    :header-rows: 1
@@ -195,131 +382,320 @@ each on its own pins.
    * - mode
      - ``test_mode``
      - ``scan_en``
-     - clock
+     - clocks
+     - resets
    * - ``func``
      - 0
      - 0
-     - functional clocks
+     - functional clocks, ``scan_clk`` stopped
+     - as needed
    * - ``shift``
      - 1
      - 1
-     - ``scan_clk`` on all registers
+     - ``scan_clk`` on all registers, functional clocks stopped low
+     - held high
 
-``test_mode`` holds the resets inactive and must be static in each mode.
-``scan_en`` needs a buffer tree at chip level like any high-fanout test
-signal. The chain lengths and shift times are given in the Dibrugarh-POB
-specification, section Modes, scan and clock gating.
+``scan_clk`` shifts at 100 MHz. All 36 chains shift together, so a full
+load takes 3,665 cycles (36.7 us). In shift mode the signal pins have 4 ns
+outside each way against ``scan_clk`` (section Port budgets).
+``test_mode`` and ``scan_en`` are set before the first shift cycle and
+held for the whole load. ``scan_en`` also opens the clock gates. Each
+``scan_in`` and ``scan_out`` pin has a ``BUFx2`` beside it inside the
+block. The stitch stage writes a table of the chains of each level (scan
+input, output, length, lockup latches and polarity) to
+build/LEVEL/scan_chains.tsv and the shift order of their flops to
+build/LEVEL/scan_chains.order.
 
-Power
------
-
-The block has one supply pair, ``VDD`` and ``VSS``, with no power domains,
-switches or retention. The top grid has M7 straps over the whole die, and
-the chip grid connects to them from above. The static IR drop inside the
-block is limited to 3% of the supply per rail, of which 1% is spent in a
-partition and 2% in the top, measured from the M7 connection points. The
-chip grid's own drop comes on top of this. The SRAM macros are counted at
-3 mW for each of the eight 256x128 and 1.5 mW for each of the two 256x64,
-27 mW in all. The cell power is to be taken from the activity of the
-workload run and has not been computed yet.
+Capture with ``test_mode`` high and ``scan_en`` low is not one of the two
+signed-off modes and has not been timed. The SRAMs have no built-in
+self-test.
 
 Hand-off views
 --------------
 
-The block measures 389.7 by 582.4 um, and the partition 110.5 by
-110.4 um. ``make signoff`` builds every view together with its checks, and
-``make layout`` builds the same views alone. They are written to the build
-folder, build/pob_port for the partition and build/pob_top for the top.
-The constraints are handed over as they stand in constraints/.
+``make handoff`` builds the views of both levels from the routed layouts
+into build/handoff/, with a manifest that gives each file's size and
+checksum and the commit and build that made it. None of these files is kept
+in the repository.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - ``pob_port``
      - ``pob_top``
+     - ``pob_port``
+     - one for each
    * - GDS
-     - pob_port.gds
-     - pob_top.gds, with the partition's GDS in it
+     - with the partitions merged in and the SRAMs as empty cells
+     - yes
+     - level
    * - LEF abstract
-     - pob_port.lef
-     - not built
-   * - Liberty at SS, TT and FF
-     - pob_port_slow.lib, pob_port_typical.lib, pob_port_fast.lib
-     - not built
-   * - mean register clock arrival at SS, TT and FF
-     - pob_port_slow_clocks.tcl, pob_port_typical_clocks.tcl,
-       pob_port_fast_clocks.tcl
-     - not built
-   * - netlist, with scan chains
-     - final.v
-     - final.v
-   * - DEF, placed and routed
-     - final.def
-     - final.def
-   * - SPEF, one set for every corner
-     - final.spef
-     - final.spef
-   * - SDC, modes ``func`` and ``shift``
-     - constraints/pob_port.func.sdc, constraints/pob_port.shift.sdc
-     - constraints/pob_top.func.sdc, constraints/pob_top.shift.sdc
-   * - scan chains
-     - scan_chains.tsv, scan_chains.order
-     - scan_chains.tsv, scan_chains.order
+     - yes
+     - yes, the one that the top is built on
+     - level
+   * - Liberty timing model
+     - yes
+     - yes, the ones that the top is built on
+     - corner (SS, TT, FF)
+   * - netlist
+     - with and without physical cells
+     - with and without physical cells
+     - level
+   * - SPEF
+     - yes
+     - yes
+     - corner (SS, TT, FF)
+   * - SDC
+     - yes
+     - yes
+     - mode (``func``, ``shift``)
    * - skew schedule
+     - yes
      -
-     - clock_offsets.tsv
+     -
 
-The GDS is the routed DEF merged with the layouts of the standard cells in
-KLayout, and at the top with the partition's GDS as well. The kit has no
-layout for the SRAM macros, so ``fakeram_256x128`` and ``fakeram_256x64``
-stay empty cells in the top's GDS. The netlist is written before the rows
-are filled, so it lists the tap cells but no fillers. The SPEF is
-extracted from the final layout with the kit's single set of RC rules,
-which serves every corner.
+GDS. The routed DEF of each level is merged with the layouts of the
+standard cells in KLayout, and the top's with the partition's GDS as well.
+The kit has no layout for ``fakeram_256x128`` and ``fakeram_256x64``, so
+they stay empty cells in the top's GDS, and DRC and LVS took them as their
+LEF pins. The chip merges the memory layouts, if it has them, under the
+same cell names.
 
-The partition's abstract and its timing models are made from the routed
-partition with its extracted parasitics, each corner in a session of its
-own. The abstract covers every layer that the partition occupies, so the
-top routes over a partition on M7 only. The timing models are written
-from the functional constraints without their ``set_driving_cell``,
-which would otherwise be counted into every arc of the model. Their arcs
-from ``core_clk`` and ``port_clk`` include the partition's own trees.
+LEF. Each abstract is written from the routed database of its level and
+gives the pins as placed. The partition's abstract covers each layer that
+the partition occupies, so the top routes over a partition on M7 only.
 
-The constraints take the input and output delays of each interface from
-the mean clock arrival at the registers behind it, through the sign-off
-command's SDC helpers, which they read. At the top the registers behind
-the device ports are inside the partitions' views, so the top's
-constraints read each partition's mean port-clock arrival at the corner
-from its ``_clocks.tcl`` file and give each device port a virtual clock
-with that latency added to the port clock's arrival at the partition pin;
-the file is written by the same session as the Liberty view of that
-corner. The scan chain table gives, for
-each chain, its scan input and output, its length in flops, its lockup
-latches and whether it inverts. The order file lists each chain's flops in
-shift order. The skew schedule lists each SRAM macro with its offset in ps
-ahead of the mean register arrival, the tree net that clocks it and the
-paths that the offset serves.
+Liberty. Each model is written from the routed database with its extracted
+parasitics, one corner a session, from the functional constraints without
+their ``set_driving_cell``, which would otherwise be counted into every
+arc. The arcs from a clock pin include the clock tree behind it. The top's
+models read the partitions and the SRAMs through their Liberty views, so
+the SRAM paths inside them rest on the typical view (section Estimates).
+The partition's sessions also write its mean clock arrival at each corner
+(pob_port_CORNER_clocks.tcl, and pob_port_CORNER_shift_clocks.tcl for
+``scan_clk``), which the top's constraints and clock trunks read.
 
-The top reads the partition only through its views. Its layout reads
-pob_port.lef and the Liberty model of each corner that a stage times, and
-any change in these files makes the top's layout run again. The sign-off
-command reads the abstract, the GDS and the three Liberty models, and the
-GDS merge reads the abstract and the GDS. The project's own flat timing
-and clock-tree checks read the partition's netlist and SPEF instead, once
-for each of the eight copies, so that paths through the hierarchy are
-timed on wires and not on a model.
+Netlists. The netlist with physical cells lists the tap cells, fillers and
+decap cells as well. The one without them keeps all cells with a function,
+tie cells included.
+
+SPEF. The parasitics are extracted from each routed database with the
+kit's RC rules. The kit has one set of rules for all corners, so the three
+files of a level hold the same parasitics and the corners differ only in
+their cells.
+
+SDC. These are the constraints with which each level was signed off, in
+``func`` and ``shift`` mode. They read the sign-off command's SDC helpers,
+which find the register nearest the mean arrival of a clock, and at the top
+the partition's mean arrival file of the corner. A chip timing run that
+reads the block through its Liberty models needs only the outside budgets
+of section Port budgets.
+
+Skew schedule. The Dibrugarh-POB skew schedule lists each scheduled
+offset with the tree net that clocks it and the path that it serves, as
+built and checked on the routed tree.
+
+Estimates
+---------
+
+The SRAM macros have a single typical timing view and no layout in the
+kit. Every figure that involves them is therefore an estimate. Their timing
+takes the typical view with a 10% derate each way at every corner, their
+power is what the view and the planned 3 mW and 1.5 mW a macro give, and
+the checks of the layout took them as their LEF pins.
+
+The block's power comes from the activity of the workload run, which
+simulates without cell delays, so glitch power is left out. Each partition
+is counted at the power of its own run. The static drop is computed from
+this power and is an estimate as well.
+
+The physical checks have limits too. ASAP7 has no LVS deck, so LVS
+traced the GDS's metal and vias to the cells' pins and extracted no device.
+DRC ran on a sample of each die's windows (table Timing, drop and power),
+and the markers of the rule classes that stock blocks of the kit break too
+were counted but not judged. ASAP7 has no antenna rules, so antennas were
+neither checked against a limit nor repaired.
+
+Measured figures
+----------------
+
+All figures below come from run ``signoff-fd9f714``, the ``make signoff``
+run on a clean checkout of commit fd9f714, which built both levels from RTL
+and ran the sign-off command on each and then the project's checks. A later
+run replaces these tables whole.
+
+The clock arrivals are measured from the top's clock pins through the
+hierarchy by the project's clock-tree check, in functional mode unless a
+row says otherwise.
+
+.. list-table:: Clock arrivals, run ``signoff-fd9f714``, in ps
+   :header-rows: 1
+
+   * - arrival
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``, mean at the top's 8,326 registers outside the schedule
+     - 537.0
+     - 412.8
+     - 347.8
+   * - ``core_clk``, means at the partitions' registers
+     - 519.3 to 522.7
+     - 402.0 to 405.5
+     - 340.9 to 344.5
+   * - ``core_clk``, latest sink (limit 600)
+     - 559.7
+     - 432.3
+     - 365.7
+   * - ``core_clk``, skew outside the schedule (limit 100)
+     - 48.8
+     - 38.4
+     - 39.7
+   * - ``portN_clk``, mean at the port registers of partition N
+     - 248.0 to 248.2
+     - 186.5 to 186.7
+     - 153.9 to 154.1
+   * - ``portN_clk``, latest sink (limit 350)
+     - 253.4
+     - 190.1
+     - 157.2
+   * - ``portN_clk``, skew (limit 80)
+     - 9.5
+     - 7.4
+     - 7.1
+   * - ``reg_clk``, mean at the register port's 88 registers
+     - 139.3
+     - 104.7
+     - 86.4
+   * - ``scan_clk`` in shift mode, mean at the top's 8,414 registers
+     - 695.4
+     - 544.3
+     - 465.8
+   * - clock slew at the first ``core_clk`` buffer (limit 60)
+     - 56.2
+     -
+     -
+   * - largest clock slew in shift mode, ``scan_clk`` (limit 60)
+     - 59.4
+     -
+     -
+
+Slack, drop, power and DRC come from the sign-off command, and flat timing
+from the project's flat timing check.
+
+.. list-table:: Timing, drop and power, run ``signoff-fd9f714``
+   :header-rows: 1
+
+   * - figure
+     - ``pob_top``
+     - ``pob_port``
+   * - setup slack, ``func``, SS / TT / FF
+     - +4.7 / +89.3 / +130.1 ps
+     - +36.7 / +193.1 / +233.3 ps
+   * - hold slack, ``func``, SS / TT / FF
+     - +19.1 / +15.2 / +1.0 ps
+     - +14.7 / +11.4 / +4.9 ps
+   * - hold slack, ``shift``, SS / FF
+     - +29.6 / +1.0 ps
+     - +14.7 / +4.9 ps
+   * - worst setup path at SS
+     - ``link_rx_data[81]`` to its receive register
+     - inside the window map
+   * - flat timing through the hierarchy, ``func``, SS / FF
+     - setup +14.3 / +135.9 ps, hold +16.1 / +2.6 ps
+     -
+   * - flat timing through the hierarchy, ``shift``, hold SS / FF
+     - -17.3 ps at 12 ends / -25.8 ps at 44 ends
+     -
+   * - largest distance of a link register's clock from their mean, SS
+       (limit 47.05)
+     - 22.0 ps
+     -
+   * - static drop (limit)
+     - ``VDD`` 1.55%, ``VSS`` 1.29% (2%)
+     - 0.81% (1%)
+   * - workload power at TT
+     - 107.6 mW, the eight partitions included
+     - 4.69 mW
+   * - DRC windows checked
+     - 461 of 2,301
+     - 36 of 144
+   * - DRC markers outside the classes that stock blocks break
+     - none (153,448 in those classes)
+     - none (16,176 in those classes)
 
 Open items
 ----------
 
-* The SRAM macros have a single typical timing view, so their timing and
-  power figures are estimates.
-* The block is not yet signed off. The sign-off status and any target still
-  missed are listed in signoff/pending and in the README.
-* The SRAMs have no built-in self-test, and capture with ``test_mode`` high
-  and ``scan_en`` low is not one of the signed-off modes.
-* The top's clock trees of the first routed run miss the insertion, skew
-  and slew targets, so the insertion delays to balance against may still
-  change.
-* The top has no LEF abstract or Liberty model of its own yet.
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - item
+     - cause
+     - for the chip
+   * - The top's sign-off ends SIGNOFF OPEN on its port-buffer item, a
+       ``tool:`` row of the pending list (run ``signoff-fd9f714``).
+     - The command looks for a buffer at the top's level and reads each
+       partition by its abstract, so it lists the 3,120 device, port reset
+       and partition scan ports that run by wire to a partition pin. The
+       project's port cells check reads them through the partition's
+       netlist and finds a boundary cell behind each.
+     - These pins meet the partition's boundary cell over about 2.2 um of
+       wire (section Placement).
+   * - Flat hold in shift mode misses by 17.3 ps at SS and 25.8 ps at FF
+       (run ``signoff-fd9f714``).
+     - The misses lie on the top's scan inputs into the first flop of a
+       partition's chain. That flop sits behind a clock gate late in the
+       partition's tree, and the partition's timing view gives the top a
+       hold figure at its ``scan_in`` pins that the flat check does not
+       reproduce, so the level's sign-off passes these paths.
+     - Until it is closed, the tester holds ``scan_in[35:4]`` for at
+       least 25.8 ps after the reference edge of ``scan_clk``.
+   * - The top closes with thin margins at sign-off, setup +4.7 ps at SS
+       and hold +1.0 ps at FF (run ``signoff-fd9f714``).
+     - Hold repair runs with a margin just under zero, because at zero the
+       router pads every end that meets hold narrowly. The flow's final
+       timing and sign-off agree within 3.4 ps.
+     - The link input budget holds no reserve (section Port budgets).
+   * - The partition's shift-mode views are mean arrival files, not timing
+       models.
+     - The top's scan trunk is balanced against them, and the level's
+       sign-off, which takes one view per corner, times shift mode through
+       the functional views.
+     - Shift timing of the partitions from the top is covered only by the
+       flat check.
+   * - The partition's ``core_clk`` tree is as in the first routed
+       run, eight stages or more behind its clock gates.
+     - The 600 ps of insertion is split 300 ps to the partition pins and
+       300 ps inside, from the trees as built, rather than moving the
+       gates higher in their branches.
+     - None. The insertion through the hierarchy is within 600 ps.
+   * - The SRAMs have a typical view only and no layout.
+     - The kit ships them so.
+     - Their timing and power and the block's drop are estimates, and the
+       GDS holds them as empty cells (section Estimates).
+   * - Receive throughput is 2,000 core cycles for 1,000 writes on the
+       bench's seed, but 2,001 and 2,002 on two of five other seeds.
+     - When only one or two destinations hold lines, their devices take
+       less than the link rate and an SRAM read slot goes unused. A FIFO
+       depth of 10 closes it on those seeds, but the sizing rule keeps the
+       depth at 8.
+     - The receive rate falls just short of one write every two cycles
+       when traffic goes to one or two destinations.
+   * - Both levels are over their planned cell counts.
+     - The partition gained two transmit line slots after the plan, and the
+       top's logic synthesizes to more cells than planned at close to the
+       planned area. ``FIFO_DEPTH`` stays at 8, the depth nearest the plan.
+     - None. The outlines are fixed.
+   * - Some mutants survive at both levels, which pass their bars.
+     - The bench does not observe their changes, among them a byte of
+       ``MISS_COUNT`` that only 65,536 misses reach and the test-mode
+       bypass of a reset synchronizer.
+     - None.
+   * - Capture mode and SRAM self-test.
+     - Only functional and shift modes are specified and timed.
+     - Chip test covers shift only.
+   * - Antennas.
+     - ASAP7 has no antenna rules.
+     - Antennas are checked at chip level with the chip kit's rules.
