@@ -571,7 +571,8 @@ row says otherwise.
      - 695.4
      - 544.3
      - 465.8
-   * - clock slew at the first ``core_clk`` buffer (limit 60)
+   * - largest ``core_clk`` slew, at a buffer that the pin drives
+       (limit 60)
      - 56.2
      -
      -
