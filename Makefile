@@ -4,7 +4,7 @@ BUILD  ?= build
 THREADS ?= 8
 export THREADS
 
-.PHONY: all model bench mutants ci signoff partition-views floorplan-check-case-pob_port clean
+.PHONY: all model bench mutants ci signoff partition-views handoff floorplan-check-case-pob_port clean
 all: ci
 
 # tool rules (synthesis, layout, simulation, equivalence)
@@ -34,6 +34,9 @@ signoff:
 
 # the partition's abstract and timing views, which the top reads
 partition-views: $(foreach corner,slow typical fast,$(BUILD)/pob_port/pob_port_$(corner).lib) $(BUILD)/pob_port/pob_port.lef
+
+# the hand-off views of both levels with their manifest, in $(BUILD)/handoff
+handoff: $(BUILD)/handoff/manifest.tsv
 
 # the floorplan check must fail on a partition placed against a wrong utilization
 floorplan-check-case-pob_port: $(BUILD)/pob_port/9_detail_place.odb

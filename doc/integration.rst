@@ -227,10 +227,16 @@ Hand-off views
 --------------
 
 The block measures 389.7 by 582.4 um, and the partition 110.5 by
-110.4 um. ``make signoff`` builds every view together with its checks, and
-``make layout`` builds the same views alone. They are written to the build
-folder, build/pob_port for the partition and build/pob_top for the top.
-The constraints are handed over as they stand in constraints/.
+110.4 um. ``make handoff`` collects the views of both levels in
+build/handoff and writes them from the routed databases where the build
+does not already hold them. It builds the layouts first where they are
+missing, so on a clean checkout it runs the whole flow from the RTL. The
+manifest (manifest.tsv) lists each file with its size, its SHA-256, the
+commit of the checkout that ran, and the routed database that the file was
+made from, named by the start of that database's own SHA-256. Files taken
+from the checkout are marked as such. These notes go with the views as
+integration.rst, together with the skew schedule's own document where
+doc/ holds one.
 
 .. list-table::
    :header-rows: 1
@@ -243,29 +249,29 @@ The constraints are handed over as they stand in constraints/.
      - pob_top.gds, with the partition's GDS in it
    * - LEF abstract
      - pob_port.lef
-     - not built
-   * - Liberty at SS, TT and FF
+     - pob_top.lef
+   * - Liberty at SS, TT and FF, functional mode
      - pob_port_slow.lib, pob_port_typical.lib, pob_port_fast.lib
-     - not built
+     - pob_top_slow.lib, pob_top_typical.lib, pob_top_fast.lib
    * - mean register clock arrival at SS, TT and FF
-     - pob_port_slow_clocks.tcl, pob_port_typical_clocks.tcl,
-       pob_port_fast_clocks.tcl
-     - not built
+     - pob_port_CORNER_clocks.tcl, and pob_port_CORNER_shift_clocks.tcl
+       for ``scan_clk`` in shift mode
+     -
    * - netlist, with scan chains
-     - final.v
-     - final.v
+     - pob_port.v, and pob_port_physical.v with every cell
+     - pob_top.v, and pob_top_physical.v with every cell
    * - DEF, placed and routed
-     - final.def
-     - final.def
-   * - SPEF, one set for every corner
-     - final.spef
-     - final.spef
+     - pob_port.def
+     - pob_top.def
+   * - SPEF at SS, TT and FF
+     - pob_port_slow.spef, pob_port_typical.spef, pob_port_fast.spef
+     - pob_top_slow.spef, pob_top_typical.spef, pob_top_fast.spef
    * - SDC, modes ``func`` and ``shift``
-     - constraints/pob_port.func.sdc, constraints/pob_port.shift.sdc
-     - constraints/pob_top.func.sdc, constraints/pob_top.shift.sdc
+     - pob_port.func.sdc, pob_port.shift.sdc
+     - pob_top.func.sdc, pob_top.shift.sdc
    * - scan chains
-     - scan_chains.tsv, scan_chains.order
-     - scan_chains.tsv, scan_chains.order
+     - pob_port_scan_chains.tsv, pob_port_scan_chains.order
+     - pob_top_scan_chains.tsv, pob_top_scan_chains.order
    * - skew schedule
      -
      - clock_offsets.tsv
@@ -273,42 +279,66 @@ The constraints are handed over as they stand in constraints/.
 The GDS is the routed DEF merged with the layouts of the standard cells in
 KLayout, and at the top with the partition's GDS as well. The kit has no
 layout for the SRAM macros, so ``fakeram_256x128`` and ``fakeram_256x64``
-stay empty cells in the top's GDS. The netlist is written before the rows
-are filled, so it lists the tap cells but no fillers. The SPEF is
-extracted from the final layout with the kit's single set of RC rules,
-which serves every corner.
+are empty cells in the top's GDS, and a chip's DRC and LVS must take them
+by their LEF pins, as the sign-off command does.
+
+Each level has two netlists, both written from its final database. The
+plain one (pob_port.v, pob_top.v) holds the logic: every cell except the
+fillers, decap cells and tap cells, with the tie cells kept, and at the top
+the partitions and the SRAMs as single cells. The physical one adds every
+filler, decap and tap cell and the supply connections of each cell, for
+LVS. The SPEF is extracted from the same database with the kit's single
+set of RC rules, which serves every corner, so the three files of a level
+carry the same parasitics and show the same checksum in the manifest.
 
 The partition's abstract and its timing models are made from the routed
 partition with its extracted parasitics, each corner in a session of its
-own. The abstract covers every layer that the partition occupies, so the
-top routes over a partition on M7 only. The timing models are written
-from the functional constraints without their ``set_driving_cell``,
-which would otherwise be counted into every arc of the model. Their arcs
-from ``core_clk`` and ``port_clk`` include the partition's own trees.
+own, and the top's are made the same way from the routed top, which takes
+the partitions and the SRAMs by their own views. The abstract of each
+level covers every layer that the level occupies, M1 to M6 in the
+partition and M1 to M7 in the top, so the top routes over a partition on
+M7 only and a chip routes over the block from M8 up. The top's supply pins
+are its M7 straps. The timing models are written from the functional
+constraints without their ``set_driving_cell``, which would otherwise be
+counted into every arc of the model. Their arcs from ``core_clk`` and the
+port clocks include the level's own trees, and at the top those of the
+partitions as well. The SRAMs have a typical timing view only, which serves
+every corner, so the top's arcs through them are estimates. The top's
+model reads the constraints as the sign-off command does, without the
+false paths on the device ports that the layout sets because it cannot
+repair inside a partition, so the device ports keep their arcs. A timing
+model holds no exception that ends at a pin, so the bound and the hold
+exception on the top's ``scan_out`` ports are not in it, and the chip must
+restate them. Shift mode has no timing model at either level. The
+partition's shift-mode files give only the mean ``scan_clk`` arrival
+behind its pin, against which the top's scan trunk is balanced.
 
-The constraints take the input and output delays of each interface from
-the mean clock arrival at the registers behind it, through the sign-off
-command's SDC helpers, which they read. At the top the registers behind
+The constraints are handed over as signed off. They take the input and
+output delays of each interface from the mean clock arrival at the
+registers behind it, through the sign-off command's SDC helpers
+(/opt/signoff/sdc.tcl), which they read. At the top the registers behind
 the device ports are inside the partitions' views, so the top's
 constraints read each partition's mean port-clock arrival at the corner
-from its ``_clocks.tcl`` file and give each device port a virtual clock
-with that latency added to the port clock's arrival at the partition pin;
-the file is written by the same session as the Liberty view of that
-corner. The scan chain table gives, for
-each chain, its scan input and output, its length in flops, its lockup
-latches and whether it inverts. The order file lists each chain's flops in
-shift order. The skew schedule lists each SRAM macro with its offset in ps
-ahead of the mean register arrival, the tree net that clocks it and the
-paths that the offset serves.
+from build/pob_port/pob_port_CORNER_clocks.tcl and give each device port a
+virtual clock with that latency added to the port clock's arrival at the
+partition pin. The file is written by the same session as the Liberty view
+of that corner and is part of the hand-off, and a session that reads the
+top's constraints must find it at that path. The scan chain table gives,
+for each chain, its scan input and output, its length in flops, its
+lockup latches and whether it inverts. The order file lists each chain's
+flops in shift order. The skew schedule lists each scheduled clock sink
+with its offset in ps ahead of the mean register arrival at SS and at FF,
+the tree net that clocks it and the paths that the offset serves.
 
 The top reads the partition only through its views. Its layout reads
 pob_port.lef and the Liberty model of each corner that a stage times, and
 any change in these files makes the top's layout run again. The sign-off
-command reads the abstract, the GDS and the three Liberty models, and the
-GDS merge reads the abstract and the GDS. The project's own flat timing
-and clock-tree checks read the partition's netlist and SPEF instead, once
-for each of the eight copies, so that paths through the hierarchy are
-timed on wires and not on a model.
+command reads the abstract, the GDS and the three Liberty models of the
+build (signoff/pob_top.toml), which are the files that the hand-off
+carries, and the GDS merge reads the abstract and the GDS. The project's
+own flat timing and clock-tree checks read the partition's netlist and
+SPEF instead, once for each of the eight copies, so that paths through the
+hierarchy are timed on wires and not on a model.
 
 Open items
 ----------
@@ -322,4 +352,3 @@ Open items
 * The top's clock trees of the first routed run miss the insertion, skew
   and slew targets, so the insertion delays to balance against may still
   change.
-* The top has no LEF abstract or Liberty model of its own yet.

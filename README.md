@@ -100,6 +100,7 @@ checkout it took about 2 hours on 8 threads (run `signoff-fd9f714`).
 | `make bench` | the testbench's runs under the sign-off command |
 | `make synth` | synthesis of both levels |
 | `make layout` | both levels through the final database and GDS, with timing reports at each stage and the partition's views |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC, skew schedule) in build/handoff, with a manifest of sizes, checksums, commit and source database |
 | `make layout-crossing` | the M6 crossing of the memory columns at the top's global route |
 | `make layout-checks`, `make flat-timing`, `make clock-tree-check`, `make scan-shift`, `make reset-x` | the own checks; each has a `-case` or `-cases` target that must fail |
 | `make layout-pictures` | the pictures in runs/ |
