@@ -491,6 +491,22 @@ the partition's mean arrival file of the corner. A chip timing run that
 reads the block through its Liberty models needs only the outside budgets
 of section Port budgets.
 
+Files. The manifest (manifest.tsv) names each file: LEVEL.gds, LEVEL.lef,
+LEVEL_CORNER.lib, LEVEL.v and LEVEL_physical.v, LEVEL.def,
+LEVEL_CORNER.spef, LEVEL.MODE.sdc, the partition's mean arrival files, each
+level's scan chain table and shift order (LEVEL_scan_chains.tsv and
+LEVEL_scan_chains.order), clock_offsets.tsv and these notes. It gives the
+size and SHA-256 of each, the commit of the checkout that ran, and the
+routed database that the file came from, named by the start of that
+database's own SHA-256.
+
+The top's models read the constraints as the sign-off command does,
+without the false paths on the device ports that the layout sets because it
+cannot repair inside a partition, so the device ports keep their arcs. A
+timing model holds no exception that ends at a pin, so the bound and the
+hold exception on the top's ``scan_out`` ports are not in it, and the chip
+must restate them. Shift mode has no timing model at either level.
+
 Skew schedule. The Dibrugarh-POB skew schedule lists each scheduled
 offset with the tree net that clocks it and the path that it serves, as
 built and checked on the routed tree.
