@@ -23,6 +23,10 @@ set insertion_limits [dict get {
 set skew_limits {core_clk 100 port*_clk 80}
 set offset_limit 150
 
+# a scheduled sink may stray from its listed offset by the skew that the tree
+# is built for, since the schedule is written on the tree's estimated wires
+set offset_tolerance 30
+
 set passed 0
 set failed 0
 proc result {ok name detail} {
@@ -84,12 +88,14 @@ foreach clock [all_clocks] {
       set late [get_property $pin arrival_max_$edge]
       set instance [get_property $pin instance]
       set instance_name [get_full_name $instance]
+      set own 0
       if {[get_property $instance is_memory]} {
         set group memories
       } elseif {$level eq "pob_top" && [regexp {^(u_port[0-9]+)/} $instance_name -> partition]} {
         set group $partition
       } else {
         set group registers
+        set own 1
       }
       if {[dict exists $schedule $instance_name]} {
         set group scheduled
@@ -99,7 +105,7 @@ foreach clock [all_clocks] {
         set early 0.0
         set late 0.0
       }
-      dict lappend sinks $name [list [expr {($early + $late) / 2 - $edge_time}] $group $instance_name [get_full_name $pin]]
+      dict lappend sinks $name [list [expr {($early + $late) / 2 - $edge_time}] $group $instance_name [get_full_name $pin] $own]
     }
   }
 }
@@ -126,6 +132,10 @@ if {$mode eq "shift"} {
   puts "INFO $prefix: scan_clk insertion and skew are reported, not judged, because the limits are set for the functional clocks"
 }
 set scheduled_found {}
+set figures [open [file rootname $::env(TABLE)]_figures.tsv w]
+puts $figures [join {kind clock value_ps limit_ps result detail} \t]
+set offset_figures [open [file rootname $::env(TABLE)]_offsets.tsv w]
+puts $offset_figures [join {instance pin scheduled_ps measured_ps arrival_ps reference_ps tolerance_ps limit_ps result} \t]
 dict for {clock entries} $sinks {
   set insertion_limit [limit_of $insertion_limits $clock]
   set skew_limit [limit_of $skew_limits $clock]
@@ -140,13 +150,10 @@ dict for {clock entries} $sinks {
     continue
   }
 
-  set register_times {}
-  foreach entry $entries {
-    if {[lindex $entry 1] ni {memories scheduled}} {
-      lappend register_times [lindex $entry 0]
-    }
-  }
-  set mean_register [expr {[llength $register_times] ? [tcl::mathop::+ {*}$register_times] / [llength $register_times] : 0.0}]
+  # offsets count from the mean arrival at the top's own registers, scheduled
+  # ones included, as the schedule is written
+  set own_times [lmap entry [lsearch -all -inline -index 4 $entries 1] {lindex $entry 0}]
+  set reference [expr {[llength $own_times] ? [tcl::mathop::+ {*}$own_times] / [llength $own_times] : 0.0}]
 
   # scheduled sinks are placed back where their offset puts them
   set placed {}
@@ -154,15 +161,21 @@ dict for {clock entries} $sinks {
     lassign $entry time group instance pin
     if {$group eq "scheduled"} {
       set offset [dict get $schedule $instance]
-      set measured [expr {$mean_register - $time}]
+      set measured [expr {$reference - $time}]
       dict set scheduled_found $instance 1
       set detail "[ps $offset] ps early in the schedule, [ps $measured] ps measured at $pin"
       if {$insertion_limit eq ""} {
         puts "INFO offset:$prefix/$instance: $detail"
+        set verdict info
       } else {
-        set ok [expr {$offset >= 0 && $offset <= $offset_limit && $measured <= $offset_limit && abs($measured - $offset) <= $skew_limit}]
-        result $ok offset:$prefix/$instance "$detail, limits 0 to $offset_limit ps early and $skew_limit ps from the schedule"
+        set ok [expr {$offset >= 0 && $offset <= $offset_limit && $measured >= 0 && $measured <= $offset_limit
+          && abs($measured - $offset) <= $offset_tolerance}]
+        result $ok offset:$prefix/$instance \
+          "$detail, limits 0 to $offset_limit ps early and $offset_tolerance ps from the schedule"
+        set verdict [expr {$ok ? "pass" : "FAIL"}]
       }
+      puts $offset_figures [join [list $instance $pin [ps $offset] [ps $measured] [ps $time] [ps $reference] \
+        $offset_tolerance $offset_limit $verdict] \t]
       set time [expr {$time + $offset}]
     }
     lappend placed [list $time $pin]
@@ -195,21 +208,32 @@ dict for {clock entries} $sinks {
   set detail "[ps $insertion] ps at the latest of [llength $entries] sinks"
   if {$insertion_limit eq ""} {
     puts "INFO insertion:$prefix/$clock: $detail"
+    set verdict info
   } else {
-    result [expr {$insertion <= $insertion_limit}] insertion:$prefix/$clock "$detail, limit $insertion_limit ps"
+    set ok [expr {$insertion <= $insertion_limit}]
+    result $ok insertion:$prefix/$clock "$detail, limit $insertion_limit ps"
+    set verdict [expr {$ok ? "pass" : "FAIL"}]
   }
+  puts $figures [join [list insertion $clock [ps $insertion] $insertion_limit $verdict $detail] \t]
   set detail "[ps $skew] ps from $earliest_pin ([ps $earliest] ps) to $latest_pin ([ps $latest] ps)"
   if {$skew_limit eq ""} {
     puts "INFO skew:$prefix/$clock: $detail"
+    set verdict info
   } else {
-    result [expr {$skew <= $skew_limit}] skew:$prefix/$clock "$detail, limit $skew_limit ps"
+    set ok [expr {$skew <= $skew_limit}]
+    result $ok skew:$prefix/$clock "$detail, limit $skew_limit ps"
+    set verdict [expr {$ok ? "pass" : "FAIL"}]
   }
+  puts $figures [join [list skew $clock [ps $skew] $skew_limit $verdict $detail] \t]
 }
 foreach instance [dict keys $schedule] {
   if {![dict exists $scheduled_found $instance]} {
     result 0 offset:$prefix/$instance "listed in the schedule, but no clock pin of that name is clocked"
+    puts $offset_figures [join [list $instance - [ps [dict get $schedule $instance]] - - - $offset_tolerance $offset_limit FAIL] \t]
   }
 }
+close $figures
+close $offset_figures
 
 # clock slew at every pin of the clock network
 # a mode whose constraints set no clock slew limit takes the functional one
