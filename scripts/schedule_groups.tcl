@@ -1,0 +1,27 @@
+# skew schedule by group: a memory alone, link registers by lane, with the
+# bit index, the valid suffix and the synthesis suffix taken off
+proc schedule_group {instance} {
+  regsub {\$.*$} $instance {} name
+  regsub -all {\[[0-9]+\]} $name {} name
+  regsub {_valid$} $name {} name
+  return $name
+}
+
+# instance -> {slow fast net serves}; a line with one offset holds at every corner
+proc read_schedule {file} {
+  set schedule {}
+  set source [open $file]
+  foreach line [split [read $source] \n] {
+    set fields [split $line \t]
+    lassign $fields instance offset offset_fast net serves
+    if {![string is double -strict $offset]} {
+      continue
+    }
+    if {![string is double -strict $offset_fast]} {
+      set offset_fast $offset
+    }
+    dict set schedule $instance [list $offset $offset_fast $net $serves]
+  }
+  close $source
+  return $schedule
+}
