@@ -26,7 +26,7 @@ TIMING_INPUTS := $(TIMING_NETLIST_pob_top) $(TIMING_NETLIST_pob_port) $(TIMING_S
 FLAT_SESSIONS := $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)-$(corner)))
 CLOCK_SESSIONS := $(foreach level,pob_top pob_port,$(foreach mode,func shift,$(foreach corner,slow typical fast,$(level)-$(mode)-$(corner))))
 
-.PHONY: flat-timing flat-timing-case clock-tree-check clock-tree-check-case timing-stage-always \
+.PHONY: flat-timing flat-timing-case clock-tree-check clock-tree-check-case skew-schedule skew-schedule-case timing-stage-always \
 	$(addprefix flat-timing-,$(FLAT_SESSIONS)) $(addprefix clock-tree-check-,$(CLOCK_SESSIONS))
 
 # netlist and estimated parasitics of a stage database, written again whenever
@@ -78,6 +78,7 @@ flat-timing: $(addprefix flat-timing-,$(FLAT_SESSIONS))
 define clock_session
 clock-tree-check-$(1)-$(2)-$(3): $(if $(filter pob_top,$(1)),$(TIMING_INPUTS),$(TIMING_NETLIST_pob_port) $(TIMING_SPEF_pob_port))
 	@mkdir -p $(TIMING_CHECKS)/clock_tree
+	@rm -f $(TIMING_CHECKS)/clock_tree/$(1)_$(2)_$(3)_figures.tsv $(TIMING_CHECKS)/clock_tree/$(1)_$(2)_$(3)_offsets.tsv
 	@$(call clock_run,$(1),$(2),$(3),constraints/$(1).$(2).sdc,$(TIMING_NETLIST_pob_top),$(CLOCK_OFFSETS),$(TIMING_CHECKS)/clock_tree); \
 		grep -h '^clock tree' $(TIMING_CHECKS)/clock_tree/$(1)_$(2)_$(3).log || tail -5 $(TIMING_CHECKS)/clock_tree/$(1)_$(2)_$(3).log
 endef
@@ -98,6 +99,31 @@ clock-tree-check: $(addprefix clock-tree-check-,$(CLOCK_SESSIONS))
 	@echo "clock tree check: $$(grep -c '^PASS' $(TIMING_CHECKS)/clock_tree_results.txt) passed," \
 		"$$(grep -c '^FAIL' $(TIMING_CHECKS)/clock_tree_results.txt) failed"
 	@! grep -q '^FAIL' $(TIMING_CHECKS)/clock_tree_results.txt
+
+# the skew schedule: the functional clock sessions at every corner, and the
+# worst paths of each scheduled group at SS and FF, into doc/
+SKEW_SCHEDULE ?= doc/skew_schedule_measured.rst
+SKEW_SOURCE ?= commit $(shell git rev-parse --short HEAD)
+SKEW_SESSIONS := $(foreach level,pob_top pob_port,$(foreach corner,slow typical fast,$(level)-func-$(corner)))
+SKEW_PATHS := $(foreach corner,slow fast,$(TIMING_CHECKS)/skew/paths_$(corner).tsv)
+
+$(TIMING_CHECKS)/skew/paths_%.tsv: $(TIMING_INPUTS) $(CLOCK_OFFSETS) constraints/pob_top.func.sdc \
+		scripts/skew_paths.tcl scripts/schedule_groups.tcl scripts/timing_session.tcl
+	@mkdir -p $(@D)
+	@LEVEL=pob_top MODE=func CORNER=$* CLOCKS=propagated SDC=constraints/pob_top.func.sdc \
+		TOP_NETLIST=$(TIMING_NETLIST_pob_top) PORT_NETLIST=$(TIMING_NETLIST_pob_port) TOP_SPEF=$(TIMING_SPEF_pob_top) \
+		PORT_SPEF=$(TIMING_SPEF_pob_port) OFFSETS=$(CLOCK_OFFSETS) PATHS=$@.new $(TIMING_RUN) scripts/skew_paths.tcl \
+		> $(@D)/paths_$*.log 2>&1 || { tail -5 $(@D)/paths_$*.log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@tail -1 $(@D)/paths_$*.log
+
+# $(call skew_run,SESSIONS,PATHS,OFFSETS,OUTPUT,SOURCE,LOG)
+skew_run = OFFSETS=$(3) SESSIONS="$(1)" PATHS="$(2)" OUTPUT=$(4) SOURCE="$(5)" tclsh scripts/skew_schedule.tcl > $(6)
+
+SKEW_SESSION_FILES := $(foreach session,$(subst -,_,$(SKEW_SESSIONS)),$(TIMING_CHECKS)/clock_tree/$(session))
+skew-schedule: $(addprefix clock-tree-check-,$(SKEW_SESSIONS)) $(SKEW_PATHS)
+	@$(call skew_run,$(SKEW_SESSION_FILES),$(SKEW_PATHS),$(CLOCK_OFFSETS),$(SKEW_SCHEDULE),$(SKEW_SOURCE),$(TIMING_CHECKS)/skew_schedule.txt); \
+		status=$$?; grep -v '^PASS' $(TIMING_CHECKS)/skew_schedule.txt; echo "written to $(SKEW_SCHEDULE)"; exit $$status
 
 # each check must fail on the bad inputs of tests/cases
 TIMING_CASES := $(TIMING_CHECKS)/cases
@@ -125,3 +151,16 @@ clock-tree-check-case: $(TIMING_INPUTS)
 		test $$? -ne 0
 	@grep '^FAIL slew:pob_port/func/slow/core_clk: .* over the limit of 5 ps' $(TIMING_CASES)/tight_slew/pob_port_func_slow.log
 	@echo "clock tree check cases: 3 passed, 0 failed"
+
+MOVED_OFFSET := $(TIMING_CASES)/moved_offset
+skew-schedule-case: $(TIMING_INPUTS) $(TIMING_CHECKS)/skew/paths_slow.tsv
+	@mkdir -p $(MOVED_OFFSET)
+	@rm -f $(MOVED_OFFSET)/pob_top_func_slow_*.tsv
+	@awk -f tests/cases/clock_offsets_moved.awk $(CLOCK_OFFSETS) > $(MOVED_OFFSET)/clock_offsets.tsv
+	@$(call clock_run,pob_top,func,slow,constraints/pob_top.func.sdc,$(TIMING_NETLIST_pob_top),$(MOVED_OFFSET)/clock_offsets.tsv,$(MOVED_OFFSET)); \
+		test $$? -ne 0
+	@grep '^FAIL offset:pob_top/func/slow/u_tx_queue.u_data2.u_macro: ' $(MOVED_OFFSET)/pob_top_func_slow.log
+	@$(call skew_run,$(MOVED_OFFSET)/pob_top_func_slow,$(TIMING_CHECKS)/skew/paths_slow.tsv,$(MOVED_OFFSET)/clock_offsets.tsv,$(MOVED_OFFSET)/skew_schedule.rst,a moved offset,$(MOVED_OFFSET)/skew_schedule.log); \
+		test $$? -ne 0
+	@grep '^FAIL offset:slow/u_tx_queue.u_data2.u_macro: ' $(MOVED_OFFSET)/skew_schedule.log
+	@echo "skew schedule cases: 1 passed, 0 failed"
