@@ -52,6 +52,8 @@ step "flat timing" make flat-timing
 step "flat timing fails on a bad input" make flat-timing-case
 step "clock trees" make clock-tree-check
 step "clock trees fail on a bad input" make clock-tree-check-case
+step "skew schedule" make skew-schedule
+step "skew schedule fails on a bad input" make skew-schedule-case
 step "utilization, shapes, channels, hold buffers and SLVT" make layout-checks
 step "layout checks fail on their bad inputs" make layout-checks-cases
 
