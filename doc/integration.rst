@@ -297,9 +297,11 @@ the file is written by the same session as the Liberty view of that
 corner. The scan chain table gives, for
 each chain, its scan input and output, its length in flops, its lockup
 latches and whether it inverts. The order file lists each chain's flops in
-shift order. The skew schedule lists each SRAM macro with its offset in ps
-ahead of the mean register arrival, the tree net that clocks it and the
-paths that the offset serves.
+shift order. The skew schedule lists each SRAM macro and link receive
+register with its offsets at SS and FF in ps ahead of the mean arrival at
+the top's own registers, the tree net that clocks it and the paths that the
+offset serves. The Dibrugarh-POB skew schedule gives the same offsets as
+measured on the routed tree.
 
 The top reads the partition only through its views. Its layout reads
 pob_port.lef and the Liberty model of each corner that a stage times, and

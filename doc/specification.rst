@@ -472,9 +472,10 @@ tap is chosen 25 ps earlier to allow for its delay; a wire longer than
 40 um gets buffers in line, each counted at the same 25 ps. Behind the
 trunk the buffers of the chain in front of the top's tree are taps too. Once
 the tree is finished the offsets of the memories and of the link receive
-registers, measured against the mean register arrival at SS and at FF, are
-written with their tree nets and the paths that they serve to
-build/pob_top/clock_offsets.tsv, which is the skew schedule.
+registers, measured against the mean arrival at the top's own registers at
+SS and at FF, are written with their tree nets and the paths that they
+serve to build/pob_top/clock_offsets.tsv, which is the skew schedule. The
+Dibrugarh-POB skew schedule records it as measured on the routed tree.
 
 Link window
 ~~~~~~~~~~~
@@ -578,8 +579,8 @@ mode:
      - each copy's mean 14 to 18 ps before the top's registers
    * - ``core_clk``, 10 SRAM clock pins and 351 link receive registers
      - 407 to 500 ps
-     - SRAMs 23 to 116 ps and receive registers 92 to 104 ps early,
-       within 150 ps
+     - early, within 150 ps and within their tolerance of the schedule
+       (Dibrugarh-POB skew schedule)
    * - ``port0_clk`` to ``port7_clk``
      - 244 to 253 ps
      - within 350 ps, skew 9.4 ps
@@ -1543,14 +1544,23 @@ from tests/cases:
    * - ``clock-tree-check``
      - At SS, TT and FF, from the top's clock pins and from the
        partition's own: insertion (600 ps for ``core_clk`` and 350 ps for
-       the port clocks at the top, 250 ps and 300 ps inside the
-       partition), skew outside the schedule, each SRAM offset against its
-       listed value and the 150 ps limit, and the mean arrival of each
-       partition copy against the top's registers, all in functional
+       the port clocks at the top, 300 ps for both inside the partition),
+       skew outside the schedule, each scheduled offset early, within
+       150 ps and within its tolerance of the listed value (Dibrugarh-POB
+       skew schedule, section Offsets and tolerance), and the mean arrival
+       of each partition copy against the top's registers, all in functional
        mode. The slew at every pin of every tree against the constraints'
        limit, in both modes.
      - an offset of 200 ps, the ``core_clk`` pin of ``u_port3`` behind
        six hold buffers, a slew limit of 5 ps
+   * - ``skew-schedule``
+     - The skew schedule on the routed tree: every scheduled offset at SS,
+       TT and FF, the insertion and the skew outside the offsets of every
+       functional clock at both levels, from the clock-tree check's
+       sessions, and the worst paths launched and captured by each
+       scheduled group at SS and FF. It writes the measured tables of the
+       Dibrugarh-POB skew schedule.
+     - the schedule with one memory listed 60 ps earlier than built
    * - ``layout-checks``
      - At floorplan and on the final layout of each level: utilization,
        core and die shape, partition places and orientation, channels,

@@ -59,7 +59,7 @@ fixes of each pass.
 | core_clk insertion through the hierarchy | at most 600 ps | 559.7 ps slow, 432.3 ps typical, 365.7 ps fast; partition alone 280.7 ps of its 300 ps | own clock tree check |
 | core_clk skew through the hierarchy | at most 100 ps outside the offsets | 48.8 ps slow, 38.4 ps typical, 39.7 ps fast; partitions' means 14 to 18 ps before the top's registers | own clock tree check |
 | port clock insertion | at most 350 ps | 253.2 to 253.4 ps, all eight | own clock tree check |
-| scheduled offsets | early, at most 150 ps | SRAMs 23 to 116 ps early; link receive registers 92 to 104 ps (slow), 59 to 71 ps (fast) | build/pob_top/clock_offsets.tsv, own clock tree check |
+| scheduled offsets | early, at most 150 ps | SRAMs 33 to 126 ps early (slow), 16 to 80 ps (fast); link receive registers 102 to 114 ps (slow), 61 to 73 ps (fast); all within 30 ps of the schedule | doc/skew_schedule.rst, own skew schedule check |
 | clock-pin slew | at most 60 ps (SDC) | top 56.2 ps (core_clk, slow), scan_clk 59.4 ps in shift mode; partition met | own clock tree check |
 | static drop | 2% top, 1% partition | top VDD 1.55%, VSS 1.29%; partition 0.81% | sign-off ir |
 | DRC | no marker outside the classes that stock blocks break | top: no marker outside those classes (153,448 markers of the stock classes, not judged); partition passes | sign-off drc |
@@ -88,9 +88,9 @@ fail), synthesizes the top, and runs `signoff run --early` on both levels.
 rebuilds both levels from a clean checkout to GDS, runs the sign-off command
 on each, partition first, and then the project's own checks with their bad
 inputs: scan shift, four-state reset, flat timing through the hierarchy,
-clock insertion, skew, offsets and clock-pin slew, utilization, shapes and
-channels, hold-buffer area, SLVT share and the boundary cells behind the
-top's device ports. Each whole run writes its figures to runs/signoff.csv.
+clock insertion, skew, offsets and clock-pin slew, the skew schedule,
+utilization, shapes and channels, hold-buffer area, SLVT share and the
+boundary cells behind the top's device ports. Each whole run writes its figures to runs/signoff.csv.
 It ends with a line counting the steps that passed and failed; on a clean
 checkout it took about 2 hours on 8 threads (run `signoff-fd9f714`).
 
@@ -101,7 +101,7 @@ checkout it took about 2 hours on 8 threads (run `signoff-fd9f714`).
 | `make synth` | synthesis of both levels |
 | `make layout` | both levels through the final database and GDS, with timing reports at each stage and the partition's views |
 | `make layout-crossing` | the M6 crossing of the memory columns at the top's global route |
-| `make layout-checks`, `make flat-timing`, `make clock-tree-check`, `make scan-shift`, `make reset-x` | the own checks; each has a `-case` or `-cases` target that must fail |
+| `make layout-checks`, `make flat-timing`, `make clock-tree-check`, `make skew-schedule`, `make scan-shift`, `make reset-x` | the own checks; each has a `-case` or `-cases` target that must fail |
 | `make layout-pictures` | the pictures in runs/ |
 | `make sim-bench`, `make sim-tests` | the testbench and the standalone checks in the four-state simulator |
 
@@ -121,6 +121,7 @@ limits in signoff/; only its verdict SIGNOFF PASS counts as signed off.
 | doc/models.rst | the protocol models |
 | doc/design_review.rst | the review table |
 | doc/integration.rst | integration notes and the hand-off views |
+| doc/skew_schedule.rst | the skew schedule: each clock offset, the paths that it serves and its check on the routed tree |
 
 ## Open
 
