@@ -134,7 +134,7 @@ Rows of signoff/pending are marked (pending); rows whose key starts with
 - The top's port-buffer item (pending, a `tool:` row): the command looks
   for a buffer at the top's own level and reads each partition by its
   abstract, so it lists the 3,120 ports that run by wire to a partition pin
-  (3,056 device ports, the 8 port resets and the 64 scan ports of the
+  (3,048 device ports, the 8 port resets and the 64 scan ports of the
   partitions' own chains). Behind each, the partition's own boundary cell
   serves as the port's buffer. The own port cells check
   (`scripts/port_cells.py`, in `make layout-checks`) reads every top port bit
