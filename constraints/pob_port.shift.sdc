@@ -39,5 +39,12 @@ set scan_inputs [delete_from_list [all_inputs -no_clocks] [get_ports {core_clk p
 set scan_outputs [all_outputs]
 set_input_delay {*}$scan_side -max 4000 $scan_inputs
 set_input_delay {*}$scan_side -min 0 $scan_inputs
+
+# the top's scan inputs reach these pins by wire from the top's reference
+# register, whose clock path parts from this level's at the end of the scan
+# trunk; the 5% derates each way on up to 600 ps of insertion, and 20 ps for
+# how closely the top balances the mean arrivals, let the data come 80 ps
+# before this level's mean
+set_input_delay {*}$scan_side -min -80 [get_ports scan_in*]
 set_output_delay {*}$scan_side -max 4000 $scan_outputs
 set_output_delay {*}$scan_side -min 0 $scan_outputs

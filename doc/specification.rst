@@ -1162,6 +1162,22 @@ Budgets
    * - fence answer at partition pins to released flag at its pins
      - at most four core cycles
      -
+   * - every pin in shift mode, each way
+     - 4 ns outside ``scan_clk``; a partition's ``scan_in`` pins take
+       their data from 80 ps before the partition's own mean arrival
+     -
+
+The top's ``scan_in`` ports run by wire to the partitions' ``scan_in``
+pins, so no register of the top stands between the two levels' budgets.
+The top launches them from its reference register, whose ``scan_clk`` path
+parts from the partitions' at the end of the scan trunk. With the 5%
+derates each way on up to 600 ps of insertion (60 ps) and 20 ps for how
+closely the scan chain balances the mean arrivals, the data can reach a
+partition 80 ps before its mean arrival, and the partition's hold repair
+takes that as its budget. With a budget of 0 ps flat timing missed hold
+by 17.3 ps at SS and 25.8 ps at FF at these pins (run signoff-fd9f714),
+which the top's level check cannot see, since the partition's views carry
+no shift-mode arcs.
 
 Each core-side partition pin is driven by a register or goes straight into
 one, so a boundary path is one register, the partition wiring, the channel
