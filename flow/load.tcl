@@ -47,3 +47,14 @@ if {$level eq "pob_top"} {
 if {[info exists ::env(INPUT_DB)]} {
   read_db $::env(INPUT_DB)
 }
+
+# via resistance for extraction, from the platform's RC settings in kilohms:
+# the technology LEF gives the cut layers none, and sign-off's extraction
+# counts them
+set rc_settings [open $platform/setRC.tcl]
+foreach line [split [read $rc_settings] \n] {
+  if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> cut kilohms]} {
+    [[ord::get_db_tech] findLayer $cut] setResistance [expr {$kilohms * 1000.0}]
+  }
+}
+close $rc_settings
