@@ -375,7 +375,7 @@ schedule, which is checked on the routed tree. Offsets are allowed in
 three places:
 
 * SRAM clock pins, early by up to 150 ps (below).
-* The link receive registers, early by 45 ps at FF, so that their inputs
+* The link receive registers, early by 35 ps at FF, so that their inputs
   need no hold delay (section Link window). The link budget counts from
   the top's register nearest the mean arrival of the top's own registers,
   not from the link registers.
@@ -446,8 +446,8 @@ top's own tree:
 * **Link receive registers.** They hang on a branch of their own (a root,
   middles of four leaves, and leaves of up to 24 registers), tapped from
   the chain or the core tree near the clock mux and brought to its target
-  by a chain at the branch root, balanced at FF: 45 ps before the mean
-  there, about 85 ps at SS (section Link window). The transmit registers
+  by a chain at the branch root, balanced at FF: 35 ps before the mean
+  there (section Link window). The transmit registers
   stay on the core tree. The link pins lie over the spine, the transmit
   pins between the transmit column and the centre and the receive pins
   between the centre and the receive column, so that each link register
@@ -514,8 +514,10 @@ sat near the mean, hold needed 77 ps at FF and cost 183 ps at SS, and setup
 missed by 11.6 ps. The link pins were spread over the whole north edge, so
 the input wires took another 60 to 110 ps. The receive registers are
 therefore placed beside their pins, behind a ``BUFx4`` at each pin, and
-clocked from a branch of their own 45 ps before the mean at FF (about 90 ps
-at SS). The branch is balanced at FF, where hold decides. Their outputs
+clocked from a branch of their own 35 ps before the mean at FF. The branch
+is balanced at FF, where hold decides. It was first built for 45 ps, which
+the routed tree turned into 61 to 73 ps at FF: the inputs kept 27 ps of
+hold there and only 2.8 ps of setup at SS, and 35 ps evens the two out. Their outputs
 launch the same amount early into the single-cycle paths to the spine
 registers, whose hold repair takes the difference.
 

@@ -10,7 +10,126 @@ if {[info exists trunk_layers]} {
 set rules $platform/rcx_patterns.rules
 repair_routed $eco_setup_margin $eco_hold_margin $rules
 
+# hold ends that the routed repair leaves just over zero: each gets a delay
+# cell of its own in front of its pin, the rest of the layout held in place
+
+proc hold_patch_ends {floor} {
+  set ends [dict create]
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $floor] {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    if {[get_ports -quiet $name] ne ""} {
+      continue
+    }
+    # inputs keep the budgets of their constraints: the link receive inputs
+    # meet hold by their early clock, and their setup at SS reads up to 20 ps
+    # better here than in sign-off
+    if {[get_ports -quiet [get_full_name [get_property $path startpoint]]] ne ""} {
+      continue
+    }
+    set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set slack [get_property $path slack]
+    if {![dict exists $ends $name] || $slack < [dict get $ends $name]} {
+      dict set ends $name $slack
+    }
+  }
+  return $ends
+}
+
+proc hold_patch {floor setup_floor cells} {
+  set ends [hold_patch_ends $floor]
+  puts [format "hold patch: %d ends under %.1f ps" [dict size $ends] $floor]
+  if {![dict size $ends]} {
+    return 0
+  }
+
+  # everything placed stays where it is; only the new cells are legalized
+  set held {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+
+  global_route -start_incremental
+  set touched {}
+  set added [dict create]
+  set count 0
+  dict for {name slack} $ends {
+    set setup [get_property [get_pins $name] slack_max]
+    if {$setup < $setup_floor + 20.0} {
+      puts [format "hold patch: %s left, setup %.1f ps" $name $setup]
+      continue
+    }
+    set net [[$::block findITerm $name] getNet]
+    lappend touched [$net getName]
+    incr count
+    set buffer [insert_buffer -load_pins [get_pins $name] -buffer_cell [lindex $cells 0] \
+      -buffer_name hold_patch_$count -net_name hold_patch_${count}_net]
+    dict set added $name [list [get_full_name $buffer] 0]
+  }
+
+  # a larger delay cell where one is not enough, within the setup floor
+  for {set round 0} {$round < [llength $cells] - 1} {incr round} {
+    set again 0
+    dict for {name entry} $added {
+      lassign $entry buffer index
+      set hold [get_property [get_pins $name] slack_min]
+      set setup [get_property [get_pins $name] slack_max]
+      if {$hold < $floor && $index + 1 < [llength $cells] && $setup > $setup_floor + 20.0} {
+        incr index
+        replace_cell $buffer [lindex $cells $index]
+        dict set added $name [list $buffer $index]
+        incr again
+      }
+    }
+    if {!$again} {
+      break
+    }
+  }
+
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  dict for {name entry} $added {
+    set buffer [$::block findInst [lindex $entry 0]]
+    foreach iterm [$buffer getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [lsearch {POWER GROUND} [$net getSigType]] < 0} {
+        lappend touched [$net getName]
+      }
+    }
+  }
+  foreach name [lsort -unique $touched] {
+    set net [$::block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  puts [format "hold patch: %d delay cells" [dict size $added]]
+  return [dict size $added]
+}
+
 set stem [file rootname $::env(OUTPUT_DB)]
+
+# hold ends that the repair leaves under a floor, timed on extracted wires
+if {[info exists eco_hold_floor]} {
+  extract_parasitics -ext_model_file $rules -allow_connection_faults
+  write_spef $stem.spef
+  read_spef $stem.spef
+  if {[hold_patch $eco_hold_floor $eco_setup_margin $hold_cells] > 0} {
+    detailed_route -output_drc $stem.drc -droute_end_iter 64
+    set left [finish_detailed_route]
+    puts "hold patch: $left routing violations left"
+  }
+}
+
 detailed_route -output_drc $stem.drc -check_only
 check_antennas -report_file $stem.antenna
 write_db $::env(OUTPUT_DB)

@@ -141,12 +141,13 @@ set memory_max_wire 40
 set link_middle_size 4
 set memory_clock_serves "read data to the queue registers, and hold at the memory inputs"
 
-# the link receive registers on a branch of their own, 45 ps before the
+# the link receive registers on a branch of their own, 35 ps before the
 # mean at FF, which saves the hold delay on their inputs; the transmit
 # registers stay on the tree, since their short paths to the pins leave no
 # room for an early clock at the outputs' hold check (specification, Link
-# window)
-set link_register_groups {rx {u_link_rx.*} 45 fast}
+# window). At 45 ps the routed branch came 61 to 73 ps early at FF, which
+# left the inputs 27 ps of hold at FF and 2.8 ps of setup at SS
+set link_register_groups {rx {u_link_rx.*} 35 fast}
 set link_clock_serves(rx) "link receive inputs, which then need no hold delay at FF"
 set link_clock_serves(tx) "link transmit outputs"
 set link_cluster_size 24
@@ -183,6 +184,12 @@ set routing_adjustment 0.05
 # repair on the routed database
 set eco_setup_margin 15
 set eco_hold_margin -0.01
+# ends under 20 ps of hold on the extracted routed database then get a
+# delay cell of their own: sign-off's extraction put the capture clocks of
+# gated branches up to 10 ps later than the flow's (hold +10.7 ps here,
+# -4.2 ps there), and the routed repair at a margin of 5 ps put 2,714
+# buffers on 12 ends
+set eco_hold_floor 20
 
 # fillers: the top's rows are half empty, and one- and two-site fillers made
 # 3.4 million instances (a 390 MB DEF); decap cells of up to 22 sites fill the

@@ -47,8 +47,9 @@ foreach inst [$block getInsts] {
   incr cells
   set cell_area [expr {$cell_area + $area}]
 
-  # hold repair names each cell that it adds holdN
-  if {[regexp {(^|[./])hold[0-9]+$} [$inst getName]]} {
+  # hold repair names each cell that it adds holdN, the routed hold patch
+  # hold_patch_N
+  if {[regexp {(^|[./])hold(_patch_)?[0-9]+$} [$inst getName]]} {
     incr hold_count
     set hold_area [expr {$hold_area + $area}]
     dict incr hold_masters [regsub {_ASAP7_75t_[A-Z]+$} [$master getName] {}]
