@@ -505,7 +505,7 @@ foreach port [$block getBTerms] {
       set net [[$driver findITerm SI] getNet]
     } elseif {[string match D?Lx* $master]} {
       set net [[$driver findITerm D] getNet]
-    } elseif {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]} {
+    } elseif {[string match BUF* $master] || [string match INV* $master] || [string match CKINV* $master] || [string match HB* $master]} {
       set net [[$driver findITerm A] getNet]
     } else {
       break
