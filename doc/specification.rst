@@ -428,7 +428,9 @@ top's own tree:
   starts, and on to the ``core_clk`` mux. The partitions' ``scan_clk`` pins
   lie on their outer edges, so each leaf of this tree stands at the outer
   end of the gap between a pair of partitions and drives the two pins over
-  about 61 um each. The register port's mux, beside ``reg_clk`` on the
+  about 61 um each. Inside the partition the ``scan_clk`` root buffer
+  stands at the pin (built at the partition's middle, it left 53 um of pin
+  wire and 60.2 ps of slew at SS). The register port's mux, beside ``reg_clk`` on the
   south edge, takes ``scan_clk`` by a branch of its own from the line's
   root.
 * **Top registers.** The partitions' clock pins are off the tree while it
@@ -439,7 +441,12 @@ top's own tree:
   partitions' registers (the trunk's arrival at each partition pin plus the
   partition's mean arrival behind it, from its views), at SS in functional
   mode. In shift mode a chain at the root of the scan H-tree brings the
-  partitions to the top's registers at SS, and a chain of ``BUFx4`` buffers on
+  partitions' mean 25 ps after the top's registers at FF (the top's routed
+  tree comes about 25 ps later than its estimate, the partitions' trunk does
+  not, and the device outputs run by wire from partition registers to the
+  top's pins), two delay cells stand in front of each partition's core reset
+  pin for the removal check of the top's reset registers, which toggle while
+  the chains shift, and a chain of ``BUFx4`` buffers on
   the register port's branch brings its 88 registers there too, since its
   tree is a sixth as deep as the core tree. The partition's views for
   shift mode give its mean ``scan_clk`` arrival behind the pin.

@@ -73,6 +73,13 @@ proc uncredited_link_margin {} {
   set spread [expr {0.1 * $mean}]
   set_output_delay {*}$::link_side -max [expr {$::link_budget + $spread}] [get_ports link_tx_*]
   puts [format "constraints: link output budget %.1f ps for the uncredited spread of the reference's clock path" $spread]
+  # the reference is chosen on estimated wires, and the routed tree came up
+  # to 25 ps later than that estimate: the register that sign-off chose as
+  # the receive inputs' reference lay 7.5 to 14 ps later than the layout's
+  if {[info exists ::link_input_margin]} {
+    set_input_delay {*}$::link_side -max [expr {$::link_budget + $::link_input_margin}] [get_ports link_rx_*]
+    puts [format "constraints: link input budget %.1f ps for the reference's drift" $::link_input_margin]
+  }
   if {$several} {
     set_mode [lindex $::modes 0]
   }

@@ -83,6 +83,24 @@ foreach inst [expr {[info exists gates_beside_roots] && $gates_beside_roots ? [$
 }
 puts "cts: $moved clock gates moved beside the root of their own tree"
 
+# a partition's clock root stands at its pin, where the top's tree arrives:
+# built at the middle, the scan clock's root left 53 um of pin wire before
+# the first buffer (60.2 ps of slew at SS through the top)
+foreach port [expr {[info exists roots_at_pins] ? [get_ports $roots_at_pins] : {}}] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1 || ![string match clkbuf_* [[[lindex $loads 0] getInst] getName]]} {
+    continue
+  }
+  set root [[lindex $loads 0] getInst]
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$root getMaster] getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$root getMaster] getHeight])}]
+  $root setLocation $x $y
+  puts "cts: [$root getName] moved to its pin [get_full_name $port]"
+}
+
 # a clock with a single far sink, such as a port clock that runs straight to
 # its partition, gets no tree: its wire is cut by buffers in line. A buffer
 # that the tree builder put between such a pin and its one sink goes first:
@@ -218,7 +236,8 @@ if {[info exists trunk_buffer]} {
   set top_gap "expr {\[partition_mean $core_trunk_pin $core_trunk_port $func_scene $partition_mean_arrival(core_clk)\] - \[mean_clock_arrival $core_trunk_port $func_scene\]}"
   balance_chain core_chain $mux_output $mux_point $top_gap
   set_mode shift
-  set scan_gap "expr {\[mean_clock_arrival $scan_trunk_port $shift_scene\] - \[partition_mean $scan_trunk_pin $scan_trunk_port $shift_scene $partition_mean_arrival_shift(scan_clk)\]}"
+  set scan_lag [expr {[info exists scan_partition_lag] ? $scan_partition_lag : 0}]
+  set scan_gap "expr {\[mean_clock_arrival $scan_trunk_port $shift_scene\] + $scan_lag - \[partition_mean $scan_trunk_pin $scan_trunk_port $shift_scene $partition_mean_arrival_shift(scan_clk)\]}"
   balance_chain scan_chain $scan_tree_root $scan_centre $scan_gap
 
   # registers behind another clock mux, at the core registers' mean in shift mode

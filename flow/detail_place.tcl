@@ -21,7 +21,15 @@ foreach port $buffered_ports {
   set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax]) / double($dbu)}]
   set name [string map {[ _ ] {}} $port]
   set kind [expr {[$bterm getIoType] eq "OUTPUT" ? "output" : "input"}]
-  insert_buffer -net [[$bterm getNet] getName] -buffer_cell $input_buffer -location [list $x $y] \
+  set cell $input_buffer
+  if {[info exists port_buffer_cells]} {
+    dict for {pattern master} $port_buffer_cells {
+      if {[string match $pattern $port]} {
+        set cell $master
+      }
+    }
+  }
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell $cell -location [list $x $y] \
     -buffer_name ${kind}_buffer_$name -net_name ${name}_buffered
 }
 
@@ -62,6 +70,33 @@ if {[info exists partition_pin_buffers]} {
       insert_buffer -load_pins [list [$inst getName]/$port] -buffer_cell $input_buffer \
         -location [list $x $y] -buffer_name ${port}_buffer_[$inst getName] -net_name ${port}_[$inst getName]
       puts "partition pin buffer: [$inst getName]/$port"
+    }
+  }
+}
+
+# delay cells in front of named partition pins, kept through repair: the
+# top's reset registers, whose outputs toggle while the chains shift, reach
+# the partitions' reset synchronizers with no hold check at either level,
+# and flat removal there missed by 25 ps at FF in shift mode
+if {[info exists partition_pin_delays]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  dict for {port cells} $partition_pin_delays {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $partition_cell || [set iterm [$inst findITerm $port]] eq "NULL"} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax]) / double($dbu)}]
+      set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax]) / double($dbu)}]
+      set count 0
+      foreach cell $cells {
+        incr count
+        set delay [insert_buffer -load_pins [list [$inst getName]/$port] -buffer_cell $cell -location [list $x $y] \
+          -buffer_name ${port}_delay_${count}_[$inst getName] -net_name ${port}_delay_${count}_[$inst getName]]
+        set_dont_touch $delay
+      }
+      puts "partition pin delay: [$inst getName]/$port, [llength $cells] cells"
     }
   }
 }

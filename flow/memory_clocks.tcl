@@ -72,6 +72,11 @@ foreach {inst net} $memory_clocks {
     # delay later
     set line [expr {max(0, int(ceil($distance / $memory_max_wire)) - 1)}]
     set cost [expr {abs($arrival + $line * $memory_buffer_delay - $target) + $memory_wire_price * $distance}]
+    # no memory earlier than the schedule's limit allows, with room for
+    # what routing moves
+    if {[info exists memory_offset_limit] && $mean - ($arrival + ($line + 1) * $memory_buffer_delay) > $memory_offset_limit} {
+      set cost [expr {$cost + 1e9}]
+    }
     if {$cost < $best_cost} {
       set best_cost $cost
       set best $tap

@@ -51,6 +51,7 @@ set sync_second_stage {_sync\.stage\\?\[1\\?\]}
 # SLVT clock buffers: the partition's mean core_clk insertion falls from 348
 # to 290 ps against LVT ones, for about 4% of its cells
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set roots_at_pins {scan_clk}
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_max_skew 30
 set clock_max_slew 60

@@ -60,12 +60,23 @@ set reset_sync_pattern {*reset_sync*}
 # inputs that reach gates rather than registers, and the link receive
 # inputs, are buffered at the pin
 set buffered_inputs {csr_req reg_rst_n link_rx_*}
+# the link receive inputs take an SLVT buffer: the RVT one took 55 ps at SS
+# of a window that sign-off left between -6.2 and +12.3 ps of setup in three
+# builds, as the register nearest the mean, which the budget counts from,
+# moved by 14 ps
+set port_buffer_cells {link_rx_* BUFx4_ASAP7_75t_SL}
+# and their budget in the layout holds 15 ps more behind the tree (see
+# flow/constraints.tcl)
+set link_input_margin 15
 # the link ports' registers stand beside their pins, and sign-off wants a
 # buffer at each port that switches
 set buffered_outputs {link_tx_*}
 # inputs held by case analysis in every mode, which repair passes by, that
 # run to every partition: a buffer beside each partition pin
 set partition_pin_buffers {test_mode}
+# two delay cells in front of each partition's core reset pin (see
+# flow/detail_place.tcl)
+set partition_pin_delays {core_rst_n {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}}
 # repeater trees of inputs held constant in every mode, no weaker than x4
 set constant_trees {scan_en test_mode}
 set input_buffer BUFx4_ASAP7_75t_R
@@ -98,9 +109,10 @@ set sync_second_stage {_sync\.stage\\?\[1\\?\]}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_max_skew 30
-# the tree is built for 50 ps so that its leaves keep the SDC's 60 ps on
-# the routed wires (a transmit leaf reached 63 ps at 60)
-set clock_max_slew 50
+# the tree is built for 45 ps so that its leaves keep the SDC's 60 ps on
+# the routed wires (a transmit leaf reached 63 ps at 60, and a gated
+# branch's buffer 61.6 ps at 50)
+set clock_max_slew 45
 set clock_cluster_size 32
 set clock_max_wire 80
 set clock_gate_flavour SL
@@ -115,7 +127,13 @@ set core_trunk_port core_clk
 set core_trunk_pin core_clk
 set scan_trunk_port scan_clk
 set scan_trunk_pin scan_clk
-set scan_balance_corner slow
+# shift mode is balanced at FF, with the partitions' mean 25 ps after the
+# top's: the top's routed tree came about 25 ps later than its estimate
+# here, the partitions' trunk on the upper layers did not, and the device
+# outputs, which run by wire from partition registers to the top's pins,
+# missed flat hold by 4.3 ps at FF (the partitions' scan inputs had 52.6 ps)
+set scan_balance_corner fast
+set scan_partition_lag 25
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_max_wire 120
 set trunk_layers M6-M7
@@ -135,6 +153,9 @@ set memory_clock_offset 80
 set memory_wire_price 0.3
 set memory_clock_buffer BUFx12f_ASAP7_75t_SL
 set memory_buffer_delay 25
+# at most 130 ps early as placed: a tap chosen by cost alone put
+# u_tx_queue.u_data3 156 ps early in the schedule against the 150 ps limit
+set memory_offset_limit 130
 # a memory's line from its tree buffer: the tree's leaves drive 80 um with
 # 87 ps of slew, so a buffer every 40 um
 set memory_max_wire 40
