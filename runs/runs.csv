@@ -73,3 +73,11 @@ signoff-fd9f714,fd9f714,pob_top,detail_place,31.1,0.0,41.1,,,
 signoff-fd9f714,fd9f714,pob_top,cts,-54.3,-17956.5,19.4,,,
 signoff-fd9f714,fd9f714,pob_top,global_route,-52.2,-6075.0,19.9,,,
 signoff-fd9f714,fd9f714,pob_top,final,8.1,0.0,19.4,,0,
+signoff-01e1415,01e1415,pob_port,detail_place,52.3,0.0,-6.6,,,
+signoff-01e1415,01e1415,pob_port,cts,22.1,0.0,15.1,,,
+signoff-01e1415,01e1415,pob_port,global_route,29.1,0.0,15.9,,,
+signoff-01e1415,01e1415,pob_port,final,25.7,0.0,17.1,,0,
+signoff-01e1415,01e1415,pob_top,detail_place,32.4,0.0,41.1,,,
+signoff-01e1415,01e1415,pob_top,cts,-44.2,-14887.9,32.8,,,
+signoff-01e1415,01e1415,pob_top,global_route,-33.5,-4109.3,32.2,,,
+signoff-01e1415,01e1415,pob_top,final,7.3,0.0,32.2,,0,

@@ -1,31 +1,31 @@
 name,figure,value
 pob_port,bench_rx_cycles_per_kwrite,2000
 pob_port,bench_tx_cycles_per_kwrite,2000
-pob_port,cell_area_um2,7347.91
+pob_port,cell_area_um2,7347.17
 pob_port,core_area_um2,11734.1
 pob_port,die_area_um2,12206.7
 pob_port,excepted_endpoints,5124
 pob_port,exceptions,20
-pob_port,hold_slack_ns,0.004872
+pob_port,hold_slack_ns,0.005047
 pob_port,max_delays_ns,1.441
 pob_port,period_ns,0.941
-pob_port,power_mw,4.69036
-pob_port,setup_slack_ns,0.03667
+pob_port,power_mw,4.68711
+pob_port,setup_slack_ns,0.033941
 pob_port,synth_cells,26896
 pob_port,timed_endpoints,45735
-pob_port,wire_length_um,267115
+pob_port,wire_length_um,267437
 pob_top,bench_rx_cycles_per_kwrite,2000
 pob_top,bench_tx_cycles_per_kwrite,2000
-pob_top,cell_area_um2,6424.75
+pob_top,cell_area_um2,6508.07
 pob_top,core_area_um2,222756
 pob_top,die_area_um2,226936
 pob_top,excepted_endpoints,486
 pob_top,exceptions,20
-pob_top,hold_slack_ns,0.00101
+pob_top,hold_slack_ns,0.000837
 pob_top,max_delays_ns,2.823
 pob_top,period_ns,0.941
-pob_top,power_mw,107.551
-pob_top,setup_slack_ns,0.004666
+pob_top,power_mw,107.497
+pob_top,setup_slack_ns,0.015319
 pob_top,synth_cells,27824
 pob_top,timed_endpoints,35826
-pob_top,wire_length_um,1.84211e+06
+pob_top,wire_length_um,1.82012e+06

@@ -2,13 +2,110 @@ Sign-off runs on the routed levels
 ==================================
 
 These are the sign-off command's own lines, shortened, from the whole runs
-that ``make signoff`` made. The latest is run ``signoff-fd9f714``: a clean
-checkout of commit fd9f714 built both levels from their RTL and ran the
-command on each level, partition first, with ``--record``, which wrote
-runs/signoff.csv; it took about two hours on 8 threads. The checkout lay
-outside the project's working folder, so the lock check had no locked copy
-beside it to compare (N/A); the locked limit files were copied into
-signoff/ unchanged. The earlier run ``signoff-b41b6de`` follows.
+that ``make signoff`` made. The latest is run ``signoff-01e1415``: a clean
+checkout of commit 01e1415, beside the locked limits, built both levels
+from their RTL and ran the command on each level, partition first, with
+``--record``, which wrote runs/signoff.csv. The whole ``make signoff`` took
+1 hour 43 minutes on 8 threads, and every own check passed. The earlier
+runs ``signoff-fd9f714`` and ``signoff-b41b6de`` follow.
+
+Run signoff-01e1415, partition (23 minutes)
+-------------------------------------------
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   N/A   macros       the layout holds no macro
+   PASS  placement    4 of 4 items passed, 22 s
+   PASS  size         2 of 2 items passed, 26 s
+   PASS  structure    7 of 7 items passed, 30 s
+   PASS  design       14 of 14 items passed, 36 s
+   PASS  grid         7 of 7 items passed, 136 s
+   PASS  lvs          7 of 7 items passed, 144 s
+   PASS  electrical   13 of 13 items passed, 149 s
+   PASS  parasitics   3 of 3 items passed, 149 s
+   PASS  corners      11 of 11 items passed, 150 s
+   PASS  slack        33 of 33 items passed, 151 s
+   PASS  crossings    5 of 5 items passed, 241 s
+   PASS  routing      5 of 5 items passed, 318 s
+   PASS  rtl          5 of 5 items passed, 651 s
+   PASS  equiv        5 of 5 items passed, 761 s
+   PASS  bench        17 of 17 items passed, 831 s
+   PASS  coverage     3 of 3 items passed, 861 s
+   PASS  drc          3 of 3 items passed, 900 s
+   PASS  constrained  19 of 19 items passed, 944 s
+   PASS  exceptions   3 of 3 items passed, 945 s
+   PASS  clocks       13 of 13 items passed, 945 s
+   PASS  sdc          22 of 22 items passed, 947 s
+   PASS  power        4 of 4 items passed, 998 s
+   PASS  ir           2 of 2 items passed, 1067 s
+   PASS  gatesim      24 of 24 items passed, 1108 s
+   PASS  mutants      2 of 2 items passed, 1345 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pob_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Setup +33.9 ps (SS), +194.3 ps (TT), +231.7 ps (FF); hold +16.5 ps (SS),
++12.0 ps (TT), +5.0 ps (FF); drop 0.81%; core_clk skew 18.1 ps, port skew
+7.0 ps; die 12,207 um2.
+
+Run signoff-01e1415, top (65 minutes)
+-------------------------------------
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 32 s
+   PASS  structure    7 of 7 items passed, 34 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 77 s
+   PASS  crossings    7 of 7 items passed, 86 s
+   PASS  placement    4 of 4 items passed, 124 s
+   PASS  bench        25 of 25 items passed, 248 s
+   PASS  equiv        6 of 6 items passed, 259 s
+   PASS  coverage     3 of 3 items passed, 279 s
+   PASS  grid         7 of 7 items passed, 391 s
+   PASS  parasitics   3 of 3 items passed, 442 s
+   OPEN  electrical   12 of 13 items passed, 443 s
+           fail port_buffers: 3120 ports meet logic with no buffer or pad between: dev0_in_data[0], dev0_in_da...
+   PASS  slack        39 of 39 items passed, 444 s
+   PASS  corners      11 of 11 items passed, 447 s
+   PASS  gatesim      24 of 24 items passed, 664 s
+   PASS  macros       15 of 15 items passed, 667 s
+   PASS  power        12 of 12 items passed, 708 s
+   PASS  rtl          6 of 6 items passed, 797 s
+   PASS  lvs          7 of 7 items passed, 1009 s
+   PASS  ir           2 of 2 items passed, 1306 s
+   PASS  clocks       13 of 13 items passed, 2239 s
+   PASS  exceptions   3 of 3 items passed, 2240 s
+   PASS  constrained  19 of 19 items passed, 2241 s
+   PASS  sdc          30 of 30 items passed, 2243 s
+   PASS  routing      5 of 5 items passed, 2271 s
+   PASS  mutants      2 of 2 items passed, 3138 s
+   PASS  drc          3 of 3 items passed, 3910 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN pob_top (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuil...
+
+Setup +15.3 ps (SS), +98.4 ps (TT), +141.4 ps (FF); hold +36.9 ps (SS),
++20.0 ps (TT), +10.6 ps (FF) in functional mode and +41.7, +17.1 and
++0.8 ps in shift mode; drop ``VDD`` 1.68%, ``VSS`` 1.19%; link register
+skew 30.9 ps against 47.05 ps; die 226,936 um2; power 107.5 mW at TT. The
+one open item is the port-buffer ``tool:`` row of signoff/pending.
+
+Release bars
+------------
+
+``signoff run --release`` on the build of run ``signoff-01e1415``: the partition gives SIGNOFF PASS with 28 checks, its figures within 2% of runs/signoff.csv. The top's run under the release bars was started after the partition's and had not finished when these records were written; with the port-buffer row open it cannot pass, since under those bars an open item fails.
 
 Run signoff-fd9f714, partition (21 minutes)
 -------------------------------------------
