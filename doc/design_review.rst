@@ -272,3 +272,71 @@ library tables and the platform's wire values; nothing was run for it.
        the top's own registers), the receive registers listed as a
        scheduled offset, and the buffer list stated per part.
      - sign-off ``sdc`` and ``clocks`` checks, the flat timing check
+
+Shift balance and margins review
+--------------------------------
+
+The second round of closure changed the clocking plan again: the
+partition's ``scan_clk`` root at its pin, the partitions' shift-mode mean
+25 ps after the top's at FF, two delay cells at each partition's core reset
+pin, the link receive branch aimed at 35 ps at FF, an 80 ps hold budget at
+the partition's scan inputs and SRAM taps no more than 130 ps early. These
+were built and judged on trial layouts first, and reviewed afterwards on
+the layout of run ``signoff-01e1415``, by hand from the specification and
+that run's reports (S1 to S5). No fault fails a check of that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - The link receive inputs meet hold at FF (11.7 ps at the least)
+       only because the branch came 48.5 to 60.7 ps early against its
+       35 ps aim. At 35 ps the credit and control inputs would miss by up
+       to 6.8 ps, and the schedule's 30 ps tolerance would accept that.
+     - medium
+     - Stated in the specification (section Link window). Open: a floor
+       of 42 ps at FF for the receive registers in the schedule check.
+     - sign-off hold at FF and the flat timing check (both pass in run
+       ``signoff-01e1415``)
+   * - S2
+     - The 80 ps scan input budget was derived from 600 ps of insertion
+       and no lag. At FF with the lag it sums to about 77 ps; at SS to
+       about 115 to 130 ps.
+     - medium
+     - The specification gives the derivation at FF and says that SS
+       rests on the flat check; the comment in the partition's shift
+       constraints keeps the first derivation (open).
+     - flat timing check in shift mode (+63.6 ps SS, +20.5 ps FF at these
+       pins)
+   * - S3
+     - The reset delay cells serve a removal check that guards nothing in
+       shift mode, since ``test_mode`` holds the synchronized resets
+       inactive, and they halve the functional recovery margin at SS
+       (+198.8 ps left).
+     - low
+     - Kept: no exception is written without a proof, and the recovery
+       and removal margins stay wide at both corners.
+     - flat timing check (asynchronous group), sign-off slack
+   * - S4
+     - The 25 ps shift lag is set on estimated wires and not measured as
+       built.
+     - low
+     - Open: the clock-tree check compares the partitions' means with the
+       top's in functional mode only.
+     - flat timing check in shift mode (device outputs +24.7 ps at FF)
+   * - S5
+     - The specification gave the top's tree as built for 50 ps of slew
+       (45 in the flow), two different figures for the partition's
+       ``scan_clk`` slew, no word on the layout's 15 ps of receive budget,
+       and a link window table that predicts far more setup at SS than the
+       flat paths show.
+     - low
+     - Text brought to the build; the link window table is still the
+       planning figure (open).
+     - ``make clock-tree-check``, sign-off slack

@@ -535,16 +535,16 @@ neither checked against a limit nor repaired.
 Measured figures
 ----------------
 
-All figures below come from run ``signoff-fd9f714``, the ``make signoff``
-run on a clean checkout of commit fd9f714, which built both levels from RTL
-and ran the sign-off command on each and then the project's checks. A later
-run replaces these tables whole.
+All figures below come from run ``signoff-01e1415``, the ``make signoff``
+run on a clean checkout of commit 01e1415 (release 1.0), which built both
+levels from RTL and ran the sign-off command on each and then the
+project's checks. A later run replaces these tables whole.
 
 The clock arrivals are measured from the top's clock pins through the
 hierarchy by the project's clock-tree check, in functional mode unless a
 row says otherwise.
 
-.. list-table:: Clock arrivals, run ``signoff-fd9f714``, in ps
+.. list-table:: Clock arrivals, run ``signoff-01e1415``, in ps
    :header-rows: 1
 
    * - arrival
@@ -552,94 +552,90 @@ row says otherwise.
      - TT
      - FF
    * - ``core_clk``, mean at the top's 8,326 registers outside the schedule
-     - 537.0
-     - 412.8
-     - 347.8
+     - 529.4
+     - 406.9
+     - 342.9
    * - ``core_clk``, means at the partitions' registers
-     - 519.3 to 522.7
-     - 402.0 to 405.5
-     - 340.9 to 344.5
+     - 515.6 to 520.9
+     - 399.6 to 404.5
+     - 339.3 to 344.0
    * - ``core_clk``, latest sink (limit 600)
-     - 559.7
-     - 432.3
-     - 365.7
+     - 552.0
+     - 423.6
+     - 355.8
    * - ``core_clk``, skew outside the schedule (limit 100)
-     - 48.8
-     - 38.4
-     - 39.7
+     - 58.8
+     - 43.9
+     - 35.2
    * - ``portN_clk``, mean at the port registers of partition N
-     - 248.0 to 248.2
-     - 186.5 to 186.7
-     - 153.9 to 154.1
+     - 248.3 to 248.5
+     - 186.7 to 186.9
+     - 154.0 to 154.2
    * - ``portN_clk``, latest sink (limit 350)
-     - 253.4
+     - 253.5
      - 190.1
      - 157.2
    * - ``portN_clk``, skew (limit 80)
-     - 9.5
-     - 7.4
-     - 7.1
+     - 8.9
+     - 7.0
+     - 6.7
    * - ``reg_clk``, mean at the register port's 88 registers
-     - 139.3
-     - 104.7
-     - 86.4
+     - 139.7
+     - 104.6
+     - 86.1
    * - ``scan_clk`` in shift mode, mean at the top's 8,414 registers
-     - 695.4
-     - 544.3
-     - 465.8
-   * - largest ``core_clk`` slew, at a buffer that the pin drives
-       (limit 60)
-     - 56.2
+     - 688.7
+     - 538.4
+     - 460.4
+   * - largest ``core_clk`` slew (limit 60)
+     - 53.9
      -
      -
    * - largest clock slew in shift mode, ``scan_clk`` (limit 60)
-     - 59.4
+     - 53.9
      -
      -
 
 Slack, drop, power and DRC come from the sign-off command, and flat timing
 from the project's flat timing check.
 
-.. list-table:: Timing, drop and power, run ``signoff-fd9f714``
+.. list-table:: Timing, drop and power, run ``signoff-01e1415``
    :header-rows: 1
 
    * - figure
      - ``pob_top``
      - ``pob_port``
    * - setup slack, ``func``, SS / TT / FF
-     - +4.7 / +89.3 / +130.1 ps
-     - +36.7 / +193.1 / +233.3 ps
+     - +15.3 / +98.4 / +141.4 ps
+     - +33.9 / +194.3 / +231.7 ps
    * - hold slack, ``func``, SS / TT / FF
-     - +19.1 / +15.2 / +1.0 ps
-     - +14.7 / +11.4 / +4.9 ps
-   * - hold slack, ``shift``, SS / FF
-     - +29.6 / +1.0 ps
-     - +14.7 / +4.9 ps
-   * - worst setup path at SS
-     - ``link_rx_data[81]`` to its receive register
-     - inside the window map
+     - +36.9 / +20.0 / +10.6 ps
+     - +16.5 / +12.0 / +5.0 ps
+   * - hold slack, ``shift``, SS / TT / FF
+     - +41.7 / +17.1 / +0.8 ps
+     - +16.5 / +12.0 / +5.0 ps
    * - flat timing through the hierarchy, ``func``, SS / FF
-     - setup +14.3 / +135.9 ps, hold +16.1 / +2.6 ps
+     - setup +15.9 / +143.9 ps, hold +17.1 / +5.6 ps
      -
    * - flat timing through the hierarchy, ``shift``, hold SS / FF
-     - -17.3 ps at 12 ends / -25.8 ps at 44 ends
+     - +17.1 / +1.8 ps
      -
    * - largest distance of a link register's clock from their mean, SS
        (limit 47.05)
-     - 22.0 ps
+     - 30.9 ps
      -
    * - static drop (limit)
-     - ``VDD`` 1.55%, ``VSS`` 1.29% (2%)
+     - ``VDD`` 1.68%, ``VSS`` 1.19% (2%)
      - 0.81% (1%)
    * - workload power at TT
-     - 107.6 mW, the eight partitions included
+     - 107.5 mW, the eight partitions included
      - 4.69 mW
    * - DRC windows checked
      - 461 of 2,301
      - 36 of 144
    * - DRC markers outside the classes that stock blocks break
-     - none (153,448 in those classes)
-     - none (16,176 in those classes)
+     - none (154,701 in those classes)
+     - none
 
 Open items
 ----------
@@ -652,7 +648,7 @@ Open items
      - cause
      - for the chip
    * - The top's sign-off ends SIGNOFF OPEN on its port-buffer item, a
-       ``tool:`` row of the pending list (run ``signoff-fd9f714``).
+       ``tool:`` row of the pending list (run ``signoff-01e1415``).
      - The command looks for a buffer at the top's level and reads each
        partition by its abstract, so it lists the 3,120 device, port reset
        and partition scan ports that run by wire to a partition pin. The
@@ -660,21 +656,13 @@ Open items
        netlist and finds a boundary cell behind each.
      - These pins meet the partition's boundary cell over about 2.2 um of
        wire (section Placement).
-   * - Flat hold in shift mode misses by 17.3 ps at SS and 25.8 ps at FF
-       (run ``signoff-fd9f714``).
-     - The misses lie on the top's scan inputs into the first flop of a
-       partition's chain. That flop sits behind a clock gate late in the
-       partition's tree, and the partition's timing view gives the top a
-       hold figure at its ``scan_in`` pins that the flat check does not
-       reproduce, so the level's sign-off passes these paths.
-     - Until it is closed, the tester holds ``scan_in[35:4]`` for at
-       least 25.8 ps after the reference edge of ``scan_clk``.
-   * - The top closes with thin margins at sign-off, setup +4.7 ps at SS
-       and hold +1.0 ps at FF (run ``signoff-fd9f714``).
-     - Hold repair runs with a margin just under zero, because at zero the
-       router pads every end that meets hold narrowly. The flow's final
-       timing and sign-off agree within 3.4 ps.
-     - The link input budget holds no reserve (section Port budgets).
+   * - The top's hold in shift mode at FF is +0.8 ps, on its own
+       ``scan_in[0]`` into the first flop of chain 0 (run
+       ``signoff-01e1415``).
+     - The routed hold patch leaves ends fed from inputs to their budgets,
+       and the router's repair stops just over zero there.
+     - The tester's ``scan_in`` hold budget (0 ps after the reference) has
+       no reserve.
    * - The partition's shift-mode views are mean arrival files, not timing
        models.
      - The top's scan trunk is balanced against them, and the level's

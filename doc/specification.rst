@@ -396,8 +396,9 @@ pin, so that the tree starts at the pin and the same tree carries
 ``scan_clk`` in shift mode. The trees are made of SLVT buffers,
 ``BUFx4`` to ``BUFx12f`` with a ``BUFx16f`` at the root. Clock wires are
 estimated on M5, whose resistance is far below the platform's default
-estimate. The tree is built for 30 ps of skew, a slew of 60 ps (50 ps at the
-top, whose routed leaves came out up to 3 ps over the target) and at most
+estimate. The tree is built for 30 ps of skew, a slew of 60 ps (45 ps at the
+top, whose routed leaves came out up to 3 ps over a 60 ps target and a
+gated branch's buffer 1.6 ps over a 50 ps one) and at most
 32 sinks to a cluster. The constraints of both modes limit the slew on
 every clock path to 60 ps (``set_max_transition -clock_path``), and the
 project's clock-tree check measures it at every pin of each tree on the
@@ -430,7 +431,8 @@ top's own tree:
   end of the gap between a pair of partitions and drives the two pins over
   about 61 um each. Inside the partition the ``scan_clk`` root buffer
   stands at the pin (built at the partition's middle, it left 53 um of pin
-  wire and 60.2 ps of slew at SS). The register port's mux, beside ``reg_clk`` on the
+  wire, and 59.4 to 60.2 ps of slew at SS from one layout to the next).
+  The register port's mux, beside ``reg_clk`` on the
   south edge, takes ``scan_clk`` by a branch of its own from the line's
   root.
 * **Top registers.** The partitions' clock pins are off the tree while it
@@ -522,9 +524,18 @@ missed by 11.6 ps. The link pins were spread over the whole north edge, so
 the input wires took another 60 to 110 ps. The receive registers are
 therefore placed beside their pins, behind a ``BUFx4`` at each pin, and
 clocked from a branch of their own 35 ps before the mean at FF. The branch
-is balanced at FF, where hold decides. It was first built for 45 ps, which
+is balanced at FF, where hold decides, and the layout counts the receive
+budget 15 ps longer behind the tree, since the register nearest the mean
+that sign-off chooses came 7.5 to 14 ps later than the layout's. It was
+first built for 45 ps, which
 the routed tree turned into 61 to 73 ps at FF: the inputs kept 27 ps of
-hold there and only 2.8 ps of setup at SS, and 35 ps evens the two out. Their outputs
+hold there and only 2.8 ps of setup at SS, and 35 ps evens the two out.
+Built for 35 ps, the branch came 48.5 to 60.7 ps early at FF (run
+signoff-01e1415), because its tap is chosen 30 ps early; the inputs' flat
+hold at FF is then 11.7 ps at the least. Had the branch landed at 35 ps,
+the credit and control inputs would miss hold by up to 6.8 ps, so the
+hold depends on the tap margin, and the schedule's 30 ps tolerance does
+not hold that floor. Their outputs
 launch the same amount early into the single-cycle paths to the spine
 registers, whose hold repair takes the difference.
 
@@ -570,8 +581,8 @@ top's trunk to the partition pins, which takes about 240 ps as built. Its
 line buffers.
 
 Through the hierarchy, from the top's clock pins, the project's clock-tree
-check gives these arrivals on run ``signoff-fd9f714``, at SS in functional
-mode:
+check gives these arrivals on run ``signoff-01e1415`` (release 1.0), at SS
+in functional mode:
 
 .. list-table::
    :header-rows: 1
@@ -580,24 +591,25 @@ mode:
      - arrival, min, mean and max
      - against the targets
    * - ``core_clk``, 8,326 top registers
-     - 511, 537 and 560 ps
-     - insertion 559.7 ps against 600 ps; skew 48.8 ps through the
+     - 493, 529 and 552 ps
+     - insertion 552.0 ps against 600 ps; skew 58.8 ps through the
        hierarchy, within 100 ps
    * - ``core_clk``, 12,796 registers in each partition
-     - 512 to 541 ps, means 519 to 523 ps
-     - each copy's mean 14 to 18 ps before the top's registers
+     - 507 to 538 ps, means 516 to 521 ps
+     - each copy's mean 8.5 to 13.8 ps before the top's registers
    * - ``core_clk``, 10 SRAM clock pins and 351 link receive registers
-     - 407 to 500 ps
+     - 415 to 478 ps
      - early, within 150 ps and within their tolerance of the schedule
        (Dibrugarh-POB skew schedule)
    * - ``port0_clk`` to ``port7_clk``
-     - 244 to 253 ps
-     - within 350 ps, skew 9.4 ps
+     - 244 to 254 ps
+     - within 350 ps, skew 8.9 ps
 
-At TT and FF the latest ``core_clk`` sink is at 432.3 and 365.7 ps. The
-clock-pin slew stays within 60 ps in both modes (56.2 ps for ``core_clk``
-and 59.4 ps for ``scan_clk`` at the partitions' scan clock buffers, at SS).
-Run ``signoff-b41b6de``, with the tree builder alone, gave 604.0 ps of
+At TT and FF the latest ``core_clk`` sink is at 423.6 and 355.8 ps. The
+clock-pin slew stays within 60 ps in both modes (53.9 ps for ``core_clk``
+and for ``scan_clk``, at SS). Run ``signoff-fd9f714`` gave 559.7 ps of
+insertion and 59.4 ps of ``scan_clk`` slew at the partitions' scan clock
+buffers, before their root moved to the pin. Run ``signoff-b41b6de``, with the tree builder alone, gave 604.0 ps of
 insertion, 61.2 ps of skew and 77.0 ps of ``scan_clk`` slew.
 
 SRAM clock offsets
@@ -1179,14 +1191,20 @@ Budgets
 The top's ``scan_in`` ports run by wire to the partitions' ``scan_in``
 pins, so no register of the top stands between the two levels' budgets.
 The top launches them from its reference register, whose ``scan_clk`` path
-parts from the partitions' at the end of the scan trunk. With the 5%
-derates each way on up to 600 ps of insertion (60 ps) and 20 ps for how
-closely the scan chain balances the mean arrivals, the data can reach a
-partition 80 ps before its mean arrival, and the partition's hold repair
-takes that as its budget. With a budget of 0 ps flat timing missed hold
-by 17.3 ps at SS and 25.8 ps at FF at these pins (run signoff-fd9f714),
-which the top's level check cannot see, since the partition's views carry
-no shift-mode arcs.
+parts from the partitions' at the end of the scan trunk, and the
+partitions' mean comes 25 ps after the top's at FF (section Clock trees).
+At FF the 5% derates each way on about 470 ps of divergent insertion
+(47 ps), the 25 ps lag and 5 ps for the spread of the means let the data
+reach a partition up to 77 ps before its mean arrival, and the
+partition's hold repair takes 80 ps as its budget. At SS the same sum is
+about 115 to 130 ps, as the insertion and the lag grow; the repair's delay
+cells, sized at FF, are 2.4 times slower there, so SS rests on the flat
+check (+63.6 ps at these pins in run signoff-01e1415, +20.5 ps at FF).
+The comment in the partition's shift constraints still gives the first
+derivation (600 ps of insertion, no lag). With a budget of 0 ps flat timing
+missed hold by 17.3 ps at SS and 25.8 ps at FF at these pins (run
+signoff-fd9f714), which the top's level check cannot see, since the
+partition's views carry no shift-mode arcs.
 
 Each core-side partition pin is driven by a register or goes straight into
 one, so a boundary path is one register, the partition wiring, the channel
