@@ -13,60 +13,67 @@ the fence unit and the register port. It is implemented in ASAP7 at
 <img src="runs/pob_top_placement.png" alt="pob_top placement: standard-cell density of the top and of the eight partitions, with the two SRAM columns, wires left out" width="520">
 
 The picture shades the density of the standard cells of the top and of each
-partition, drawn from the routed DEFs of run `signoff-fd9f714`. The routed
+partition, drawn from the routed DEFs of run `signoff-01e1415`. The routed
 layouts are in runs/pob_top_routed.png and runs/pob_port_routed.png.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `release-1.0` on main. Its design and
+layout are those of commit 01e1415, with the RTL frozen at commit ab2d206;
+the commits after 01e1415 add only records and documents. `make signoff`, run once on a clean checkout of 01e1415 (run
+`signoff-01e1415`, 1 hour 43 minutes on 8 threads), gives every figure below
+and runs/signoff.csv, and `make handoff` on that build writes every
+hand-off view (doc/release.rst, doc/integration.rst).
+
+- `pob_port`: **SIGNOFF PASS** (27 checks).
+- `pob_top`: **SIGNOFF OPEN** (28 checks pass, slack at every corner and
+  mode, drop, DRC, LVS, routing, clocks, gate-level simulation and the
+  constraint audits among them). The one open item is the port-buffer
+  item, a `tool:` row (see Open). The top is therefore not signed off.
+- Own checks: all pass, and each fails on its bad input (scan shift,
+  four-state reset, flat timing in both modes, clock trees, skew schedule,
+  utilization, shapes, channels, hold-buffer area, SLVT share and the port
+  cells behind the partition pins).
+- Under the release bars (`signoff run --release`): the partition gives SIGNOFF PASS (28 checks, the record of its figures included). The top's run under the release bars was still running when these records were written; it cannot pass while the port-buffer row stands, since under those bars an open item fails.
 
 ## Status
 
 Both levels are taken from RTL to GDS: scan chains stitched, clock trees
-built, routed, repaired on the routed database, filled and extracted, with
-the partition's abstract and per-corner timing views written from its routed
-layout and the top built on them. The RTL is frozen at commit ab2d206.
-`make signoff`, run end to end on a clean checkout of commit fd9f714 (run
-`signoff-fd9f714`), rebuilt both levels and ran the sign-off command's whole
-run on each and every own check. The partition passes (SIGNOFF PASS, 26
-checks). The top's run ends SIGNOFF OPEN: 27 checks pass, among them slack
-at every corner and mode, drop, DRC, LVS, routing, clocks, gate-level
-simulation and the constraint audits, and the only item open is the
-port-buffer item, a `tool:` row that the command cannot judge through the
-partitions' abstracts and that the own port cells check stands in for.
-Nothing at the top is signed off while that row stands. The own checks
-pass but for flat hold in shift mode (see Open).
+built, routed, repaired on the routed database (with a scripted hold patch
+at the top), filled and extracted, with the partition's abstract and
+per-corner timing views written from its routed layout and the top built on
+them. This round closed the flat timing misses in shift mode of run
+`signoff-fd9f714` and widened the top's functional margins from +4.7 ps of
+setup and +1.0 ps of hold to +15.3 and +10.6 ps (runs/closure.rst, section
+Margins and shift mode); hold in shift mode at the fast corner stays thin
+(see Open).
 
-This pass (runs/closure.rst) gave the top planned clock trunks to the
-partitions, link pins over the spine with the receive registers on an early
-branch beside them, a grid over the memory columns that feeds every SRAM
-from both rails, memories streamed as empty cells, a hold repair that no
-longer pads ends which already meet hold, and link references chosen on
-estimated wires.
-
-Figures come from run `signoff-fd9f714` (the layouts of that run, slow
-corner and functional mode unless a row says otherwise); the sign-off
-command's verdicts and figures are in runs/signoff.rst and runs/signoff.csv,
-the own checks' from the same run. runs/runs.csv has every layout run, and
-runs/first_pass.rst, runs/second_pass.rst and runs/closure.rst the causes and
-fixes of each pass.
+Figures come from run `signoff-01e1415` (slow corner and functional mode
+unless a row says otherwise); the sign-off command's verdicts and figures
+are in runs/signoff.rst and runs/signoff.csv, the own checks' from the same
+run. runs/runs.csv has the layout runs, and runs/first_pass.rst,
+runs/second_pass.rst and runs/closure.rst the causes and fixes of each pass.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | transmit throughput | at most 2,000 core cycles per 1,000 writes | 2,000 | sign-off bench check, `test=workload` |
 | receive throughput | at most 2,000 core cycles per 1,000 writes | 2,000 (2,001 to 2,002 on two of five other seeds, see Open) | sign-off bench check, `test=workload` |
-| partition cells | about 24,000 | 24,561 at first synthesis (ac1b7e1); 32,926 placed at the end, with scan, tree, hold and repair cells | runs/cells.rst, own layout check |
-| top own cells | about 18,000 | 26,790 at first synthesis (ac1b7e1); 47,952 placed at the end (817 of them hold buffers) | runs/cells.rst, own layout check |
-| partition utilization, square | 58% | 58.0% at floorplan, 63.0% at the end; die 110.538 x 110.430 um | sign-off size |
-| top utilization, shape | 52%, about 1:1.5 | 51.9% at floorplan; die 389.664 x 582.390 um (1:1.50) | sign-off size, own layout check |
-| partition timing, routed | met at every corner and mode | sign-off: setup +36.7 ps (slow), hold +4.9 ps (fast); flow: setup +29.7 ps, hold +16.1 ps | sign-off slack |
-| top timing, routed | met at every corner and mode | sign-off: setup +4.7 ps (slow), +89.3 ps typical, +130.1 ps fast; hold +1.0 ps (fast), +19.1 ps (slow); flow: setup +8.1 ps, hold +19.4 ps | sign-off slack |
-| flat timing through the hierarchy | met | func: setup +14.3 ps slow, hold +2.6 ps fast; shift: hold -17.3 ps slow, -25.8 ps fast (see Open) | own flat timing check |
-| core_clk insertion through the hierarchy | at most 600 ps | 559.7 ps slow, 432.3 ps typical, 365.7 ps fast; partition alone 280.7 ps of its 300 ps | own clock tree check |
-| core_clk skew through the hierarchy | at most 100 ps outside the offsets | 48.8 ps slow, 38.4 ps typical, 39.7 ps fast; partitions' means 14 to 18 ps before the top's registers | own clock tree check |
-| port clock insertion | at most 350 ps | 253.2 to 253.4 ps, all eight | own clock tree check |
-| scheduled offsets | early, at most 150 ps | SRAMs 33 to 126 ps early (slow), 16 to 80 ps (fast); link receive registers 102 to 114 ps (slow), 61 to 73 ps (fast); all within 30 ps of the schedule | doc/skew_schedule.rst, own skew schedule check |
-| clock-pin slew | at most 60 ps (SDC) | top 56.2 ps (core_clk, slow), scan_clk 59.4 ps in shift mode; partition met | own clock tree check |
-| static drop | 2% top, 1% partition | top VDD 1.55%, VSS 1.29%; partition 0.81% | sign-off ir |
-| DRC | no marker outside the classes that stock blocks break | top: no marker outside those classes (153,448 markers of the stock classes, not judged); partition passes | sign-off drc |
-| hold-buffer area | under 10% of cell area per level | partition 3.11%, top 1.02% | own layout check |
-| SLVT share | at most 25% of cells per level | partition 4.36%, top 8.64% | own layout check |
+| partition cells | about 24,000 | 24,561 at first synthesis (ac1b7e1); 32,913 placed at the end, with scan, tree, hold and repair cells | runs/cells.rst, own layout check |
+| top own cells | about 18,000 | 26,790 at first synthesis (ac1b7e1); 49,191 placed at the end (2,555 of them hold cells) | runs/cells.rst, own layout check |
+| partition outline | 12,210 um2 at most (outline at RTL freeze) | 12,207 um2, 110.538 x 110.430 um; 58.0% utilization at floorplan, 63.0% at the end | sign-off size and goals |
+| top outline | 226,940 um2 at most, about 1:1.5 | 226,936 um2, 389.664 x 582.390 um (1:1.50); 51.9% at floorplan | sign-off size and goals, own layout check |
+| partition timing, routed | met at every corner and mode | setup +33.9 ps (slow), +194.3 ps (typical), +231.7 ps (fast); hold +16.5, +12.0, +5.0 ps; shift setup over 4.78 ns | sign-off slack |
+| top timing, routed | met at every corner and mode | setup +15.3 ps (slow), +98.4 ps (typical), +141.4 ps (fast); hold +36.9, +20.0, +10.6 ps; shift mode: hold +41.7, +17.1, +0.8 ps, setup over 4.74 ns | sign-off slack |
+| flat timing through the hierarchy | met | func: setup +15.9 ps slow, +143.9 ps fast; hold +17.1 ps slow, +5.6 ps fast; shift: hold +17.1 ps slow, +1.8 ps fast | own flat timing check |
+| core_clk insertion through the hierarchy | at most 600 ps | 552.0 ps slow, 423.6 ps typical, 355.8 ps fast; partition alone 280.4 ps of its 300 ps | own clock tree check |
+| core_clk skew through the hierarchy | at most 100 ps outside the offsets | 58.8 ps slow, 43.9 ps typical, 35.2 ps fast; partitions' means 8.5 to 13.8 ps before the top's registers (slow) | own clock tree check |
+| port clock insertion and skew | at most 350 ps, 80 ps | 253.3 to 253.5 ps, skew 8.9 ps, all eight | own clock tree check |
+| scheduled offsets | early, at most 150 ps | SRAMs 48.1 to 111.3 ps early (slow), 29.5 to 69.7 ps (fast); link receive registers 83.5 to 95.6 ps (slow), 48.5 to 60.7 ps (fast); all within 17.8 ps of the schedule (tolerance 30 ps) | doc/skew_schedule.rst, own skew schedule check |
+| clock-pin slew | at most 60 ps (SDC) | 53.9 ps (core_clk, slow), scan_clk 53.9 ps in shift mode | own clock tree check |
+| static drop | 2% top, 1% partition | top VDD 1.68%, VSS 1.19%; partition 0.81% | sign-off ir |
+| DRC | no marker outside the classes that stock blocks break | top: no marker outside those classes (154,701 markers of the stock classes, not judged; 461 of 2,301 windows); partition passes | sign-off drc |
+| hold-buffer area | under 10% of cell area per level | partition 3.10%, top 2.55% | own layout check |
+| SLVT share | at most 25% of cells per level | partition 4.37%, top 6.60% | own layout check |
 | M6 crossing of the memory columns | the top grid covers at most 20% of M6 over a column | grid 8.6% and 8.3% (runs/top_grid.rst) | own layout check, build/pob_top/crossing.rpt |
 | coverage | 90% of lines and branches at both levels | top 99.1% lines, 98.75% branches; partition 99.6% and 99.6% | sign-off coverage check, in CI |
 | mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30 and 17 of 20; partition 27 of 30 and 19 of 20 | sign-off mutants check |
@@ -92,9 +99,9 @@ on each, partition first, and then the project's own checks with their bad
 inputs: scan shift, four-state reset, flat timing through the hierarchy,
 clock insertion, skew, offsets and clock-pin slew, the skew schedule,
 utilization, shapes and channels, hold-buffer area, SLVT share and the
-boundary cells behind the top's device ports. Each whole run writes its figures to runs/signoff.csv.
-It ends with a line counting the steps that passed and failed; on a clean
-checkout it took about 2 hours on 8 threads (run `signoff-fd9f714`).
+boundary cells behind the top's device ports. Each whole run writes its
+figures to runs/signoff.csv. It ends with a line counting the steps that passed and failed; on a clean
+checkout it took 1 hour 43 minutes on 8 threads (run `signoff-01e1415`).
 
 | target | does |
 |---|---|
@@ -117,6 +124,7 @@ limits in signoff/; only its verdict SIGNOFF PASS counts as signed off.
 
 | document | contents |
 |---|---|
+| doc/release.rst | the release note of release 1.0: verdicts, views, open items |
 | doc/specification.rst | the plan: units, data flow, memories, clocks, resets, floorplan, budgets, verification, RTL freeze |
 | doc/interface.rst | pins, formats, ordering rule, fence protocol, link, registers, resets |
 | doc/partition.rst | the partition's microarchitecture |
@@ -128,43 +136,55 @@ limits in signoff/; only its verdict SIGNOFF PASS counts as signed off.
 
 ## Open
 
-Rows of signoff/pending are marked (pending); rows whose key starts with
-`own:` are the own checks'. Figures are from run `signoff-fd9f714`.
+Rows of signoff/pending are marked (pending). Figures are from run
+`signoff-01e1415`.
 
-- The top's port-buffer item (pending, a `tool:` row): the command looks
-  for a buffer at the top's own level and reads each partition by its
-  abstract, so it lists the 3,120 ports that run by wire to a partition pin
-  (3,048 device ports, the 8 port resets and the 64 scan ports of the
-  partitions' own chains). Behind each, the partition's own boundary cell
-  serves as the port's buffer. The own port cells check
-  (`scripts/port_cells.py`, in `make layout-checks`) reads every top port bit
-  that meets only a partition pin through the partition's routed netlist and
-  stands in: 3,200 bits pass, which are the 3,120 and the 80 device header
-  outputs 63:54 that the partitions tie to zero (the command lists no port
-  that does not switch). It fails on its bad input.
-- Flat timing in shift mode (pending, own): hold misses by 17.3 ps (slow) and
-  25.8 ps (fast) at 12 and 44 ends, all on the top's scan inputs into the
-  first flop of a partition's chain. That flop sits behind a clock gate late
-  in the partition's tree, 30 ps after the top's mean at FF, and the
-  partition's timing view gives the top a hold figure at its scan_in pins
-  that the flat check does not reproduce, so the level's sign-off passes
-  these paths. Functional mode passes flat at both corners.
-- The top closes with thin margins at sign-off: setup +4.7 ps at the slow
-  corner and hold +1.0 ps at the fast corner. Hold repair runs with a margin
-  just under zero, because at zero the router pads every end that meets
-  hold narrowly (thousands of buffers that sign-off does not need); the
-  flow's final report and sign-off agree within 3.4 ps (runs/closure.rst).
-- The partition's own tree is as in the first pass (281 ps, eight stages or
-  more behind its clock gates); the 600 ps of the specification are now
-  split 300 ps to the partition pins and 300 ps inside, from the trees as
-  built, rather than moving the gates higher in their branches.
+- The top's port-buffer item (pending, a `tool:` row), tried again with the
+  command's version 1.6d: the command looks for a buffer at the top's own
+  level and reads each partition by its abstract, so it lists the 3,120
+  ports that run by wire to a partition pin (3,048 device ports, the 8 port
+  resets and the 64 scan ports of the partitions' own chains). Behind each,
+  the partition's own boundary cell serves as the port's buffer. The own
+  port cells check (`scripts/port_cells.py`, in `make layout-checks`) reads
+  every top port bit that meets only a partition pin through the
+  partition's routed netlist and stands in: 3,200 bits pass, which are the
+  3,120 and the 80 device header outputs 63:54 that the partitions tie to
+  zero (the command lists no port that does not switch). It fails on its
+  bad input. While this row stands the top is not signed off.
+- Release bars: `signoff run --release` gave SIGNOFF PASS on the partition; on the top it had not finished when these records were written. The top cannot pass them while the port-buffer row stands, since under the release bars an open item fails.
+- Thin margin: hold in shift mode at the fast corner is +0.8 ps at the top,
+  on the top's own scan input `scan_in[0]` into the first flop of its
+  chain 0. The routed hold patch leaves ends fed from inputs to their
+  budgets (it would otherwise slow the link receive inputs), and the
+  router's own repair stops just over zero there.
+- The flow's extraction and sign-off's are different engines. Sign-off put
+  the capture clocks of gated branches up to 10 ps later than the flow, and
+  chose a link reference register up to 14 ps later; the flow covers both
+  by margins (a 20 ps hold floor for the routed patch, 15 ps more receive
+  budget in the layout), not by the same extraction. On the final layouts
+  the flow's hold agrees with sign-off's within 1.8 ps, and its setup is
+  8 ps more careful at the top (runs/closure.rst).
+- The review of this round's clock changes (doc/design_review.rst, S1 to
+  S5) was made after they were built, on the layout of the release. Left
+  open from it: the schedule check holds the link receive registers to
+  their 30 ps tolerance, not to the 42 ps at FF that their inputs' hold
+  needs (they came 48.5 to 60.7 ps early, so hold passes); the 25 ps
+  shift-mode lag of the partitions is not measured by the clock-tree check;
+  the comment in the partition's shift constraints keeps the first
+  derivation of the 80 ps scan input budget; the link window table in the
+  specification is still the planning figure.
+- The partition's own tree is as in the first pass (280 ps, eight stages or
+  more behind its clock gates); the 600 ps of the specification are split
+  300 ps to the partition pins and 300 ps inside, from the trees as built,
+  rather than moving the gates higher in their branches.
 - The partition's views for shift mode are mean-arrival files, not timing
   models: the top's scan trunk is balanced against them, and the level's
   sign-off, which takes one view per corner, times shift mode through the
-  functional views.
-- A whole sign-off run of the top takes about 66 minutes on 8 cores; the
-  constraint audit takes about 30 minutes a mode on one thread, and DRC most
-  of the rest.
+  functional views. Shift timing across the boundary is covered by the
+  flat check only.
+- A whole sign-off run of the top takes about 65 minutes on 8 cores; the
+  constraint audit takes about 30 minutes a mode on one thread, and DRC
+  most of the rest.
 - Both levels are over their planned cell counts (runs/cells.rst).
   `FIFO_DEPTH` stays at 8, the depth nearest the plan.
 - The receive figure is 2,000 on the bench's seed, but 2,001 and 2,002 on
@@ -172,12 +192,15 @@ Rows of signoff/pending are marked (pending); rows whose key starts with
   their devices take less than the link rate and an SRAM read slot goes
   unused. A depth of 10 closes it on those seeds, but the sizing rule sets
   the depth.
-- Surviving mutants: at the top a byte of MISS_COUNT that only 65,536 misses
-  reach, the test-mode bypass of a reset synchronizer, a synchronizer's reset
-  value, two FIFO reset states and the fence unit's count clear; in the
-  partition's own draw a fence-state code that no state takes, a credit count
-  one cycle late with the same credit pulses, and the same MISS_COUNT byte.
-  Both draws pass their bars.
+- Surviving mutants, which still want better tests (both draws pass their
+  bars): at the top a constant bit of the partition's miss count byte, the
+  test-mode term of a reset synchronizer, a synchronizer's reset value, and
+  in the control draw an asynchronous FIFO's read reset term and its
+  `CLEAR` state code and the fence unit's count increment; in the
+  partition's own draw a fence bit of the order tracker's answer select,
+  the inverted credit term of the receive path's owed count, a constant
+  bit of the miss count byte, and in the control draw the window map's
+  select.
 - `dev_out_ready` reaches the load of the `dev_out_` registers through one
   gate and a pin buffer, the one exception to registered partition pins
   (Dibrugarh-POB interface, section Partition pins).
