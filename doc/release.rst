@@ -22,7 +22,9 @@ Verdicts
      - SIGNOFF PASS, 28 checks (the record of its figures included)
    * - ``pob_top``
      - SIGNOFF OPEN, 28 checks pass; open: the port-buffer item
-     - running when this note was written; it cannot pass while the port-buffer row is open
+     - SIGNOFF FAIL, 29 checks pass (the record of its figures included);
+       failed: the port-buffer item, which the release bars do not let
+       stand open
 
 The partition is signed off. The top is not: its port-buffer item stays
 open as a ``tool:`` row of the pending list, since the command reads each

@@ -105,7 +105,16 @@ one open item is the port-buffer ``tool:`` row of signoff/pending.
 Release bars
 ------------
 
-``signoff run --release`` on the build of run ``signoff-01e1415``: the partition gives SIGNOFF PASS with 28 checks, its figures within 2% of runs/signoff.csv. The top's run under the release bars was started after the partition's and had not finished when these records were written; with the port-buffer row open it cannot pass, since under those bars an open item fails.
+``signoff run --release`` on the build of run ``signoff-01e1415``: the partition gives SIGNOFF PASS with 28 checks, its figures within 2% of runs/signoff.csv. The top's gives SIGNOFF FAIL with 29 checks passed (65 minutes), its
+figures within 2% of runs/signoff.csv, and only the port-buffer item
+failing, which the release bars do not let stand open:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 496 s
+           fail port_buffers: 3120 ports meet logic with no buffer or pad between: ...
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL pob_top (not signed off): 29 passed; failed: electrical; not applicable: frozen, ...
 
 Run signoff-fd9f714, partition (21 minutes)
 -------------------------------------------

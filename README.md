@@ -34,7 +34,10 @@ hand-off view (doc/release.rst, doc/integration.rst).
   four-state reset, flat timing in both modes, clock trees, skew schedule,
   utilization, shapes, channels, hold-buffer area, SLVT share and the port
   cells behind the partition pins).
-- Under the release bars (`signoff run --release`): the partition gives SIGNOFF PASS (28 checks, the record of its figures included). The top's run under the release bars was still running when these records were written; it cannot pass while the port-buffer row stands, since under those bars an open item fails.
+- Under the release bars (`signoff run --release`): the partition gives SIGNOFF PASS (28 checks, the record of its figures
+  included); the top gives SIGNOFF FAIL with 29 checks passed, its record
+  included, and only the port-buffer item failing, since under those bars
+  an open item fails.
 
 ## Status
 
@@ -151,7 +154,9 @@ Rows of signoff/pending are marked (pending). Figures are from run
   3,120 and the 80 device header outputs 63:54 that the partitions tie to
   zero (the command lists no port that does not switch). It fails on its
   bad input. While this row stands the top is not signed off.
-- Release bars: `signoff run --release` gave SIGNOFF PASS on the partition; on the top it had not finished when these records were written. The top cannot pass them while the port-buffer row stands, since under the release bars an open item fails.
+- Release bars: `signoff run --release` gives SIGNOFF PASS on the
+  partition and SIGNOFF FAIL on the top, whose only failing item is the
+  port-buffer row above.
 - Thin margin: hold in shift mode at the fast corner is +0.8 ps at the top,
   on the top's own scan input `scan_in[0]` into the first flop of its
   chain 0. The routed hold patch leaves ends fed from inputs to their
