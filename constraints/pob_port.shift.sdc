@@ -42,9 +42,11 @@ set_input_delay {*}$scan_side -min 0 $scan_inputs
 
 # the top's scan inputs reach these pins by wire from the top's reference
 # register, whose clock path parts from this level's at the end of the scan
-# trunk; the 5% derates each way on up to 600 ps of insertion, and 20 ps for
-# how closely the top balances the mean arrivals, let the data come 80 ps
-# before this level's mean
+# trunk. At FF the 5% derates each way on about 470 ps of that insertion
+# (47 ps), the partitions' mean 25 ps after the top's and 5 ps for the spread
+# of the partitions' means let the data come up to 77 ps before this
+# level's mean. At SS the sum grows with the insertion and the lag, and the
+# flat check holds it.
 set_input_delay {*}$scan_side -min -80 [get_ports scan_in*]
 set_output_delay {*}$scan_side -max 4000 $scan_outputs
 set_output_delay {*}$scan_side -min 0 $scan_outputs

@@ -1200,8 +1200,7 @@ partition's hold repair takes 80 ps as its budget. At SS the same sum is
 about 115 to 130 ps, as the insertion and the lag grow; the repair's delay
 cells, sized at FF, are 2.4 times slower there, so SS rests on the flat
 check (+63.6 ps at these pins in run signoff-01e1415, +20.5 ps at FF).
-The comment in the partition's shift constraints still gives the first
-derivation (600 ps of insertion, no lag). With a budget of 0 ps flat timing
+With a budget of 0 ps flat timing
 missed hold by 17.3 ps at SS and 25.8 ps at FF at these pins (run
 signoff-fd9f714), which the top's level check cannot see, since the
 partition's views carry no shift-mode arcs.
