@@ -499,45 +499,34 @@ common clock path, so the derate spread of the whole clock latency L comes
 off every link path (about 0.1 L, 56 ps at SS and 37 ps at FF with the
 trunk).
 
-For a receive register clocked X before the mean (X\ :sub:`FF` at FF),
-setup at SS and hold at FF leave:
+A receive register clocked X ps before the mean gains X of hold at FF and
+loses about 1.8 X of setup at SS, since the early branch scales from FF to
+SS less than the tree. A delay cell on the input instead costs about 2.4 ps
+of setup at SS for each picosecond of hold at FF. With the tree builder
+alone (run ``signoff-b41b6de``) the receive registers sat near the mean,
+hold needed 77 ps of delay at FF and setup missed by 11.6 ps at SS. The
+receive registers therefore stand beside their pins, behind a buffer at
+each pin, and are clocked from a branch of their own, so that their inputs
+need no delay cell.
 
-.. list-table::
-   :header-rows: 1
-
-   * - check
-     - slack
-   * - setup at SS
-     - 941 - 612 - 28 - 25 (setup) - 5 (pin) - 0.1 L - 0.95 X - D\ :sub:`SS`
-       = about 215 - 0.95 X - D\ :sub:`SS`
-   * - hold at FF
-     - D\ :sub:`FF` + X\ :sub:`FF` - 0.1 L\ :sub:`FF` - 8 - 10 (hold)
-       = D\ :sub:`FF` + X\ :sub:`FF` - 55
-
-D is the delay that hold repair adds on the input. The delay cells that it
-uses are about 2.4 times slower at SS than at FF, so each picosecond that
-hold needs at FF costs about 2.4 ps of setup at SS, while each picosecond
-of X at FF costs about 1.8 ps at SS (the branch scales less than the tree).
-With the tree builder alone (run ``signoff-b41b6de``) the receive registers
-sat near the mean, hold needed 77 ps at FF and cost 183 ps at SS, and setup
-missed by 11.6 ps. The link pins were spread over the whole north edge, so
-the input wires took another 60 to 110 ps. The receive registers are
-therefore placed beside their pins, behind a ``BUFx4`` at each pin, and
-clocked from a branch of their own 35 ps before the mean at FF. The branch
-is balanced at FF, where hold decides, and the layout counts the receive
-budget 15 ps longer behind the tree, since the register nearest the mean
-that sign-off chooses came 7.5 to 14 ps later than the layout's. It was
-first built for 45 ps, which
-the routed tree turned into 61 to 73 ps at FF: the inputs kept 27 ps of
-hold there and only 2.8 ps of setup at SS, and 35 ps evens the two out.
-Built for 35 ps, the branch came 48.5 to 60.7 ps early at FF (run
-signoff-01e1415), because its tap is chosen 30 ps early; the inputs' flat
-hold at FF is then 11.7 ps at the least. Had the branch landed at 35 ps,
-the credit and control inputs would miss hold by up to 6.8 ps, so the
-hold depends on the tap margin, and the schedule's 30 ps tolerance does
-not hold that floor. Their outputs
-launch the same amount early into the single-cycle paths to the spine
-registers, whose hold repair takes the difference.
+The branch is aimed at its least offset as routed: 48 ps before the mean
+at FF, the 42 ps that the receive inputs need for hold there and 6 ps
+more (the Dibrugarh-POB skew schedule derives the 42 ps from the hold
+paths at the receive inputs). Setup at SS bounds the aim from above, since the data lanes kept about
+16 ps there. The tree builder works on estimated wires, against which every
+routed receive register came 13.5 to 25.7 ps earlier in run
+``signoff-01e1415`` (and 16 to 28 ps in a build aimed at 45 ps, whose
+inputs kept 2.8 ps of setup at SS). The branch is therefore balanced 13 ps
+less early on the estimate, and the layout counts the receive budget 15 ps
+longer behind the tree, since the register nearest the mean that sign-off
+chooses came 7.5 to 14 ps later than the layout's. The skew schedule check
+fails a receive register that is less than 42 ps early at FF, and sign-off
+hold at the receive inputs must keep at least 10 ps at FF. The window as
+built, with the worst setup at SS and hold at FF of each receive group and
+the offsets' share in them, is the table of worst paths of each group in
+the Dibrugarh-POB skew schedule. The outputs of the receive registers launch
+the same amount early into the single-cycle paths to the spine registers,
+whose hold repair takes the difference.
 
 The transmit registers stay on the core tree, beside their pins behind a
 ``BUFx4`` each. Several of their outputs leave the register through a

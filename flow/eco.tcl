@@ -10,33 +10,65 @@ if {[info exists trunk_layers]} {
 set rules $platform/rcx_patterns.rules
 repair_routed $eco_setup_margin $eco_hold_margin $rules
 
-# hold ends that the routed repair leaves just over zero: each gets a delay
-# cell of its own in front of its pin, the rest of the layout held in place
+# hold ends that the routed repair leaves just over zero, in either mode:
+# each gets a delay cell of its own in front of its pin, the rest of the
+# layout held in place. Ends fed from an input need setup to spare for the
+# slowest delay cell as well, since the input budgets read up to 20 ps more
+# setup here than in sign-off.
 
 proc hold_patch_ends {floor} {
   set ends [dict create]
-  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $floor] {
-    set pin [get_property $path endpoint]
-    set name [get_full_name $pin]
-    if {[get_ports -quiet $name] ne ""} {
-      continue
-    }
-    # inputs keep the budgets of their constraints: the link receive inputs
-    # meet hold by their early clock, and their setup at SS reads up to 20 ps
-    # better here than in sign-off
-    if {[get_ports -quiet [get_full_name [get_property $path startpoint]]] ne ""} {
-      continue
-    }
-    set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    set slack [get_property $path slack]
-    if {![dict exists $ends $name] || $slack < [dict get $ends $name]} {
-      dict set ends $name $slack
+  foreach mode $::modes {
+    set_mode $mode
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $floor] {
+      set pin [get_property $path endpoint]
+      set name [get_full_name $pin]
+      if {[get_ports -quiet $name] ne ""} {
+        continue
+      }
+      set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set from_input [expr {[get_ports -quiet [get_full_name [get_property $path startpoint]]] ne ""}]
+      set slack [get_property $path slack]
+      if {[dict exists $ends $name]} {
+        lassign [dict get $ends $name] worst fed
+        dict set ends $name [list [expr {min($worst, $slack)}] [expr {$fed || $from_input}]]
+      } else {
+        dict set ends $name [list $slack $from_input]
+      }
     }
   }
+  set_mode [lindex $::modes 0]
   return $ends
+}
+
+# worst hold and setup slack at a pin over both modes
+proc end_hold {name} {
+  set worst 1e30
+  foreach mode $::modes {
+    set_mode $mode
+    set slack [get_property [get_pins $name] slack_min]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  set_mode [lindex $::modes 0]
+  return $worst
+}
+
+proc end_setup {name} {
+  set worst 1e30
+  foreach mode $::modes {
+    set_mode $mode
+    set slack [get_property [get_pins $name] slack_max]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  set_mode [lindex $::modes 0]
+  return $worst
 }
 
 proc hold_patch {floor setup_floor cells} {
@@ -59,9 +91,11 @@ proc hold_patch {floor setup_floor cells} {
   set touched {}
   set added [dict create]
   set count 0
-  dict for {name slack} $ends {
-    set setup [get_property [get_pins $name] slack_max]
-    if {$setup < $setup_floor + 20.0} {
+  dict for {name entry} $ends {
+    lassign $entry slack from_input
+    set setup [end_setup $name]
+    set needed [expr {$setup_floor + 20.0 + ($from_input ? $::eco_input_setup_reserve : 0.0)}]
+    if {$setup < $needed} {
       puts [format "hold patch: %s left, setup %.1f ps" $name $setup]
       continue
     }
@@ -70,20 +104,18 @@ proc hold_patch {floor setup_floor cells} {
     incr count
     set buffer [insert_buffer -load_pins [get_pins $name] -buffer_cell [lindex $cells 0] \
       -buffer_name hold_patch_$count -net_name hold_patch_${count}_net]
-    dict set added $name [list [get_full_name $buffer] 0]
+    dict set added $name [list [get_full_name $buffer] 0 $needed]
   }
 
   # a larger delay cell where one is not enough, within the setup floor
   for {set round 0} {$round < [llength $cells] - 1} {incr round} {
     set again 0
     dict for {name entry} $added {
-      lassign $entry buffer index
-      set hold [get_property [get_pins $name] slack_min]
-      set setup [get_property [get_pins $name] slack_max]
-      if {$hold < $floor && $index + 1 < [llength $cells] && $setup > $setup_floor + 20.0} {
+      lassign $entry buffer index needed
+      if {[end_hold $name] < $floor && $index + 1 < [llength $cells] && [end_setup $name] > $needed} {
         incr index
         replace_cell $buffer [lindex $cells $index]
-        dict set added $name [list $buffer $index]
+        dict set added $name [list $buffer $index $needed]
         incr again
       }
     }

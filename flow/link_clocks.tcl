@@ -69,6 +69,9 @@ proc chunks {items size} {
 # leaves, and a root at their centre
 foreach {tag link_patterns link_clock_offset link_corner} $link_register_groups {
   set link_scene [lindex $modes 0]_$link_corner
+  # the group's figure is its least routed offset; the branch is balanced on
+  # estimated wires, which the routed tree turns earlier
+  set link_estimate_offset [expr {$link_clock_offset - ([info exists link_routed_gain] ? $link_routed_gain : 0)}]
   # the pin that joins each link register to the tree: its own clock pin, or
   # the clock pin of the gate in front of it
   set link_sinks {}
@@ -164,7 +167,7 @@ foreach {tag link_patterns link_clock_offset link_corner} $link_register_groups 
   set link_centre [centre_of $link_sinks]
   # the tap is chosen at the main corner, the chain at the group's own
   set mean [mean_clock_arrival $memory_clock [lindex $modes 0]_$corner]
-  set target [expr {$mean - $link_clock_offset * [mean_clock_arrival $memory_clock [lindex $modes 0]_$corner] / [mean_clock_arrival $memory_clock $link_scene]}]
+  set target [expr {$mean - $link_estimate_offset * [mean_clock_arrival $memory_clock [lindex $modes 0]_$corner] / [mean_clock_arrival $memory_clock $link_scene]}]
   set behind [expr {$link_mean_before - $sink_mean_before}]
   set best {}
   foreach buffer [tree_buffers [[[lindex $clock_mux 0] findITerm Y] getNet]] {
@@ -192,7 +195,7 @@ foreach {tag link_patterns link_clock_offset link_corner} $link_register_groups 
   # a chain at the root brings the branch's mean to the target
   detailed_placement
   estimate_parasitics -placement
-  set link_target [expr {[mean_clock_arrival $memory_clock $link_scene] - $link_clock_offset}]
+  set link_target [expr {[mean_clock_arrival $memory_clock $link_scene] - $link_estimate_offset}]
   set link_gap "expr {$link_target - \[register_mean {$link_pins} $memory_clock $link_scene\]}"
   balance_chain link_chain_$tag $link_root_net $link_centre $link_gap
   # an early group joins the skew schedule, register by register

@@ -162,13 +162,20 @@ set memory_max_wire 40
 set link_middle_size 4
 set memory_clock_serves "read data to the queue registers, and hold at the memory inputs"
 
-# the link receive registers on a branch of their own, 35 ps before the
-# mean at FF, which saves the hold delay on their inputs; the transmit
-# registers stay on the tree, since their short paths to the pins leave no
-# room for an early clock at the outputs' hold check (specification, Link
-# window). At 45 ps the routed branch came 61 to 73 ps early at FF, which
-# left the inputs 27 ps of hold at FF and 2.8 ps of setup at SS
-set link_register_groups {rx {u_link_rx.*} 35 fast}
+# the link receive registers on a branch of their own, early at FF, which
+# saves the hold delay on their inputs; the transmit registers stay on the
+# tree, since their short paths to the pins leave no room for an early clock
+# at the outputs' hold check (specification, Link window). The group's figure
+# is its least offset at FF as routed: the 42 ps that the receive inputs need
+# for hold there and 6 ps more. Setup at SS bounds it from above, since each
+# picosecond at FF costs about 1.8 ps there and the data lanes kept 16.4 ps.
+set link_register_groups {rx {u_link_rx.*} 48 fast}
+# the branch is built on estimated wires, against which every routed
+# register came 13 ps or more earlier: 13.5 to 25.7 ps in run
+# signoff-01e1415 (estimated mean 35.5 ps, routed 48.5 to 60.7 ps), and 16
+# to 28 ps in a build aimed at 45 ps (routed 61 to 73 ps, which left 2.8 ps
+# of setup at SS). The estimated branch mean is therefore set this much later.
+set link_routed_gain 13
 set link_clock_serves(rx) "link receive inputs, which then need no hold delay at FF"
 set link_clock_serves(tx) "link transmit outputs"
 set link_cluster_size 24
@@ -211,6 +218,14 @@ set eco_hold_margin -0.01
 # -4.2 ps there), and the routed repair at a margin of 5 ps put 2,714
 # buffers on 12 ends
 set eco_hold_floor 20
+# the same in shift mode and for ends fed from an input, where setup allows:
+# an input-fed end needs 120 ps of setup beyond the margin, which covers the
+# slowest delay cell at SS (HB4xp67, about 100 ps on a short net) and the 20
+# ps that the flow reads over sign-off on the input budgets. The scan and
+# register port inputs have nanoseconds; the link receive inputs, whose
+# window is shared between setup at SS and hold at FF, take their hold from
+# the early branch instead.
+set eco_input_setup_reserve 120
 
 # fillers: the top's rows are half empty, and one- and two-site fillers made
 # 3.4 million instances (a 390 MB DEF); decap cells of up to 22 sites fill the
