@@ -4,7 +4,8 @@ BUILD  ?= build
 THREADS ?= 8
 export THREADS
 
-.PHONY: all model bench mutants ci signoff partition-views handoff floorplan-check-case-pob_port clean
+.PHONY: all model bench mutants ci signoff partition-views handoff floorplan-check-case-pob_port clean \
+  drc-breakdown drc-breakdown-case
 all: ci
 
 # tool rules (synthesis, layout, simulation, equivalence)
@@ -44,3 +45,29 @@ floorplan-check-case-pob_port: $(BUILD)/pob_port/9_detail_place.odb
 	@LEVEL=pob_port SETTINGS=tests/cases/pob_port_utilization.tcl STAGE=placed DEF=$(BUILD)/pob_port/9_detail_place.def \
 		$(LAYOUT_CHECK) > $(BUILD)/cases/utilization.log 2>&1; test $$? -ne 0
 	@grep "^FAIL settings:utilization" $(BUILD)/cases/utilization.log
+
+# the DRC markers of a sign-off run by rule and place, as a record in runs/
+# (RUN names the run, such as signoff-01e1415)
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+DRC_BREAKDOWN = $(PYTHON_EXE) scripts/drc_breakdown.py --layout $(BUILD) --run "$(RUN)" \
+  --lef $(wildcard $(PLATFORM_DIR)/lef/*.lef) $(BUILD)/pob_port/pob_port.lef \
+  --cell-layouts $(wildcard $(PLATFORM_DIR)/gds/*.gds)
+
+drc-breakdown:
+	@test -n "$(RUN)" || { echo "drc-breakdown: name the sign-off run with RUN="; exit 1; }
+	$(DRC_BREAKDOWN) --signoff $(BUILD)/signoff --output runs/drc_breakdown.rst pob_top pob_port
+
+# the breakdown must fail on a cut-off list of markers
+DRC_CASE := $(BUILD)/cases/drc
+drc-breakdown-case:
+	@rm -rf $(DRC_CASE)
+	@mkdir -p $(DRC_CASE)/signoff/pob_port/drc
+	@ln -s $(realpath $(BUILD)/signoff/pob_port/report.json) $(DRC_CASE)/signoff/pob_port/
+	@ln -s $(realpath $(BUILD)/signoff/pob_port/drc/deck.drc) $(realpath $(wildcard $(BUILD)/signoff/pob_port/drc/window*.lyrdb)) \
+		$(DRC_CASE)/signoff/pob_port/drc/
+	@cp tests/cases/drc_violations_truncated.txt $(DRC_CASE)/signoff/pob_port/drc/violations.txt
+	@$(DRC_BREAKDOWN) --run case --signoff $(DRC_CASE)/signoff --output $(DRC_CASE)/drc_breakdown.rst pob_port \
+		> $(DRC_CASE)/breakdown.log 2>&1; test $$? -ne 0
+	@grep "^FAIL drc-breakdown: .*violations.txt line 4: 'LIG.LISD.S.7 4.5845 55' is not a rule and four coordinates" $(DRC_CASE)/breakdown.log
+	@test ! -e $(DRC_CASE)/drc_breakdown.rst
+	@echo "drc breakdown cases: 1 passed, 0 failed"
