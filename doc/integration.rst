@@ -529,7 +529,10 @@ The physical checks have limits too. ASAP7 has no LVS deck, so LVS
 traced the GDS's metal and vias to the cells' pins and extracted no device.
 DRC ran on a sample of each die's windows (table Timing, drop and power),
 and the markers of the rule classes that stock blocks of the kit break too
-were counted but not judged. ASAP7 has no antenna rules, so antennas were
+were counted but not judged. The run record DRC markers of the stock-block
+rules gives them by rule, and by whether they lie in the kit's cells, at
+their abutments, over the memories or partitions, or in the wiring and grid.
+ASAP7 has no antenna rules, so antennas were
 neither checked against a limit nor repaired.
 
 Measured figures
