@@ -43,6 +43,11 @@ step "top layout to GDS" make layout-pob_top THREADS="$threads"
 step "partition sign-off" signoff_level pob_port
 step "top sign-off" signoff_level pob_top
 
+# the DRC markers of both runs by rule and place, a record that judges nothing
+run=${RUN_NAME:-signoff-$(git rev-parse --short HEAD)}
+step "DRC marker record" make drc-breakdown RUN="$run"
+step "DRC marker record fails on a bad input" make drc-breakdown-case
+
 # own checks through the hierarchy and on the layout, each with its bad input
 step "scan shift" make scan-shift
 step "scan shift fails on a bad input" make scan-shift-case
