@@ -25,3 +25,21 @@ proc read_schedule {file} {
   close $source
   return $schedule
 }
+
+# floors in ps early by group and corner, where the path table alone does not
+# hold them. The link receive inputs need their registers 42.4 ps early at FF
+# (u_link_rx.credit[2], 12.5 ps of flat hold at 54.3 ps early on run
+# signoff-01e1415), and the path table names only the worst register of
+# each lane.
+set fixed_floors {
+  u_link_rx.* {fast 43}
+}
+proc fixed_floor {group corner} {
+  foreach {pattern floors} $::fixed_floors {
+    if {[string match $pattern $group] && [dict exists $floors $corner]} {
+      return [dict get $floors $corner]
+    }
+  }
+  return ""
+}
+

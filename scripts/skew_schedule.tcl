@@ -210,6 +210,54 @@ foreach file $::env(PATHS) {
 }
 set path_corners [lmap corner {slow fast} {if {$corner ni $path_corners} continue; set corner}]
 
+# floors: the offset at which the worst hold path into the group would reach
+# zero, or the group's fixed floor where that is higher. Hold is timed on the
+# late capture clock, which moves 1.05 ps for each ps of offset under the
+# derates.
+set capture_derate 1.05
+set floors {}
+dict for {group instances} $groups {
+  foreach corner $path_corners {
+    set floor 0.0
+    set basis "no hold path into the group"
+    if {[dict exists $paths $group in hold $corner] && [llength [dict get $paths $group in hold $corner]]} {
+      lassign [dict get $paths $group in hold $corner] slack share start end
+      set floor [expr {max(0.0, [offset_at $corner $end] - $slack / $capture_derate)}]
+      set basis "hold [ps $slack] ps at $end"
+    }
+    set fixed [fixed_floor $group $corner]
+    if {$fixed ne "" && $fixed >= $floor} {
+      set floor $fixed
+      set basis "fixed for the group"
+    }
+    dict set floors $group $corner $floor
+
+    set measured {}
+    set short {}
+    foreach instance $instances {
+      set offset ""
+      if {[dict exists $offsets $corner $instance]} {
+        set offset [dict get $offsets $corner $instance measured_ps]
+      }
+      if {![string is double -strict $offset]} {
+        lappend short "$instance not measured"
+      } elseif {$offset < $floor} {
+        lappend short "$instance [ps $offset] ps"
+      } else {
+        lappend measured $offset
+      }
+    }
+    set name floor:$corner/$group
+    if {[llength $short]} {
+      result 0 $name "[llength $short] of [llength $instances] sinks short of the floor of [ps $floor] ps ($basis):\
+        [join [lrange $short 0 2] {, }]"
+      dict set group_rows $group result FAIL
+    } else {
+      result 1 $name "[span $measured] ps early, floor [ps $floor] ps ($basis)"
+    }
+  }
+}
+
 # the measured tables
 proc literal {name} {
   return "``$name``"
@@ -254,14 +302,18 @@ dict for {group instances} $groups {
     lappend row [expr {[dict exists $group_rows $group measured $corner]
       ? [dict get $group_rows $group measured $corner] : "not measured"}]
   }
+  foreach corner $path_corners {
+    lappend row [expr {[dict exists $floors $group $corner] ? [ps [dict get $floors $group $corner]] : "not measured"}]
+  }
   lassign [dict get $group_rows $group furthest] furthest corner
   lappend row "[ps $furthest] ([dict get $corner_names $corner])" \
     [expr {[dict exists $group_rows $group result] ? "FAIL" : "pass"}]
   lappend rows $row
 }
-table $out "Offsets before the reference, scheduled and measured (ps)" "26 7 9 9 9 [lrepeat [llength $corners] 9] 12 7" \
+table $out "Offsets before the reference, scheduled, measured and their floors (ps)" \
+  "24 6 8 8 8 [lrepeat [llength $corners] 8] [lrepeat [llength $path_corners] 8] 11 7" \
   [list group sinks "scheduled at SS" "scheduled at FF" tolerance {*}[lmap name [at_corners $corners] {string cat "measured at " $name}] \
-    "furthest from the schedule" result] $rows
+    {*}[lmap name [at_corners $path_corners] {string cat "floor at " $name}] "furthest from the schedule" result] $rows
 
 set rows {}
 if {[dict size $references]} {
