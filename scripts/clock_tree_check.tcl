@@ -205,6 +205,27 @@ dict for {clock entries} $sinks {
     }
   }
 
+  # shift lag: the partitions' registers, taken flat, against the same
+  # reference; the skew schedule judges it at every corner
+  if {$mode eq "shift" && $level eq "pob_top"} {
+    set partition_times [lmap entry $entries {
+      if {![string match u_port* [lindex $entry 1]]} continue
+      lindex $entry 0
+    }]
+    if {[llength $partition_times] && [llength $own_times]} {
+      set partition_mean [expr {[tcl::mathop::+ {*}$partition_times] / [llength $partition_times]}]
+      set lag [expr {$partition_mean - $reference}]
+      set detail "partitions' mean [ps $partition_mean] ps over [llength $partition_times] registers,\
+        top's own registers [ps $reference] ps"
+      puts "INFO lag:$prefix/$clock: [ps $lag] ps, $detail"
+      puts $figures [join [list reference $clock [ps $reference] "" info "mean of the top's own registers"] \t]
+      puts $figures [join [list partitions $clock [ps $partition_mean] "" info "mean of the partitions' registers"] \t]
+      puts $figures [join [list lag $clock [ps $lag] "" info $detail] \t]
+    } else {
+      result 0 lag:$prefix/$clock "no partition or top register clocked"
+    }
+  }
+
   set detail "[ps $insertion] ps at the latest of [llength $entries] sinks"
   if {$insertion_limit eq ""} {
     puts "INFO insertion:$prefix/$clock: $detail"

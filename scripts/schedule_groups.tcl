@@ -43,3 +43,9 @@ proc fixed_floor {group corner} {
   return ""
 }
 
+# the partitions' scan_clk lag may stray this far from its schedule in shift
+# mode. A later lag takes flat shift hold from the scan and device inputs and
+# an earlier one from the device outputs, 1.05 and 0.95 ps for each ps under
+# the derates. The figures are those hold slacks on run signoff-01e1415,
+# referred to the schedule. TT has no flat session and takes the FF figure.
+set shift_lag_tolerance {slow 65 typical 19 fast 19}
