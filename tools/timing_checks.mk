@@ -100,11 +100,13 @@ clock-tree-check: $(addprefix clock-tree-check-,$(CLOCK_SESSIONS))
 		"$$(grep -c '^FAIL' $(TIMING_CHECKS)/clock_tree_results.txt) failed"
 	@! grep -q '^FAIL' $(TIMING_CHECKS)/clock_tree_results.txt
 
-# the skew schedule: the functional clock sessions at every corner, and the
-# worst paths of each scheduled group at SS and FF, into doc/
+# the skew schedule: the functional clock sessions at every corner, the
+# top's shift sessions for the partitions' lag, and the worst paths of each
+# scheduled group at SS and FF, into doc/
 SKEW_SCHEDULE ?= doc/skew_schedule_measured.rst
 SKEW_SOURCE ?= commit $(shell git rev-parse --short HEAD)
-SKEW_SESSIONS := $(foreach level,pob_top pob_port,$(foreach corner,slow typical fast,$(level)-func-$(corner)))
+SKEW_SESSIONS := $(foreach level,pob_top pob_port,$(foreach corner,slow typical fast,$(level)-func-$(corner))) \
+	$(foreach corner,slow typical fast,pob_top-shift-$(corner))
 SKEW_PATHS := $(foreach corner,slow fast,$(TIMING_CHECKS)/skew/paths_$(corner).tsv)
 
 $(TIMING_CHECKS)/skew/paths_%.tsv: $(TIMING_INPUTS) $(CLOCK_OFFSETS) constraints/pob_top.func.sdc \
@@ -153,7 +155,9 @@ clock-tree-check-case: $(TIMING_INPUTS)
 	@echo "clock tree check cases: 3 passed, 0 failed"
 
 MOVED_OFFSET := $(TIMING_CASES)/moved_offset
-skew-schedule-case: $(TIMING_INPUTS) $(TIMING_CHECKS)/skew/paths_slow.tsv
+SHORT_LINK := $(TIMING_CASES)/short_link_offset
+LATE_SCAN_TREE := $(TIMING_CASES)/late_scan_tree
+skew-schedule-case: $(TIMING_INPUTS) $(TIMING_CHECKS)/skew/paths_slow.tsv $(TIMING_CHECKS)/skew/paths_fast.tsv
 	@mkdir -p $(MOVED_OFFSET)
 	@rm -f $(MOVED_OFFSET)/pob_top_func_slow_*.tsv
 	@awk -f tests/cases/clock_offsets_moved.awk $(CLOCK_OFFSETS) > $(MOVED_OFFSET)/clock_offsets.tsv
@@ -163,4 +167,23 @@ skew-schedule-case: $(TIMING_INPUTS) $(TIMING_CHECKS)/skew/paths_slow.tsv
 	@$(call skew_run,$(MOVED_OFFSET)/pob_top_func_slow,$(TIMING_CHECKS)/skew/paths_slow.tsv,$(MOVED_OFFSET)/clock_offsets.tsv,$(MOVED_OFFSET)/skew_schedule.rst,a moved offset,$(MOVED_OFFSET)/skew_schedule.log); \
 		test $$? -ne 0
 	@grep '^FAIL offset:slow/u_tx_queue.u_data2.u_macro: ' $(MOVED_OFFSET)/skew_schedule.log
-	@echo "skew schedule cases: 1 passed, 0 failed"
+	@mkdir -p $(SHORT_LINK)/session
+	@rm -f $(SHORT_LINK)/*.tsv $(SHORT_LINK)/session/*.tsv
+	@$(call clock_run,pob_top,func,fast,constraints/pob_top.func.sdc,$(TIMING_NETLIST_pob_top),$(CLOCK_OFFSETS),$(SHORT_LINK)); \
+		test -f $(SHORT_LINK)/pob_top_func_fast_offsets.tsv
+	@awk -f tests/cases/link_offsets_36ps.awk $(SHORT_LINK)/pob_top_func_fast_offsets.tsv > $(SHORT_LINK)/session/pob_top_func_fast_offsets.tsv
+	@cp $(SHORT_LINK)/pob_top_func_fast_figures.tsv $(SHORT_LINK)/session/
+	@$(call skew_run,$(SHORT_LINK)/session/pob_top_func_fast,$(TIMING_CHECKS)/skew/paths_fast.tsv,$(CLOCK_OFFSETS),$(SHORT_LINK)/skew_schedule.rst,link receive registers 36 ps early,$(SHORT_LINK)/skew_schedule.log); \
+		test $$? -ne 0
+	@! grep '^FAIL offset:' $(SHORT_LINK)/skew_schedule.log
+	@test $$(grep -c '^FAIL floor:fast/u_link_rx\.' $(SHORT_LINK)/skew_schedule.log) -eq 4
+	@grep '^FAIL floor:fast/u_link_rx.credit: ' $(SHORT_LINK)/skew_schedule.log
+	@mkdir -p $(LATE_SCAN_TREE)
+	@rm -f $(LATE_SCAN_TREE)/*.tsv
+	@sed -f tests/cases/pob_top_late_scan_tree.sed $(TIMING_NETLIST_pob_top) > $(LATE_SCAN_TREE)/pob_top.v
+	@test $$(grep -c 'scan_tree_\(east\|west\)_1 (\.A(late_scan_clk_6)' $(LATE_SCAN_TREE)/pob_top.v) -eq 2
+	@$(call clock_run,pob_top,shift,fast,constraints/pob_top.shift.sdc,$(LATE_SCAN_TREE)/pob_top.v,$(CLOCK_OFFSETS),$(LATE_SCAN_TREE))
+	@$(call skew_run,$(LATE_SCAN_TREE)/pob_top_shift_fast,,$(CLOCK_OFFSETS),$(LATE_SCAN_TREE)/skew_schedule.rst,a late scan tree,$(LATE_SCAN_TREE)/skew_schedule.log); \
+		test $$? -ne 0
+	@grep '^FAIL lag:fast/scan_clk: ' $(LATE_SCAN_TREE)/skew_schedule.log
+	@echo "skew schedule cases: 3 passed, 0 failed"
