@@ -15,11 +15,17 @@ tree. The tag loop in the partition, which the specification also allows
 to be scheduled, is balanced with the other registers of its clock and has
 no entry.
 
+In shift mode ``scan_clk`` reaches the partitions' registers a little
+after the top's own registers, also on purpose. That lag is set by the
+layout's settings rather than written to the file, and the schedule
+check measures it beside the offsets.
+
 Groups
 ------
 
 Sinks are listed in groups of one macro or one receive lane, and the
-sinks of a group serve the same paths.
+sinks of a group serve the same paths. In shift mode the partitions'
+registers form one more group, which is clocked late rather than early.
 
 .. list-table::
    :header-rows: 1
@@ -42,6 +48,12 @@ sinks of a group serve the same paths.
        delay. The registers' outputs launch early into the spine
        registers, whose setup gains and whose hold repair takes the
        difference.
+   * - partitions in shift mode
+     - the ``scan_clk`` pins of all registers in the eight partitions
+     - Hold of the device outputs, which run by wire from partition
+       registers to the top's pins, against the hold of the partitions'
+       scan and device inputs, which the top's reference register
+       launches.
 
 Offsets and tolerance
 ---------------------
@@ -66,6 +78,125 @@ scheduled sink moved back by its scheduled offset. The insertion is the
 latest arrival from the top's clock pin. The partition alone is measured
 from its own clock pins against its share of the insertion. The limits are
 those of the specification, section Clocks.
+
+Floors
+------
+
+An early clock gives hold to the paths that a group captures, so each
+group has a floor: the offset below which the hold at its inputs would
+fail. The floors are derived at SS and FF, where the paths are timed, and
+each measured offset of the group must reach the floor at that corner.
+The schedule as written is not held to them. It is written before routing,
+and at FF it lists receive registers as little as 33.0 ps early, because
+the receive branch is aimed at 35 ps (Dibrugarh-POB specification, section
+Link window).
+
+Hold is timed on the late capture clock, so under the 5% derates each
+picosecond of offset moves the hold of the paths that a group captures by
+1.05 ps. For a memory the floor is its measured offset less the hold slack
+of the worst path captured at its inputs divided by 1.05, from the path
+table below, and never less than zero. That is the offset at which the path
+would reach zero slack, so a memory whose input hold fails is also short of
+its floor. The memories' floors rest on their single typical timing view
+and are estimates.
+
+The link receive lanes take a floor from their worst captured path in the
+same way, and at FF a fixed floor of 43 ps where that is higher. The path
+table names only the worst register of a lane, while each register needs
+its own offset less its own hold slack at its ``link_rx_`` input, divided
+by 1.05. On run ``signoff-01e1415`` that need was largest at
+``u_link_rx.credit[2]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - timing of the receive inputs at FF
+     - hold slack
+     - offset at FF
+     - need
+   * - flat timing, as the path table times it
+     - 12.5 ps
+     - 54.3 ps
+     - 42.4 ps
+   * - sign-off, functional mode
+     - 16.0 ps
+     - 54.3 ps
+     - 39.1 ps
+
+By lane the flat needs were 42.4 ps (``credit``), 42.2 ps (``ctl``, at
+``u_link_rx.ctl[38]``, which is not the lane's worst path), 38.3 ps
+(``data``) and 36.7 ps (``hdr``). Counted one for one, without the derate,
+the largest need is 41.8 ps, the figure behind the specification's finding
+that a branch landing at 35 ps would miss hold at the credit and control
+inputs by up to 6.8 ps. The flat need of 42.4 ps, rounded up, gives the
+43 ps, which scripts/schedule_groups.tcl holds with its reason. Sign-off
+times these inputs with 3.5 ps more hold than flat timing. At SS the
+receive lanes' floors from their paths are 44.2 to 55.4 ps, against offsets
+of 83.5 ps and more there.
+
+Shift lag
+---------
+
+The layout builds the lag at the corner and of the size that its settings
+name (``scan_balance_corner`` and ``scan_partition_lag`` in
+flow/pob_top.tcl, FF and 25 ps), with a chain of buffers at the root of the
+scan H-tree (Dibrugarh-POB specification, section Clock trees). The check
+reads both settings from that file. The lag is measured in shift mode
+through the hierarchy as the mean ``scan_clk`` arrival at all the
+partitions' registers, taken flat, less the reference, which is the mean
+arrival at the top's own registers as for the offsets.
+
+The schedule is 25 ps at FF. At SS and TT it is scaled by the ratio of the
+reference there to the reference at FF, as the layout scales the link
+offsets between corners, because the chain and the tree scale alike. On run
+``signoff-01e1415`` that gives 37.4 ps at SS and 29.2 ps at TT, and the
+measured lag grew from FF to SS by the ratio 1.53 against 1.50 for the
+reference.
+
+The lag trades hold between two sets of paths in shift mode. The
+partitions' scan and device inputs are launched at the top's reference
+register and captured in the partitions, so a later lag takes hold from
+them. The device outputs are launched in the partitions and captured at the
+top's reference, so an earlier lag takes hold from them. Under the 5%
+derates each picosecond of lag moves the inputs' hold by 1.05 ps and the
+outputs' by 0.95 ps. The tolerance is the smaller of the two moves that
+those slacks allow, counted from the schedule and rounded down. The slacks
+are the worst hold on run ``signoff-01e1415`` through the partitions'
+``scan_in`` pins, from the device input ports and to the device output
+ports, each timed in a flat shift-mode session set up as the flat timing
+check's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - lag measured
+     - scheduled
+     - hold at the partitions' inputs
+     - hold at the device outputs
+     - lag range that holds
+     - tolerance
+   * - FF
+     - 31.6 ps
+     - 25.0 ps
+     - 20.5 ps (``dev0_out_ready`` to the output gate), 23.8 ps at the
+       scan inputs
+     - 24.6 ps
+     - 5.7 to 51.1 ps
+     - 19 ps
+   * - SS
+     - 48.2 ps
+     - 37.4 ps
+     - 63.6 ps (``dev0_out_ready`` to the output gate), 107.9 ps at the
+       scan inputs
+     - 72.2 ps
+     - -27.8 to 108.8 ps
+     - 65 ps
+
+The device outputs bound the tolerance at both corners. TT has no flat
+session and takes the FF figure of 19 ps. The removal check at the
+partitions' core reset pins also loses slack as the lag grows, but it had
+56.0 ps at FF and 201.6 ps at SS.
 
 Paths
 -----
@@ -100,21 +231,43 @@ Check
 
 ``make skew-schedule`` runs the clock-tree check of the top through the
 hierarchy and of the partition alone, in functional mode at SS, TT and FF,
-on the routed netlists and parasitics of both levels, and takes the offset,
-insertion and skew of every sink and clock from those sessions. It then
-times the paths of each group in one flat session at SS and one at FF. It
-writes the tables above to doc/skew_schedule_measured.rst and fails where:
+and of the top in shift mode at the same corners, on the routed netlists
+and parasitics of both levels. It takes the offset, insertion and skew of
+every sink and clock from the functional sessions and the lag from the
+shift sessions. It then times the paths of each group in one flat session
+at SS and one at FF. It writes the tables above to
+doc/skew_schedule_measured.rst and fails where:
 
 * an offset lies more than its tolerance from the schedule, is late or is
   beyond 150 ps, at any corner,
+* a measured offset is short of its group's floor at SS or FF,
+* the partitions' lag in shift mode lies more than its tolerance from the
+  schedule at any corner,
 * a scheduled sink is not found among the clocked pins,
 * the insertion or the skew outside the offsets of any functional clock is
   over its limit at either level,
-* a session or a path table is missing or cut short.
+* a session, a path table or the lag settings are missing or cut short.
 
 The table names the build that it was measured on (``SKEW_SOURCE``, by
-default the commit checked out). ``make skew-schedule-case`` moves the
-scheduled offset of ``u_tx_queue.u_data2.u_macro`` 60 ps earlier
-(tests/cases/clock_offsets_moved.awk) and requires both the clock-tree
-check and the schedule to fail on that memory at SS. ``make signoff`` runs
-both targets among the own checks.
+default the commit checked out). ``make skew-schedule-case`` runs three bad
+inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - required result
+   * - the scheduled offset of ``u_tx_queue.u_data2.u_macro`` 60 ps
+       earlier (tests/cases/clock_offsets_moved.awk)
+     - the clock-tree check and the schedule fail on that memory at SS
+   * - every link receive register measured 36 ps early at FF in the
+       clock-tree session's offsets, which stays within 30 ps of the
+       schedule (tests/cases/link_offsets_36ps.awk)
+     - no offset fails, and all four receive lanes fail their floor at FF
+   * - six more chain buffers in front of the partitions' scan H-tree
+       (tests/cases/pob_top_late_scan_tree.sed), which on the layout of
+       run ``signoff-01e1415`` put the lag at 70.4 ps at FF
+     - the lag fails at FF, while the clock-tree check itself passes on
+       that netlist
+
+``make signoff`` runs both targets among the own checks.
