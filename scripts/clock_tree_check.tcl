@@ -205,8 +205,7 @@ dict for {clock entries} $sinks {
     }
   }
 
-  # shift lag: the partitions' registers, taken flat, against the same
-  # reference; the skew schedule judges it at every corner
+  # shift lag of the partitions, judged by the skew schedule
   if {$mode eq "shift" && $level eq "pob_top"} {
     set partition_times [lmap entry $entries {
       if {![string match u_port* [lindex $entry 1]]} continue
