@@ -88,8 +88,9 @@ fail. The floors are derived at SS and FF, where the paths are timed, and
 each measured offset of the group must reach the floor at that corner.
 The schedule as written is not held to them. It is written before routing,
 and at FF it lists receive registers as little as 33.0 ps early, because
-the receive branch is aimed at 35 ps (Dibrugarh-POB specification, section
-Link window).
+the receive branch is balanced 35 ps early on estimated wires, 13 ps less
+than its aim of 48 ps as routed (Dibrugarh-POB specification, section Link
+window).
 
 Hold is timed on the late capture clock, so under the 5% derates each
 picosecond of offset moves the hold of the paths that a group captures by

@@ -375,8 +375,8 @@ schedule, which is checked on the routed tree. Offsets are allowed in
 three places:
 
 * SRAM clock pins, early by up to 150 ps (below).
-* The link receive registers, early by 35 ps at FF, so that their inputs
-  need no hold delay (section Link window). The link budget counts from
+* The link receive registers, early by at least 48 ps at FF as routed, so
+  that their inputs need no hold delay (section Link window). The link budget counts from
   the top's register nearest the mean arrival of the top's own registers,
   not from the link registers.
 * The tag loop in the partition, where the answer register may be early
@@ -456,7 +456,8 @@ top's own tree:
   middles of four leaves, and leaves of up to 24 registers), tapped from
   the chain or the core tree near the clock mux and brought to its target
   by a chain at the branch root, balanced at FF: 35 ps before the mean
-  there (section Link window). The transmit registers
+  there on estimated wires, for at least 48 ps as routed (section Link
+  window). The transmit registers
   stay on the core tree. The link pins lie over the spine, the transmit
   pins between the transmit column and the centre and the receive pins
   between the centre and the receive column, so that each link register
@@ -510,9 +511,9 @@ each pin, and are clocked from a branch of their own, so that their inputs
 need no delay cell.
 
 The branch is aimed at its least offset as routed: 48 ps before the mean
-at FF, the 42 ps that the receive inputs need for hold there and 6 ps
-more (the Dibrugarh-POB skew schedule derives the 42 ps from the hold
-paths at the receive inputs). Setup at SS bounds the aim from above, since the data lanes kept about
+at FF, the 43 ps that the receive inputs need for hold there and 5 ps
+more (the Dibrugarh-POB skew schedule, section Floors, derives the 43 ps
+from the hold paths at the receive inputs). Setup at SS bounds the aim from above, since the data lanes kept about
 16 ps there. The tree builder works on estimated wires, against which every
 routed receive register came 13.5 to 25.7 ps earlier in run
 ``signoff-01e1415`` (and 16 to 28 ps in a build aimed at 45 ps, whose
@@ -520,7 +521,7 @@ inputs kept 2.8 ps of setup at SS). The branch is therefore balanced 13 ps
 less early on the estimate, and the layout counts the receive budget 15 ps
 longer behind the tree, since the register nearest the mean that sign-off
 chooses came 7.5 to 14 ps later than the layout's. The skew schedule check
-fails a receive register that is less than 42 ps early at FF, and sign-off
+fails a receive register that is less than 43 ps early at FF, and sign-off
 hold at the receive inputs must keep at least 10 ps at FF. The window as
 built, with the worst setup at SS and hold at FF of each receive group and
 the offsets' share in them, is the table of worst paths of each group in
@@ -1188,7 +1189,8 @@ reach a partition up to 77 ps before its mean arrival, and the
 partition's hold repair takes 80 ps as its budget. At SS the same sum is
 about 115 to 130 ps, as the insertion and the lag grow; the repair's delay
 cells, sized at FF, are 2.4 times slower there, so SS rests on the flat
-check (+63.6 ps at these pins in run signoff-01e1415, +20.5 ps at FF).
+check (+107.9 ps at these pins at SS in run signoff-01e1415, +23.8 ps at
+FF).
 With a budget of 0 ps flat timing
 missed hold by 17.3 ps at SS and 25.8 ps at FF at these pins (run
 signoff-fd9f714), which the top's level check cannot see, since the

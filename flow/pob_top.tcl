@@ -166,8 +166,8 @@ set memory_clock_serves "read data to the queue registers, and hold at the memor
 # saves the hold delay on their inputs; the transmit registers stay on the
 # tree, since their short paths to the pins leave no room for an early clock
 # at the outputs' hold check (specification, Link window). The group's figure
-# is its least offset at FF as routed: the 42 ps that the receive inputs need
-# for hold there and 6 ps more. Setup at SS bounds it from above, since each
+# is its least offset at FF as routed: the 43 ps floor that the receive
+# inputs need for hold there (skew schedule, Floors) and 5 ps more. Setup at SS bounds it from above, since each
 # picosecond at FF costs about 1.8 ps there and the data lanes kept 16.4 ps.
 set link_register_groups {rx {u_link_rx.*} 48 fast}
 # the branch is built on estimated wires, against which every routed

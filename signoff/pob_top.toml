@@ -43,7 +43,7 @@ output_ns = [0.0, 4.0]
 # link receive registers, clocked early for the hold check on their inputs
 [[timing.offset]]
 name = ["u_link_rx.*"]
-reason = "the link receive registers hang on a branch of their own, built by flow/link_clocks.tcl to come at least 48 ps before the mean register arrival at FF as routed (the receive inputs need 42 ps), so that the link inputs need no hold delay; the skew schedule records each offset as built"
+reason = "the link receive registers hang on a branch of their own, built by flow/link_clocks.tcl to come at least 48 ps before the mean register arrival at FF as routed (the receive inputs need 43 ps), so that the link inputs need no hold delay; the skew schedule records each offset as built"
 
 # pins that the specification gives no driver or load
 [[timing.port]]
