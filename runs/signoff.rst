@@ -102,6 +102,31 @@ Setup +15.3 ps (SS), +98.4 ps (TT), +141.4 ps (FF); hold +36.9 ps (SS),
 skew 30.9 ps against 47.05 ps; die 226,936 um2; power 107.5 mW at TT. The
 one open item is the port-buffer ``tool:`` row of signoff/pending.
 
+Clock figures of the command
+----------------------------
+
+The command's ``clock_latency_ns`` and ``clock_skew_ns`` span the top's
+own register clock pins (8,765 with the lockup latches; the partitions are
+read by their abstracts), and in run ``signoff-01e1415`` both come from
+``scan_clk`` in shift mode at SS. ``clock_latency_ns`` (699.0 ps) is the
+mean ``scan_clk`` arrival at those pins. ``clock_skew_ns`` (211.2 ps) is
+their spread, from the earliest link receive register
+(``u_link_rx.data[88]``, 598.6 ps, clocked early by the skew schedule) to
+the latest register-port register (``u_csr.request_wdata[26]``, 809.8 ps,
+behind the ``reg_clk`` mux, whose ``scan_clk`` branch waits for the core
+tree). The same pins in functional mode spread by 127.0 ps of ``core_clk``
+at SS, and by 58.7 ps without the 351 scheduled receive registers.
+
+The specification's limits are on ``core_clk`` (600 ps of insertion
+through the hierarchy, 100 ps of skew outside the scheduled offsets) and
+``port_clk``; ``scan_clk`` in shift mode, at 100 MHz, has none. The
+project's clock-tree check judges them: it times ``core_clk`` in
+functional mode from the top's pin through the partitions' routed
+netlists to every register (the top's 8,326 and 12,796 in each
+partition), leaves the scheduled sinks out of the skew, and checks each of
+them against the skew schedule. Its 58.8 ps at SS is the figure that the
+README gives against the 100 ps limit.
+
 Release bars
 ------------
 
