@@ -4,7 +4,7 @@ BUILD  ?= build
 THREADS ?= 8
 export THREADS
 
-.PHONY: all model bench mutants ci signoff partition-views handoff floorplan-check-case-pob_port clean
+.PHONY: all model bench mutants ci signoff partition-views handoff floorplan-check-case-pob_port extraction-split-case clean
 all: ci
 
 # tool rules (synthesis, layout, simulation, equivalence)
@@ -44,3 +44,18 @@ floorplan-check-case-pob_port: $(BUILD)/pob_port/9_detail_place.odb
 	@LEVEL=pob_port SETTINGS=tests/cases/pob_port_utilization.tcl STAGE=placed DEF=$(BUILD)/pob_port/9_detail_place.def \
 		$(LAYOUT_CHECK) > $(BUILD)/cases/utilization.log 2>&1; test $$? -ne 0
 	@grep "^FAIL settings:utilization" $(BUILD)/cases/utilization.log
+
+# the extraction split must stop on missing parasitics and on a table cut short
+extraction-split-case:
+	@rm -rf $(BUILD)/cases/extraction_split
+	@mkdir -p $(BUILD)/cases/extraction_split
+	@$(MAKE) --no-print-directory $(BUILD)/extraction/pob_port_func_slow_own.tsv \
+		EXTRACTION_SPEF_pob_port=$(BUILD)/cases/extraction_split/none.spef > $(BUILD)/cases/extraction_split/spef.log 2>&1; \
+		test $$? -ne 0
+	@grep "^FAIL extraction split: no .*none.spef" $(BUILD)/cases/extraction_split/spef.log
+	@for variant in own signoff budgets reference; do \
+		cp $(BUILD)/extraction/pob_port_func_slow_$$variant.tsv $(BUILD)/cases/extraction_split/ || exit 1; done
+	@sed -i -f tests/cases/extraction_split_cut.sed $(BUILD)/cases/extraction_split/pob_port_func_slow_own.tsv
+	@python3 scripts/extraction_split.py $(BUILD)/cases/extraction_split $(SIGNOFF_OUT) pob_port:func:slow \
+		> $(BUILD)/cases/extraction_split/table.log 2>&1; test $$? -ne 0
+	@grep "^FAIL extraction split: .*cut short" $(BUILD)/cases/extraction_split/table.log
