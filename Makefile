@@ -45,7 +45,8 @@ floorplan-check-case-pob_port: $(BUILD)/pob_port/9_detail_place.odb
 		$(LAYOUT_CHECK) > $(BUILD)/cases/utilization.log 2>&1; test $$? -ne 0
 	@grep "^FAIL settings:utilization" $(BUILD)/cases/utilization.log
 
-# the extraction split must stop on missing parasitics and on a table cut short
+# the extraction split must stop on missing parasitics and on a table cut short,
+# and the wire fit on missing parasitics
 extraction-split-case:
 	@rm -rf $(BUILD)/cases/extraction_split
 	@mkdir -p $(BUILD)/cases/extraction_split
@@ -59,3 +60,6 @@ extraction-split-case:
 	@python3 scripts/extraction_split.py $(BUILD)/cases/extraction_split $(SIGNOFF_OUT) pob_port:func:slow \
 		> $(BUILD)/cases/extraction_split/table.log 2>&1; test $$? -ne 0
 	@grep "^FAIL extraction split: .*cut short" $(BUILD)/cases/extraction_split/table.log
+	@python3 scripts/extraction_layers.py $(BUILD)/pob_port/final.def $(BUILD)/cases/extraction_split/none.spef \
+		$(SIGNOFF_OUT)/pob_port/parasitics/SS.spef > $(BUILD)/cases/extraction_split/layers.log 2>&1; test $$? -ne 0
+	@grep "^FAIL extraction layers: .*none.spef" $(BUILD)/cases/extraction_split/layers.log
