@@ -5,7 +5,7 @@ THREADS ?= 8
 export THREADS
 
 .PHONY: all model bench mutants ci signoff partition-views handoff floorplan-check-case-pob_port clean \
-  drc-breakdown drc-breakdown-case
+  drc-breakdown drc-breakdown-case extraction-split-case
 all: ci
 
 # tool rules (synthesis, layout, simulation, equivalence)
@@ -71,3 +71,22 @@ drc-breakdown-case:
 	@grep "^FAIL drc-breakdown: .*violations.txt line 4: 'LIG.LISD.S.7 4.5845 55' is not a rule and four coordinates" $(DRC_CASE)/breakdown.log
 	@test ! -e $(DRC_CASE)/drc_breakdown.rst
 	@echo "drc breakdown cases: 1 passed, 0 failed"
+
+# the extraction split must stop on missing parasitics and on a table cut short,
+# and the wire fit on missing parasitics
+extraction-split-case:
+	@rm -rf $(BUILD)/cases/extraction_split
+	@mkdir -p $(BUILD)/cases/extraction_split
+	@$(MAKE) --no-print-directory $(BUILD)/extraction/pob_port_func_slow_own.tsv \
+		EXTRACTION_SPEF_pob_port=$(BUILD)/cases/extraction_split/none.spef > $(BUILD)/cases/extraction_split/spef.log 2>&1; \
+		test $$? -ne 0
+	@grep "^FAIL extraction split: no .*none.spef" $(BUILD)/cases/extraction_split/spef.log
+	@for variant in own signoff budgets reference; do \
+		cp $(BUILD)/extraction/pob_port_func_slow_$$variant.tsv $(BUILD)/cases/extraction_split/ || exit 1; done
+	@sed -i -f tests/cases/extraction_split_cut.sed $(BUILD)/cases/extraction_split/pob_port_func_slow_own.tsv
+	@python3 scripts/extraction_split.py $(BUILD)/cases/extraction_split $(SIGNOFF_OUT) pob_port:func:slow \
+		> $(BUILD)/cases/extraction_split/table.log 2>&1; test $$? -ne 0
+	@grep "^FAIL extraction split: .*cut short" $(BUILD)/cases/extraction_split/table.log
+	@python3 scripts/extraction_layers.py $(BUILD)/pob_port/final.def $(BUILD)/cases/extraction_split/none.spef \
+		$(SIGNOFF_OUT)/pob_port/parasitics/SS.spef > $(BUILD)/cases/extraction_split/layers.log 2>&1; test $$? -ne 0
+	@grep "^FAIL extraction layers: .*none.spef" $(BUILD)/cases/extraction_split/layers.log
