@@ -48,6 +48,10 @@ run=${RUN_NAME:-signoff-$(git rev-parse --short HEAD)}
 step "DRC marker record" make drc-breakdown RUN="$run"
 step "DRC marker record fails on a bad input" make drc-breakdown-case
 
+# the flow's final timing on its own parasitics and on sign-off's
+step "extraction split" make extraction-split
+step "extraction split fails on a bad input" make extraction-split-case
+
 # own checks through the hierarchy and on the layout, each with its bad input
 step "scan shift" make scan-shift
 step "scan shift fails on a bad input" make scan-shift-case
