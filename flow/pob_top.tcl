@@ -66,7 +66,11 @@ set buffered_inputs {csr_req reg_rst_n link_rx_*}
 # moved by 14 ps
 set port_buffer_cells {link_rx_* BUFx4_ASAP7_75t_SL}
 # and their budget in the layout holds 15 ps more behind the tree (see
-# flow/constraints.tcl)
+# flow/constraints.tcl): on the layout of run signoff-01e1415 sign-off read
+# 5.9 ps less receive setup than the flow without it, 2.1 ps of that for
+# its later reference register and 3.8 ps for the path and the timer
+# (runs/extraction_split.rst), and the reference drifted 7.5 to 14 ps in
+# earlier builds, which 3.8 ps and 11.2 ps of drift cover
 set link_input_margin 15
 # the link ports' registers stand beside their pins, and sign-off wants a
 # buffer at each port that switches
@@ -190,8 +194,11 @@ set link_tap_margin 30
 set unrepaired_ports {dev*}
 
 # repair margins behind the tree
-# setup repair aims 10 ps past zero, and 15 ps on the routed database: long
-# wires across the columns came out 4% slower in sign-off's extraction
+# setup repair aims 10 ps past zero, and 15 ps on the routed database: ends
+# within 30 ps of zero in the flow lost up to 9.1 ps in sign-off at SS on
+# the layout of run signoff-01e1415 (u_port3/rx_header[6]), mostly the
+# lower layers' capacitance and the top layer's, which sign-off's extraction
+# gives 5 to 23% less and 6% more (runs/extraction_split.rst)
 set setup_margin 10
 # just under zero: at zero the repair pads every end that meets hold
 # narrowly, for coupling that sign-off does not count (4,952 buffers at global
@@ -213,10 +220,11 @@ set routing_adjustment 0.05
 set eco_setup_margin 15
 set eco_hold_margin -0.01
 # ends under 20 ps of hold on the extracted routed database then get a
-# delay cell of their own: sign-off's extraction put the capture clocks of
-# gated branches up to 10 ps later than the flow's (hold +10.7 ps here,
-# -4.2 ps there), and the routed repair at a margin of 5 ps put 2,714
-# buffers on 12 ends
+# delay cell of their own: on the layout of run signoff-01e1415 register
+# ends at 20 to 50 ps of hold in the flow lost up to 9.6 ps in sign-off at
+# FF, where sign-off clocked gated branches up to 6.2 ps later
+# (runs/extraction_split.rst), and an earlier build lost 14.9 ps at one
+# end; the routed repair at a margin of 5 ps put 2,714 buffers on 12 ends
 set eco_hold_floor 20
 # the same in shift mode and for ends fed from an input, where setup allows:
 # an input-fed end needs 120 ps of setup beyond the margin, which covers the
