@@ -19,6 +19,13 @@ sdc = ["constraints/pob_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/pob_top.shift.sdc"]
 
+# 65,536 misses a port, which outlast the bench's budget of twelve short runs
+[[extra_bench]]
+top = "pob_tb"
+files = ["tb/pob_ref_model.sv", "tb/pob_tb_pkg.sv", "tb/pob_device.sv", "tb/pob_csr_host.sv", "tb/pob_peer.sv",
+         "tb/pob_tb.sv"]
+plusargs = ["+test=miss_count"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]

@@ -33,6 +33,7 @@ module pob_tb;
   bit   scan_clocks = 0;
   logic test_mode = 0;
   logic core_rst_n = 0;
+  logic bridge_core_rst_n = 1;
   logic reg_rst_n = 0;
   logic port_rst_n [8];
 
@@ -128,7 +129,7 @@ module pob_tb;
 
   pob_top dut (
     .core_clk(functional_core_clk),
-    .core_rst_n(core_rst_n),
+    .core_rst_n(core_rst_n && bridge_core_rst_n),
     .port0_clk(functional_port_clk[0]),
     .port1_clk(functional_port_clk[1]),
     .port2_clk(functional_port_clk[2]),
@@ -454,7 +455,19 @@ module pob_tb;
     #10.0;
     test_mode = 1;
     #10.0;
+    bridge_core_rst_n = 1;
     scan_clocks = 1;
+  endtask
+
+  // a core reset at the bridge's pin alone, cut after two core_clk edges by the stop of the
+  // clocks for test mode. Its synchronizer and the two distribution stages have then reached
+  // no register, and test_mode must hold it inactive from there on, so that every window,
+  // counter and credit is kept.
+  task automatic enter_test_mode_in_reset();
+    @(negedge functional_core_clk);
+    bridge_core_rst_n = 0;
+    repeat (2) @(posedge functional_core_clk);
+    enter_test_mode();
   endtask
 
   // ready must still be low in the first port cycle after a reset ends
@@ -823,14 +836,17 @@ module pob_tb;
     drain(8000, "answer bursts");
     u_host.expect_read(port_register(2, 'h104), 32'h0000_0100, 32'h00FF_013F, "PORT_STATUS of port 2 after the bursts");
 
-    // tokens from the peer wait for data that the link holds back
+    // tokens from the peer wait for data that the link holds back, in both epochs of every
+    // remote port and destination
     set_link_delays(150, 4, 4);
-    for (int port = 0; port < 8; port++)
-      for (int dest = 0; dest < 8; dest++) begin
-        hold_from_peer[port][dest] = sent_stream[port][dest];
-        flag_run(1, port, dest, 1, 1);
-      end
-    drain(8000, "answers from the bridge");
+    for (int round = 0; round < 2; round++) begin
+      for (int port = 0; port < 8; port++)
+        for (int dest = 0; dest < 8; dest++) begin
+          hold_from_peer[port][dest] = sent_stream[port][dest];
+          flag_run(1, port, dest, 1, 1);
+        end
+      drain(8000, $sformatf("answers from the bridge, round %0d", round));
+    end
 
     answer_then_flag(6, 1);
     token_turn(2, 0, 7);
@@ -1059,7 +1075,7 @@ module pob_tb;
 
     // the same traffic with test_mode high, every register on scan_clk and back-pressure at
     // both ends of every port
-    enter_test_mode();
+    enter_test_mode_in_reset();
     for (int port = 0; port < 8; port++) begin
       out_ready_percent[port] = 50;
       in_gap_percent[port] = 20;
@@ -1340,6 +1356,22 @@ module pob_tb;
     check_counters(8'hFF);
   endtask
 
+  // 65,536 misses on every port carry each miss count into its third byte, and a core reset
+  // then clears all four bytes
+  task automatic test_miss_count();
+    set_link_delays(4, 4, 4);
+    start_up();
+    for (int i = 0; i < 65536; i++)
+      for (int port = 0; port < 8; port++)
+        local_send(port, -1, 0, 1);
+    drain(270000, "65,536 misses on every port");
+    check_counters(8'hFF);
+
+    core_reset(CORE_RESET_CYCLES);
+    wait_link_up(1200);
+    check_counters(8'hFF);
+  endtask
+
   task automatic test_random();
     set_link_delays(random_range(2, 60), random_range(2, 60), random_range(2, 30));
     start_up();
@@ -1372,6 +1404,8 @@ module pob_tb;
       watchdog_ns = 30_000.0;
     if (test_name == "registers" || test_name == "windows")
       watchdog_ns = 50_000.0;
+    if (test_name == "miss_count")
+      watchdog_ns = 300_000.0;
     if (test_name == "resets")
       watchdog_ns = 100_000.0;
 
@@ -1388,6 +1422,7 @@ module pob_tb;
       "windows": test_windows();
       "port_rate": test_port_rate();
       "random": test_random();
+      "miss_count": test_miss_count();
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
