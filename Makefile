@@ -4,7 +4,7 @@ BUILD  ?= build
 THREADS ?= 8
 export THREADS
 
-.PHONY: all model bench mutants ci signoff partition-views handoff floorplan-check-case-pob_port clean
+.PHONY: all model bench mutants mutant-proofs mutant-proofs-case ci signoff partition-views handoff floorplan-check-case-pob_port clean
 all: ci
 
 # tool rules (synthesis, layout, simulation, equivalence)
@@ -20,6 +20,14 @@ bench:
 
 mutants:
 	signoff run signoff/pob_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+
+# proofs that the surviving mutants listed in the specification change no output, and the
+# same proofs on their bad inputs, which must fail
+mutant-proofs:
+	BUILD=$(BUILD) bash scripts/mutant_proofs.sh
+
+mutant-proofs-case:
+	BUILD=$(BUILD) bash scripts/mutant_proofs.sh cases
 
 clean:
 	rm -rf $(BUILD)/*
