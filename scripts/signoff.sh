@@ -46,6 +46,8 @@ step "top sign-off" signoff_level pob_top
 # own checks through the hierarchy and on the layout, each with its bad input
 step "scan shift" make scan-shift
 step "scan shift fails on a bad input" make scan-shift-case
+step "mutant proofs" make mutant-proofs
+step "mutant proofs fail on bad inputs" make mutant-proofs-case
 step "four-state reset" make reset-x
 step "four-state reset fails on a bad input" make reset-x-case
 step "flat timing" make flat-timing
