@@ -1454,7 +1454,8 @@ by name:
    * - ``answers``
      - 32 and 16 flags held on two partitions and answered in bursts, a
        destination whose device is stalled, tokens that arrive before
-       their data
+       their data, from every remote port to every destination in both
+       epochs
    * - ``port_reset``
      - each port reset in mid-traffic, and a port reset in each cycle of
        a write across the FIFOs in both directions
@@ -1464,7 +1465,9 @@ by name:
        reset, a register port reset during an access
    * - ``resets``
      - all resets together, at their minimum lengths, with an access in
-       the first cycle after them
+       the first cycle after them, then traffic in test mode, which is
+       entered two ``core_clk`` edges into a core reset at the bridge's
+       pin and must keep every window, counter and credit
    * - ``link_error``
      - a start and an acknowledge that arrive after the exchange, and the
        recovery by core reset
@@ -1484,6 +1487,26 @@ by name:
        the model's counts.
    * - ``random``
      - random traffic, link delays and device back-pressure on all ports
+   * - ``miss_count``
+     - 65,536 one-beat writes that hit no window on every port, after
+       which ``MISS_COUNT`` must read 0x00010000 and ``WRITE_COUNT`` zero,
+       then a core reset, after which both must read zero
+
+The ``miss_count`` run is the only way to carry a count into its third
+byte, and takes 262,144 core cycles at one decision every four. It lasts
+about a minute, and about three in the mutant check's simulation of the
+mutated netlist, so it stands apart from the twelve short runs as an extra
+bench in both sign-off configurations. The sign-off command runs it in its
+coverage and mutants checks, but not in its bench check, and does not count
+it at a release.
+
+The test-mode step of the ``resets`` run relies on two facts that the
+interface gives only together: a core reset reaches the registers of the
+top and of the partitions through the synchronizer and two registered
+distribution stages, and ``test_mode`` holds every reset inactive. A reset
+that has seen two ``core_clk`` edges when the clocks stop has therefore
+acted on no register, and nothing may be cleared when test mode starts.
+The specification does not say more about a reset cut short by test mode.
 
 Assertions in the RTL run in all simulations, among them the release of
 a flag within four cycles of each answer, the write of each received
@@ -1496,7 +1519,55 @@ at depths 8, 9 and 10 through wraps and resets, and ``pob_sram_model_tb``
 rewrites a line with zeros and reads it back from the macro model.
 
 Mutants are run by the sign-off command from the first landing whose
-testbench passes.
+testbench passes. A mutant that the runs leave alive gets a better test,
+or a proof that it changes no output. ``make mutant-proofs`` builds a
+mutant's module beside the original and proves with abc pdr, from a
+start of zeros, that the outputs of the pair agree in every cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - mutant
+     - why no output changes
+     - bad input
+   * - ``pob_order_track``: bit 0 of ``fence[0]`` stuck at 0 in the answer
+       compare
+     - the fence state never takes the unused code 3, so ``FLIGHT`` is
+       still told from the other states by bit 1 alone
+     - pending read as in flight
+   * - ``pob_port_rx``: ``!rx_credit`` inverted in the owed count
+     - the count then runs one higher while a credit pulse is out, and
+       never wraps, because a line takes two cycles on the pins and the
+       pulses are spaced; the proof assumes the receive handshake as the
+       interface gives it
+     - stray second halves on every cycle
+
+The order tracker's proof compares every output. The receive path's
+compares ``rx_credit`` and ``fifo_push``, and leaves out ``fifo_data``,
+which comes from the gated line buffers and the beat count alone. The
+owed count reaches neither, and the gated flops would need a clock model
+that the proof does not have.
+
+Runs ``mut-top`` and ``mut-port`` of the sign-off command's mutants
+check, on commit a109077, caught 29 of 30 mutants and 18 of 20 in control
+logic at the top, and 28 of 30 and 19 of 20 in the partition. Without the
+extra bench, as at a release, 28 of 30 are caught at the top and 27 of 30
+in the partition. The partition's two other survivors in the first draw
+are the two proved above. Four survivors are neither caught nor proved:
+
+* at the top, a port's inbound write-pointer synchronizer with one stage
+  instead of two, and the outbound FIFO's core side staying in ready,
+  instead of stepping back to clear, when a core reset arrives there.
+  Without metastability in simulation, each only moves by a cycle or a
+  few when lines reach the partition's core side or the device after a
+  reset, and the interface gives neither time.
+* at the top, the inbound FIFO's read side active in the one cycle
+  between the partition's core reset and its next edge, and in the
+  partition, the window map loading its result in every cycle. Both
+  change only registers that every consumer reads after the next lookup
+  or after the reset, so no output should change, but no proof has
+  finished for either.
 
 Protocol models
 ~~~~~~~~~~~~~~~
@@ -1572,6 +1643,11 @@ from tests/cases:
        all 36 chains shift.
      - the partition with the shift inputs of two flops in the middle of
        chain 1 swapped
+   * - ``mutant-proofs``
+     - Each mutant listed under Verification above as proved, against the
+       RTL, from a start of zeros (abc pdr).
+     - a mutant that answers a pending destination, a receive environment
+       that sends stray half-lines
    * - ``reset-x``
      - The RTL of each level in the four-state simulator. After each
        reset, alone and with the others, no valid, ready, request, first,
@@ -1619,13 +1695,14 @@ from tests/cases:
 signoff`` builds both levels to GDS, runs the sign-off command on each and
 then every check above with its bad input, and counts the steps that
 fail. The landing checks (``make ci``) run the
-four-state reset, the floorplan check on the placed partition and the scan
+mutant proofs, the four-state reset, the floorplan check on the placed partition and the scan
 shift of the routed partition, each with its bad input.
 
 The sign-off command's coverage check requires the testbench to cover 90%
 of the RTL's lines and branches at each level. CI runs it at both levels
-on every landing. At its last run the top's RTL, which includes the
-partition, was covered to 99.1% of lines and 98.5% of branches.
+on every landing. In run ``mut-top`` the top's RTL, which includes the
+partition, was covered to 99.1% of lines and 98.75% of branches, and in
+run ``mut-port`` the partition to 99.6% of both, by the twelve runs alone.
 
 The tools that run synthesis, layout, simulation and equivalence, with
 their versions, are listed in tools/.

@@ -79,7 +79,7 @@ runs/second_pass.rst and runs/closure.rst the causes and fixes of each pass.
 | SLVT share | at most 25% of cells per level | partition 4.37%, top 6.60% | own layout check |
 | M6 crossing of the memory columns | the top grid covers at most 20% of M6 over a column | grid 8.6% and 8.3% (runs/top_grid.rst) | own layout check, build/pob_top/crossing.rpt |
 | coverage | 90% of lines and branches at both levels | top 99.1% lines, 98.75% branches; partition 99.6% and 99.6% | sign-off coverage check, in CI |
-| mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30 and 17 of 20; partition 27 of 30 and 19 of 20 | sign-off mutants check |
+| mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 18 of 20; partition 28 of 30 and 19 of 20 (runs `mut-top` and `mut-port` on a109077); at a release, without the extra bench, top 28 and partition 27 of 30 | sign-off mutants check |
 | scan | four chains a level, full shift | partition 4 x 3,665 flops; all 36 top-level chains shift | own scan shift check |
 
 ## Use
@@ -89,7 +89,8 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks on the RTL, the four-state reset check, synthesizes the partition,
+checks on the RTL, the mutant proofs and the four-state reset check (each
+also on its bad input), synthesizes the partition,
 takes it through placement with its floorplan check (which must also fail on
 a bad input), proves the placed netlist equal to the RTL, routes it and
 writes its views, shifts its scan chains (and a broken copy, which must
@@ -197,15 +198,18 @@ Rows of signoff/pending are marked (pending). Figures are from run
   their devices take less than the link rate and an SRAM read slot goes
   unused. A depth of 10 closes it on those seeds, but the sizing rule sets
   the depth.
-- Surviving mutants, which still want better tests (both draws pass their
-  bars): at the top a constant bit of the partition's miss count byte, the
-  test-mode term of a reset synchronizer, a synchronizer's reset value, and
-  in the control draw an asynchronous FIFO's read reset term and its
-  `CLEAR` state code and the fence unit's count increment; in the
-  partition's own draw a fence bit of the order tracker's answer select,
-  the inverted credit term of the receive path's owed count, a constant
-  bit of the miss count byte, and in the control draw the window map's
-  select.
+- Surviving mutants (both draws pass their bars). At the top, a port's
+  inbound write-pointer synchronizer cut to one stage and, in the control
+  draw, the outbound FIFO's core side staying in ready under a core reset
+  only move traffic by a cycle or a few, which the interface leaves free,
+  so no test can see them. The inbound FIFO's read side active in the
+  cycle in which a core reset arrives (top, control draw) and the window
+  map loading its result in every cycle (partition, control draw) should
+  change no output, but no proof has finished. The partition's two other
+  survivors are proved to change no output (`make mutant-proofs`). The
+  miss count's third byte is caught only by the extra bench `miss_count`,
+  which a release does not count (Dibrugarh-POB specification, section
+  Verification).
 - `dev_out_ready` reaches the load of the `dev_out_` registers through one
   gate and a pin buffer, the one exception to registered partition pins
   (Dibrugarh-POB interface, section Partition pins).
