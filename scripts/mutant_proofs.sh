@@ -22,6 +22,15 @@ for entry in "${proofs[@]}"; do
 
   cp "rtl/$module.sv" "$work/"
   sed -f "tests/formal/${name}_mutant.sed" "rtl/$module.sv" > "$work/${module}_mutant.sv"
+
+  # the module name and the mutated line must both have changed, or the proof would compare
+  # the RTL with itself
+  changed=$(diff "rtl/$module.sv" "$work/${module}_mutant.sv" | grep -c '^>')
+  if [ "$changed" -ne 2 ]; then
+    echo "FAIL $name: tests/formal/${name}_mutant.sed changed $changed lines of rtl/$module.sv, not 2"
+    failed=1
+    continue
+  fi
   if [ "$others" != "-" ]; then
     cp "rtl/$others.sv" "$work/"
   fi
