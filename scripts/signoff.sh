@@ -55,6 +55,8 @@ step "extraction split fails on a bad input" make extraction-split-case
 # own checks through the hierarchy and on the layout, each with its bad input
 step "scan shift" make scan-shift
 step "scan shift fails on a bad input" make scan-shift-case
+step "mutant proofs" make mutant-proofs
+step "mutant proofs fail on bad inputs" make mutant-proofs-case
 step "four-state reset" make reset-x
 step "four-state reset fails on a bad input" make reset-x-case
 step "flat timing" make flat-timing
