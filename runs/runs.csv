@@ -81,3 +81,11 @@ signoff-01e1415,01e1415,pob_top,detail_place,32.4,0.0,41.1,,,
 signoff-01e1415,01e1415,pob_top,cts,-44.2,-14887.9,32.8,,,
 signoff-01e1415,01e1415,pob_top,global_route,-33.5,-4109.3,32.2,,,
 signoff-01e1415,01e1415,pob_top,final,7.3,0.0,32.2,,0,
+signoff-5e3d243,5e3d243,pob_port,detail_place,52.3,0.0,-6.6,,,
+signoff-5e3d243,5e3d243,pob_port,cts,22.1,0.0,15.1,,,
+signoff-5e3d243,5e3d243,pob_port,global_route,29.1,0.0,15.9,,,
+signoff-5e3d243,5e3d243,pob_port,final,25.7,0.0,17.1,,0,
+signoff-5e3d243,5e3d243,pob_top,detail_place,32.4,0.0,41.1,,,
+signoff-5e3d243,5e3d243,pob_top,cts,-44.2,-14887.9,32.8,,,
+signoff-5e3d243,5e3d243,pob_top,global_route,-33.5,-4109.3,32.2,,,
+signoff-5e3d243,5e3d243,pob_top,final,7.3,0.0,32.2,,0,
