@@ -340,3 +340,131 @@ that run's reports (S1 to S5). No fault fails a check of that run.
      - Text brought to the build; the link window table is still the
        planning figure (open).
      - ``make clock-tree-check``, sign-off slack
+
+Release 1.0 review
+------------------
+
+Release 1.0 was read as a hand-off (README, sign-off records, closure
+record, skew schedule, constraints and layout pictures) and ``make signoff``
+was run once more on a clean checkout of it, which reproduced every figure
+of run ``signoff-01e1415``. The findings below (H1 to H9) were fixed or
+recorded for release 1.0.1, and each fix is covered by the run or test
+named beside it. Figures after a fix are from run ``signoff-5e3d243``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - H1
+     - The link receive branch was aimed at 35 ps at FF, where the
+       receive inputs need 42.4 ps (flat timing) for hold. Hold passed
+       only because the routed branch came 48.5 to 60.7 ps early. A
+       branch landing on its aim would miss by up to 7.4 ps, and the
+       schedule check, with its 30 ps tolerance, would pass it.
+     - medium
+     - The branch is aimed at its least offset as routed, 48 ps at FF
+       (a 43 ps floor and 5 ps). It is balanced 13 ps less early on
+       estimated wires, the least estimated-to-routed gain of two builds,
+       which builds the same tree. The schedule check gives each group a
+       floor from the path that it serves: 43 ps at FF for the receive
+       registers, and for each SRAM the offset at which the hold at its
+       inputs would reach zero. Setup at SS (16 ps on the data lanes)
+       bounds the aim from above.
+     - ``make skew-schedule`` floor rows and their bad input (receive
+       registers 36 ps early); sign-off hold at the receive inputs
+       +15.3 ps at FF
+   * - H2
+     - Shift-mode hold at FF was +0.8 ps at the top's ``scan_in[0]``,
+       because the routed hold patch timed functional mode only and left
+       every end fed from an input to the router's repair.
+     - medium
+     - The patch finds ends under its 20 ps floor in both modes, and takes
+       input-fed ends where their setup in both modes exceeds the margin
+       by 120 ps, more than the slowest delay cell at SS. The link receive
+       inputs, whose window is shared, stay with the early branch.
+     - sign-off slack (worst hold +15.7 ps at FF in shift mode, +15.3 ps
+       in functional mode, setup +15.3 ps at SS), flat timing in shift mode
+   * - H3
+     - The partitions' shift-mode lag of 25 ps at FF was set on estimated
+       wires and never measured as built (S4).
+     - low
+     - The clock-tree check measures the partitions' mean ``scan_clk``
+       arrival against the top's registers in shift mode at SS, TT and
+       FF, and the skew schedule judges it against 25 ps at FF scaled to
+       the other corners, within 19 ps at FF and TT and 65 ps at SS (the
+       flat shift hold at the partitions' inputs and the device outputs).
+     - ``make skew-schedule`` lag rows and their bad input (a late scan
+       tree)
+   * - H4
+     - Texts lagged the build: the partition's shift constraints gave the
+       first derivation of the 80 ps scan input budget, the
+       specification's link window table was the planning figure, and
+       the specification quoted a device input's flat hold (+63.6 and
+       +20.5 ps) as the scan inputs' (S2, S5).
+     - low
+     - The constraint comment derives the budget at FF with the lag; the
+       table is dropped for the skew schedule's table of worst paths; the
+       scan inputs' own figures (+107.9 and +23.8 ps) are given.
+     - reading; ``make skew-schedule`` writes the path table
+   * - H5
+     - Ten mutants survived the bench (six at the top, four in the
+       partition's own draw), among them a byte of ``MISS_COUNT`` that
+       only 65,536 misses reach, the test-mode term of a reset
+       synchronizer and the fence unit's count increment.
+     - medium
+     - New and extended bench runs catch five: ``miss_count`` (an extra
+       bench, 65,536 misses a port, then a core reset) catches both miss
+       count bytes, ``resets`` enters test mode during a core reset, and
+       ``answers`` sends peer tokens in both epochs of every port and
+       destination. Two partition mutants (the order tracker's answer
+       select bit and the inverted credit term of the owed count) are
+       proved to change no output. Four remain open: two only move a
+       crossing's or a restart's latency, which the specification does
+       not fix, and two have no finished proof (specification, section
+       Verification).
+     - sign-off mutants check; ``make mutant-proofs`` and its bad
+       inputs
+   * - H6
+     - The flow's margins covered the gap to sign-off's extraction and
+       timer without a measurement of either.
+     - medium
+     - ``make extraction-split`` times each final layout in the flow's
+       session on the flow's SPEF and on sign-off's, and splits each gap
+       into extraction and timing setup. No tried extraction setting
+       brought the top's gated branches within 3 ps (sign-off puts them
+       -1.5 to +6.0 ps later at SS), so each margin is derived from the
+       measured gap beside its setting.
+     - runs/extraction_split.rst, ``make extraction-split`` and its bad
+       input
+   * - H7
+     - The sign-off record gave ``clock_skew_ns`` 211.2 ps and
+       ``clock_latency_ns`` 699.0 ps beside the clock-tree check's 58.8 ps
+       without saying what they span, and 154,701 unjudged DRC markers
+       without a breakdown.
+     - low
+     - runs/signoff.rst says which clock, mode and pins each figure spans
+       and why the limits are judged on the clock-tree check;
+       runs/drc_breakdown.rst breaks the markers down by rule and place.
+     - ``make drc-breakdown`` and its bad input
+   * - H8
+     - Releases were named by a tag that main does not carry.
+     - low
+     - Each release is named by its commit, with its design, layout and
+       RTL commits and its run, in the README and the release note.
+     - reading
+   * - H9
+     - The top's GDS draws the standard cells' and the partition's vias'
+       shapes twice: the cells' layouts are read over their LEF pins, and
+       the partition's GDS over cells of the same name. Sign-off merges
+       the repeats, so no check changes, but the hand-off GDS carries them.
+     - low
+     - Open. Reading the partition's GDS without its copies of those cells
+       drops the LEF pin shapes that the partition's copies carry, which
+       sign-off's LVS may read, and was not taken.
+     - runs/drc_breakdown.rst (81,208 repeated markers in the window
+       reports)

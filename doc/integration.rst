@@ -538,8 +538,8 @@ neither checked against a limit nor repaired.
 Measured figures
 ----------------
 
-All figures below come from run ``signoff-01e1415``, the ``make signoff``
-run on a clean checkout of commit 01e1415 (release 1.0), which built both
+All figures below come from run ``signoff-5e3d243``, the ``make signoff``
+run on a clean checkout of commit 5e3d243 (release 1.0.1), which built both
 levels from RTL and ran the sign-off command on each and then the
 project's checks. A later run replaces these tables whole.
 
@@ -547,7 +547,7 @@ The clock arrivals are measured from the top's clock pins through the
 hierarchy by the project's clock-tree check, in functional mode unless a
 row says otherwise.
 
-.. list-table:: Clock arrivals, run ``signoff-01e1415``, in ps
+.. list-table:: Clock arrivals, run ``signoff-5e3d243``, in ps
    :header-rows: 1
 
    * - arrival
@@ -602,7 +602,7 @@ row says otherwise.
 Slack, drop, power and DRC come from the sign-off command, and flat timing
 from the project's flat timing check.
 
-.. list-table:: Timing, drop and power, run ``signoff-01e1415``
+.. list-table:: Timing, drop and power, run ``signoff-5e3d243``
    :header-rows: 1
 
    * - figure
@@ -612,16 +612,16 @@ from the project's flat timing check.
      - +15.3 / +98.4 / +141.4 ps
      - +33.9 / +194.3 / +231.7 ps
    * - hold slack, ``func``, SS / TT / FF
-     - +36.9 / +20.0 / +10.6 ps
+     - +36.4 / +23.2 / +15.3 ps
      - +16.5 / +12.0 / +5.0 ps
    * - hold slack, ``shift``, SS / TT / FF
-     - +41.7 / +17.1 / +0.8 ps
+     - +44.0 / +28.2 / +15.7 ps
      - +16.5 / +12.0 / +5.0 ps
    * - flat timing through the hierarchy, ``func``, SS / FF
      - setup +15.9 / +143.9 ps, hold +17.1 / +5.6 ps
      -
    * - flat timing through the hierarchy, ``shift``, hold SS / FF
-     - +17.1 / +1.8 ps
+     - +17.1 / +5.6 ps
      -
    * - largest distance of a link register's clock from their mean, SS
        (limit 47.05)
@@ -637,7 +637,7 @@ from the project's flat timing check.
      - 461 of 2,301
      - 36 of 144
    * - DRC markers outside the classes that stock blocks break
-     - none (154,701 in those classes)
+     - none (154,705 in those classes, runs/drc_breakdown.rst)
      - none
 
 Open items
@@ -651,7 +651,7 @@ Open items
      - cause
      - for the chip
    * - The top's sign-off ends SIGNOFF OPEN on its port-buffer item, a
-       ``tool:`` row of the pending list (run ``signoff-01e1415``).
+       ``tool:`` row of the pending list (run ``signoff-5e3d243``).
      - The command looks for a buffer at the top's level and reads each
        partition by its abstract, so it lists the 3,120 device, port reset
        and partition scan ports that run by wire to a partition pin. The
@@ -659,13 +659,6 @@ Open items
        netlist and finds a boundary cell behind each.
      - These pins meet the partition's boundary cell over about 2.2 um of
        wire (section Placement).
-   * - The top's hold in shift mode at FF is +0.8 ps, on its own
-       ``scan_in[0]`` into the first flop of chain 0 (run
-       ``signoff-01e1415``).
-     - The routed hold patch leaves ends fed from inputs to their budgets,
-       and the router's repair stops just over zero there.
-     - The tester's ``scan_in`` hold budget (0 ps after the reference) has
-       no reserve.
    * - The partition's shift-mode views are mean arrival files, not timing
        models.
      - The top's scan trunk is balanced against them, and the level's
@@ -696,11 +689,17 @@ Open items
        top's logic synthesizes to more cells than planned at close to the
        planned area. ``FIFO_DEPTH`` stays at 8, the depth nearest the plan.
      - None. The outlines are fixed.
-   * - Some mutants survive at both levels, which pass their bars.
-     - The bench does not observe their changes, among them a byte of
-       ``MISS_COUNT`` that only 65,536 misses reach and the test-mode
-       bypass of a reset synchronizer.
+   * - Four mutants survive, which pass their bars.
+     - Two only move a crossing's or a restart's latency, which the
+       interface does not fix; two should change no output, but no proof
+       of that has finished (specification, section Verification).
      - None.
+   * - The top's GDS draws the shapes of the standard cells and of the
+       partition's vias twice.
+     - The cells' layouts are read over their LEF pins, and the
+       partition's GDS over cells of the same name (runs/drc_breakdown.rst).
+     - Sign-off merges the repeats; a reader that does not will count
+       them twice.
    * - Capture mode and SRAM self-test.
      - Only functional and shift modes are specified and timed.
      - Chip test covers shift only.

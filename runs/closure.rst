@@ -331,3 +331,68 @@ The flow's setup at the top is 8 ps more careful than sign-off's, by the
 Still thin: the top's hold in shift mode at FF (+0.8 ps) on its own
 ``scan_in[0]``, an input-fed end that the routed patch leaves to the
 router's repair.
+
+Release 1.0.1
+-------------
+
+The review of release 1.0 found the top's hold in shift mode at FF at
++0.8 ps, on its own ``scan_in[0]`` into ``u_csr.cfg_addr[3]/SI``, and the
+link receive hold resting on the branch's overshoot (design review, H1 and
+H2). The routed hold patch had timed functional mode only and skipped
+every end fed from an input. It now collects ends under its 20 ps floor in
+both modes, and takes an input-fed end where its setup in both modes
+exceeds the margin by 120 ps, more than the slowest delay cell at SS
+(``HB4xp67``, about 100 ps on a short net) and the 20 ps that the flow
+reads over sign-off on input budgets. The scan and register port inputs,
+which have nanoseconds of setup, are patched; the link receive inputs are
+not. The patch put 1,814 delay cells on 1,993 ends (the others were left
+for setup), with no routing violation.
+
+The receive branch is now aimed at its least offset as routed, 48 ps at
+FF (the skew schedule's 43 ps floor and 5 ps), and balanced 13 ps less
+early on estimated wires, the least gain from estimate to routing that two
+builds showed. That is the same estimated target as before, so the tree,
+the offsets (48.5 to 60.7 ps at FF) and the receive window are unchanged.
+Moving the branch earlier would cost the data lanes' setup at SS (about
+1.8 ps at SS for each picosecond at FF, against 15.9 ps left).
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off slack, ``pob_top``
+     - release 1.0 (run ``signoff-01e1415``)
+     - release 1.0.1 (run ``signoff-5e3d243``)
+   * - setup, ``func``, SS / TT / FF
+     - +15.3 / +98.4 / +141.4
+     - +15.3 / +98.0 / +141.4
+   * - hold, ``func``, SS / TT / FF
+     - +36.9 / +20.0 / +10.6
+     - +36.4 / +23.2 / +15.3
+   * - hold, ``shift``, SS / TT / FF
+     - +41.7 / +17.1 / +0.8
+     - +44.0 / +28.2 / +15.7
+   * - hold at the link receive inputs, FF
+     - +15.3
+     - +15.3
+   * - flat hold in shift mode, SS / FF (own check)
+     - +17.1 / +1.8
+     - +17.1 / +5.6
+   * - hold cells, share of the top's cell area
+     - 2.55% (2,555 cells)
+     - 2.59% (2,601 cells)
+
+The partition was not changed and came out bit for bit as in release 1.0,
+so its figures (setup +33.9 ps at SS, hold +5.0 ps at FF) stand. The
+flow's final report and sign-off on the new top:
+
+.. code-block:: text
+
+   level     mode   corner  flow setup  sign-off  flow hold  sign-off
+   pob_top   func   SS             7.3      15.3       32.2      36.4
+   pob_top   func   FF           128.1     141.4       11.1      15.3
+   pob_top   shift  SS          4686.2    4741.2       45.6      44.0
+   pob_top   shift  FF          4787.6    4823.8       19.4      15.7
+
+runs/extraction_split.rst splits the remaining gaps between the flow and
+sign-off into extraction and timing setup, and the top's settings derive
+each margin from it.

@@ -441,3 +441,17 @@ timed. The gap between the estimated wires of the stages behind the tree and
 the extraction, which ``setup_margin`` also covers, is not measured here.
 ``make extraction-split-case`` sees the target stop on a missing SPEF and on
 a table cut short.
+
+Release 1.0.1
+-------------
+
+``make signoff`` now runs the target on its own build. On the layout of
+run ``signoff-5e3d243`` (release 1.0.1), where the partition is unchanged
+and the top differs by the routed hold patch alone, it gave the same
+split: the top's gated registers -1.5 to +6.0 ps later in sign-off at SS
+and -0.5 to +5.3 ps at FF (extraction -0.6 to +6.9 and +0.3 to +6.2 ps),
+the reference registers 2.1 ps apart at SS, the partition's gated
+registers -3.2 to +1.0 ps, and the receive inputs' setup +7.3 ps in the
+flow against +15.9 ps in sign-off. The top's hold at FF, now on the
+receive inputs (``u_link_rx.ctl[9]``), reads +11.1 ps in the flow and
++15.3 ps in sign-off, of which 2.5 ps is extraction.

@@ -2,12 +2,132 @@ Sign-off runs on the routed levels
 ==================================
 
 These are the sign-off command's own lines, shortened, from the whole runs
-that ``make signoff`` made. The latest is run ``signoff-01e1415``: a clean
-checkout of commit 01e1415, beside the locked limits, built both levels
-from their RTL and ran the command on each level, partition first, with
-``--record``, which wrote runs/signoff.csv. The whole ``make signoff`` took
-1 hour 43 minutes on 8 threads, and every own check passed. The earlier
-runs ``signoff-fd9f714`` and ``signoff-b41b6de`` follow.
+that ``make signoff`` made. The latest is run ``signoff-5e3d243`` (release
+1.0.1): a clean checkout of commit 5e3d243, beside the locked limits,
+built both levels from their RTL and ran the command on each level,
+partition first, with ``--record``, which wrote runs/signoff.csv. The whole
+``make signoff`` took 1 hour 59 minutes on 8 threads, and every own check passed. The
+earlier runs ``signoff-01e1415`` (release 1.0), ``signoff-fd9f714`` and
+``signoff-b41b6de`` follow.
+
+Run signoff-5e3d243, partition (27 minutes)
+-------------------------------------------
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 21 s
+   PASS  size         2 of 2 items passed, 29 s
+   PASS  structure    7 of 7 items passed, 30 s
+   PASS  design       14 of 14 items passed, 45 s
+   PASS  lvs          7 of 7 items passed, 129 s
+   PASS  parasitics   3 of 3 items passed, 146 s
+   PASS  electrical   13 of 13 items passed, 147 s
+   PASS  slack        33 of 33 items passed, 148 s
+   PASS  corners      11 of 11 items passed, 148 s
+   PASS  crossings    5 of 5 items passed, 152 s
+   PASS  equiv        5 of 5 items passed, 192 s
+   PASS  grid         7 of 7 items passed, 366 s
+   PASS  routing      5 of 5 items passed, 392 s
+   PASS  bench        17 of 17 items passed, 486 s
+   PASS  coverage     3 of 3 items passed, 747 s
+   PASS  rtl          5 of 5 items passed, 766 s
+   PASS  drc          3 of 3 items passed, 890 s
+   PASS  constrained  19 of 19 items passed, 980 s
+   PASS  clocks       13 of 13 items passed, 980 s
+   PASS  exceptions   3 of 3 items passed, 980 s
+   PASS  sdc          22 of 22 items passed, 981 s
+   PASS  power        4 of 4 items passed, 1062 s
+   PASS  ir           2 of 2 items passed, 1145 s
+   PASS  gatesim      24 of 24 items passed, 1169 s
+   PASS  mutants      2 of 2 items passed, 1641 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pob_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The partition's layout is the one of release 1.0, bit for bit, and its
+figures are the same: setup +33.9 ps (SS), +194.3 ps (TT), +231.7 ps (FF);
+hold +16.5, +12.0 and +5.0 ps; drop 0.81%; die 12,207 um2. Its mutants
+check, with the new extra bench, caught 28 of 30 and 19 of 20 (27 of 30
+in release 1.0).
+
+Run signoff-5e3d243, top (71 minutes)
+-------------------------------------
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 34 s
+   PASS  structure    7 of 7 items passed, 36 s
+   PASS  design       14 of 14 items passed, 51 s
+   PASS  crossings    7 of 7 items passed, 97 s
+   PASS  equiv        6 of 6 items passed, 243 s
+   PASS  bench        25 of 25 items passed, 249 s
+   PASS  placement    4 of 4 items passed, 293 s
+   PASS  coverage     3 of 3 items passed, 332 s
+   PASS  grid         7 of 7 items passed, 418 s
+   PASS  parasitics   3 of 3 items passed, 502 s
+   OPEN  electrical   12 of 13 items passed, 503 s
+           fail port_buffers: 3120 ports meet logic with no buffer or pad between: dev0_in_data[0], dev0_in_da...
+   PASS  slack        39 of 39 items passed, 505 s
+   PASS  corners      11 of 11 items passed, 507 s
+   PASS  gatesim      24 of 24 items passed, 730 s
+   PASS  power        12 of 12 items passed, 778 s
+   PASS  macros       15 of 15 items passed, 904 s
+   PASS  rtl          6 of 6 items passed, 958 s
+   PASS  lvs          7 of 7 items passed, 1085 s
+   PASS  ir           2 of 2 items passed, 1492 s
+   PASS  clocks       13 of 13 items passed, 2305 s
+   PASS  exceptions   3 of 3 items passed, 2305 s
+   PASS  constrained  19 of 19 items passed, 2306 s
+   PASS  sdc          30 of 30 items passed, 2315 s
+   PASS  routing      5 of 5 items passed, 2322 s
+   PASS  mutants      2 of 2 items passed, 3642 s
+   PASS  drc          3 of 3 items passed, 4265 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN pob_top (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuil...
+
+Setup +15.3 ps (SS), +98.0 ps (TT), +141.4 ps (FF); hold +36.4 ps (SS),
++23.2 ps (TT), +15.3 ps (FF) in functional mode and +44.0, +28.2 and
++15.7 ps in shift mode; drop ``VDD`` 1.68%, ``VSS`` 1.19%; die
+226,936 um2; power 107.5 mW at TT; 154,705 DRC markers of the stock
+classes, none judged (runs/drc_breakdown.rst). Mutants, with the new extra
+bench: 29 of 30 and 18 of 20. The one open item is the port-buffer
+``tool:`` row of signoff/pending, tried again with version 1.6d.
+
+RELEASE_BARS_101
+
+Clock figures of the command
+----------------------------
+
+The command's ``clock_latency_ns`` and ``clock_skew_ns`` span the top's
+own register clock pins (8,765 with the lockup latches; the partitions are
+read by their abstracts), and both come from ``scan_clk`` in shift mode at
+SS. In run ``signoff-5e3d243``, ``clock_latency_ns`` (699.0 ps) is the
+mean ``scan_clk`` arrival at those pins. ``clock_skew_ns`` (211.4 ps) is
+their spread, from the earliest link receive register
+(``u_link_rx.data[88]``, 598.6 ps, clocked early by the skew schedule) to
+the latest register-port register (``u_csr.request_wdata[26]``, 809.9 ps,
+behind the ``reg_clk`` mux, whose ``scan_clk`` branch waits for the core
+tree). The same pins in functional mode spread by 127.0 ps of ``core_clk``
+at SS, and by 58.7 ps without the 351 scheduled receive registers. Run
+``signoff-01e1415`` gave 699.0 and 211.2 ps from the same pins.
+
+The specification's limits are on ``core_clk`` (600 ps of insertion
+through the hierarchy, 100 ps of skew outside the scheduled offsets) and
+``port_clk``; ``scan_clk`` in shift mode, at 100 MHz, has none. The
+project's clock-tree check judges them: it times ``core_clk`` in
+functional mode from the top's pin through the partitions' routed
+netlists to every register (the top's 8,326 and 12,796 in each
+partition), leaves the scheduled sinks out of the skew, and checks each of
+them against the skew schedule. Its 58.8 ps at SS is the figure that the
+README gives against the 100 ps limit.
 
 Run signoff-01e1415, partition (23 minutes)
 -------------------------------------------
@@ -102,33 +222,8 @@ Setup +15.3 ps (SS), +98.4 ps (TT), +141.4 ps (FF); hold +36.9 ps (SS),
 skew 30.9 ps against 47.05 ps; die 226,936 um2; power 107.5 mW at TT. The
 one open item is the port-buffer ``tool:`` row of signoff/pending.
 
-Clock figures of the command
-----------------------------
-
-The command's ``clock_latency_ns`` and ``clock_skew_ns`` span the top's
-own register clock pins (8,765 with the lockup latches; the partitions are
-read by their abstracts), and in run ``signoff-01e1415`` both come from
-``scan_clk`` in shift mode at SS. ``clock_latency_ns`` (699.0 ps) is the
-mean ``scan_clk`` arrival at those pins. ``clock_skew_ns`` (211.2 ps) is
-their spread, from the earliest link receive register
-(``u_link_rx.data[88]``, 598.6 ps, clocked early by the skew schedule) to
-the latest register-port register (``u_csr.request_wdata[26]``, 809.8 ps,
-behind the ``reg_clk`` mux, whose ``scan_clk`` branch waits for the core
-tree). The same pins in functional mode spread by 127.0 ps of ``core_clk``
-at SS, and by 58.7 ps without the 351 scheduled receive registers.
-
-The specification's limits are on ``core_clk`` (600 ps of insertion
-through the hierarchy, 100 ps of skew outside the scheduled offsets) and
-``port_clk``; ``scan_clk`` in shift mode, at 100 MHz, has none. The
-project's clock-tree check judges them: it times ``core_clk`` in
-functional mode from the top's pin through the partitions' routed
-netlists to every register (the top's 8,326 and 12,796 in each
-partition), leaves the scheduled sinks out of the skew, and checks each of
-them against the skew schedule. Its 58.8 ps at SS is the figure that the
-README gives against the 100 ps limit.
-
-Release bars
-------------
+Release bars, run signoff-01e1415
+---------------------------------
 
 ``signoff run --release`` on the build of run ``signoff-01e1415``: the partition gives SIGNOFF PASS with 28 checks, its figures within 2% of runs/signoff.csv. The top's gives SIGNOFF FAIL with 29 checks passed (65 minutes), its
 figures within 2% of runs/signoff.csv, and only the port-buffer item
