@@ -345,7 +345,7 @@ exceeds the margin by 120 ps, more than the slowest delay cell at SS
 (``HB4xp67``, about 100 ps on a short net) and the 20 ps that the flow
 reads over sign-off on input budgets. The scan and register port inputs,
 which have nanoseconds of setup, are patched; the link receive inputs are
-not. The patch put 1,814 delay cells on 1,993 ends (the others were left
+not. The patch put 1,814 delay cells on 1,993 ends (179 were left
 for setup), with no routing violation.
 
 The receive branch is now aimed at its least offset as routed, 48 ps at
