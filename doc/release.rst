@@ -1,15 +1,151 @@
-Dibrugarh-POB release 1.0
-=========================
+Dibrugarh-POB releases
+======================
 
-Release 1.0 hands over the design and layout of commit 01e1415. The RTL is
-the one frozen at commit ab2d206. ``make signoff`` ran once on a clean
-checkout of 01e1415 (run ``signoff-01e1415``) and built both levels from
-their RTL to GDS, ran the sign-off command's whole run on each level and
-every own check. ``make handoff`` on the same build wrote the hand-off
-views that the integration notes describe.
+Each release is one commit of main. Its design and layout are built from
+that commit by ``make signoff`` on a clean checkout beside the locked
+limits, and the run takes the commit's name. Commits after a release
+commit add only the records of its run and documents.
 
-Verdicts
---------
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - release commit
+     - design and layout
+     - RTL
+     - ``make signoff`` run
+     - ``pob_port``
+     - ``pob_top``
+   * - 1.0.1
+     - 5e3d243
+     - 5e3d243
+     - ab2d206
+     - ``signoff-5e3d243``
+     - SIGNOFF PASS
+     - SIGNOFF OPEN (port-buffer ``tool:`` row)
+   * - 1.0
+     - 4874264
+     - 01e1415
+     - ab2d206
+     - ``signoff-01e1415``
+     - SIGNOFF PASS
+     - SIGNOFF OPEN (port-buffer ``tool:`` row)
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is commit 5e3d243. It keeps the RTL of release 1.0 (frozen
+at commit ab2d206) and fixes the findings of the release 1.0 review
+(Dibrugarh-POB design review, H1 to H9):
+
+* The link receive branch is aimed at its least offset as routed, 48 ps
+  at FF, and the skew schedule check holds every scheduled group to a
+  floor from the hold path that it serves (43 ps at FF for the link
+  receive registers).
+* The routed hold patch covers shift mode and ends fed from inputs where
+  setup allows. The top's worst hold at FF rises from +10.6 to +15.3 ps in
+  functional mode and from +0.8 to +15.7 ps in shift mode, with setup at
+  SS unchanged at +15.3 ps.
+* The partitions' shift-mode lag is measured through the hierarchy and
+  judged by the skew schedule check.
+* The testbench catches five more mutants, two partition mutants are
+  proved to change no output, and four survivors are listed with their
+  reasons.
+* ``make extraction-split`` measures the flow's extraction and timing
+  against sign-off's, and each flow margin is derived from the gap.
+* runs/drc_breakdown.rst breaks the unjudged DRC markers down by rule and
+  place, and runs/signoff.rst says what the command's clock figures span.
+
+The partition's layout is the same as in release 1.0, bit for bit. The
+top's differs only by the routed hold patch's cells.
+
+Verdicts of release 1.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - whole run
+     - ``--release``
+   * - ``pob_port``
+     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 28 checks (the record of its figures included)
+   * - ``pob_top``
+     - SIGNOFF OPEN, 28 checks pass; open: the port-buffer item
+     - SIGNOFF FAIL, 29 checks pass (the record of its figures included);
+       failed: the port-buffer item, which the release bars do not let
+       stand open
+
+The partition is signed off. The top is not: its port-buffer item stays
+open as a ``tool:`` row of the pending list, tried again with the
+command's version 1.6d, since the command reads each partition by its
+abstract and cannot see the partition's boundary cell behind each of the
+3,120 ports that run by wire to a partition pin. The project's port cells
+check stands in and passes on all 3,200 port bits that meet only a
+partition pin. ``make signoff`` took 1 hour 59 minutes on 8 threads and
+passed 21 of its 22 steps, the top's sign-off step counting its OPEN as a
+miss; every own check passes and fails on its bad input.
+
+.. list-table:: Figures of run ``signoff-5e3d243``
+   :header-rows: 1
+
+   * - figure
+     - ``pob_top``
+     - ``pob_port``
+   * - setup, ``func``, SS / TT / FF
+     - +15.3 / +98.0 / +141.4 ps
+     - +33.9 / +194.3 / +231.7 ps
+   * - hold, ``func``, SS / TT / FF
+     - +36.4 / +23.2 / +15.3 ps
+     - +16.5 / +12.0 / +5.0 ps
+   * - hold, ``shift``, SS / TT / FF
+     - +44.0 / +28.2 / +15.7 ps
+     - +16.5 / +12.0 / +5.0 ps
+   * - link receive offsets at FF (floor)
+     - 48.5 to 60.7 ps (43 ps)
+     -
+   * - partitions' shift lag, SS / TT / FF (schedule)
+     - 48.2 / 37.0 / 31.6 ps (37.4 / 29.2 / 25.0 ps)
+     -
+   * - static drop
+     - ``VDD`` 1.68%, ``VSS`` 1.19%
+     - 0.81%
+   * - mutants caught, all and control (release bars)
+     - 29 of 30, 18 of 20 (28 of 30, 18 of 20)
+     - 28 of 30, 19 of 20 (27 of 30, 19 of 20)
+
+``make handoff`` on the build of run ``signoff-5e3d243`` wrote the same 39
+files as for release 1.0, with their manifest, in 1.7 minutes. The
+partition's files are equal to release 1.0's except its shift-mode SDC,
+whose comment on the scan input budget changed; the top's GDS, DEF,
+netlists and SPEF carry the routed hold patch.
+
+Open in release 1.0.1
+~~~~~~~~~~~~~~~~~~~~~
+
+The items that stay open, with their causes, are listed in the README and
+in the integration notes: the port-buffer ``tool:`` row; the flow's
+extraction and timer, which differ from sign-off's and are covered by
+margins derived from the measured gap; the repeated shapes in the top's
+GDS; the partition's clock tree as first built; shift-mode views that are
+mean-arrival files; cell counts over the plan; the receive figure on two
+of five other bench seeds; four surviving mutants, two of which only move
+a latency that the interface leaves free and two of which lack a finished
+proof; and the SRAMs' typical-only views.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 4874264, with the design and layout of commit
+01e1415 and the RTL frozen at commit ab2d206. ``make signoff`` ran once on
+a clean checkout of 01e1415 (run ``signoff-01e1415``) and built both
+levels from their RTL to GDS, ran the sign-off command's whole run on
+each level and every own check. ``make handoff`` on the same build wrote
+the hand-off views that the integration notes describe.
+
+Verdicts of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -34,8 +170,8 @@ project's port cells check reads those ports through the partition's
 routed netlist and passes on all 3,200 port bits that meet only a partition
 pin. Every own check passes, and each fails on its bad input.
 
-What is handed over
--------------------
+Views of release 1.0
+~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -93,8 +229,8 @@ The SRAM macros are empty cells in the GDS, since the kit has no layout
 for them, and their timing rests on a single typical view. The three SPEF
 files of a level are equal, since the kit has one set of extraction rules.
 
-Open
-----
+Open in release 1.0
+~~~~~~~~~~~~~~~~~~~
 
 The items that stay open, with their causes, are listed in the README and
 in the integration notes: the port-buffer ``tool:`` row; a thin hold margin

@@ -101,7 +101,25 @@ classes, none judged (runs/drc_breakdown.rst). Mutants, with the new extra
 bench: 29 of 30 and 18 of 20. The one open item is the port-buffer
 ``tool:`` row of signoff/pending, tried again with version 1.6d.
 
-RELEASE_BARS_101
+Release bars, run signoff-5e3d243
+---------------------------------
+
+``signoff run --release`` on the build of run ``signoff-5e3d243``: the
+partition gives SIGNOFF PASS with 28 checks (23 minutes), its figures
+within 2% of runs/signoff.csv, and its mutants check, without the extra
+bench, 27 of 30 and 19 of 20. The top gives SIGNOFF FAIL with 29 checks
+passed (67 minutes), its figures within 2% of runs/signoff.csv, its
+mutants check 28 of 30 and 18 of 20 without the extra bench, and only the
+port-buffer item failing, which the release bars do not let stand open:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 514 s
+           fail port_buffers: 3120 ports meet logic with no buffer or pad between: ...
+   PASS  mutants      2 of 2 items passed, 3006 s
+   PASS  drc          3 of 3 items passed, 4046 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL pob_top (not signed off): 29 passed; failed: electrical; not applicable: frozen, ...
 
 Clock figures of the command
 ----------------------------

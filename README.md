@@ -13,31 +13,41 @@ the fence unit and the register port. It is implemented in ASAP7 at
 <img src="runs/pob_top_placement.png" alt="pob_top placement: standard-cell density of the top and of the eight partitions, with the two SRAM columns, wires left out" width="520">
 
 The picture shades the density of the standard cells of the top and of each
-partition, drawn from the routed DEFs of run `signoff-01e1415`. The routed
+partition, drawn from the routed DEFs of run `signoff-5e3d243`. The routed
 layouts are in runs/pob_top_routed.png and runs/pob_port_routed.png.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `release-1.0` on main. Its design and
-layout are those of commit 01e1415, with the RTL frozen at commit ab2d206;
-the commits after 01e1415 add only records and documents. `make signoff`, run once on a clean checkout of 01e1415 (run
-`signoff-01e1415`, 1 hour 43 minutes on 8 threads), gives every figure below
-and runs/signoff.csv, and `make handoff` on that build writes every
-hand-off view (doc/release.rst, doc/integration.rst).
+Each release is one commit of main, built by `make signoff` on a clean
+checkout of that commit; the commits after it add only its records and
+documents (doc/release.rst).
 
-- `pob_port`: **SIGNOFF PASS** (27 checks).
+| release | release commit | design and layout | RTL | `make signoff` run | `pob_port` | `pob_top` |
+|---|---|---|---|---|---|---|
+| 1.0.1 | 5e3d243 | 5e3d243 | ab2d206 | `signoff-5e3d243` | SIGNOFF PASS | SIGNOFF OPEN (port-buffer `tool:` row) |
+| 1.0 | 4874264 | 01e1415 | ab2d206 | `signoff-01e1415` | SIGNOFF PASS | SIGNOFF OPEN (port-buffer `tool:` row) |
+
+Release 1.0.1 is commit 5e3d243. `make signoff`, run once on a clean
+checkout of it (run `signoff-5e3d243`, 1 hour 59 minutes on 8 threads), gives
+every figure below and runs/signoff.csv, and `make handoff` on that build
+writes every hand-off view (doc/release.rst, doc/integration.rst).
+
+- `pob_port`: **SIGNOFF PASS** (27 checks); under the release bars
+  (`signoff run --release`) SIGNOFF PASS with 28 checks, the record of its
+  figures included.
 - `pob_top`: **SIGNOFF OPEN** (28 checks pass, slack at every corner and
   mode, drop, DRC, LVS, routing, clocks, gate-level simulation and the
   constraint audits among them). The one open item is the port-buffer
-  item, a `tool:` row (see Open). The top is therefore not signed off.
-- Own checks: all pass, and each fails on its bad input (scan shift,
-  four-state reset, flat timing in both modes, clock trees, skew schedule,
-  utilization, shapes, channels, hold-buffer area, SLVT share and the port
-  cells behind the partition pins).
-- Under the release bars (`signoff run --release`): the partition gives SIGNOFF PASS (28 checks, the record of its figures
-  included); the top gives SIGNOFF FAIL with 29 checks passed, its record
+  item, a `tool:` row (see Open), so the top is not signed off. Under the
+  release bars it gives SIGNOFF FAIL with 29 checks passed, its record
   included, and only the port-buffer item failing, since under those bars
   an open item fails.
+- Own checks: all pass, and each fails on its bad input (scan shift,
+  mutant proofs, four-state reset, flat timing in both modes, clock trees,
+  skew schedule with its floors and the shift lag, utilization, shapes,
+  channels, hold-buffer area, SLVT share and the port cells behind the
+  partition pins); the DRC marker record and the extraction split stop on
+  theirs.
 
 ## Status
 
@@ -45,13 +55,15 @@ Both levels are taken from RTL to GDS: scan chains stitched, clock trees
 built, routed, repaired on the routed database (with a scripted hold patch
 at the top), filled and extracted, with the partition's abstract and
 per-corner timing views written from its routed layout and the top built on
-them. This round closed the flat timing misses in shift mode of run
-`signoff-fd9f714` and widened the top's functional margins from +4.7 ps of
-setup and +1.0 ps of hold to +15.3 and +10.6 ps (runs/closure.rst, section
-Margins and shift mode); hold in shift mode at the fast corner stays thin
-(see Open).
+them. Release 1.0.1 answers the review of release 1.0 (doc/design_review.rst,
+H1 to H9): the top's hold at FF rises to +15.3 ps in functional mode and
++15.7 ps in shift mode (from +10.6 and +0.8 ps) with setup at SS unchanged,
+the skew schedule check holds each scheduled group to a floor and measures
+the partitions' shift lag, the testbench catches five more mutants, and
+the flow's margins are derived from a measured split of its gap to
+sign-off (runs/closure.rst, section Release 1.0.1).
 
-Figures come from run `signoff-01e1415` (slow corner and functional mode
+Figures come from run `signoff-5e3d243` (slow corner and functional mode
 unless a row says otherwise); the sign-off command's verdicts and figures
 are in runs/signoff.rst and runs/signoff.csv, the own checks' from the same
 run. runs/runs.csv has the layout runs, and runs/first_pass.rst,
@@ -62,24 +74,24 @@ runs/second_pass.rst and runs/closure.rst the causes and fixes of each pass.
 | transmit throughput | at most 2,000 core cycles per 1,000 writes | 2,000 | sign-off bench check, `test=workload` |
 | receive throughput | at most 2,000 core cycles per 1,000 writes | 2,000 (2,001 to 2,002 on two of five other seeds, see Open) | sign-off bench check, `test=workload` |
 | partition cells | about 24,000 | 24,561 at first synthesis (ac1b7e1); 32,913 placed at the end, with scan, tree, hold and repair cells | runs/cells.rst, own layout check |
-| top own cells | about 18,000 | 26,790 at first synthesis (ac1b7e1); 49,191 placed at the end (2,555 of them hold cells) | runs/cells.rst, own layout check |
+| top own cells | about 18,000 | 26,790 at first synthesis (ac1b7e1); 49,237 placed at the end (2,601 of them hold cells) | runs/cells.rst, own layout check |
 | partition outline | 12,210 um2 at most (outline at RTL freeze) | 12,207 um2, 110.538 x 110.430 um; 58.0% utilization at floorplan, 63.0% at the end | sign-off size and goals |
 | top outline | 226,940 um2 at most, about 1:1.5 | 226,936 um2, 389.664 x 582.390 um (1:1.50); 51.9% at floorplan | sign-off size and goals, own layout check |
 | partition timing, routed | met at every corner and mode | setup +33.9 ps (slow), +194.3 ps (typical), +231.7 ps (fast); hold +16.5, +12.0, +5.0 ps; shift setup over 4.78 ns | sign-off slack |
-| top timing, routed | met at every corner and mode | setup +15.3 ps (slow), +98.4 ps (typical), +141.4 ps (fast); hold +36.9, +20.0, +10.6 ps; shift mode: hold +41.7, +17.1, +0.8 ps, setup over 4.74 ns | sign-off slack |
-| flat timing through the hierarchy | met | func: setup +15.9 ps slow, +143.9 ps fast; hold +17.1 ps slow, +5.6 ps fast; shift: hold +17.1 ps slow, +1.8 ps fast | own flat timing check |
+| top timing, routed | met at every corner and mode | setup +15.3 ps (slow), +98.0 ps (typical), +141.4 ps (fast); hold +36.4, +23.2, +15.3 ps; shift mode: hold +44.0, +28.2, +15.7 ps, setup over 4.74 ns; link receive inputs' hold +15.3 ps at FF | sign-off slack |
+| flat timing through the hierarchy | met | func: setup +15.9 ps slow, +143.9 ps fast; hold +17.1 ps slow, +5.6 ps fast; shift: hold +17.1 ps slow, +5.6 ps fast | own flat timing check |
 | core_clk insertion through the hierarchy | at most 600 ps | 552.0 ps slow, 423.6 ps typical, 355.8 ps fast; partition alone 280.4 ps of its 300 ps | own clock tree check |
 | core_clk skew through the hierarchy | at most 100 ps outside the offsets | 58.8 ps slow, 43.9 ps typical, 35.2 ps fast; partitions' means 8.5 to 13.8 ps before the top's registers (slow) | own clock tree check |
 | port clock insertion and skew | at most 350 ps, 80 ps | 253.3 to 253.5 ps, skew 8.9 ps, all eight | own clock tree check |
-| scheduled offsets | early, at most 150 ps | SRAMs 48.1 to 111.3 ps early (slow), 29.5 to 69.7 ps (fast); link receive registers 83.5 to 95.6 ps (slow), 48.5 to 60.7 ps (fast); all within 17.8 ps of the schedule (tolerance 30 ps) | doc/skew_schedule.rst, own skew schedule check |
+| scheduled offsets | early, at most 150 ps | SRAMs 48.1 to 111.3 ps early (slow), 29.5 to 69.7 ps (fast); link receive registers 83.5 to 95.6 ps (slow), 48.5 to 60.7 ps (fast); all within 17.8 ps of the schedule (tolerance 30 ps) and over their floors (link receive registers 43 ps at FF); partitions' shift-mode lag 48.2 / 37.0 / 31.6 ps (slow, typical, fast) against 37.4 / 29.2 / 25.0 ps scheduled, within 65 / 19 / 19 ps | doc/skew_schedule.rst, own skew schedule check |
 | clock-pin slew | at most 60 ps (SDC) | 53.9 ps (core_clk, slow), scan_clk 53.9 ps in shift mode | own clock tree check |
 | static drop | 2% top, 1% partition | top VDD 1.68%, VSS 1.19%; partition 0.81% | sign-off ir |
-| DRC | no marker outside the classes that stock blocks break | top: no marker outside those classes (154,701 markers of the stock classes, not judged; 461 of 2,301 windows); partition passes | sign-off drc |
-| hold-buffer area | under 10% of cell area per level | partition 3.10%, top 2.55% | own layout check |
+| DRC | no marker outside the classes that stock blocks break | top: no marker outside those classes (154,705 markers of the stock classes, not judged, broken down by rule and place in runs/drc_breakdown.rst; 461 of 2,301 windows); partition passes (16,186 such markers) | sign-off drc |
+| hold-buffer area | under 10% of cell area per level | partition 3.10%, top 2.59% | own layout check |
 | SLVT share | at most 25% of cells per level | partition 4.37%, top 6.60% | own layout check |
 | M6 crossing of the memory columns | the top grid covers at most 20% of M6 over a column | grid 8.6% and 8.3% (runs/top_grid.rst) | own layout check, build/pob_top/crossing.rpt |
 | coverage | 90% of lines and branches at both levels | top 99.1% lines, 98.75% branches; partition 99.6% and 99.6% | sign-off coverage check, in CI |
-| mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 18 of 20; partition 28 of 30 and 19 of 20 (runs `mut-top` and `mut-port` on a109077); at a release, without the extra bench, top 28 and partition 27 of 30 | sign-off mutants check |
+| mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 18 of 20; partition 28 of 30 and 19 of 20, with the extra bench `miss_count`; under the release bars, which leave it out, top 28 of 30 and 18 of 20, partition 27 of 30 and 19 of 20; two partition survivors proved to change no output (`make mutant-proofs`) | sign-off mutants check |
 | scan | four chains a level, full shift | partition 4 x 3,665 flops; all 36 top-level chains shift | own scan shift check |
 
 ## Use
@@ -99,13 +111,16 @@ fail), synthesizes the top, and runs `signoff run --early` on both levels.
     make signoff
 
 rebuilds both levels from a clean checkout to GDS, runs the sign-off command
-on each, partition first, and then the project's own checks with their bad
-inputs: scan shift, four-state reset, flat timing through the hierarchy,
-clock insertion, skew, offsets and clock-pin slew, the skew schedule,
-utilization, shapes and channels, hold-buffer area, SLVT share and the
-boundary cells behind the top's device ports. Each whole run writes its
-figures to runs/signoff.csv. It ends with a line counting the steps that passed and failed; on a clean
-checkout it took 1 hour 43 minutes on 8 threads (run `signoff-01e1415`).
+on each, partition first, writes the record of the DRC markers
+(runs/drc_breakdown.rst) and measures the extraction split, and then runs
+the project's own checks with their bad inputs: scan shift, mutant proofs,
+four-state reset, flat timing through the hierarchy, clock insertion, skew,
+offsets and clock-pin slew, the skew schedule with its floors and the
+shift lag, utilization, shapes and channels, hold-buffer area, SLVT share
+and the boundary cells behind the top's device ports. Each whole run
+writes its figures to runs/signoff.csv. It ends with a line counting the
+steps that passed and failed; on a clean checkout it took 1 hour 59 minutes on 8
+threads (run `signoff-5e3d243`).
 
 | target | does |
 |---|---|
@@ -116,6 +131,9 @@ checkout it took 1 hour 43 minutes on 8 threads (run `signoff-01e1415`).
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC, skew schedule) in build/handoff, with a manifest of sizes, checksums, commit and source database |
 | `make layout-crossing` | the M6 crossing of the memory columns at the top's global route |
 | `make layout-checks`, `make flat-timing`, `make clock-tree-check`, `make skew-schedule`, `make scan-shift`, `make reset-x` | the own checks; each has a `-case` or `-cases` target that must fail |
+| `make mutant-proofs` | the proofs that two surviving mutants change no output; `make mutant-proofs-case` must fail |
+| `make drc-breakdown RUN=NAME` | the DRC markers of the build's sign-off runs by rule and place, written to runs/drc_breakdown.rst |
+| `make extraction-split` | the final layouts timed in the flow on its own and on sign-off's SPEF, beside sign-off's timing |
 | `make layout-pictures` | the pictures in runs/ |
 | `make sim-bench`, `make sim-tests` | the testbench and the standalone checks in the four-state simulator |
 
@@ -128,7 +146,7 @@ limits in signoff/; only its verdict SIGNOFF PASS counts as signed off.
 
 | document | contents |
 |---|---|
-| doc/release.rst | the release note of release 1.0: verdicts, views, open items |
+| doc/release.rst | the releases by commit, and each release's verdicts, views and open items |
 | doc/specification.rst | the plan: units, data flow, memories, clocks, resets, floorplan, budgets, verification, RTL freeze |
 | doc/interface.rst | pins, formats, ordering rule, fence protocol, link, registers, resets |
 | doc/partition.rst | the partition's microarchitecture |
@@ -141,10 +159,10 @@ limits in signoff/; only its verdict SIGNOFF PASS counts as signed off.
 ## Open
 
 Rows of signoff/pending are marked (pending). Figures are from run
-`signoff-01e1415`.
+`signoff-5e3d243`.
 
-- The top's port-buffer item (pending, a `tool:` row), tried again with the
-  command's version 1.6d: the command looks for a buffer at the top's own
+- The top's port-buffer item (pending, a `tool:` row), tried again in this
+  release with the command's version 1.6d: the command looks for a buffer at the top's own
   level and reads each partition by its abstract, so it lists the 3,120
   ports that run by wire to a partition pin (3,048 device ports, the 8 port
   resets and the 64 scan ports of the partitions' own chains). Behind each,
@@ -158,27 +176,22 @@ Rows of signoff/pending are marked (pending). Figures are from run
 - Release bars: `signoff run --release` gives SIGNOFF PASS on the
   partition and SIGNOFF FAIL on the top, whose only failing item is the
   port-buffer row above.
-- Thin margin: hold in shift mode at the fast corner is +0.8 ps at the top,
-  on the top's own scan input `scan_in[0]` into the first flop of its
-  chain 0. The routed hold patch leaves ends fed from inputs to their
-  budgets (it would otherwise slow the link receive inputs), and the
-  router's own repair stops just over zero there.
-- The flow's extraction and sign-off's are different engines. Sign-off put
-  the capture clocks of gated branches up to 10 ps later than the flow, and
-  chose a link reference register up to 14 ps later; the flow covers both
-  by margins (a 20 ps hold floor for the routed patch, 15 ps more receive
-  budget in the layout), not by the same extraction. On the final layouts
-  the flow's hold agrees with sign-off's within 1.8 ps, and its setup is
-  8 ps more careful at the top (runs/closure.rst).
-- The review of this round's clock changes (doc/design_review.rst, S1 to
-  S5) was made after they were built, on the layout of the release. Left
-  open from it: the schedule check holds the link receive registers to
-  their 30 ps tolerance, not to the 42 ps at FF that their inputs' hold
-  needs (they came 48.5 to 60.7 ps early, so hold passes); the 25 ps
-  shift-mode lag of the partitions is not measured by the clock-tree check;
-  the comment in the partition's shift constraints keeps the first
-  derivation of the 80 ps scan input budget; the link window table in the
-  specification is still the planning figure.
+- The flow's extraction and timer differ from sign-off's, and no tried
+  extraction setting brought them within 3 ps on the top's gated branches
+  (sign-off clocks them -1.5 to +6.0 ps later at SS; cut resistance scaled
+  by 1.25 narrowed the spread but moved the partition away). Each flow
+  margin is derived from the measured gap beside its setting
+  (runs/extraction_split.rst, `make extraction-split`). The flow's link
+  output budget keeps 52.9 ps that this layout does not call for, since
+  sign-off reads the transmit outputs 79 ps better at SS for a cause that
+  its reports do not show.
+- The top's GDS draws the shapes of the standard cells and of the
+  partition's vias twice: the cells' layouts are read over their LEF pins,
+  and the partition's GDS over cells of the same name. Sign-off merges the
+  repeats (its DRC window reports hold 81,208 repeated markers, its list
+  none), so no check changes. Reading the partition's GDS without its own
+  copies of those cells drops LEF pin shapes that sign-off's LVS may read,
+  and was not taken.
 - The partition's own tree is as in the first pass (280 ps, eight stages or
   more behind its clock gates); the 600 ps of the specification are split
   300 ps to the partition pins and 300 ps inside, from the trees as built,
