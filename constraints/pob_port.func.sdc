@@ -1,5 +1,8 @@
 # core clock
-create_clock -name core_clk -period 941 [get_ports core_clk]
+# a speed grade's own constraints set core_period and the core-side pin
+# budget, then read this file
+if {![info exists core_period]} {set core_period 941}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -45,20 +48,21 @@ set_output_delay {*}$port_side -min 0 $device_outputs
 # (60 ps), about 150 um of buffered wire across the channel and the SRAM column
 # (250 ps) and 100 ps of skew between the trees, with 150 ps to spare; 353 ps
 # inside covers clock to output and a buffered run of up to 40 um to the pin
+if {![info exists core_pin_budget]} {set core_pin_budget 560}
 set core_side [at_mean_arrival core_clk]
 set core_inputs [get_ports {tx_grant tx_flag_credit rx_valid rx_first rx_header* rx_data* tok_valid tok_tag* cfg_valid cfg_write cfg_addr* cfg_wdata*}]
 set core_outputs [get_ports {tx_req tx_req_dest* tx_valid tx_header* tx_data* tx_flag_valid tx_flag_header* tx_flag_data* tx_flag_token* rx_credit cfg_ready cfg_rdata*}]
-set_input_delay {*}$core_side -max 560 $core_inputs
+set_input_delay {*}$core_side -max $core_pin_budget $core_inputs
 set_input_delay {*}$core_side -min 0 $core_inputs
-set_output_delay {*}$core_side -max 560 $core_outputs
+set_output_delay {*}$core_side -max $core_pin_budget $core_outputs
 set_output_delay {*}$core_side -min 0 $core_outputs
 
 # port and core clock crossings
 # the two clocks are asynchronous, and every path between them ends in a pob_sync
 # chain or in a FIFO word that a synchronized Gray pointer qualifies; one core
 # period keeps a pointer's bits and the words it guards within one step
-set_max_delay -ignore_clock_latency 941 -from [get_clocks port_clk] -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency 941 -from [get_clocks core_clk] -to [get_clocks port_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks port_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks port_clk]
 set_false_path -hold -from [get_clocks port_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks port_clk]
 
@@ -66,14 +70,14 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks port_clk]
 # port_rst_n is asserted asynchronously and released through one pob_reset_sync
 # on port_clk, so it is bounded to that synchronizer and has no hold check.
 # the core side sees the reset only through the FIFO handshake
-set_max_delay -ignore_clock_latency 941 -from [get_ports port_rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports port_rst_n]
 set_false_path -hold -from [get_ports port_rst_n]
 
 # core reset
 # core_rst_n comes registered from the top, but inside the partition it only
 # clears u_core_reset_sync asynchronously, whose release is synchronized on
 # core_clk, so it is bounded like the port reset and has no hold check
-set_max_delay -ignore_clock_latency 941 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # scan pins

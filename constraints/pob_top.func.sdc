@@ -1,5 +1,8 @@
 # core clock
-create_clock -name core_clk -period 941 [get_ports core_clk]
+# a speed grade's own constraints set core_period and the partition views'
+# folder, then read this file
+if {![info exists core_period]} {set core_period 941}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -51,8 +54,8 @@ set_load 10 [get_ports link_tx_*]
 
 source /opt/signoff/sdc.tcl
 
-# socket link, 612 ps outside each way at the north edge, from the clock of
-# the top's register nearest the mean arrival of the top's own registers.
+# socket link, 65% of the period outside each way at the north edge (612 ps at
+# 941 ps, rounded up), from the clock of the top's register nearest the mean arrival of the top's own registers.
 # Timed flat, with the partitions' registers in view, the reference is
 # chosen among the top's registers alone, as at this level.
 proc top_register_reference {clock} {
@@ -79,7 +82,7 @@ if {[get_property [get_cells u_port0] is_hierarchical] && [info exists ::clock_t
 } else {
   set link_side [at_mean_arrival core_clk]
 }
-set link_budget 612
+set link_budget [expr {int(ceil(0.65 * $core_period))}]
 set_input_delay {*}$link_side -max $link_budget [get_ports link_rx_*]
 set_input_delay {*}$link_side -min 0 [get_ports link_rx_*]
 set_output_delay {*}$link_side -max $link_budget [get_ports link_tx_*]
@@ -103,7 +106,8 @@ if {[info exists ::env(SIGNOFF_CORNER)]} {
 set device_tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 set partition_mean_arrival(port_clk) 0.0
 if {$device_tree_built} {
-  source build/pob_port/pob_port_${device_corner}_clocks.tcl
+  if {![info exists partition_views]} {set partition_views build/pob_port}
+  source $partition_views/pob_port_${device_corner}_clocks.tcl
 }
 proc device_pin_arrival {pin clock} {
   # a layout session with several scenes names one: its first, the main corner's
@@ -151,8 +155,8 @@ set_output_delay {*}$register_side -min 0 $register_outputs
 # reg_clk is asynchronous to core_clk; the request and acknowledge cross through
 # pob_sync chains and the address and data they qualify are held stable, so
 # one core period bounds every path between the two
-set_max_delay -ignore_clock_latency 941 -from [get_clocks reg_clk] -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency 941 -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
@@ -160,7 +164,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # every reset is asserted asynchronously and released through a pob_reset_sync
 # in each domain it clears, so it is bounded to the synchronizers and has no
 # hold check; the port resets go straight to their partitions
-set_max_delay -ignore_clock_latency 941 -from [get_ports {core_rst_n reg_rst_n port*_rst_n}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {core_rst_n reg_rst_n port*_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n port*_rst_n}]
 
 # scan pins
@@ -169,7 +173,7 @@ set_false_path -hold -from [get_ports {core_rst_n reg_rst_n port*_rst_n}]
 # are only bounded. A partition's chain ends behind its own clock tree, which
 # its timing view counts into the arc to its scan_out pin, so the bound is two
 # core periods
-set_max_delay -ignore_clock_latency 1882 -from [get_ports scan_in*]
-set_max_delay -ignore_clock_latency 1882 -to [get_ports scan_out*]
+set_max_delay -ignore_clock_latency [expr {2 * $core_period}] -from [get_ports scan_in*]
+set_max_delay -ignore_clock_latency [expr {2 * $core_period}] -to [get_ports scan_out*]
 set_false_path -hold -from [get_ports scan_in*]
 set_false_path -hold -to [get_ports scan_out*]

@@ -1,1 +1,1 @@
-s/^create_clock -name core_clk -period 941 /create_clock -name core_clk -period 500 /
+s/^if {!\[info exists core_period\]} {set core_period 941}/set core_period 500/

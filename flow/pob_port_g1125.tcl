@@ -1,0 +1,1 @@
+source flow/pob_port.tcl
