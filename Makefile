@@ -1,6 +1,13 @@
-# levels and build folder
-LEVELS := pob_port pob_top
+# speed grade, its levels and the build folder: GRADE empty builds the
+# 1.0625 GHz levels, GRADE=g1125 the 1.125 GHz ones
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+PORT := pob_port$(GRADE_SUFFIX)
+TOP := pob_top$(GRADE_SUFFIX)
+LEVELS := $(PORT) $(TOP)
+design_of = $(patsubst %$(GRADE_SUFFIX),%,$(1))
 BUILD  ?= build
+CHECKS := $(BUILD)/checks$(GRADE_SUFFIX)
 THREADS ?= 8
 export THREADS
 
@@ -17,10 +24,10 @@ model:
 
 # sign-off command: function checks on the RTL
 bench:
-	signoff run signoff/pob_top.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff/bench$(GRADE_SUFFIX)
 
 mutants:
-	signoff run signoff/pob_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants$(GRADE_SUFFIX)
 
 # proofs that the surviving mutants listed in the specification change no output, and the
 # same proofs on their bad inputs, which must fail
@@ -37,20 +44,22 @@ clean:
 ci:
 	bash scripts/ci.sh
 
-# both levels to GDS, the sign-off command on each and the project's own checks
+# both levels of each speed grade to GDS, the sign-off command on each and the
+# project's own checks
+# (GRADE on the command line names one grade, empty for the 1.0625 GHz levels)
 signoff:
-	bash scripts/signoff.sh
+	bash scripts/signoff.sh $(if $(filter command line,$(origin GRADE)),$(or $(GRADE),base),base g1125)
 
 # the partition's abstract and timing views, which the top reads
-partition-views: $(foreach corner,slow typical fast,$(BUILD)/pob_port/pob_port_$(corner).lib) $(BUILD)/pob_port/pob_port.lef
+partition-views: $(foreach corner,slow typical fast,$(BUILD)/$(PORT)/pob_port_$(corner).lib) $(BUILD)/$(PORT)/pob_port.lef
 
 # the hand-off views of both levels with their manifest, in $(BUILD)/handoff
 handoff: $(BUILD)/handoff/manifest.tsv
 
 # the floorplan check must fail on a partition placed against a wrong utilization
-floorplan-check-case-pob_port: $(BUILD)/pob_port/9_detail_place.odb
+floorplan-check-case-pob_port: $(BUILD)/$(PORT)/9_detail_place.odb
 	@mkdir -p $(BUILD)/cases
-	@LEVEL=pob_port SETTINGS=tests/cases/pob_port_utilization.tcl STAGE=placed DEF=$(BUILD)/pob_port/9_detail_place.def \
+	@LEVEL=$(PORT) SETTINGS=tests/cases/pob_port_utilization.tcl STAGE=placed DEF=$(BUILD)/$(PORT)/9_detail_place.def \
 		$(LAYOUT_CHECK) > $(BUILD)/cases/utilization.log 2>&1; test $$? -ne 0
 	@grep "^FAIL settings:utilization" $(BUILD)/cases/utilization.log
 

@@ -2,15 +2,14 @@ source flow/load.tcl
 
 # the timing views come from constraints without set_driving_cell, which would
 # otherwise be counted into every arc of the model
-set source [open $::env(SDC)]
+source flow/sdc_text.tcl
 set views_sdc $build/${design}_views.sdc
 set target [open $views_sdc w]
-foreach line [split [read $source] \n] {
+foreach line [split [sdc_text $::env(SDC)] \n] {
   if {![string match "set_driving_cell*" [string trim $line]]} {
     puts $target $line
   }
 }
-close $source
 close $target
 set ::env(SDC) $views_sdc
 source flow/constraints.tcl

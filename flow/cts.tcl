@@ -227,10 +227,10 @@ estimate_parasitics -placement
 # the top's registers come to the partitions' mean arrival in functional
 # mode, and the partitions to the top's registers in shift mode
 if {[info exists trunk_buffer]} {
-  source build/$partition_cell/${partition_cell}_${corner}_clocks.tcl
+  source $partition_build/${partition_cell}_${corner}_clocks.tcl
   # shift mode is balanced at the corner that the settings name; its setup
   # has nanoseconds to spare
-  source build/$partition_cell/${partition_cell}_${scan_balance_corner}_shift_clocks.tcl
+  source $partition_build/${partition_cell}_${scan_balance_corner}_shift_clocks.tcl
   set func_scene func_$corner
   set shift_scene shift_$scan_balance_corner
   set top_gap "expr {\[partition_mean $core_trunk_pin $core_trunk_port $func_scene $partition_mean_arrival(core_clk)\] - \[mean_clock_arrival $core_trunk_port $func_scene\]}"

@@ -40,7 +40,7 @@ for {set i 0} {$i < 3} {incr i} {
 }
 
 # the top must also hold its partition stacks and memory column side by side
-if {$level eq "pob_top"} {
+if {$design eq "pob_top"} {
   set partition [$db findMaster $partition_cell]
   set partition_width [expr {double([$partition getWidth]) / $dbu}]
   set partition_height [expr {double([$partition getHeight]) / $dbu}]

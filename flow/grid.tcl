@@ -16,7 +16,7 @@ foreach layer [dict keys $strap_pitch] {
 # cross the memory, so the phase is chosen to put a VDD and a VSS strap over
 # every memory, with the most room to its edges. At a quarter pitch the
 # receive column had no VSS strap over it, and its VSS drop was the worst.
-if {$level eq "pob_top"} {
+if {$design eq "pob_top"} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core_lx [expr {double([[$block getCoreArea] xMin]) / $dbu}]
@@ -63,7 +63,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-if {$level eq "pob_top"} {
+if {$design eq "pob_top"} {
   # pdngen spaces V6 cuts closer than the deck allows, so the M6 to M7 vias
   # take an explicit cut pitch
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $upper_cut_pitch

@@ -2,15 +2,14 @@ source flow/load.tcl
 
 # the view's constraints are the signed-off ones without set_driving_cell,
 # which would otherwise be counted into every arc of the model
+source flow/sdc_text.tcl
 set views_sdc $build/${design}_views_$corner.sdc
-set source [open $::env(SDC)]
 set target [open $views_sdc w]
-foreach line [split [read $source] \n] {
+foreach line [split [sdc_text $::env(SDC)] \n] {
   if {![string match "set_driving_cell*" [string trim $line]]} {
     puts $target $line
   }
 }
-close $source
 close $target
 
 # read as sign-off reads them, without the layout's own additions to the

@@ -29,7 +29,7 @@ foreach corner_name $corners {
 }
 
 # memories have a single typical view, used at every corner
-if {$level eq "pob_top"} {
+if {$design eq "pob_top"} {
   foreach memory [list $payload_cell $header_cell] {
     read_lef $platform/lef/$memory.lef
     read_liberty $platform/lib/NLDM/$memory.lib
@@ -37,10 +37,10 @@ if {$level eq "pob_top"} {
       dict lappend corner_libraries $corner_name $platform/lib/NLDM/$memory.lib
     }
   }
-  read_lef build/$partition_cell/$partition_cell.lef
+  read_lef $partition_build/$partition_cell.lef
   foreach corner_name $corners {
-    read_liberty build/$partition_cell/${partition_cell}_$corner_name.lib
-    dict lappend corner_libraries $corner_name build/$partition_cell/${partition_cell}_$corner_name.lib
+    read_liberty $partition_build/${partition_cell}_$corner_name.lib
+    dict lappend corner_libraries $corner_name $partition_build/${partition_cell}_$corner_name.lib
   }
 }
 

@@ -26,7 +26,7 @@ proc edge_pin {port side height} {
   place_pin -pin_name $port -layer $::edge_layer -location [list $x $height] -force_to_die_boundary
 }
 
-if {$level eq "pob_port"} {
+if {$design eq "pob_port"} {
   # both edges in bus order, south to north, spread over the core height
   set edge_layer $pin_layer
   set placed {}
@@ -100,7 +100,7 @@ if {[llength $unplaced] > 0} {
   error "pins: no edge for [llength $unplaced] ports: [lrange $unplaced 0 9]"
 }
 
-if {$level eq "pob_top"} {
+if {$design eq "pob_top"} {
   place_pins -hor_layers $edge_pin_layer -ver_layers $north_pin_layer -corner_avoidance $core_margin \
     -min_distance $pin_spacing_tracks -min_distance_in_tracks
 }

@@ -10,6 +10,7 @@ set tap_distance 25
 
 # partitions and memories
 set partition_cell pob_port
+set partition_build build/pob_port
 set west_partitions {u_port0 u_port1 u_port2 u_port3}
 set east_partitions {u_port4 u_port5 u_port6 u_port7}
 set partition_channel 10.8

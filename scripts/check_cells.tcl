@@ -10,10 +10,10 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-if {$level eq "pob_top"} {
+if {$design eq "pob_top"} {
   read_lef $platform/lef/$payload_cell.lef
   read_lef $platform/lef/$header_cell.lef
-  read_lef build/$partition_cell/$partition_cell.lef
+  read_lef $partition_build/$partition_cell.lef
 }
 read_def $::env(DEF)
 

@@ -7,7 +7,7 @@ set targets {
   pob_port {utilization 58.0 aspect 1.0 min_layer M2 max_layer M6 supply_layer M6}
   pob_top {utilization 52.0 aspect 1.5 min_layer M2 max_layer M7 supply_layer M7 channel 12.0 column_m6 0.20}
 }
-set target [dict get $targets $level]
+set target [dict get $targets $design]
 
 # the figure is specified at floorplan with scan flops; after placement the
 # repair buffers may add up to six points, and on the final layout, with its
@@ -23,10 +23,10 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-if {$level eq "pob_top"} {
+if {$design eq "pob_top"} {
   read_lef $platform/lef/$payload_cell.lef
   read_lef $platform/lef/$header_cell.lef
-  read_lef build/$partition_cell/$partition_cell.lef
+  read_lef $partition_build/$partition_cell.lef
 }
 read_def $::env(DEF)
 
@@ -60,7 +60,7 @@ result [expr {$min_routing_layer eq [dict get $target min_layer] && $max_routing
   settings:routing_layers "$min_routing_layer to $max_routing_layer set, [dict get $target min_layer] to [dict get $target max_layer] specified"
 result [expr {$supply_pin_layer eq [dict get $target supply_layer]}] settings:supply_pins \
   "$supply_pin_layer set, [dict get $target supply_layer] specified"
-if {$level eq "pob_top"} {
+if {$design eq "pob_top"} {
   result [expr {$partition_channel <= [dict get $target channel] && $sram_gap_limit <= [dict get $target channel]}] \
     settings:channels "partition channel $partition_channel um, memory gap up to $sram_gap_limit um"
   result [expr {$partition_routing_layers eq [list $max_routing_layer]}] settings:over_partitions \
@@ -129,7 +129,7 @@ if {[info exists ::env(FLOORPLAN_DEF)]} {
 
 # macros: legal, oriented, and their channels
 set orient_of {}
-if {$level eq "pob_top"} {
+if {$design eq "pob_top"} {
   foreach name $west_partitions { dict set orient_of $name R0 }
   foreach name $east_partitions { dict set orient_of $name MY }
 }
@@ -203,7 +203,7 @@ foreach channel $channels {
 
 # partitions: each on its edge of the core, stacked north to south in the
 # order of the settings
-if {$level eq "pob_top"} {
+if {$design eq "pob_top"} {
   result [expr {[llength $west_partitions] == 4 && [llength $east_partitions] == 4}] settings:partitions \
     "west $west_partitions, east $east_partitions"
   foreach names [list $west_partitions $east_partitions] side {west east} {
@@ -273,7 +273,7 @@ proc port_list {patterns} {
   return $names
 }
 set expected {}
-if {$level eq "pob_port"} {
+if {$design eq "pob_port"} {
   foreach port [port_list $outer_pins] { dict set expected $port [list west $pin_layer] }
   foreach port [port_list $inner_buses] { dict set expected $port [list east $pin_layer] }
 } else {
@@ -309,7 +309,7 @@ foreach port [$block getBTerms] {
 result [expr {[llength $misplaced] == 0}] pins "[dict size $expected] ports planned, [llength $misplaced] off their edge or layer [lrange $misplaced 0 4]"
 
 # inner edge of the partition in bus order
-if {$level eq "pob_port"} {
+if {$design eq "pob_port"} {
   set order {}
   foreach port [port_list $inner_buses] {
     lappend order [list [lindex [pin_place [$block findBTerm $port]] 2] $port]
@@ -343,7 +343,7 @@ foreach net [$block getNets] {
 }
 result [expr {$top_supply <= [layer_number [dict get $target max_layer]]}] grid_layers \
   "supply wires reach M$top_supply, limit [dict get $target max_layer]"
-if {$level eq "pob_top"} {
+if {$design eq "pob_top"} {
   foreach pattern [list $transmit_pattern $receive_pattern] {
     set column {}
     foreach name [dict keys $boxes] {
@@ -420,7 +420,7 @@ while {[gets $def line] >= 0} {
   if {$high > $max_level || ($low < $min_level && $low == $high)} {
     incr outside_layers
   }
-  if {$level ne "pob_top"} {
+  if {$design ne "pob_top"} {
     continue
   }
   set under_partition_layers 0
@@ -449,7 +449,7 @@ if {$segments == 0 && $stage eq "final"} {
   puts "NOTE routing_layers: no signal wires yet, layers judged from the settings only"
 } else {
   result [expr {$outside_layers == 0}] routing_layers "$outside_layers of $segments wires and vias outside $min_routing_layer to $max_routing_layer"
-  if {$level eq "pob_top"} {
+  if {$design eq "pob_top"} {
     result [expr {$over_partitions == 0}] over_partitions "$over_partitions wires and vias below [lindex $partition_routing_layers 0] over a partition"
   }
 }

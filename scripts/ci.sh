@@ -34,6 +34,8 @@ signoff_step() {
 # function: lock, design, bench and mutants on the RTL
 step "partition lock, design and coverage" signoff_step ci-pob_port-function signoff/pob_port.toml --only lock,design,coverage
 step "top lock, design, bench, coverage and mutants" signoff_step ci-pob_top-function signoff/pob_top.toml --only lock,design,bench,coverage,mutants
+step "1.125 GHz partition lock and design" signoff_step ci-pob_port_g1125-function signoff/pob_port_g1125.toml --only lock,design
+step "1.125 GHz top lock, design and bench" signoff_step ci-pob_top_g1125-function signoff/pob_top_g1125.toml --only lock,design,bench
 step "mutant proofs" make mutant-proofs
 step "mutant proofs fail on bad inputs" make mutant-proofs-case
 step "four-state reset at both levels" make reset-x

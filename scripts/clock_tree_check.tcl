@@ -19,7 +19,7 @@ source scripts/timing_session.tcl
 set insertion_limits [dict get {
   pob_top {core_clk 600 port*_clk 350}
   pob_port {core_clk 300 port_clk 300}
-} $level]
+} $design]
 set skew_limits {core_clk 100 port*_clk 80}
 set offset_limit 150
 
@@ -54,7 +54,7 @@ set prefix $level/$mode/$corner
 # clock schedule of the top
 # offsets are in ps, positive where a sink is clocked ahead of the mean register
 set schedule {}
-if {$level eq "pob_top"} {
+if {$design eq "pob_top"} {
   set offsets $::env(OFFSETS)
   if {![file readable $offsets]} {
     result 0 schedule "$offsets not found"
@@ -91,7 +91,7 @@ foreach clock [all_clocks] {
       set own 0
       if {[get_property $instance is_memory]} {
         set group memories
-      } elseif {$level eq "pob_top" && [regexp {^(u_port[0-9]+)/} $instance_name -> partition]} {
+      } elseif {$design eq "pob_top" && [regexp {^(u_port[0-9]+)/} $instance_name -> partition]} {
         set group $partition
       } else {
         set group registers
@@ -206,7 +206,7 @@ dict for {clock entries} $sinks {
   }
 
   # shift lag of the partitions, judged by the skew schedule
-  if {$mode eq "shift" && $level eq "pob_top"} {
+  if {$mode eq "shift" && $design eq "pob_top"} {
     set partition_times [lmap entry $entries {
       if {![string match u_port* [lindex $entry 1]]} continue
       lindex $entry 0
@@ -258,8 +258,8 @@ close $offset_figures
 # clock slew at every pin of the clock network
 # a mode whose constraints set no clock slew limit takes the functional one
 if {![dict size $slew_limits]} {
-  set source [open $::env(FUNC_SDC)]
-  foreach line [split [read $source] \n] {
+  source flow/sdc_text.tcl
+  foreach line [split [sdc_text $::env(FUNC_SDC)] \n] {
     if {[regexp {^\s*set_max_transition\s.*-clock_path} $line]} {
       set limit [lindex [lsearch -all -inline -not -glob [lrange [regexp -all -inline {\S+} $line] 1 end] -*] 0]
       foreach clock [all_clocks] {
@@ -270,7 +270,6 @@ if {![dict size $slew_limits]} {
       }
     }
   }
-  close $source
   if {[dict size $slew_limits]} {
     puts "INFO slew:$prefix: the $mode constraints set no clock slew limit, so the functional limit is applied"
   }

@@ -158,7 +158,7 @@ def block(level, mode, corner, flow, signoff, gates_out):
         row(label, [c["worst"].get(side, (None, ""))[0] for c in columns])
         text("  end", [c["worst"].get(side, (None, "-"))[1] for c in columns])
 
-    if level == "pob_top":
+    if level.startswith("pob_top"):
         for link, side, label in (("link_rx", "max", "link rx setup"), ("link_rx", "min", "link rx hold"),
                                   ("link_tx", "max", "link tx setup"), ("link_tx", "min", "link tx hold")):
             row(label, [c["link"].get((link, side), (None, ""))[0] for c in columns])
@@ -210,7 +210,7 @@ def block(level, mode, corner, flow, signoff, gates_out):
         spread("extraction (so-spef - own)", free, (0, 1))
 
     # link receive registers and memory clock pins
-    if level == "pob_top":
+    if level.startswith("pob_top"):
         receive = [[c["sink"].get((main, pin)) for c in columns] for (clock, pin) in signoff["sink"]
                    if clock == main and pin.startswith("u_link_rx.")]
         receive = [t for t in receive if None not in t]
@@ -251,7 +251,7 @@ def block(level, mode, corner, flow, signoff, gates_out):
             else:
                 groups["register"].append(key)
         for kind, chosen in groups.items():
-            if kind == "partition pin" and level != "pob_top":
+            if kind == "partition pin" and not level.startswith("pob_top"):
                 continue
             values = [[c["slack"][key] for c in columns] for key in chosen]
             spreads.append(f"{label} slack of {len(chosen)} {kind} ends under 100 ps, sign-off over flow by")

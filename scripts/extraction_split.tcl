@@ -84,7 +84,7 @@ foreach side {max min} {
 }
 
 # link ports of the top
-if {$level eq "pob_top"} {
+if {$design eq "pob_top"} {
   foreach side {max min} {
     emit_path link_rx $side [worst_path [find_timing_paths -from [get_ports link_rx_*] -path_delay $side -group_path_count 1]]
     emit_path link_tx $side [worst_path [find_timing_paths -to [get_ports link_tx_*] -path_delay $side -group_path_count 1]]

@@ -7,9 +7,14 @@ source scripts/timing_session.tcl
 # renamed to the top clocks that reach its pins
 set partition_clocks {}
 set exceptions {}
-set source [open $::env(PORT_SDC)]
-foreach line [split [read $source] \n] {
+# the period-bound exceptions read the partition's own period
+source flow/sdc_text.tcl
+unset -nocomplain core_period
+foreach line [split [sdc_text $::env(PORT_SDC)] \n] {
   set line [string trim $line]
+  if {[regexp {^(set core_period |if \{!\[info exists core_period\]\} )} $line]} {
+    eval $line
+  }
   if {[regexp {^create_clock .*-name (\S+) .*\[get_ports (\S+)\]} $line -> clock pin]} {
     dict set partition_clocks $clock $pin
   }
@@ -18,7 +23,6 @@ foreach line [split [read $source] \n] {
     lappend exceptions $line
   }
 }
-close $source
 foreach partition $partitions {
   set names {}
   dict for {clock pin} $partition_clocks {

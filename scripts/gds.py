@@ -1,10 +1,13 @@
 import glob
 import os
+import re
 import sys
 
 import klayout.db as db
 
 level = os.environ["LEVEL"]
+# a speed grade's level keeps its design's cell name
+design = re.sub(r"_g[0-9]+$", "", level)
 platform = os.environ["PLATFORM_DIR"]
 def_file = os.environ["DEF"]
 gds_file = os.environ["GDS"]
@@ -20,7 +23,7 @@ lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
 lefs += sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
 cell_layouts = sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_[RLS]*_220121a.gds")))
 empty_allowed = []
-if level == "pob_top":
+if design == "pob_top":
     lefs += [os.path.join(platform, "lef", name + ".lef") for name in ("fakeram_256x128", "fakeram_256x64")]
     # the reader takes relative LEF paths from the DEF's folder
     lefs.append(os.path.abspath(os.environ["BLOCK_LEF"]))
@@ -38,9 +41,9 @@ layout.read(def_file, options)
 # the deck reads as M4.S.2 (40 nm) with no wire of the design involved
 for name in empty_allowed:
     layout.cell(name).clear()
-top = layout.cell(level)
+top = layout.cell(design)
 if top is None:
-    sys.exit(f"gds: {def_file} holds no cell {level}")
+    sys.exit(f"gds: {def_file} holds no cell {design}")
 for path in cell_layouts:
     layout.read(path)
 
@@ -56,7 +59,7 @@ if missing:
 # only the design's own tree goes out
 result = db.Layout()
 result.dbu = layout.dbu
-result.create_cell(level).copy_tree(top)
+result.create_cell(design).copy_tree(top)
 # no time stamps, so that the same layout gives the same file
 save_options = db.SaveLayoutOptions()
 save_options.gds2_write_timestamps = False

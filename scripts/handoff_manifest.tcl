@@ -7,8 +7,13 @@ if {[exec git status --porcelain --untracked-files=no] ne ""} {
 }
 
 # each level's routed database stands for the build that made its files
-foreach level {pob_port pob_top} {
-  set database($level) "$level/14_final.odb:[string range [lindex [exec sha256sum $build/$level/14_final.odb] 0] 0 15]"
+# (a speed grade's levels, named by LEVELS, stand for the partition and the top)
+set levels {pob_port pob_top}
+if {[info exists ::env(LEVELS)]} {
+  set levels $::env(LEVELS)
+}
+foreach design {pob_port pob_top} level $levels {
+  set database($design) "$level/14_final.odb:[string range [lindex [exec sha256sum $build/$level/14_final.odb] 0] 0 15]"
 }
 
 # origin and note by file name, the first match counting
@@ -25,7 +30,9 @@ set entries {
   *.v level "final netlist without fillers, decaps and taps; tie cells kept"
   *.spef level "extracted with the kit's single RC model, so every corner carries the same parasitics"
   *.def level "placed and routed, with fillers"
-  pob_top.*.sdc checkout "as signed off; reads the sign-off command's /opt/signoff/sdc.tcl and build/pob_port/pob_port_CORNER_clocks.tcl"
+  pob_top_g*.sdc checkout "as signed off; sets the speed grade's period and partition views, and reads pob_top.func.sdc or pob_top.shift.sdc"
+  pob_port_g*.sdc checkout "as signed off; sets the speed grade's period and core-side pin budget, and reads pob_port.func.sdc or pob_port.shift.sdc"
+  pob_top.*.sdc checkout "as signed off; reads the sign-off command's /opt/signoff/sdc.tcl and the partition views' pob_port_CORNER_clocks.tcl (build/pob_port unless a grade's file names another)"
   *.sdc checkout "as signed off; reads the sign-off command's /opt/signoff/sdc.tcl"
   *_scan_chains.tsv level "scan chains: input, output, length, lockup latches and inversion"
   *_scan_chains.order level "flops of each scan chain in shift order"

@@ -1,14 +1,15 @@
 set level $::env(LEVEL)
+source flow/$level.tcl
 set platform $::env(PLATFORM_DIR)
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-if {$level eq "pob_top"} {
+if {$design eq "pob_top"} {
   read_lef $platform/lef/fakeram_256x128.lef
   read_lef $platform/lef/fakeram_256x64.lef
-  read_lef build/pob_port/pob_port.lef
+  read_lef $partition_build/$partition_cell.lef
 }
 read_def $::env(DEF)
 
@@ -17,5 +18,5 @@ set hidden {}
 foreach layer {M1 M2 V1 V2} {
   lappend hidden -display_option [list Layers/$layer false]
 }
-set width [expr {$level eq "pob_top" ? 480 : 460}]
+set width [expr {$design eq "pob_top" ? 480 : 460}]
 save_image -width $width {*}$hidden $::env(PICTURE)

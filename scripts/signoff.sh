@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# every level from its RTL to GDS, the sign-off command on each, and the
-# project's own checks; each step runs to the end and the summary counts them
+# every level of each speed grade from its RTL to GDS, the sign-off command on
+# each, and the project's own checks; each step runs to the end and the summary
+# counts them
 set -u
 cd "$(dirname "$0")/.."
 
@@ -34,39 +35,58 @@ signoff_level() {
 }
 
 mkdir -p "$build/signoff"
-
-# layouts, partition first: the top is built on its views
-step "partition layout to GDS" make layout-pob_port THREADS="$threads"
-step "top layout to GDS" make layout-pob_top THREADS="$threads"
-
-# the sign-off command, partition first: the top's levels check reads its run
-step "partition sign-off" signoff_level pob_port
-step "top sign-off" signoff_level pob_top
-
-# the DRC markers of both runs by rule and place, a record that judges nothing
 run=${RUN_NAME:-signoff-$(git rev-parse --short HEAD)}
-step "DRC marker record" make drc-breakdown RUN="$run"
-step "DRC marker record fails on a bad input" make drc-breakdown-case
 
-# the flow's final timing on its own parasitics and on sign-off's
-step "extraction split" make extraction-split
-step "extraction split fails on a bad input" make extraction-split-case
+# speed grades named on the command line, base for the 1.0625 GHz levels
+grades=("$@")
+[ ${#grades[@]} -gt 0 ] || grades=(base g1125)
 
-# own checks through the hierarchy and on the layout, each with its bad input
-step "scan shift" make scan-shift
-step "scan shift fails on a bad input" make scan-shift-case
-step "mutant proofs" make mutant-proofs
-step "mutant proofs fail on bad inputs" make mutant-proofs-case
-step "four-state reset" make reset-x
-step "four-state reset fails on a bad input" make reset-x-case
-step "flat timing" make flat-timing
-step "flat timing fails on a bad input" make flat-timing-case
-step "clock trees" make clock-tree-check
-step "clock trees fail on a bad input" make clock-tree-check-case
-step "skew schedule" make skew-schedule
-step "skew schedule fails on a bad input" make skew-schedule-case
-step "utilization, shapes, channels, hold buffers and SLVT" make layout-checks
-step "layout checks fail on their bad inputs" make layout-checks-cases
+for grade in "${grades[@]}"; do
+  if [ "$grade" = base ]; then
+    suffix=
+    label="1.0625 GHz"
+    make_grade=(GRADE=)
+  else
+    suffix=_$grade
+    label=$grade
+    make_grade=(GRADE="$grade")
+  fi
+  port=pob_port$suffix
+  top=pob_top$suffix
+  mk() { make "${make_grade[@]}" THREADS="$threads" "$@"; }
+
+  # layouts, partition first: the top is built on its views
+  step "$label partition layout to GDS" mk "layout-$port"
+  step "$label top layout to GDS" mk "layout-$top"
+
+  # the sign-off command, partition first: the top's levels check reads its run
+  step "$label partition sign-off" signoff_level "$port"
+  step "$label top sign-off" signoff_level "$top"
+
+  # own checks through the hierarchy and on the layout
+  step "$label scan shift" mk scan-shift
+  step "$label mutant proofs" mk mutant-proofs
+  step "$label four-state reset" mk reset-x
+  step "$label flat timing" mk flat-timing
+  step "$label clock trees" mk clock-tree-check
+  step "$label skew schedule" mk skew-schedule SKEW_SOURCE="${SKEW_SOURCE:-commit $(git rev-parse --short HEAD), run $run}"
+  step "$label utilization, shapes, channels, hold buffers and SLVT" mk layout-checks
+
+  # records and the checks' bad inputs, once, on the 1.0625 GHz levels
+  if [ "$grade" = base ]; then
+    step "DRC marker record" mk drc-breakdown RUN="$run"
+    step "DRC marker record fails on a bad input" mk drc-breakdown-case
+    step "extraction split" mk extraction-split
+    step "extraction split fails on a bad input" mk extraction-split-case
+    step "scan shift fails on a bad input" mk scan-shift-case
+    step "mutant proofs fail on bad inputs" mk mutant-proofs-case
+    step "four-state reset fails on a bad input" mk reset-x-case
+    step "flat timing fails on a bad input" mk flat-timing-case
+    step "clock trees fail on a bad input" mk clock-tree-check-case
+    step "skew schedule fails on a bad input" mk skew-schedule-case
+    step "layout checks fail on their bad inputs" mk layout-checks-cases
+  fi
+done
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -57,10 +57,11 @@ set references {}
 set figures {}
 set lags {}
 foreach session $::env(SESSIONS) {
-  if {![regexp {(pob_[a-z]+)_([a-z]+)_([a-z]+)$} $session -> level mode corner]} {
+  if {![regexp {(pob_[a-z]+(?:_g[0-9]+)?)_([a-z]+)_([a-z]+)$} $session -> level mode corner]} {
     result 0 session:$session "not a clock tree session of a level, mode and corner"
     continue
   }
+  regsub {_g[0-9]+$} $level {} design
   set ok 1
   foreach part {figures offsets} {
     if {![file readable ${session}_$part.tsv]} {
@@ -74,7 +75,8 @@ foreach session $::env(SESSIONS) {
 
   # shift mode gives the partitions' lag, and nothing else is judged there
   if {$mode eq "shift"} {
-    if {$level eq "pob_top"} {
+    if {$design eq "pob_top"} {
+      set top_level $level
       foreach row [read_rows ${session}_figures.tsv] {
         if {[dict get $row kind] in {reference partitions lag}} {
           dict set lags $corner [dict get $row kind] [dict get $row value_ps]
@@ -90,7 +92,7 @@ foreach session $::env(SESSIONS) {
     if {[dict get $row result] eq "info"} continue
     set row
   }]
-  if {$level eq "pob_top"} {
+  if {$design eq "pob_top"} {
     lappend corners $corner
     foreach row [read_rows ${session}_offsets.tsv] {
       dict set offsets $corner [dict get $row instance] $row
@@ -279,15 +281,25 @@ dict for {group instances} $groups {
 # scales the link offsets
 set lag_rows {}
 if {[dict size $lags]} {
-  set settings [file join [file dirname [info script]] .. flow pob_top.tcl]
+  # a grade's settings read the common ones first, so their own lines come last
+  set settings [file join [file dirname [info script]] .. flow $top_level.tcl]
   set lag_schedule ""
   set balance_corner ""
   if {[file readable $settings]} {
     set source [open $settings]
     set text [read $source]
     close $source
-    regexp -line {^\s*set scan_partition_lag\s+([-0-9.]+)\s*$} $text -> lag_schedule
-    regexp -line {^\s*set scan_balance_corner\s+(\S+)\s*$} $text -> balance_corner
+    if {[regexp -line {^source flow/(\S+)\.tcl$} $text -> common]} {
+      set source [open [file join [file dirname $settings] $common.tcl]]
+      set text "[read $source]\n$text"
+      close $source
+    }
+    foreach {- value} [regexp -all -line -inline {^\s*set scan_partition_lag\s+([-0-9.]+)\s*$} $text] {
+      set lag_schedule $value
+    }
+    foreach {- value} [regexp -all -line -inline {^\s*set scan_balance_corner\s+(\S+)\s*$} $text] {
+      set balance_corner $value
+    }
   }
   if {$lag_schedule eq "" || $balance_corner eq ""} {
     result 0 lag:schedule "no scan_partition_lag or scan_balance_corner in $settings"
@@ -425,7 +437,8 @@ table $out "Worst paths of each group, slack with the offsets' share in parenthe
     {*}[lmap pair $checks {string cat [lindex $pair 0] " at " [dict get $corner_names [lindex $pair 1]]}]] $rows
 
 set rows {}
-foreach level {pob_top pob_port} {
+foreach level [lsort -decreasing [dict keys $figures]] {
+  regsub {_g[0-9]+$} $level {} design
   foreach family {core_clk port_clk} {
     foreach corner $corners {
       set key [list $level $family $corner]
@@ -434,7 +447,7 @@ foreach level {pob_top pob_port} {
       }
       set clocks [lsort -dictionary [dict keys [dict get $clock_rows $key clocks]]]
       set clock_name [expr {[llength $clocks] > 1 ? "[lindex $clocks 0] to [lindex $clocks end]" : [lindex $clocks 0]}]
-      set row [list [dict get {pob_top "through the hierarchy" pob_port "partition alone"} $level] [literal $clock_name] \
+      set row [list [dict get {pob_top "through the hierarchy" pob_port "partition alone"} $design] [literal $clock_name] \
         [dict get $corner_names $corner]]
       foreach kind {insertion skew} {
         if {[dict exists $clock_rows $key $kind]} {

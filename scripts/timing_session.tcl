@@ -1,5 +1,6 @@
 set platform $::env(PLATFORM_DIR)
 set level $::env(LEVEL)
+regsub {_g[0-9]+$} $level {} design
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set clocks_built [expr {$::env(CLOCKS) eq "propagated"}]
@@ -25,17 +26,17 @@ foreach memory $memories {
 
 # netlists, with the hierarchy kept so that each partition copy takes its own parasitics
 read_verilog $::env(PORT_NETLIST)
-if {$level eq "pob_top"} {
+if {$design eq "pob_top"} {
   read_verilog $::env(TOP_NETLIST)
 }
-link_design -hier $level
+link_design -hier $design
 
 set partitions {}
-if {$level eq "pob_top"} {
+if {$design eq "pob_top"} {
   set partitions [get_cells * -filter "is_hierarchical == 1"]
 }
 proc read_parasitics {} {
-  if {$::level eq "pob_top"} {
+  if {$::design eq "pob_top"} {
     read_spef $::env(TOP_SPEF)
   } else {
     read_spef $::env(PORT_SPEF)

@@ -32,5 +32,5 @@ sdc = ["constraints/pob_port_g1125.shift.sdc"]
 [[timing.port]]
 name = ["tx_*", "rx_*", "tok_*", "cfg_*"]
 modes = ["func"]
-input_ns = [0.0, 0.560]
-output_ns = [0.0, 0.560]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
