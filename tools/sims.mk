@@ -1,17 +1,17 @@
 # simulation with poppy: a scan shift through every chain of the netlists, and
 # the four-state reset check on the RTL
 POPPY ?= poppy
-SIM_DIR := $(BUILD)/sims
+SIM_DIR := $(BUILD)/sims$(GRADE_SUFFIX)
 CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS := $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v))
 SIM_CELLS := $(CELL_MODELS) $(wildcard $(CELL_MODEL_DIR)/empty.v) $(SIM_DIR)/cells/asap7_L.v $(SIM_DIR)/cells/asap7_SL.v
 MEMORY_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
 
-SCAN_NETLIST_pob_port ?= $(BUILD)/pob_port/final.v
-SCAN_NETLIST_pob_top ?= $(BUILD)/pob_top/final.v
-SCAN_CHAINS_pob_port ?= $(BUILD)/pob_port/scan_chains.tsv
-SCAN_CHAINS_pob_top ?= $(BUILD)/pob_top/scan_chains.tsv
-SCAN_ORDER_pob_port ?= $(BUILD)/pob_port/scan_chains.order
+SCAN_NETLIST_pob_port ?= $(BUILD)/$(PORT)/final.v
+SCAN_NETLIST_pob_top ?= $(BUILD)/$(TOP)/final.v
+SCAN_CHAINS_pob_port ?= $(BUILD)/$(PORT)/scan_chains.tsv
+SCAN_CHAINS_pob_top ?= $(BUILD)/$(TOP)/scan_chains.tsv
+SCAN_ORDER_pob_port ?= $(BUILD)/$(PORT)/scan_chains.order
 
 .PHONY: scan-shift scan-shift-pob_port scan-shift-pob_top scan-shift-case reset-x reset-x-pob_port reset-x-pob_top reset-x-case
 
@@ -71,13 +71,13 @@ RESET_SIM = --top pob_reset_x_tb tests/pob_reset_x_tb.sv $(filter $(CELL_MODEL_D
 reset-x: reset-x-pob_port reset-x-pob_top
 
 reset-x-pob_port:
-	$(call sim_run,$(RESET_SIM) $(call design_files,pob_port),$(SIM_DIR)/pob_port/reset_x.log,RESET X PASS)
+	$(call sim_run,$(RESET_SIM) $(call design_files,$(PORT)),$(SIM_DIR)/pob_port/reset_x.log,RESET X PASS)
 
 reset-x-pob_top:
-	$(call sim_run,$(RESET_SIM) -G 'LEVEL="pob_top"' $(call design_files,pob_top) $(MEMORY_MODELS),$(SIM_DIR)/pob_top/reset_x.log,RESET X PASS)
+	$(call sim_run,$(RESET_SIM) -G 'LEVEL="pob_top"' $(call design_files,$(TOP)) $(MEMORY_MODELS),$(SIM_DIR)/pob_top/reset_x.log,RESET X PASS)
 
 # the partition with the reset of the egress abort state removed
 reset-x-case:
 	@mkdir -p $(SIM_DIR)/cases
 	sed -f tests/cases/pob_port_egress_abort_reset.sed rtl/pob_port_egress.sv > $(SIM_DIR)/cases/pob_port_egress.sv
-	$(call sim_case,$(RESET_SIM) $(filter-out rtl/pob_port_egress.sv,$(call design_files,pob_port)) $(SIM_DIR)/cases/pob_port_egress.sv,$(SIM_DIR)/cases/reset_x.log,^FAIL dev_out_abort unknown at core cycle)
+	$(call sim_case,$(RESET_SIM) $(filter-out rtl/pob_port_egress.sv,$(call design_files,$(PORT))) $(SIM_DIR)/cases/pob_port_egress.sv,$(SIM_DIR)/cases/reset_x.log,^FAIL dev_out_abort unknown at core cycle)

@@ -1,4 +1,5 @@
 lassign $argv level out
+regsub {_g[0-9]+$} $level {} design
 set parameters {}
 set units 0
 foreach word [lrange $argv 2 end] {
@@ -19,7 +20,7 @@ foreach vt {RVT LVT} {
 }
 
 # memories last, because the first library sets the units
-if {$level eq "pob_top"} {
+if {$design eq "pob_top"} {
   read_liberty $platform/lib/NLDM/fakeram_256x128.lib
   read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 }
@@ -28,7 +29,7 @@ if {$level eq "pob_top"} {
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-if {$level eq "pob_top"} {
+if {$design eq "pob_top"} {
   read_lef $platform/lef/fakeram_256x128.lef
   read_lef $platform/lef/fakeram_256x64.lef
 }
@@ -51,7 +52,7 @@ set options {}
 foreach parameter $parameters {
   lappend options -parameter $parameter
 }
-if {$level eq "pob_top"} {
+if {$design eq "pob_top"} {
   read_rtl -top pob_top -blackbox pob_port {*}$options [lsort [glob rtl/*.sv]]
 } else {
   set sources {}
@@ -62,7 +63,7 @@ if {$level eq "pob_top"} {
   }
   read_rtl -top pob_port {*}$options $sources
 }
-if {$units && $level eq "pob_top"} {
+if {$units && $design eq "pob_top"} {
   set_keep_hierarchy -ports pob_tx_queue pob_rx_queue pob_fence_unit pob_link_tx pob_link_rx pob_csr pob_sram_256x128 pob_sram_256x64
 } elseif {$units} {
   set_keep_hierarchy -ports pob_async_fifo pob_port_ingress pob_port_egress pob_window_map pob_order_track pob_tag_table pob_port_tx pob_port_rx pob_port_cfg

@@ -1,6 +1,6 @@
 # own timing checks through the hierarchy, run in laypnr: flat setup and hold,
 # clock insertion, skew, offsets and clock slew
-TIMING_CHECKS := $(BUILD)/checks/timing
+TIMING_CHECKS := $(CHECKS)/timing
 TIMING_RUN = PLATFORM_DIR=$(PLATFORM_DIR) laypnr -threads $(THREADS) -exit
 
 # the routed hand-off files; TIMING_STAGE names a stage database instead
@@ -8,23 +8,23 @@ TIMING_RUN = PLATFORM_DIR=$(PLATFORM_DIR) laypnr -threads $(THREADS) -exit
 # tree, ideal clocks
 TIMING_STAGE ?= final
 ifeq ($(TIMING_STAGE),final)
-TIMING_NETLIST_pob_top ?= $(BUILD)/pob_top/final.v
-TIMING_NETLIST_pob_port ?= $(BUILD)/pob_port/final.v
-TIMING_SPEF_pob_top ?= $(BUILD)/pob_top/final.spef
-TIMING_SPEF_pob_port ?= $(BUILD)/pob_port/final.spef
+TIMING_NETLIST_pob_top ?= $(BUILD)/$(TOP)/final.v
+TIMING_NETLIST_pob_port ?= $(BUILD)/$(PORT)/final.v
+TIMING_SPEF_pob_top ?= $(BUILD)/$(TOP)/final.spef
+TIMING_SPEF_pob_port ?= $(BUILD)/$(PORT)/final.spef
 FLAT_CLOCKS ?= propagated
 else
-TIMING_NETLIST_pob_top ?= $(TIMING_CHECKS)/$(TIMING_STAGE)/pob_top.v
-TIMING_NETLIST_pob_port ?= $(TIMING_CHECKS)/$(TIMING_STAGE)/pob_port.v
-TIMING_SPEF_pob_top ?= $(TIMING_CHECKS)/$(TIMING_STAGE)/pob_top.spef
-TIMING_SPEF_pob_port ?= $(TIMING_CHECKS)/$(TIMING_STAGE)/pob_port.spef
+TIMING_NETLIST_pob_top ?= $(TIMING_CHECKS)/$(TIMING_STAGE)/$(TOP).v
+TIMING_NETLIST_pob_port ?= $(TIMING_CHECKS)/$(TIMING_STAGE)/$(PORT).v
+TIMING_SPEF_pob_top ?= $(TIMING_CHECKS)/$(TIMING_STAGE)/$(TOP).spef
+TIMING_SPEF_pob_port ?= $(TIMING_CHECKS)/$(TIMING_STAGE)/$(PORT).spef
 FLAT_CLOCKS ?= $(if $(filter 1 2 3 4 5 6 7 8 9,$(firstword $(subst _, ,$(TIMING_STAGE)))),ideal,propagated)
 endif
-CLOCK_OFFSETS ?= $(BUILD)/pob_top/clock_offsets.tsv
+CLOCK_OFFSETS ?= $(BUILD)/$(TOP)/clock_offsets.tsv
 TIMING_INPUTS := $(TIMING_NETLIST_pob_top) $(TIMING_NETLIST_pob_port) $(TIMING_SPEF_pob_top) $(TIMING_SPEF_pob_port)
 
 FLAT_SESSIONS := $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)-$(corner)))
-CLOCK_SESSIONS := $(foreach level,pob_top pob_port,$(foreach mode,func shift,$(foreach corner,slow typical fast,$(level)-$(mode)-$(corner))))
+CLOCK_SESSIONS := $(foreach level,$(TOP) $(PORT),$(foreach mode,func shift,$(foreach corner,slow typical fast,$(level)-$(mode)-$(corner))))
 
 .PHONY: flat-timing flat-timing-case clock-tree-check clock-tree-check-case skew-schedule skew-schedule-case timing-stage-always \
 	$(addprefix flat-timing-,$(FLAT_SESSIONS)) $(addprefix clock-tree-check-,$(CLOCK_SESSIONS))
@@ -45,7 +45,7 @@ $(TIMING_CHECKS)/$(TIMING_STAGE)/%.v: $(TIMING_CHECKS)/$(TIMING_STAGE)/%.spef
 timing-stage-always:
 
 # $(call flat_run,MODE,CORNER,TOP SDC,TOP NETLIST,FOLDER)
-flat_run = LEVEL=pob_top MODE=$(1) CORNER=$(2) CLOCKS=$(FLAT_CLOCKS) SDC=$(3) PORT_SDC=constraints/pob_port.$(1).sdc \
+flat_run = LEVEL=$(TOP) MODE=$(1) CORNER=$(2) CLOCKS=$(FLAT_CLOCKS) SDC=$(3) PORT_SDC=constraints/$(PORT).$(1).sdc \
 	TOP_NETLIST=$(4) PORT_NETLIST=$(TIMING_NETLIST_pob_port) TOP_SPEF=$(TIMING_SPEF_pob_top) PORT_SPEF=$(TIMING_SPEF_pob_port) \
 	ROW=$(5)/$(1)_$(2).row REPORT=$(5)/$(1)_$(2).rpt $(TIMING_RUN) scripts/flat_timing.tcl > $(5)/$(1)_$(2).log 2>&1
 
@@ -59,7 +59,7 @@ define flat_session
 flat-timing-$(1)-$(2): $(TIMING_INPUTS)
 	@mkdir -p $(TIMING_CHECKS)/flat
 	@rm -f $(TIMING_CHECKS)/flat/$(1)_$(2).row
-	@$(call flat_run,$(1),$(2),constraints/pob_top.$(1).sdc,$(TIMING_NETLIST_pob_top),$(TIMING_CHECKS)/flat); \
+	@$(call flat_run,$(1),$(2),constraints/$(TOP).$(1).sdc,$(TIMING_NETLIST_pob_top),$(TIMING_CHECKS)/flat); \
 		grep -h '^PASS\|^FAIL' $(TIMING_CHECKS)/flat/$(1)_$(2).log || tail -5 $(TIMING_CHECKS)/flat/$(1)_$(2).log
 endef
 $(foreach session,$(FLAT_SESSIONS),$(eval $(call flat_session,$(word 1,$(subst -, ,$(session))),$(word 2,$(subst -, ,$(session))))))
@@ -76,7 +76,7 @@ flat-timing: $(addprefix flat-timing-,$(FLAT_SESSIONS))
 # clock insertion, skew, offsets and slew, flat from the top's clock pins and
 # for the partition alone from its own
 define clock_session
-clock-tree-check-$(1)-$(2)-$(3): $(if $(filter pob_top,$(1)),$(TIMING_INPUTS),$(TIMING_NETLIST_pob_port) $(TIMING_SPEF_pob_port))
+clock-tree-check-$(1)-$(2)-$(3): $(if $(filter $(TOP),$(1)),$(TIMING_INPUTS),$(TIMING_NETLIST_pob_port) $(TIMING_SPEF_pob_port))
 	@mkdir -p $(TIMING_CHECKS)/clock_tree
 	@rm -f $(TIMING_CHECKS)/clock_tree/$(1)_$(2)_$(3)_figures.tsv $(TIMING_CHECKS)/clock_tree/$(1)_$(2)_$(3)_offsets.tsv
 	@$(call clock_run,$(1),$(2),$(3),constraints/$(1).$(2).sdc,$(TIMING_NETLIST_pob_top),$(CLOCK_OFFSETS),$(TIMING_CHECKS)/clock_tree); \
@@ -103,16 +103,16 @@ clock-tree-check: $(addprefix clock-tree-check-,$(CLOCK_SESSIONS))
 # the skew schedule: the functional clock sessions at every corner, the
 # top's shift sessions for the partitions' lag, and the worst paths of each
 # scheduled group at SS and FF, into doc/
-SKEW_SCHEDULE ?= doc/skew_schedule_measured.rst
+SKEW_SCHEDULE ?= doc/skew_schedule_measured$(GRADE_SUFFIX).rst
 SKEW_SOURCE ?= commit $(shell git rev-parse --short HEAD)
-SKEW_SESSIONS := $(foreach level,pob_top pob_port,$(foreach corner,slow typical fast,$(level)-func-$(corner))) \
-	$(foreach corner,slow typical fast,pob_top-shift-$(corner))
+SKEW_SESSIONS := $(foreach level,$(TOP) $(PORT),$(foreach corner,slow typical fast,$(level)-func-$(corner))) \
+	$(foreach corner,slow typical fast,$(TOP)-shift-$(corner))
 SKEW_PATHS := $(foreach corner,slow fast,$(TIMING_CHECKS)/skew/paths_$(corner).tsv)
 
-$(TIMING_CHECKS)/skew/paths_%.tsv: $(TIMING_INPUTS) $(CLOCK_OFFSETS) constraints/pob_top.func.sdc \
+$(TIMING_CHECKS)/skew/paths_%.tsv: $(TIMING_INPUTS) $(CLOCK_OFFSETS) constraints/$(TOP).func.sdc \
 		scripts/skew_paths.tcl scripts/schedule_groups.tcl scripts/timing_session.tcl
 	@mkdir -p $(@D)
-	@LEVEL=pob_top MODE=func CORNER=$* CLOCKS=propagated SDC=constraints/pob_top.func.sdc \
+	@LEVEL=$(TOP) MODE=func CORNER=$* CLOCKS=propagated SDC=constraints/$(TOP).func.sdc \
 		TOP_NETLIST=$(TIMING_NETLIST_pob_top) PORT_NETLIST=$(TIMING_NETLIST_pob_port) TOP_SPEF=$(TIMING_SPEF_pob_top) \
 		PORT_SPEF=$(TIMING_SPEF_pob_port) OFFSETS=$(CLOCK_OFFSETS) PATHS=$@.new $(TIMING_RUN) scripts/skew_paths.tcl \
 		> $(@D)/paths_$*.log 2>&1 || { tail -5 $(@D)/paths_$*.log; rm -f $@.new; exit 1; }
