@@ -52,11 +52,14 @@ if {[info exists ::clock_tree_built]} {
   set_propagated_clock [all_clocks]
 }
 
-# sign-off credits no common clock path on setup, where the router credits
-# the common part of the reference's and a transmit register's paths to the
-# link outputs (47 ps at global route); it credits none on the receive
-# inputs. Behind the tree the output budget here grows by the derate spread
-# of the reference's whole path, so that the layout sees sign-off's slack.
+# sign-off times a reference pin's clock on the launching register's own
+# side of the derate, late on setup, so the path that both share cancels and
+# no credit is due. The router takes the reference early and credits only the
+# shared path, which reads every link output short by the spread of the
+# reference's own branch (31.9 ps at SS on the layout of run
+# signoff-5e3d243). Behind the tree the output budget gives that spread back,
+# counted against the largest credit of any transmit path, so that no output
+# reads better here than in sign-off.
 proc uncredited_link_margin {} {
   if {![info exists ::clock_tree_built] || ![info exists ::link_side] || ![info exists ::link_budget]} {
     return
@@ -65,14 +68,29 @@ proc uncredited_link_margin {} {
   if {$several} {
     set_mode func
   }
-  set scene [expr {$several ? "func_$::corner" : ""}]
   if {![info exists ::env(SPEF)]} {
     estimate_parasitics -placement
   }
-  set mean [expr {$several ? [mean_clock_arrival core_clk $scene] : [mean_clock_arrival core_clk]}]
-  set spread [expr {0.1 * $mean}]
-  set_output_delay {*}$::link_side -max [expr {$::link_budget + $spread}] [get_ports link_tx_*]
-  puts [format "constraints: link output budget %.1f ps for the uncredited spread of the reference's clock path" $spread]
+
+  set at [lsearch -exact $::link_side -reference_pin]
+  if {$at >= 0} {
+    set reference [lindex $::link_side $at+1]
+    set clock [lindex $::link_side [lsearch -exact $::link_side -clock]+1]
+    set scene [expr {$several ? [list -scene func_$::corner] : {}}]
+    with_output_to_variable text [list report_arrival {*}$scene -digits 3 $reference]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      error "constraints: no arrival of $clock at the link reference [get_full_name $reference]"
+    }
+    set credit 0.0
+    set scenes [expr {$several ? [list -scenes func_$::corner] : {}}]
+    foreach end [find_timing_paths -to [get_ports link_tx_*] -path_delay max -group_path_count 100000 -endpoint_path_count 1 {*}$scenes] {
+      set credit [expr {max($credit, [sta::time_sta_ui [$end check_crpr]])}]
+    }
+    set branch [expr {$late - $early - $credit}]
+    set_output_delay {*}$::link_side -max [expr {$::link_budget - $branch}] [get_ports link_tx_*]
+    puts [format "constraints: link output budget %.1f ps less for the reference's own branch (arrival %.1f to %.1f ps, shared path credited %.1f ps)" \
+      $branch $early $late $credit]
+  }
   # the reference is chosen on estimated wires, and the routed tree came up
   # to 25 ps later than that estimate: the register that sign-off chose as
   # the receive inputs' reference lay 7.5 to 14 ps later than the layout's
