@@ -148,18 +148,75 @@ proc hold_patch {floor setup_floor cells} {
   return [dict size $added]
 }
 
+# nets that scan_en and test_mode hold in every mode: the timer gives them
+# no slew, so the repair passes them by, but sign-off judges their pins (an
+# INVx4 of test_mode reached eight clock mux selects across the die with
+# 446 ps of slew at SS). Freed in the functional mode for a last design
+# repair, the rest of the layout held in place; nothing is timed after it.
+proc repair_held_nets {ports} {
+  if {[llength $::modes] > 1} {
+    set_mode func
+  }
+  unset_case_analysis [get_ports $ports]
+  set held {}
+  set masters [dict create]
+  foreach inst [$::block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  global_route -start_incremental
+  repair_design -slew_margin 10
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+
+  # new and resized cells: their nets are routed again
+  set changed 0
+  set touched {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [lsearch {POWER GROUND} [$net getSigType]] < 0} {
+        lappend touched $net
+      }
+    }
+  }
+  foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  puts "held nets: $changed cells added or resized"
+  return $changed
+}
+
 set stem [file rootname $::env(OUTPUT_DB)]
 
 # hold ends that the repair leaves under a floor, timed on extracted wires
+set changed 0
 if {[info exists eco_hold_floor]} {
   extract_parasitics -ext_model_file $rules -allow_connection_faults
   write_spef $stem.spef
   read_spef $stem.spef
-  if {[hold_patch $eco_hold_floor $eco_setup_margin $hold_cells] > 0} {
-    detailed_route -output_drc $stem.drc -droute_end_iter 64
-    set left [finish_detailed_route]
-    puts "hold patch: $left routing violations left"
-  }
+  incr changed [hold_patch $eco_hold_floor $eco_setup_margin $hold_cells]
+}
+if {[info exists held_ports]} {
+  incr changed [repair_held_nets $held_ports]
+}
+if {$changed} {
+  detailed_route -output_drc $stem.drc -droute_end_iter 64
+  set left [finish_detailed_route]
+  puts "eco: $left routing violations left"
 }
 
 detailed_route -output_drc $stem.drc -check_only

@@ -227,6 +227,9 @@ set eco_hold_margin -0.01
 # (runs/extraction_split.rst), and an earlier build lost 14.9 ps at one
 # end; the routed repair at a margin of 5 ps put 2,714 buffers on 12 ends
 set eco_hold_floor 20
+# inputs held by case analysis in every mode, whose trees get a last slew
+# repair on the routed database
+set held_ports {scan_en test_mode}
 # the same in shift mode and for ends fed from an input, where setup allows:
 # an input-fed end needs 120 ps of setup beyond the margin, which covers the
 # slowest delay cell at SS (HB4xp67, about 100 ps on a short net) and the 20

@@ -20,6 +20,14 @@ foreach inst [$block getInsts] {
   if {$output eq "NULL"} {
     set output [odb::dbNet_create $block ${name}_shift]
   }
+  if {[info exists scan_flop_flavors]} {
+    foreach {pattern flavor} $scan_flop_flavors {
+      if {[string match $pattern $name]} {
+        set vt ASAP7_75t_$flavor
+        break
+      }
+    }
+  }
   set region [$inst getRegion]
   odb::dbInst_destroy $inst
   set flop [odb::dbInst_create $block [$db findMaster [dict get $scan_map $base]_$vt] $name]
