@@ -105,8 +105,13 @@ module pob_port_rx #(
       drain_buffer <= 1'b0;
       beat_index <= '0;
     end else begin
-      if (half_valid && !first_q) begin
+      // a line starts to drain with its first half, because its second half
+      // is in the buffer a cycle before beat 2 can be read
+      if (half_valid && first_q) begin
         full[fill_buffer] <= 1'b1;
+      end
+
+      if (half_valid && !first_q) begin
         fill_buffer <= !fill_buffer;
       end
 
@@ -124,14 +129,17 @@ module pob_port_rx #(
   end
 
   // credits
-  // two are owed after reset, and pulses are spaced so that each reads as one
+  // a freed buffer is paid in the next cycle and the two owed after reset in
+  // cycles without one, so pulses may come in consecutive cycles
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       owed <= 2'd2;
       rx_credit <= 1'b0;
     end else begin
-      rx_credit <= owed != 2'd0 && !rx_credit;
-      owed <= owed + 2'(line_done) - 2'(owed != 2'd0 && !rx_credit);
+      rx_credit <= line_done || owed != 2'd0;
+      if (!line_done && owed != 2'd0) begin
+        owed <= owed - 1'b1;
+      end
     end
   end
 
