@@ -22,6 +22,10 @@ $(SIM_DIR)/cells/asap7_%.v: $(CELL_MODELS)
 	@mkdir -p $(@D)
 	cat $(CELL_MODELS) | sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
 
+# defines of a level's design file, as simulator options
+design_defines = $(shell python3 -c 'import json, sys; \
+  print(" ".join("-D" + name for name in json.load(open(sys.argv[1])).get("defines", [])))' designs/$(1).json)
+
 # RTL files of a level as the sign-off command reads them
 design_files = $(shell python3 -c 'import glob, json, sys; \
   print(" ".join(path for pattern in json.load(open(sys.argv[1]))["files"] for path in sorted(glob.glob(pattern))))' \
@@ -71,10 +75,10 @@ RESET_SIM = --top pob_reset_x_tb tests/pob_reset_x_tb.sv $(filter $(CELL_MODEL_D
 reset-x: reset-x-pob_port reset-x-pob_top
 
 reset-x-pob_port:
-	$(call sim_run,$(RESET_SIM) $(call design_files,$(PORT)),$(SIM_DIR)/pob_port/reset_x.log,RESET X PASS)
+	$(call sim_run,$(RESET_SIM) $(call design_defines,$(PORT)) $(call design_files,$(PORT)),$(SIM_DIR)/pob_port/reset_x.log,RESET X PASS)
 
 reset-x-pob_top:
-	$(call sim_run,$(RESET_SIM) -G 'LEVEL="pob_top"' $(call design_files,$(TOP)) $(MEMORY_MODELS),$(SIM_DIR)/pob_top/reset_x.log,RESET X PASS)
+	$(call sim_run,$(RESET_SIM) -G 'LEVEL="pob_top"' $(call design_defines,$(TOP)) $(call design_files,$(TOP)) $(MEMORY_MODELS),$(SIM_DIR)/pob_top/reset_x.log,RESET X PASS)
 
 # the partition with the reset of the egress abort state removed
 reset-x-case:

@@ -47,10 +47,19 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# design
+# design, with the defines that the level's design file names (a speed
+# grade's RTL options)
 set options {}
 foreach parameter $parameters {
   lappend options -parameter $parameter
+}
+set design_file [open designs/$level.json]
+set design_text [read $design_file]
+close $design_file
+if {[regexp {"defines":\s*\[([^\]]*)\]} $design_text -> listed]} {
+  foreach {- name} [regexp -all -inline {"([^"]+)"} $listed] {
+    lappend options -define [expr {[string match *=* $name] ? $name : "$name=1"}]
+  }
 }
 if {$design eq "pob_top"} {
   read_rtl -top pob_top -blackbox pob_port {*}$options [lsort [glob rtl/*.sv]]

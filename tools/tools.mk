@@ -18,7 +18,7 @@ synth: synth-pob_port synth-pob_top
 synth-pob_port: $(BUILD)/pob_port/synth.v
 synth-pob_top: $(BUILD)/pob_top/synth.v
 
-$(BUILD)/%/synth.v: tools/synth.tcl constraints/%.func.sdc $(RTL)
+$(BUILD)/%/synth.v: tools/synth.tcl constraints/%.func.sdc designs/%.json $(RTL)
 	mkdir -p $(@D)
 	$(GATESYN) tools/synth.tcl $* $(@D) > $(@D)/synth.log 2>&1
 
