@@ -17,6 +17,7 @@
     "rtl/pob_port.sv"
   ],
   "inc": [],
+  "defines": ["POB_RX_SHORT_LOOP"],
   "clocks": [
     {"port": "core_clk", "period_ns": 0.888, "target_ns": 0.888},
     {"port": "port_clk", "period_ns": 1.0, "target_ns": 1.0},

@@ -4,6 +4,7 @@
     "rtl/*.sv"
   ],
   "inc": [],
+  "defines": ["POB_RX_SHORT_LOOP"],
   "clocks": [
     {"port": "core_clk", "period_ns": 0.888, "target_ns": 0.888},
     {"port": "port0_clk", "period_ns": 1.0, "target_ns": 1.0},

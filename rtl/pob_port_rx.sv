@@ -18,6 +18,13 @@ module pob_port_rx #(
   output logic [182:0]          fifo_data
 );
 
+  // the 1.125 GHz grade's design files set POB_RX_SHORT_LOOP
+`ifdef POB_RX_SHORT_LOOP
+  localparam bit SHORT_LOOP = 1'b1;
+`else
+  localparam bit SHORT_LOOP = 1'b0;
+`endif
+
   logic         valid_q;
   logic         reset_q;
   logic         half_valid;
@@ -98,47 +105,88 @@ module pob_port_rx #(
   assign fifo_data = {beat_index == 2'd0, buffer_header[drain_buffer],
                       beat_index[0] ? drain_half[255:128] : drain_half[127:0]};
 
-  always_ff @(posedge clock) begin
-    if (!reset_n) begin
-      full <= '0;
-      fill_buffer <= 1'b0;
-      drain_buffer <= 1'b0;
-      beat_index <= '0;
-    end else begin
-      // a line starts to drain with its first half, because its second half
-      // is in the buffer a cycle before beat 2 can be read
-      if (half_valid && first_q) begin
-        full[fill_buffer] <= 1'b1;
-      end
-
-      if (half_valid && !first_q) begin
-        fill_buffer <= !fill_buffer;
-      end
-
-      if (line_done) begin
-        full[drain_buffer] <= 1'b0;
-        drain_buffer <= !drain_buffer;
-      end
-
-      if (!fifo_active || line_done) begin
+  // line buffers are marked full with their second half, and credits are
+  // spaced so that each reads as one
+  if (!SHORT_LOOP) begin : g_spaced
+    always_ff @(posedge clock) begin
+      if (!reset_n) begin
+        full <= '0;
+        fill_buffer <= 1'b0;
+        drain_buffer <= 1'b0;
         beat_index <= '0;
-      end else if (fifo_push) begin
-        beat_index <= beat_index + 1'b1;
+      end else begin
+        if (half_valid && !first_q) begin
+          full[fill_buffer] <= 1'b1;
+          fill_buffer <= !fill_buffer;
+        end
+
+        if (line_done) begin
+          full[drain_buffer] <= 1'b0;
+          drain_buffer <= !drain_buffer;
+        end
+
+        if (!fifo_active || line_done) begin
+          beat_index <= '0;
+        end else if (fifo_push) begin
+          beat_index <= beat_index + 1'b1;
+        end
       end
     end
-  end
 
-  // credits
-  // a freed buffer is paid in the next cycle and the two owed after reset in
-  // cycles without one, so pulses may come in consecutive cycles
-  always_ff @(posedge clock) begin
-    if (!reset_n) begin
-      owed <= 2'd2;
-      rx_credit <= 1'b0;
-    end else begin
-      rx_credit <= line_done || owed != 2'd0;
-      if (!line_done && owed != 2'd0) begin
-        owed <= owed - 1'b1;
+    // two are owed after reset
+    always_ff @(posedge clock) begin
+      if (!reset_n) begin
+        owed <= 2'd2;
+        rx_credit <= 1'b0;
+      end else begin
+        rx_credit <= owed != 2'd0 && !rx_credit;
+        owed <= owed + 2'(line_done) - 2'(owed != 2'd0 && !rx_credit);
+      end
+    end
+
+  // the shorter loop, two cycles less a line: a line drains from its first
+  // half, because its second half is in the buffer a cycle before beat 2 can
+  // be read, and a freed buffer is paid in the next cycle and the two owed
+  // after reset in cycles without one, so pulses may come in consecutive
+  // cycles
+  end else begin : g_short
+    always_ff @(posedge clock) begin
+      if (!reset_n) begin
+        full <= '0;
+        fill_buffer <= 1'b0;
+        drain_buffer <= 1'b0;
+        beat_index <= '0;
+      end else begin
+        if (half_valid && first_q) begin
+          full[fill_buffer] <= 1'b1;
+        end
+
+        if (half_valid && !first_q) begin
+          fill_buffer <= !fill_buffer;
+        end
+
+        if (line_done) begin
+          full[drain_buffer] <= 1'b0;
+          drain_buffer <= !drain_buffer;
+        end
+
+        if (!fifo_active || line_done) begin
+          beat_index <= '0;
+        end else if (fifo_push) begin
+          beat_index <= beat_index + 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clock) begin
+      if (!reset_n) begin
+        owed <= 2'd2;
+        rx_credit <= 1'b0;
+      end else begin
+        rx_credit <= line_done || owed != 2'd0;
+        if (!line_done && owed != 2'd0) begin
+          owed <= owed - 1'b1;
+        end
       end
     end
   end

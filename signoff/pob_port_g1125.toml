@@ -34,3 +34,9 @@ name = ["tx_*", "rx_*", "tok_*", "cfg_*"]
 modes = ["func"]
 input_ns = [0.0, 0.530]
 output_ns = [0.0, 0.530]
+
+# outline at the grade's RTL freeze: the grade adds no cell area, so it is the
+# 1.0625 GHz partition's (110.538 x 110.430 um, 58% utilization with scan)
+[[goal]]
+figure = "die_area_um2"
+max = 12210

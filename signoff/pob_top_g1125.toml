@@ -45,3 +45,9 @@ lib = { slow = "$port_views/pob_port_slow.lib", typical = "$port_views/pob_port_
 [[timing.offset]]
 name = ["u_link_rx.*"]
 reason = "the link receive registers hang on a branch of their own, built by flow/link_clocks.tcl to come at least 48 ps before the mean register arrival at FF as routed (the receive inputs need 43 ps), so that the link inputs need no hold delay; the skew schedule records each offset as built"
+
+# outline at the grade's RTL freeze: the grade adds no cell area, so it is the
+# 1.0625 GHz top's (389.664 x 582.390 um, 52% utilization at 1:1.5)
+[[goal]]
+figure = "die_area_um2"
+max = 226940
