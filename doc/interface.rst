@@ -451,10 +451,11 @@ for each token that it has taken.
 
 Receive handshake. The top sends a line's half-lines on consecutive cycles,
 the first with ``rx_first``, and only while it holds a credit for the
-partition. The partition has two line buffers and gives two credits (two
-pulses of ``rx_credit``) after ``core_rst_n`` ends, then one each time a
-line buffer is freed. A line buffer starts into the outbound FIFO only
-while the port side is out of reset.
+partition. The partition has two line buffers and gives two credits after
+``core_rst_n`` ends, then one each time a line buffer is freed. Each cycle
+in which ``rx_credit`` is high is one credit, and credits can come in
+consecutive cycles. A line buffer starts into the outbound FIFO only while
+the port side is out of reset.
 
 Register bus. One access is in progress at a time; ``cfg_valid`` is high
 for one cycle and the next access starts only after ``cfg_ready``.

@@ -277,12 +277,15 @@ the die within a cycle. The partition credit count (0 to 2) starts
 at zero, rises with each ``rx_credit`` pulse in the same cycle and falls
 with each line delivered.
 
-Two line buffers sustain about one line every seven cycles for each
-partition, because a credit returns about 13 cycles after its line was
-read. For this reason the top counts a credit pulse at once and drives the
-half-lines from the read data registers, so that its part of the loop is
-the SRAM read alone. Lines that bunch on three destinations or fewer can
-still leave a read cycle unused.
+A credit is counted ten cycles after its line was read: three cycles to
+the partition pins, six in the partition (Port partition
+microarchitecture, section Receive path) and one to count the pulse. Two
+line buffers therefore sustain one line every five cycles for each
+partition, and the full rate needs lines for three destinations. For this
+reason the top counts a credit pulse at once and drives the half-lines from
+the read data registers, so that its part of the loop is the SRAM read
+alone. Lines that bunch on one or two destinations leave read cycles
+unused, because two partitions take at most four lines in ten cycles.
 
 Fence unit
 ----------
