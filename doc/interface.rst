@@ -453,8 +453,8 @@ Receive handshake. The top sends a line's half-lines on consecutive cycles,
 the first with ``rx_first``, and only while it holds a credit for the
 partition. The partition has two line buffers and gives two credits after
 ``core_rst_n`` ends, then one each time a line buffer is freed. Each cycle
-in which ``rx_credit`` is high is one credit, and credits can come in
-consecutive cycles. A line buffer starts into the outbound FIFO only while
+in which ``rx_credit`` is high is one credit. In the 1.0625 GHz grade the
+pulses are never in consecutive cycles; in the 1.125 GHz grade they can be. A line buffer starts into the outbound FIFO only while
 the port side is out of reset.
 
 Register bus. One access is in progress at a time; ``cfg_valid`` is high

@@ -411,7 +411,9 @@ drain in the order in which they were filled. A line starts into the
 outbound FIFO only while the core side of that FIFO is running, and is
 written one beat a cycle while the FIFO has room, with ``first`` on beat 0
 and the header (bits 53:0) in every entry. The number of beats is one for a
-flag and the header's beat count otherwise. A line may start as soon as its
+flag and the header's beat count otherwise. In the 1.0625 GHz grade a line
+starts once both half-lines are in the buffer. The 1.125 GHz grade's design
+files set ``POB_RX_SHORT_LOOP``, with which a line starts as soon as its
 half-line 0 is in the buffer, because half-line 1 follows a cycle later and
 beat 2 is read a cycle after that. The buffer is freed after its last beat
 has been written. If the FIFO stops in the middle of a line, the line is
@@ -419,17 +421,21 @@ started again from beat 0 once the FIFO runs again, because the port side
 drops the fragment. Lines for a port in reset thus wait in the line
 buffers, and the top keeps the rest in its receive queue.
 
-Each credit is a one-cycle pulse of ``rx_credit``. A freed buffer is paid
-in the next cycle. The two credits owed after a core reset are paid in the
-first cycles in which no buffer is paid, so pulses can come in consecutive
-cycles and the top counts each cycle that ``rx_credit`` is high.
+Each credit is a one-cycle pulse of ``rx_credit``, and the top counts each
+cycle that ``rx_credit`` is high. In the 1.0625 GHz grade the partition
+counts what it owes (two after a core reset, one for each freed buffer) and
+pays one a pulse, never in two consecutive cycles. With the short loop a
+freed buffer is paid in the next cycle and the two credits of a core reset
+in the first cycles in which no buffer is paid, so pulses can come in
+consecutive cycles.
 
 With half-line 0 at the ``rx_`` pins in cycle r and the FIFO never full,
-the line is registered in r+1, written to the FIFO from r+2 (beat 0) to
-r+5 (beat 3), and its credit pulse is at the pins in r+6. With the top's
-three cycles from a read to the pins and one to count the pulse, the next
-line for the same buffer can be read ten cycles after the last, so a
-partition takes at most two lines in ten cycles.
+the short loop registers the line in r+1, writes it to the FIFO from r+2
+(beat 0) to r+5 (beat 3) and has its credit pulse at the pins in r+6. With
+the top's three cycles from a read to the pins and one to count the pulse,
+the next line for the same buffer can be read ten cycles after the last,
+so a partition takes at most two lines in ten cycles; the 1.0625 GHz
+grade's loop takes twelve.
 
 Outbound path
 -------------

@@ -229,11 +229,11 @@ credit lane. In the partition ``pob_port_rx`` takes the line into one of
 its two line buffers and passes it beat by beat through the outbound FIFO
 to the ``devN_out_`` pins.
 
-A partition credit returns ten cycles after its line was read, so two line
-buffers carry at most one line every five cycles to each partition (see
-Top-level microarchitecture, section Delivery). The full receive rate of
-one line every two cycles therefore needs lines for three or more
-destinations. A single device at one beat per port cycle could take a line
+A partition credit returns twelve cycles after its line was read in the
+1.0625 GHz grade and ten in the 1.125 GHz grade, so two line buffers carry
+at most one line every six or five cycles to each partition (see Top-level
+microarchitecture, section Delivery). The full receive rate of one line
+every two cycles therefore needs lines for three or more destinations. A single device at one beat per port cycle could take a line
 every 4.25 core cycles at 941 ps and every 4.5 at 888 ps, so the line
 buffers, and not the device, limit the rate of one busy destination.
 

@@ -277,10 +277,11 @@ the die within a cycle. The partition credit count (0 to 2) starts
 at zero, rises with each ``rx_credit`` pulse in the same cycle and falls
 with each line delivered.
 
-A credit is counted ten cycles after its line was read: three cycles to
-the partition pins, six in the partition (Port partition
-microarchitecture, section Receive path) and one to count the pulse. Two
-line buffers therefore sustain one line every five cycles for each
+A credit is counted ten cycles after its line was read in the 1.125 GHz
+grade: three cycles to the partition pins, six in the partition (Port
+partition microarchitecture, section Receive path) and one to count the
+pulse. The 1.0625 GHz grade's partition takes two cycles more. Two line
+buffers therefore sustain one line every five (six) cycles for each
 partition, and the full rate needs lines for three destinations. For this
 reason the top counts a credit pulse at once and drives the half-lines from
 the read data registers, so that its part of the loop is the SRAM read

@@ -255,3 +255,15 @@ Not checked, or failed:
 * The netlist simulations of sign-off were not run, so their draws are
   not known at either period.
 * No layout was run, so setup at 888 ps after the change is not known.
+
+Per grade
+---------
+
+Because the change took the 1.0625 GHz top's mutant check to 2,002 on its
+unmutated run, it was made a per-grade option (commit 0e48494): the
+1.125 GHz grade's design files set ``POB_RX_SHORT_LOOP``, which selects the
+ten-cycle loop, and the 1.0625 GHz grade keeps the loop of release 1.0.1.
+The option adds no cell. Synthesis of ``pob_port`` without it gives the
+netlist of release 1.0.1 unchanged, and with it the netlist of f95f76b, so
+the layouts of both grades stand as built. ``make mutant-proofs`` keeps its
+proof of the owed count's survivor, which holds for the 1.0625 GHz loop.
