@@ -468,3 +468,92 @@ named beside it. Figures after a fix are from run ``signoff-5e3d243``.
        sign-off's LVS may read, and was not taken.
      - runs/drc_breakdown.rst (81,208 repeated markers in the window
        reports)
+
+1.125 GHz grade review
+----------------------
+
+The plan of the 1.125 GHz grade was reviewed against the budgets and limits
+at 888 ps before work began (G1, G2). The findings from G3 on were raised
+while the grade was built and timed (runs/grade_1125.rst,
+runs/receive_loop.rst, runs/link_output_budget.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - A receive fix that adds area (a FIFO depth of 10, about 265 um2 of
+       cells) takes the partition past its locked 12,210 um2, and with one
+       RTL the 1.0625 GHz grade fails its outline too.
+     - high
+     - No outline in the grade's locked limits until its RTL freeze. The
+       grade's receive fix adds no cell, so the grade keeps release
+       1.0.1's outline, held as a ``die_area_um2`` goal in its
+       configurations.
+     - sign-off size and goals on both grades; RTL freeze at 0e48494
+   * - G2
+     - The receive shortfall at 888 ps (2,002 core cycles for 1,000
+       writes) was sized against the devices, whereas the partition's
+       credit loop limits a destination.
+     - high
+     - Traced on the workload run: one unused read cycle with lines for
+       two destinations whose credits were out, behind a twelve-cycle
+       loop. The grade's loop is two cycles shorter, with no cell added.
+     - bench workload run at 888 and 941 ps; six seeds recorded in
+       runs/receive_loop.rst
+   * - G3
+     - With the shorter loop common to both grades, the 1.0625 GHz top's
+       mutant check built the bench anew and its unmutated workload run
+       gave 2,002 at 941 ps, where release 1.0.1's gave 2,000. Each build of
+       the bench draws other traffic from the same seed, and any unused
+       read cycle in the measured part adds two cycles.
+     - high
+     - The loop is a per-grade option (``POB_RX_SHORT_LOOP``) set by the
+       1.125 GHz grade's design files, so the 1.0625 GHz grade keeps
+       release 1.0.1's netlist. The figure on any seed still turns on the
+       traffic (5 to 7 of 30 seeds over 2,000 at either period, before and
+       after), which stays open.
+     - sign-off bench and mutants checks of all four levels
+   * - G4
+     - The flow added 52.9 ps to the link transmit outputs' budget, on the
+       belief that sign-off credits no common clock path; at 888 ps the
+       class failed at global route by 39.2 ps.
+     - medium
+     - Sign-off times the reference register late on setup, so the flow
+       now lowers the budget by the reference's own branch spread less its
+       credit, and reads the outputs within 0.5 ps of sign-off on
+       sign-off's parasitics.
+     - runs/link_output_budget.rst
+   * - G5
+     - The receive window at FF was about 9 ps wide with RVT flops, less
+       than the drift of the budgets' reference register between builds:
+       one build aimed 2 ps less early kept 2.0 ps of hold at FF.
+     - high
+     - SLVT receive flops (15 ps less setup time at SS) and the branch
+       aimed at 52 ps at FF, the middle of two builds' window.
+     - sign-off slack at the receive inputs; skew schedule floors
+   * - G6
+     - scan_en and test_mode are held by case analysis, so the repair
+       never saw the slew of their trees; sign-off read 388 ps and 446 ps
+       at SS on scan enables and clock mux selects.
+     - medium
+     - The routed repair ends with a design repair with both ports freed
+       in the functional mode.
+     - sign-off electrical slew on both grades
+   * - G7
+     - A top register's path into a partition pin read 24.1 ps less in
+       sign-off than in the flow, beyond the 15 ps routed margin.
+     - medium
+     - The grade's routed repair aims at 25 ps.
+     - sign-off slack at SS
+   * - G8
+     - Sign-off read the grade partition's hold at +4.4 ps at FF against
+       the routed repair's 5 ps aim.
+     - low
+     - The grade's partition aims at 8 ps.
+     - sign-off slack at FF

@@ -10,7 +10,18 @@ set partition_build build/pob_port_g1125
 set scan_flop_flavors {u_link_rx.* SL}
 
 # clock tree
-# the receive branch aimed 12 ps further ahead at FF than in that build, for
-# about 11 ps of hold at FF and 10 ps of setup at SS on the SLVT flops; each
-# picosecond at FF is about 1.65 ps at SS
-set link_register_groups {rx {u_link_rx.*} 58 fast}
+# the receive branch aimed 52 ps ahead at FF. Aimed at 58 ps, two builds on
+# the SLVT flops read 24.8 and 1.3 ps of receive setup at SS and 21.7 and
+# 24.5 ps of hold at FF in sign-off, the register nearest the mean drifting
+# between them; 6 ps less at FF moves about 10 ps to setup at SS (1.65 ps a
+# picosecond), for the middle of that window
+set link_register_groups {rx {u_link_rx.*} 52 fast}
+
+# repair on the routed database
+# the routed repair aims 25 ps past zero: a top register's path into a
+# partition pin read 24.1 ps less in sign-off than in the flow at 888 ps
+# (u_csr.cfg_wdata[4] to u_port4/cfg_wdata[4], +22.2 ps in the flow, -1.9 ps
+# in sign-off), 24.5 ps of it on the buffered M6 and M7 wire across the die
+# and 8.4 ps on the later gated launch clock, less 10.8 ps of later capture
+# clock at the partition pin; the 1.0625 GHz grade's 15 ps covered 9.1 ps
+set eco_setup_margin 25
