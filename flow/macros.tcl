@@ -52,6 +52,25 @@ foreach inst [$block getInsts] {
 }
 
 puts "macros: $members cells of $link_band_units in the link band"
+
+# registers held to a box of their own, in um
+if {[info exists register_regions]} {
+  foreach {name pattern box} $register_regions {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    set members 0
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        $region addInst $inst
+        incr members
+      }
+    }
+    puts "macros: $members cells of $pattern in region $name"
+  }
+}
 puts [format "macros: partitions %.3f x %.3f um, channel %.2f um, memory gap %.2f um, stack %.1f um, column %.1f um" \
   $partition_width $partition_height $partition_channel $memory_gap $stack_height [expr {$column_height + 4 * $memory_gap}]]
 

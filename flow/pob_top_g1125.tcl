@@ -25,3 +25,12 @@ set link_register_groups {rx {u_link_rx.*} 52 fast}
 # and 8.4 ps on the later gated launch clock, less 10.8 ps of later capture
 # clock at the partition pin; the 1.0625 GHz grade's 15 ps covered 9.1 ps
 set eco_setup_margin 25
+
+# floorplan
+# the register bus to the partitions starts at the middle of the spine: from
+# u_csr at the south edge, u_csr.cfg_wdata[4] reached u_port4 at the north
+# east through 415 um of buffered wire and failed by 7.0 ps in sign-off at SS
+# after the routed repair. From the box every partition's core-side pins lie
+# within about 260 um; the request side has over 200 ps to spare, being
+# bounded by one period across the register clock crossing
+set register_regions {register_bus {u_csr.cfg_*} {180 271 210 311}}
