@@ -34,3 +34,11 @@ set eco_setup_margin 25
 # within about 260 um; the request side has over 200 ps to spare, being
 # bounded by one period across the register clock crossing
 set register_regions {register_bus {u_csr.cfg_*} {180 271 210 311}}
+
+# clock tree
+# no memory reaches its tap through more than four buffers in line: the line
+# buffers take 18 to 19 ps each, not the 25 ps that the schedule counts, and
+# u_rx_queue.u_data3 and u_tx_queue.u_data3, taken 420 um from their tap
+# through ten, came 155.8 and 151.9 ps early in the schedule at SS, over the
+# 150 ps limit
+set memory_max_line 4
