@@ -71,9 +71,6 @@ foreach {inst net} $memory_clocks {
     # a wire longer than the tree's own gets buffers in line, each a buffer
     # delay later
     set line [expr {max(0, int(ceil($distance / $memory_max_wire)) - 1)}]
-    if {[info exists memory_max_line] && $line > $memory_max_line} {
-      continue
-    }
     set cost [expr {abs($arrival + $line * $memory_buffer_delay - $target) + $memory_wire_price * $distance}]
     # no memory earlier than the schedule's limit allows, with room for
     # what routing moves

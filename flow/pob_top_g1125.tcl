@@ -36,9 +36,8 @@ set eco_setup_margin 25
 set register_regions {register_bus {u_csr.cfg_*} {180 271 210 311}}
 
 # clock tree
-# no memory reaches its tap through more than four buffers in line: the line
-# buffers take 18 to 19 ps each, not the 25 ps that the schedule counts, and
-# u_rx_queue.u_data3 and u_tx_queue.u_data3, taken 420 um from their tap
-# through ten, came 155.8 and 151.9 ps early in the schedule at SS, over the
-# 150 ps limit
-set memory_max_line 4
+# each line buffer between a memory and its tap is counted at 19 ps, not 25:
+# in run G u_rx_queue.u_data3 took eleven buffers over 420 um in 204.6 ps
+# (18.6 ps each) and came 155.8 ps early in the schedule at SS against the
+# 150 ps limit, where the tap's choice had counted it at 130 ps or less
+set memory_buffer_delay 19

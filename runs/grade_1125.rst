@@ -172,10 +172,72 @@ mode; the receive inputs alone in the last two columns):
      - +11.1
      - +1.3
      - +24.5
+   * - E
+     - d4f1a06, receive aim 52 ps
+     - (as D)
+     - (as D)
+     - -1.9
+     - +11.0
+     - +5.3
+     - +17.7
+   * - F
+     - d4f1a06, routed repair aims at 25 ps
+     - (as D)
+     - (as D)
+     - -7.0
+     - +11.0
+     - +4.4
+     - +15.6
+   * - G
+     - b5be9e2, register bus registers in the middle of the spine
+     - (as D)
+     - (as D)
+     - +17.2
+     - +10.0
+     - +17.2
+     - +17.3
 
 Electrical: run A failed on 13 scan enable pins and run B on 21 pins (the
 test_mode tree); from run C only the port-buffer ``tool:`` row is left. In
 shift mode every run held +16.5 ps or more at FF.
+
+Register bus
+------------
+
+From run E the worst end was a top register's path into a partition pin,
+``u_csr.cfg_wdata[4]`` to ``u_port4/cfg_wdata[4]``: -1.9 ps in sign-off at
+SS and +22.2 ps in the flow. Sign-off read the buffered wire 24.5 ps slower
+and the gated launch clock 8.4 ps later, and the partition's clock pin
+10.8 ps later::
+
+   0.5975 ^ u_csr.cfg_wdata[4]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+   1.1082 v rebuffer30960/Y (INVx2_ASAP7_75t_SL)
+   1.1160 v u_port4/cfg_wdata[4] (pob_port)
+   1.1336 ^ u_port4/core_clk (pob_port)
+  -0.0019   slack (VIOLATED)
+
+Run F let the routed repair aim at 25 ps, which covers that gap, but the
+repair left the path at +16.2 ps in the flow and it read -7.0 ps in
+sign-off: the chain of inverters was already on SLVT cells. The cause is
+distance. The register bus's registers sat in ``u_csr`` at the south edge
+(182, 101 um), and ``u_port4``'s core-side pins lie at the north east (277,
+418 um), 415 um away. Run G holds the 82 ``u_csr.cfg_*`` registers to a
+30 x 40 um box in the middle of the spine, from which every partition's
+core-side pins lie within about 260 um. Their inputs come across the
+register clock crossing, bounded by one period, with over 200 ps to spare.
+The class then left the failing list at global route, and sign-off read
++17.2 ps of setup, on the receive inputs.
+
+Memory taps
+-----------
+
+In run G the two bottom memories took their clock from a trunk buffer
+420 um away through eleven line buffers. The tap's choice counts each line
+buffer at 25 ps, and they took 18.6 ps, so both came 155.8 and 151.9 ps
+early in the schedule at SS, over the 150 ps limit of the clock-tree check
+(143.6 and 134.5 ps as routed). A cap of four line buffers, tried next,
+left them 26.7 and 12.0 ps late. The grade now counts a line buffer at
+19 ps.
 
 Not done or not checked: the partitions' boundary class was not given a
 placement or budget change, since the routed repair closed it; the core-side

@@ -7,8 +7,10 @@ has been accepted, because the socket link reorders writes. The block has
 eight hardened port partitions (`pob_port`, one design placed four times in R0
 on the west edge and four times mirrored on the east) and a top (`pob_top`)
 with the transmit and receive queues in ten SRAMs, the 256-bit socket link,
-the fence unit and the register port. It is implemented in ASAP7 at
-1.0625 GHz (941 ps).
+the fence unit and the register port. It is implemented in ASAP7 in two
+speed grades: 1.0625 GHz (941 ps, levels `pob_port` and `pob_top`) and
+1.125 GHz (888 ps, levels `pob_port_g1125` and `pob_top_g1125`), with the
+same function, pins, pin sides and outline.
 
 <img src="runs/pob_top_placement.png" alt="pob_top placement: standard-cell density of the top and of the eight partitions, with the two SRAM columns, wires left out" width="520">
 
@@ -26,6 +28,10 @@ documents (doc/release.rst).
 |---|---|---|---|---|---|---|
 | 1.0.1 | 5e3d243 | 5e3d243 | ab2d206 | `signoff-5e3d243` | SIGNOFF PASS | SIGNOFF OPEN (port-buffer `tool:` row) |
 | 1.0 | 4874264 | 01e1415 | ab2d206 | `signoff-01e1415` | SIGNOFF PASS | SIGNOFF OPEN (port-buffer `tool:` row) |
+
+Release 1.1, which is to carry both grades, has not been made: its
+`make signoff` run on a clean checkout of the release commit is still to
+come (see Status for where each grade stands on the working build).
 
 Release 1.0.1 is commit 5e3d243. `make signoff`, run once on a clean
 checkout of it (run `signoff-5e3d243`, 1 hour 59 minutes on 8 threads), gives
@@ -50,6 +56,36 @@ writes every hand-off view (doc/release.rst, doc/integration.rst).
   theirs.
 
 ## Status
+
+Both grades are taken from RTL to GDS on the working build at commit
+2b16ec6 (8 threads): scan chains stitched, clock trees built, routed,
+repaired on the routed database (with a scripted hold patch and a last slew
+repair of the held nets at the top), filled and extracted, with each
+partition's abstract and per-corner timing views written from its routed
+layout and each grade's top built on them. The grades share one RTL; the
+1.125 GHz grade's design files set `POB_RX_SHORT_LOOP`, a receive credit
+loop two cycles shorter, which adds no cell (Dibrugarh-POB specification,
+section RTL freeze). How the grade was closed at 888 ps is in
+runs/grade_1125.rst, the receive loop in runs/receive_loop.rst and the
+link output budget in runs/link_output_budget.rst.
+
+### 1.125 GHz grade
+
+@@G1125@@
+
+### 1.0625 GHz grade
+
+The flow's changes for the grade (the link output budget by its cause, the
+last repair of the held nets, the scan swap's flavours and the memory taps)
+leave the 1.0625 GHz partition bit-identical to release 1.0.1 (same
+synthesized netlist, routed DEF and GDS), and its RTL elaborates to the
+same netlist. The top was rebuilt: sign-off's timing on it
+(`signoff run --only slack,electrical`) reads setup +15.3 ps at SS, +96.4
+ps at TT and +139.9 ps at FF, hold +36.2, +24.2 and +16.1 ps, shift-mode
+hold +43.1, +28.0 and +16.5 ps, and only the port-buffer `tool:` row
+open. @@BASE@@
+
+### Release 1.0.1
 
 Both levels are taken from RTL to GDS: scan chains stitched, clock trees
 built, routed, repaired on the routed database (with a scripted hold patch
@@ -101,7 +137,8 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks on the RTL, the mutant proofs and the four-state reset check (each
+checks on the RTL, the lock, design and bench checks of the 1.125 GHz
+grade, the mutant proofs and the four-state reset check (each
 also on its bad input), synthesizes the partition,
 takes it through placement with its floorplan check (which must also fail on
 a bad input), proves the placed netlist equal to the RTL, routes it and
@@ -110,10 +147,12 @@ fail), synthesizes the top, and runs `signoff run --early` on both levels.
 
     make signoff
 
-rebuilds both levels from a clean checkout to GDS, runs the sign-off command
-on each, partition first, writes the record of the DRC markers
-(runs/drc_breakdown.rst) and measures the extraction split, and then runs
-the project's own checks with their bad inputs: scan shift, mutant proofs,
+rebuilds both levels of both grades from a clean checkout to GDS, runs the
+sign-off command on each, partition first, and the project's own checks;
+`make signoff GRADE=g1125` (or `GRADE=` for the 1.0625 GHz grade) takes one
+grade. With the 1.0625 GHz grade it also writes the record of the DRC markers
+(runs/drc_breakdown.rst), measures the extraction split and runs each own
+check on its bad input. The own checks are: scan shift, mutant proofs,
 four-state reset, flat timing through the hierarchy, clock insertion, skew,
 offsets and clock-pin slew, the skew schedule with its floors and the
 shift lag, utilization, shapes and channels, hold-buffer area, SLVT share
@@ -124,6 +163,7 @@ threads (run `signoff-5e3d243`).
 
 | target | does |
 |---|---|
+| `GRADE=g1125` on any target | the 1.125 GHz grade's levels (build/pob_port_g1125, build/pob_top_g1125, checks in build/checks_g1125) |
 | `make model` | the two Murphi models of the fence protocol (outside CI, about 8 minutes) |
 | `make bench` | the testbench's runs under the sign-off command |
 | `make synth` | synthesis of both levels |
@@ -155,14 +195,48 @@ limits in signoff/; only its verdict SIGNOFF PASS counts as signed off.
 | doc/design_review.rst | the review table |
 | doc/integration.rst | integration notes and the hand-off views |
 | doc/skew_schedule.rst | the skew schedule: each clock offset, the paths that it serves and its check on the routed tree |
+| runs/grade_1125.rst | the 1.125 GHz grade's timing at 888 ps, by run, with causes and fixes |
+| runs/receive_loop.rst | the receive credit loop traced at 888 ps, and the receive figure by seed and build |
+| runs/link_output_budget.rst | the link transmit outputs against sign-off's timer, and the flow's budget |
 
 ## Open
 
-Rows of signoff/pending are marked (pending). Figures are from run
-`signoff-5e3d243`.
+Rows of signoff/pending are marked (pending). Figures of the 1.125 GHz
+grade are from the working build at commit 2b16ec6; the others from run
+`signoff-5e3d243` unless an item says otherwise.
 
-- The top's port-buffer item (pending, a `tool:` row), tried again in this
-  release with the command's version 1.6d: the command looks for a buffer at the top's own
+- Release 1.1 is not made: `make signoff` for both grades on a clean
+  checkout, `signoff run --release` on each level and `make handoff` for
+  both grades are still to run.
+- The 1.125 GHz grade's receive figure on the routed netlists (pending,
+  three attempts): the sign-off command runs the workload on the RTL in
+  the bench and mutant checks and on the synthesized and routed netlists,
+  and each build draws other traffic from the same seed. On the grade's
+  partition the routed netlist's run took 2,003 core cycles for 1,000
+  writes, where the RTL's builds give 2,000. Every read cycle of the
+  receive queue that finds no destination with both a line and a credit
+  puts the devices two cycles further behind the link, and over 30 seeds 5
+  to 7 runs are over 2,000 at either period with the release 1.0.1 loop,
+  the grade's shorter loop, a third line buffer or a read priority by
+  queue depth (runs/receive_loop.rst). The shorter loop also took the
+  1.0625 GHz top's mutant check to 2,002 on its unmutated run, which is why
+  it is the 1.125 GHz grade's alone.
+- The 1.125 GHz grade's power and static drop (pending): the sign-off
+  command takes both from the workload run on the routed netlist, which
+  fails as above, so it gives no figure at 888 ps. Scaled from release
+  1.0.1 by 941/888 the plan expects about 1.78% at the top and 0.86% in the
+  partition.
+- The 1.125 GHz top catches 27 of 30 mutants with the bench alone (28 of
+  30 at release 1.0.1): `link_tx_hdr_valid` left unmasked by `link_error`
+  is caught by the `link_error` run at 941 ps and survives at 888 ps, on
+  release 1.0.1's RTL too; the locked bench stays as it is. Its partition
+  keeps 27 of 30 and 19 of 20, where a transmit slot held busy from reset
+  now survives and another is caught. `make mutant-proofs` proves two
+  survivors of the 1.0625 GHz grade; the grade's own survivors have no
+  proof.
+
+- The top's port-buffer item (pending, a `tool:` row, at both grades' tops),
+  tried again with the command's version 1.6d: the command looks for a buffer at the top's own
   level and reads each partition by its abstract, so it lists the 3,120
   ports that run by wire to a partition pin (3,048 device ports, the 8 port
   resets and the 64 scan ports of the partitions' own chains). Behind each,
@@ -181,10 +255,12 @@ Rows of signoff/pending are marked (pending). Figures are from run
   (sign-off clocks them -1.5 to +6.0 ps later at SS; cut resistance scaled
   by 1.25 narrowed the spread but moved the partition away). Each flow
   margin is derived from the measured gap beside its setting
-  (runs/extraction_split.rst, `make extraction-split`). The flow's link
-  output budget keeps 52.9 ps that this layout does not call for, since
-  sign-off reads the transmit outputs 79 ps better at SS for a cause that
-  its reports do not show.
+  (runs/extraction_split.rst, `make extraction-split`). At 888 ps a top
+  register's path into a partition pin read 24.1 ps less in sign-off, for
+  which the grade's routed repair aims at 25 ps. The link output budget's
+  79 ps is resolved: sign-off times the reference register late on setup,
+  and the flow now takes back the 52.9 ps it had added and the reference's
+  branch spread (runs/link_output_budget.rst).
 - The top's GDS draws the shapes of the standard cells and of the
   partition's vias twice: the cells' layouts are read over their LEF pins,
   and the partition's GDS over cells of the same name. Sign-off merges the
@@ -195,7 +271,11 @@ Rows of signoff/pending are marked (pending). Figures are from run
 - The partition's own tree is as in the first pass (280 ps, eight stages or
   more behind its clock gates); the 600 ps of the specification are split
   300 ps to the partition pins and 300 ps inside, from the trees as built,
-  rather than moving the gates higher in their branches.
+  rather than moving the gates higher in their branches. The tree builder
+  puts a root and a leaf buffer in front of the partition's clock muxes
+  (49 ps at SS); replacing them with one buffer beside each mux took the
+  insertion about 27 ps lower in a trial, which was not taken, since it
+  would move both grades' partitions again.
 - The partition's views for shift mode are mean-arrival files, not timing
   models: the top's scan trunk is balanced against them, and the level's
   sign-off, which takes one view per corner, times shift mode through the
@@ -206,11 +286,10 @@ Rows of signoff/pending are marked (pending). Figures are from run
   most of the rest.
 - Both levels are over their planned cell counts (runs/cells.rst).
   `FIFO_DEPTH` stays at 8, the depth nearest the plan.
-- The receive figure is 2,000 on the bench's seed, but 2,001 and 2,002 on
-  two of five other seeds: when only one or two destinations hold lines,
-  their devices take less than the link rate and an SRAM read slot goes
-  unused. A depth of 10 closes it on those seeds, but the sizing rule sets
-  the depth.
+- The 1.0625 GHz grade's receive figure is 2,000 on the bench's seed in
+  every sign-off build, but over 2,000 on some other seeds (above): when
+  only one or two destinations hold lines and their credits are out, a read
+  slot of the receive queue goes unused.
 - Surviving mutants (both draws pass their bars). At the top, a port's
   inbound write-pointer synchronizer cut to one stage and, in the control
   draw, the outbound FIFO's core side staying in ready under a core reset
