@@ -495,10 +495,13 @@ timing: the top's register whose ``core_clk`` arrival lies nearest the mean
 arrival of the top's own registers (partitions' registers excluded). An
 input arrives between 0 and 612 ps after that register's clock, and an
 output must be valid from 612 ps before the next edge until the edge
-itself. Sign-off applies the 5% derates to both clock paths and credits no
-common clock path, so the derate spread of the whole clock latency L comes
-off every link path (about 0.1 L, 56 ps at SS and 37 ps at FF with the
-trunk).
+itself. The budget is 65% of the core period outside, rounded up to the
+picosecond: 612 ps at 941 ps and 578 ps at 888 ps, which leaves 329 and
+310 ps inside. Sign-off applies the 5% derates to both clock paths and
+times the reference on the same side of the derate as the data path, so
+an input loses the derate spread of the reference's clock latency and an
+output keeps the spread of the reference's own branch
+(runs/link_output_budget.rst).
 
 A receive register clocked X ps before the mean gains X of hold at FF and
 loses about 1.8 X of setup at SS, since the early branch scales from FF to
@@ -528,6 +531,18 @@ the offsets' share in them, is the table of worst paths of each group in
 the Dibrugarh-POB skew schedule. The outputs of the receive registers launch
 the same amount early into the single-cycle paths to the spine registers,
 whose hold repair takes the difference.
+
+In the 1.125 GHz grade the inside budget is 19 ps shorter. With RVT
+receive flops the window at FF between 10 ps of hold and zero setup at SS
+was about 9 ps, less than the drift of the reference register between
+builds (one build aimed at 46 ps kept 2.0 ps of hold). The grade's
+receive registers are therefore SLVT flops, whose setup time at SS is
+15 ps shorter for about 2 ps more hold time at FF, and the branch is
+aimed at 52 ps at FF, the middle of the window that two builds aimed at
+58 ps gave. The grade keeps the 43 ps floor, which was not derived again
+for the SLVT flops. Sign-off read the receive inputs at +17.2 ps of setup
+at SS and +17.3 ps of hold at FF on the grade's working build
+(runs/grade_1125.rst).
 
 The transmit registers stay on the core tree, beside their pins behind a
 ``BUFx4`` each. Several of their outputs leave the register through a
