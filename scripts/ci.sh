@@ -34,8 +34,22 @@ signoff_step() {
 # function: lock, design, bench and mutants on the RTL
 step "partition lock, design and coverage" signoff_step ci-pob_port-function signoff/pob_port.toml --only lock,design,coverage
 step "top lock, design, bench, coverage and mutants" signoff_step ci-pob_top-function signoff/pob_top.toml --only lock,design,bench,coverage,mutants
-step "1.125 GHz partition lock and design" signoff_step ci-pob_port_g1125-function signoff/pob_port_g1125.toml --only lock,design
-step "1.125 GHz top lock, design and bench" signoff_step ci-pob_top_g1125-function signoff/pob_top_g1125.toml --only lock,design,bench
+
+# the 1.125 GHz grade's lock, design and bench run beside the partition's
+# layout below, which leaves cores free, and are counted at the end
+mkdir -p "$build/signoff"
+grade_log=$build/signoff/ci-g1125.log
+(
+  signoff run signoff/pob_port_g1125.toml --only lock,design -j 4 --out "$build/signoff/ci-pob_port_g1125-function" &&
+    signoff run signoff/pob_top_g1125.toml --only lock,design,bench -j 4 --out "$build/signoff/ci-pob_top_g1125-function"
+) > "$grade_log" 2>&1 &
+grade_pid=$!
+grade_checks() {
+  wait "$grade_pid"
+  local status=$?
+  cat "$grade_log"
+  return "$status"
+}
 step "mutant proofs" make mutant-proofs
 step "mutant proofs fail on bad inputs" make mutant-proofs-case
 step "four-state reset at both levels" make reset-x
@@ -56,6 +70,8 @@ step "partition scan shift" make scan-shift-pob_port
 step "scan shift fails on a bad input" make scan-shift-case
 step "top synthesis" make synth-pob_top
 step "top early sign-off" signoff_step ci-pob_top-early signoff/pob_top.toml --early "$build/pob_top/synth.v"
+
+step "1.125 GHz partition lock and design, top lock, design and bench" grade_checks
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -16,7 +16,10 @@ same function, pins, pin sides and outline.
 
 The picture shades the density of the standard cells of the top and of each
 partition, drawn from the routed DEFs of run `signoff-5e3d243`. The routed
-layouts are in runs/pob_top_routed.png and runs/pob_port_routed.png.
+layouts are in runs/pob_top_routed.png and runs/pob_port_routed.png, and
+those of the 1.125 GHz grade, from its working build, in
+runs/pob_top_g1125_placement.png, runs/pob_top_g1125_routed.png and
+runs/pob_port_g1125_routed.png.
 
 ## Releases
 
@@ -57,8 +60,9 @@ writes every hand-off view (doc/release.rst, doc/integration.rst).
 
 ## Status
 
-Both grades are taken from RTL to GDS on the working build at commit
-2b16ec6 (8 threads): scan chains stitched, clock trees built, routed,
+Both grades are taken from RTL to GDS on a working build (8 threads) whose
+layouts are those that commit b3b6ee9 builds; the commits after it change
+documents and the pending list only: scan chains stitched, clock trees built, routed,
 repaired on the routed database (with a scripted hold patch and a last slew
 repair of the held nets at the top), filled and extracted, with each
 partition's abstract and per-corner timing views written from its routed
@@ -71,7 +75,40 @@ link output budget in runs/link_output_budget.rst.
 
 ### 1.125 GHz grade
 
-@@G1125@@
+The 1.125 GHz grade closes timing at 888 ps at both levels in sign-off
+and in the own checks, on release 1.0.1's outline (the grade adds no cell
+area). Its partition is not signed off: the workload run on its routed
+netlist takes 2,003 core cycles for 1,000 writes to reach the devices, so
+that run, and the power and drop that sign-off takes from it, stay open
+(see Open). Whole sign-off runs on the working build (`signoff run
+--record`; the partition's run on commit d4f1a06, whose partition layout
+b3b6ee9 builds unchanged, the top's on 8c3ae28):
+
+- `pob_port_g1125`: SIGNOFF FAIL, 24 checks passed; gatesim (the workload
+  run on the routed netlist), power and ir failed, all three now rows of
+  signoff/pending, which would make the verdict OPEN.
+- `pob_top_g1125`: @@TOPG@@
+
+| target | specification | `pob_port_g1125` | `pob_top_g1125` | source |
+|---|---|---|---|---|
+| transmit and receive throughput at 888 ps | at most 2,000 core cycles per 1,000 writes | 2,000 and 2,000 on the RTL (bench, mutants); 2,003 receive on the routed netlist | @@TPUT@@ | sign-off bench, mutants and gatesim |
+| setup, routed | met at every corner and mode | +28.9 ps (SS), +158.6 (TT), +207.3 (FF); shift over 4.76 ns | @@SETUP@@ | sign-off slack |
+| hold, routed | at least 5 ps (the grade's target) | +14.9 ps (SS), +13.2 (TT), +6.6 (FF), the same in shift mode | @@HOLD@@ | sign-off slack |
+| flat timing through the hierarchy | met in both modes | | func setup +17.0 ps SS, +127.3 ps FF; hold +15.6 ps SS, +8.1 ps FF; shift hold +15.6 and +8.1 ps | own flat timing check |
+| link receive window | hold at least 10 ps at FF | | setup +17.2 ps at SS, hold +17.3 ps at FF (run G); registers 57.9 to 69.1 ps early at FF, floor 43 ps | sign-off slack, own skew schedule check |
+| core_clk insertion and skew through the hierarchy | at most 600 ps, 100 ps | 288.4 ps alone (its 300 ps share) | 573.6 ps at SS, skew 63.1 ps | own clock tree check |
+| clock-pin slew | at most 60 ps | | 55.9 ps at SS | own clock tree check |
+| scheduled offsets and shift lag | within 150 ps and their floors; lag within its tolerance | | SRAMs 58.0 to 104.9 ps early in the schedule at SS; partitions' lag 49.1 / 37.7 ps (SS, TT) | own skew schedule check (doc/skew_schedule_measured_g1125.rst) |
+| outline | release 1.0.1's, the grade adding no area | 12,207 um2 (goal 12,210) | @@OUTLINE@@ | sign-off size and goals |
+| cells | | 26,909 logic cells; 34,182 placed | 51,134 placed | sign-off size, own layout check |
+| hold-buffer area | under 10% | 4.29% | 2.69% | own layout check |
+| SLVT share | at most 25% | 3.76% | 10.98% (the 351 link receive flops among them) | own layout check |
+| utilization and shape | 58% square, 52% at 1:1.5 | 58.0% at floorplan | 51.9% at floorplan, 1:1.495 | own layout check |
+| power and static drop | 2% top, 1% partition | no figure (open) | @@POWER@@ | sign-off power and ir |
+| mutants | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20 (27 of 30 with the bench alone) | 28 of 30 and 18 of 20 (27 of 30 with the bench alone) | sign-off mutants |
+| coverage | 90% | 99.6% lines, 99.6% branches | 99.1% lines, 98.8% branches | sign-off coverage |
+| scan and reset | full shift, no unknown after reset | 4 chains of 3,665 flops shift | 36 chains shift; four-state reset passes | own scan shift and reset checks |
+
 
 ### 1.0625 GHz grade
 
@@ -83,7 +120,15 @@ same netlist. The top was rebuilt: sign-off's timing on it
 (`signoff run --only slack,electrical`) reads setup +15.3 ps at SS, +96.4
 ps at TT and +139.9 ps at FF, hold +36.2, +24.2 and +16.1 ps, shift-mode
 hold +43.1, +28.0 and +16.5 ps, and only the port-buffer `tool:` row
-open. @@BASE@@
+open. The own checks on it pass: flat timing (functional setup +21.6 ps at SS
+and +142.9 ps at FF, hold +17.1 and +5.6 ps, shift hold the same), clock
+trees (1,215 items), the skew schedule (141 items, on a scratch copy of
+the measured schedule, since doc/skew_schedule_measured.rst records
+release 1.0.1), utilization, shapes, channels, hold buffers (2.56% at the
+top) and SLVT share (6.32%). The sign-off command's bench, coverage and
+mutant checks pass on the grade's RTL, the top catching 28 of 30 and 18 of
+20 mutants with the bench alone, as at release 1.0.1. No whole sign-off
+run of the rebuilt top has been made yet.
 
 ### Release 1.0.1
 
@@ -202,7 +247,7 @@ limits in signoff/; only its verdict SIGNOFF PASS counts as signed off.
 ## Open
 
 Rows of signoff/pending are marked (pending). Figures of the 1.125 GHz
-grade are from the working build at commit 2b16ec6; the others from run
+grade are from the working build of commit b3b6ee9; the others from run
 `signoff-5e3d243` unless an item says otherwise.
 
 - Release 1.1 is not made: `make signoff` for both grades on a clean
