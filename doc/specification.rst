@@ -540,9 +540,9 @@ receive registers are therefore SLVT flops, whose setup time at SS is
 15 ps shorter for about 2 ps more hold time at FF, and the branch is
 aimed at 52 ps at FF, the middle of the window that two builds aimed at
 58 ps gave. The grade keeps the 43 ps floor, which was not derived again
-for the SLVT flops. Sign-off read the receive inputs at +17.2 ps of setup
-at SS and +17.3 ps of hold at FF on the grade's working build
-(runs/grade_1125.rst).
+for the SLVT flops. Sign-off read the receive inputs at +13.7 ps of setup
+at SS and +19.8 ps of hold at FF on the grade's working build
+(runs/grade_1125.rst, run H).
 
 The transmit registers stay on the core tree, beside their pins behind a
 ``BUFx4`` each. Several of their outputs leave the register through a

@@ -196,6 +196,14 @@ mode; the receive inputs alone in the last two columns):
      - +10.0
      - +17.2
      - +17.3
+   * - H
+     - b3b6ee9, line buffers to a memory's tap counted at 19 ps (whole run)
+     - (as D)
+     - (as D)
+     - +13.7
+     - +9.8
+     - +13.7
+     - +19.8
 
 Electrical: run A failed on 13 scan enable pins and run B on 21 pins (the
 test_mode tree); from run C only the port-buffer ``tool:`` row is left. In
@@ -237,9 +245,12 @@ buffer at 25 ps, and they took 18.6 ps, so both came 155.8 and 151.9 ps
 early in the schedule at SS, over the 150 ps limit of the clock-tree check
 (143.6 and 134.5 ps as routed). A cap of four line buffers, tried next,
 left them 26.7 and 12.0 ps late. The grade now counts a line buffer at
-19 ps.
+19 ps, and in run H the memories lie 58.0 to 104.9 ps early in the
+schedule at SS.
 
 Not done or not checked: the partitions' boundary class was not given a
 placement or budget change, since the routed repair closed it; the core-side
-budget split (530 ps outside, 330 ps inside) was checked by flat timing only
-on run D (setup +10.0 ps at SS, hold +8.1 ps at FF).
+budget split (530 ps outside, 330 ps inside) was checked by flat timing,
+which passes in both modes on run H (functional setup +17.0 ps at SS, hold
++15.6 ps at SS and +8.1 ps at FF, shift hold the same); the receive floor
+of 43 ps was not derived again for the SLVT flops.

@@ -14,6 +14,20 @@ pob_port,setup_slack_ns,0.033941
 pob_port,synth_cells,26896
 pob_port,timed_endpoints,45735
 pob_port,wire_length_um,267437
+pob_port_g1125,bench_rx_cycles_per_kwrite,2000
+pob_port_g1125,bench_tx_cycles_per_kwrite,2000
+pob_port_g1125,cell_area_um2,7445.28
+pob_port_g1125,core_area_um2,11734.1
+pob_port_g1125,die_area_um2,12206.7
+pob_port_g1125,excepted_endpoints,5124
+pob_port_g1125,exceptions,20
+pob_port_g1125,hold_slack_ns,0.006623
+pob_port_g1125,max_delays_ns,1.388
+pob_port_g1125,period_ns,0.888
+pob_port_g1125,setup_slack_ns,0.028944
+pob_port_g1125,synth_cells,26925
+pob_port_g1125,timed_endpoints,45735
+pob_port_g1125,wire_length_um,265995
 pob_top,bench_rx_cycles_per_kwrite,2000
 pob_top,bench_tx_cycles_per_kwrite,2000
 pob_top,cell_area_um2,6510.79
@@ -29,3 +43,18 @@ pob_top,setup_slack_ns,0.01532
 pob_top,synth_cells,27824
 pob_top,timed_endpoints,35826
 pob_top,wire_length_um,1.82017e+06
+pob_top_g1125,bench_rx_cycles_per_kwrite,2000
+pob_top_g1125,bench_tx_cycles_per_kwrite,2000
+pob_top_g1125,cell_area_um2,6727.49
+pob_top_g1125,core_area_um2,222756
+pob_top_g1125,die_area_um2,226936
+pob_top_g1125,excepted_endpoints,486
+pob_top_g1125,exceptions,20
+pob_top_g1125,hold_slack_ns,0.009769
+pob_top_g1125,max_delays_ns,2.664
+pob_top_g1125,period_ns,0.888
+pob_top_g1125,power_mw,72.8513
+pob_top_g1125,setup_slack_ns,0.013706
+pob_top_g1125,synth_cells,27898
+pob_top_g1125,timed_endpoints,35826
+pob_top_g1125,wire_length_um,1.82472e+06

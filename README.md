@@ -87,24 +87,28 @@ b3b6ee9 builds unchanged, the top's on 8c3ae28):
 - `pob_port_g1125`: SIGNOFF FAIL, 24 checks passed; gatesim (the workload
   run on the routed netlist), power and ir failed, all three now rows of
   signoff/pending, which would make the verdict OPEN.
-- `pob_top_g1125`: @@TOPG@@
+- `pob_top_g1125`: SIGNOFF OPEN, 27 checks passed (slack at every corner and
+  mode, gate-level simulation of the workload on both netlists, power,
+  drop, DRC, LVS, routing, clocks, mutants and the constraint audits among
+  them); open: the port-buffer `tool:` row, as at `pob_top`, and the levels
+  item, since the partition's run failed (the rows above).
 
 | target | specification | `pob_port_g1125` | `pob_top_g1125` | source |
 |---|---|---|---|---|
-| transmit and receive throughput at 888 ps | at most 2,000 core cycles per 1,000 writes | 2,000 and 2,000 on the RTL (bench, mutants); 2,003 receive on the routed netlist | @@TPUT@@ | sign-off bench, mutants and gatesim |
-| setup, routed | met at every corner and mode | +28.9 ps (SS), +158.6 (TT), +207.3 (FF); shift over 4.76 ns | @@SETUP@@ | sign-off slack |
-| hold, routed | at least 5 ps (the grade's target) | +14.9 ps (SS), +13.2 (TT), +6.6 (FF), the same in shift mode | @@HOLD@@ | sign-off slack |
+| transmit and receive throughput at 888 ps | at most 2,000 core cycles per 1,000 writes | 2,000 and 2,000 on the RTL (bench, mutants); 2,003 receive on the routed netlist | 2,000 and 2,000 on the RTL and on both netlists | sign-off bench, mutants and gatesim |
+| setup, routed | met at every corner and mode | +28.9 ps (SS), +158.6 (TT), +207.3 (FF); shift over 4.76 ns | +13.7 ps (SS), +88.7 (TT), +126.5 (FF); shift over 4.84 ns | sign-off slack |
+| hold, routed | at least 5 ps (the grade's target) | +14.9 ps (SS), +13.2 (TT), +6.6 (FF), the same in shift mode | +43.5 ps (SS), +28.3 (TT), +9.8 (FF), the same in shift mode | sign-off slack |
 | flat timing through the hierarchy | met in both modes | | func setup +17.0 ps SS, +127.3 ps FF; hold +15.6 ps SS, +8.1 ps FF; shift hold +15.6 and +8.1 ps | own flat timing check |
-| link receive window | hold at least 10 ps at FF | | setup +17.2 ps at SS, hold +17.3 ps at FF (run G); registers 57.9 to 69.1 ps early at FF, floor 43 ps | sign-off slack, own skew schedule check |
+| link receive window | hold at least 10 ps at FF | | setup +13.7 ps at SS, hold +19.8 ps at FF; registers 57.9 to 69.1 ps early at FF, floor 43 ps | sign-off slack, own skew schedule check |
 | core_clk insertion and skew through the hierarchy | at most 600 ps, 100 ps | 288.4 ps alone (its 300 ps share) | 573.6 ps at SS, skew 63.1 ps | own clock tree check |
 | clock-pin slew | at most 60 ps | | 55.9 ps at SS | own clock tree check |
 | scheduled offsets and shift lag | within 150 ps and their floors; lag within its tolerance | | SRAMs 58.0 to 104.9 ps early in the schedule at SS; partitions' lag 49.1 / 37.7 ps (SS, TT) | own skew schedule check (doc/skew_schedule_measured_g1125.rst) |
-| outline | release 1.0.1's, the grade adding no area | 12,207 um2 (goal 12,210) | @@OUTLINE@@ | sign-off size and goals |
+| outline | release 1.0.1's, the grade adding no area | 12,207 um2 (goal 12,210) | 226,936 um2 (goal 226,940) | sign-off size and goals |
 | cells | | 26,909 logic cells; 34,182 placed | 51,134 placed | sign-off size, own layout check |
 | hold-buffer area | under 10% | 4.29% | 2.69% | own layout check |
 | SLVT share | at most 25% | 3.76% | 10.98% (the 351 link receive flops among them) | own layout check |
 | utilization and shape | 58% square, 52% at 1:1.5 | 58.0% at floorplan | 51.9% at floorplan, 1:1.495 | own layout check |
-| power and static drop | 2% top, 1% partition | no figure (open) | @@POWER@@ | sign-off power and ir |
+| power and static drop | 2% top, 1% partition | no figure (open) | 72.9 mW at TT and 1.67% of drop, both without the partitions, whose own run gives no power; scaled from release 1.0.1 the eight add about 40 mW | sign-off power and ir |
 | mutants | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20 (27 of 30 with the bench alone) | 28 of 30 and 18 of 20 (27 of 30 with the bench alone) | sign-off mutants |
 | coverage | 90% | 99.6% lines, 99.6% branches | 99.1% lines, 98.8% branches | sign-off coverage |
 | scan and reset | full shift, no unknown after reset | 4 chains of 3,665 flops shift | 36 chains shift; four-state reset passes | own scan shift and reset checks |
