@@ -148,8 +148,10 @@ the partitions' shift lag, the testbench catches five more mutants, and
 the flow's margins are derived from a measured split of its gap to
 sign-off (runs/closure.rst, section Release 1.0.1).
 
-Figures come from run `signoff-5e3d243` (slow corner and functional mode
-unless a row says otherwise); the sign-off command's verdicts and figures
+Figures in this section come from run `signoff-5e3d243` (slow corner and
+functional mode unless a row says otherwise); runs/signoff.csv holds that
+run's rows for `pob_port` and `pob_top` and the working build's for the
+1.125 GHz levels; the sign-off command's verdicts and figures
 are in runs/signoff.rst and runs/signoff.csv, the own checks' from the same
 run. runs/runs.csv has the layout runs, and runs/first_pass.rst,
 runs/second_pass.rst and runs/closure.rst the causes and fixes of each pass.
@@ -270,11 +272,16 @@ grade are from the working build of commit b3b6ee9; the others from run
   queue depth (runs/receive_loop.rst). The shorter loop also took the
   1.0625 GHz top's mutant check to 2,002 on its unmutated run, which is why
   it is the 1.125 GHz grade's alone.
-- The 1.125 GHz grade's power and static drop (pending): the sign-off
-  command takes both from the workload run on the routed netlist, which
-  fails as above, so it gives no figure at 888 ps. Scaled from release
-  1.0.1 by 941/888 the plan expects about 1.78% at the top and 0.86% in the
-  partition.
+- The 1.125 GHz grade's power and static drop (pending at the partition):
+  the sign-off command takes both from the workload run on the routed
+  netlist, which fails as above, so it gives no partition figure at
+  888 ps. The top's run passes its power and drop checks with 72.9 mW and
+  1.67%, but counts each partition copy with its own run's power, of which
+  there is none, so both figures leave the eight partitions out (37.5 mW of
+  release 1.0.1's 107.5 mW). Scaled from release 1.0.1 by 941/888 the plan
+  expects about 1.78% at the top and 0.86% in the partition.
+- The 1.125 GHz top is open on the levels item (pending) while its
+  partition's run is not PASS.
 - The 1.125 GHz top catches 27 of 30 mutants with the bench alone (28 of
   30 at release 1.0.1): `link_tx_hdr_valid` left unmasked by `link_error`
   is caught by the `link_error` run at 941 ps and survives at 888 ps, on
