@@ -677,13 +677,16 @@ Open items
      - Their timing and power and the block's drop are estimates, and the
        GDS holds them as empty cells (section Estimates).
    * - Receive throughput is 2,000 core cycles for 1,000 writes on the
-       bench's seed, but 2,001 and 2,002 on two of five other seeds.
-     - When only one or two destinations hold lines, their devices take
-       less than the link rate and an SRAM read slot goes unused. A FIFO
-       depth of 10 closes it on those seeds, but the sizing rule keeps the
-       depth at 8.
+       bench's seed, but over 2,000 on 5 to 7 of 30 seeds at either
+       period, and 2,003 on the 1.125 GHz partition's routed netlist.
+     - When the lines queued for the link's receive side belong to one or
+       two destinations whose partitions hold no credit, a read cycle of
+       the receive queue goes unused, and each puts the devices two
+       cycles further behind the link. The partition's credit loop (12
+       cycles, 10 in the 1.125 GHz grade) bounds a destination to two
+       lines in that time (runs/receive_loop.rst).
      - The receive rate falls just short of one write every two cycles
-       when traffic goes to one or two destinations.
+       when traffic bunches on one or two destinations.
    * - Both levels are over their planned cell counts.
      - The partition gained two transmit line slots after the plan, and the
        top's logic synthesizes to more cells than planned at close to the
