@@ -10,6 +10,100 @@ partition first, with ``--record``, which wrote runs/signoff.csv. The whole
 earlier runs ``signoff-01e1415`` (release 1.0), ``signoff-fd9f714`` and
 ``signoff-b41b6de`` follow.
 
+1.125 GHz grade, working build
+------------------------------
+
+The grade's levels were signed off on the working build, not from a clean
+checkout: ``signoff run signoff/LEVEL.toml -j 8 --record``, the partition
+on commit d4f1a06 (27 minutes) and the top on commit 8c3ae28 (76
+minutes), both on the layouts that commit b3b6ee9 builds. The pending rows
+of the partition's failures were written after its run, which therefore
+gives FAIL; by the command's rule a run with them would give OPEN. Lines
+shortened.
+
+``pob_port_g1125``:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   macros       the layout holds no macro
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 21 s
+   PASS  size         2 of 2 items passed, 26 s
+   PASS  structure    7 of 7 items passed, 30 s
+   PASS  grid         7 of 7 items passed, 54 s
+   PASS  design       14 of 14 items passed, 66 s
+   PASS  parasitics   3 of 3 items passed, 161 s
+   PASS  electrical   13 of 13 items passed, 162 s
+   PASS  corners      11 of 11 items passed, 162 s
+   PASS  slack        33 of 33 items passed, 164 s
+   PASS  lvs          7 of 7 items passed, 177 s
+   PASS  equiv        5 of 5 items passed, 235 s
+   PASS  crossings    5 of 5 items passed, 238 s
+   PASS  routing      5 of 5 items passed, 307 s
+   PASS  bench        17 of 17 items passed, 618 s
+   PASS  rtl          5 of 5 items passed, 733 s
+   PASS  drc          3 of 3 items passed, 807 s
+   PASS  coverage     3 of 3 items passed, 883 s
+   ERROR power        0 of 1 items passed, 1144 s
+           error run: the workload test=workload fails on the final netlist: BENCH FAIL at 12285924: 1,000 writes
+   ERROR ir           0 of 1 items passed, 1144 s
+           error run: the workload test=workload fails on the final netlist: BENCH FAIL at 12285924: 1,000 writes
+   PASS  clocks       13 of 13 items passed, 1148 s
+   PASS  constrained  19 of 19 items passed, 1148 s
+   PASS  exceptions   3 of 3 items passed, 1149 s
+   PASS  sdc          22 of 22 items passed, 1149 s
+   FAIL  gatesim      23 of 24 items passed, 1181 s
+           fail final/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL at 12285924: 1,000 writes t
+   PASS  mutants      2 of 2 items passed, 1554 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL pob_port_g1125 (not signed off): 24 passed; failed: gatesim, power, ir; not applicable: frozen, m
+
+``pob_top_g1125``:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 31 s
+   PASS  design       14 of 14 items passed, 32 s
+   PASS  structure    7 of 7 items passed, 36 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  crossings    7 of 7 items passed, 124 s
+   PASS  bench        25 of 25 items passed, 348 s
+   PASS  placement    4 of 4 items passed, 355 s
+   PASS  grid         7 of 7 items passed, 494 s
+   PASS  power        12 of 12 items passed, 521 s
+   PASS  coverage     3 of 3 items passed, 525 s
+   PASS  equiv        6 of 6 items passed, 602 s
+   PASS  parasitics   3 of 3 items passed, 692 s
+   PASS  gatesim      24 of 24 items passed, 692 s
+   OPEN  electrical   12 of 13 items passed, 693 s
+   PASS  slack        39 of 39 items passed, 696 s
+   PASS  corners      11 of 11 items passed, 697 s
+   PASS  macros       15 of 15 items passed, 1002 s
+   PASS  lvs          7 of 7 items passed, 1151 s
+   PASS  rtl          6 of 6 items passed, 1178 s
+   PASS  ir           2 of 2 items passed, 1275 s
+   PASS  routing      5 of 5 items passed, 2412 s
+   PASS  clocks       13 of 13 items passed, 2558 s
+   PASS  exceptions   3 of 3 items passed, 2558 s
+   PASS  constrained  19 of 19 items passed, 2560 s
+   PASS  sdc          30 of 30 items passed, 2561 s
+   PASS  mutants      2 of 2 items passed, 3610 s
+   PASS  drc          3 of 3 items passed, 4373 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN pob_top_g1125 (not signed off): 27 passed; open: electrical, levels; not applicable: frozen, ante
+
 Run signoff-5e3d243, partition (27 minutes)
 -------------------------------------------
 
