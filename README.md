@@ -60,13 +60,14 @@ writes every hand-off view (doc/release.rst, doc/integration.rst).
 
 ## Status
 
-Both grades are taken from RTL to GDS on a working build (8 threads) whose
-layouts are those that commit b3b6ee9 builds; the commits after it change
-documents and the pending list only: scan chains stitched, clock trees built, routed,
-repaired on the routed database (with a scripted hold patch and a last slew
-repair of the held nets at the top), filled and extracted, with each
-partition's abstract and per-corner timing views written from its routed
-layout and each grade's top built on them. The grades share one RTL; the
+Both grades are taken from RTL to GDS: scan chains stitched, clock trees
+built, routed, repaired on the routed database (with a scripted hold patch
+and a last slew repair of the held nets at the top), filled and extracted,
+with each partition's abstract and per-corner timing views written from
+its routed layout and each grade's top built on them. The figures below
+come from a working build (8 threads) whose layouts are those that commit
+b3b6ee9 builds; the commits after it change documents, CI and the pending
+list only. The grades share one RTL; the
 1.125 GHz grade's design files set `POB_RX_SHORT_LOOP`, a receive credit
 loop two cycles shorter, which adds no cell (Dibrugarh-POB specification,
 section RTL freeze). How the grade was closed at 888 ps is in
@@ -136,11 +137,7 @@ run of the rebuilt top has been made yet.
 
 ### Release 1.0.1
 
-Both levels are taken from RTL to GDS: scan chains stitched, clock trees
-built, routed, repaired on the routed database (with a scripted hold patch
-at the top), filled and extracted, with the partition's abstract and
-per-corner timing views written from its routed layout and the top built on
-them. Release 1.0.1 answers the review of release 1.0 (doc/design_review.rst,
+Release 1.0.1 answers the review of release 1.0 (doc/design_review.rst,
 H1 to H9): the top's hold at FF rises to +15.3 ps in functional mode and
 +15.7 ps in shift mode (from +10.6 and +0.8 ps) with setup at SS unchanged,
 the skew schedule check holds each scheduled group to a floor and measures
