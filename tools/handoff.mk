@@ -24,19 +24,19 @@ $(BUILD)/$(TOP)/clock_offsets.tsv: $(BUILD)/$(TOP)/14_final.odb ;
 # netlists with and without the physical cells, and the parasitics of each
 # corner, from each level's routed database
 define handoff_level
-$(HANDOFF)/$(1).v $(HANDOFF)/$(1)_physical.v &: $(BUILD)/$(1)/14_final.odb flow/handoff_netlists.tcl flow/load.tcl $(sort flow/$(1).tcl flow/$(call design_of,$(1)).tcl)
+$(HANDOFF)/$(call design_of,$(1)).v $(HANDOFF)/$(call design_of,$(1))_physical.v &: $(BUILD)/$(1)/14_final.odb flow/handoff_netlists.tcl flow/load.tcl $(sort flow/$(1).tcl flow/$(call design_of,$(1)).tcl)
 	@mkdir -p $(HANDOFF)
 	@echo "handoff $(1) netlists"
 	@LEVEL=$(1) PLATFORM_DIR=$$(PLATFORM_DIR) INPUT_DB=$(BUILD)/$(1)/14_final.odb OUTPUT_FOLDER=$(HANDOFF) \
 		$$(LAYOUT_RUN) flow/handoff_netlists.tcl > $(BUILD)/$(1)/handoff_netlists.log 2>&1 \
-		|| { tail -25 $(BUILD)/$(1)/handoff_netlists.log; rm -f $(HANDOFF)/$(1).v $(HANDOFF)/$(1)_physical.v; exit 1; }
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)_$(corner).spef) &: $(BUILD)/$(1)/14_final.odb flow/handoff_parasitics.tcl \
+		|| { tail -25 $(BUILD)/$(1)/handoff_netlists.log; rm -f $(HANDOFF)/$(call design_of,$(1)).v $(HANDOFF)/$(call design_of,$(1))_physical.v; exit 1; }
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(call design_of,$(1))_$(corner).spef) &: $(BUILD)/$(1)/14_final.odb flow/handoff_parasitics.tcl \
 		flow/load.tcl $(sort flow/$(1).tcl flow/$(call design_of,$(1)).tcl)
 	@mkdir -p $(HANDOFF)
 	@echo "handoff $(1) parasitics"
 	@LEVEL=$(1) PLATFORM_DIR=$$(PLATFORM_DIR) INPUT_DB=$(BUILD)/$(1)/14_final.odb OUTPUT_FOLDER=$(HANDOFF) \
 		$$(LAYOUT_RUN) flow/handoff_parasitics.tcl > $(BUILD)/$(1)/handoff_parasitics.log 2>&1 \
-		|| { tail -25 $(BUILD)/$(1)/handoff_parasitics.log; rm -f $(HANDOFF)/$(1)_*.spef; exit 1; }
+		|| { tail -25 $(BUILD)/$(1)/handoff_parasitics.log; rm -f $(HANDOFF)/$(call design_of,$(1))_*.spef; exit 1; }
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 
@@ -62,8 +62,8 @@ endef
 $(foreach pair,$(HANDOFF_COPIES),$(eval $(call handoff_copy,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
 
 HANDOFF_FILES := $(foreach pair,$(HANDOFF_COPIES),$(HANDOFF)/$(word 2,$(subst :, ,$(pair)))) \
-	$(foreach level,$(LEVELS),$(HANDOFF)/$(level).v $(HANDOFF)/$(level)_physical.v \
-		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).spef))
+	$(foreach design,$(call design_of,$(LEVELS)),$(HANDOFF)/$(design).v $(HANDOFF)/$(design)_physical.v \
+		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(design)_$(corner).spef))
 
 # the manifest is written on every call, so that it names the checkout that
 # ran last
