@@ -54,7 +54,7 @@ signoff:
 partition-views: $(foreach corner,slow typical fast,$(BUILD)/$(PORT)/pob_port_$(corner).lib) $(BUILD)/$(PORT)/pob_port.lef
 
 # the hand-off views of both levels with their manifest, in $(BUILD)/handoff
-handoff: $(BUILD)/handoff/manifest.tsv
+handoff: $(HANDOFF)/manifest.tsv
 
 # the floorplan check must fail on a partition placed against a wrong utilization
 floorplan-check-case-pob_port: $(BUILD)/$(PORT)/9_detail_place.odb
