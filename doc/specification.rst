@@ -1168,7 +1168,7 @@ Budgets
      - budget
      - inside, after 28 ps or 30 ps uncertainty
    * - socket link, each way
-     - 612 ps (65%) outside, from the clock of the top's register
+     - 612 ps (65%; 578 ps in the 1.125 GHz grade) outside, from the clock of the top's register
        nearest the mean arrival of the top's own registers; the link
        registers sit at the pins
      - 301 ps for clock to output or setup, pin wire and the link
@@ -1180,8 +1180,8 @@ Budgets
      - 4 ns outside
      - 5.97 ns
    * - partition core pins, each way
-     - 560 ps outside the partition
-     - 353 ps, for a register and its wire to the pin
+     - 560 ps outside the partition (530 ps in the 1.125 GHz grade)
+     - 353 ps (330 ps), for a register and its wire to the pin
    * - link pins to receive SRAM write
      - at most four core cycles
      -
@@ -1220,7 +1220,14 @@ output and a buffered run of up to 40 um to the pin. The top's 560 ps cover
 its register (60 ps), about 150 um of buffered wire across the channel and
 the SRAM column (250 ps) and 100 ps of skew between the trees, with 150 ps
 to spare. Flat timing across the boundary is checked with the partitions'
-parasitics in place. On the device side ``dev_out_ready`` is the one pin
+parasitics in place. In the 1.125 GHz grade the 860 ps left are split 530
+ps outside and 330 ps inside: the partition's pins keep their register
+and short wire well within 330 ps, and the top gives up the 30 ps of its
+spare. The top's longest such path, the register bus from ``u_csr`` to the
+north-east partitions, first failed by 7.0 ps in sign-off at SS and closed
+only once its registers were held in the middle of the spine
+(runs/grade_1125.rst, section Register bus). On the device side
+``dev_out_ready`` is the one pin
 with logic behind it. It enables the load of the ``dev_out_`` registers,
 through a buffer tree of about 200 loads, within the 520 ps left inside.
 
