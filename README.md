@@ -132,8 +132,14 @@ the measured schedule, since doc/skew_schedule_measured.rst records
 release 1.0.1), utilization, shapes, channels, hold buffers (2.56% at the
 top) and SLVT share (6.32%). The sign-off command's bench, coverage and
 mutant checks pass on the grade's RTL, the top catching 28 of 30 and 18 of
-20 mutants with the bench alone, as at release 1.0.1. No whole sign-off
-run of the rebuilt top has been made yet.
+20 mutants with the bench alone, as at release 1.0.1. A whole sign-off
+run of the rebuilt top on the working build (commit ec4c1a3, 58 minutes)
+gave SIGNOFF FAIL with 27 checks passed, gate-level simulation, power,
+drop, DRC, LVS and the mutants among them: besides the port-buffer
+`tool:` row, only the levels item failed, because no partition run of this
+build had judged the partition's GDS. That GDS is bit-identical to release
+1.0.1's, which run `signoff-5e3d243` passed; the partition's own whole run
+was not repeated on this build.
 
 ### Release 1.0.1
 
