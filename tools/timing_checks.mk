@@ -127,6 +127,29 @@ skew-schedule: $(addprefix clock-tree-check-,$(SKEW_SESSIONS)) $(SKEW_PATHS)
 	@$(call skew_run,$(SKEW_SESSION_FILES),$(SKEW_PATHS),$(CLOCK_OFFSETS),$(SKEW_SCHEDULE),$(SKEW_SOURCE),$(TIMING_CHECKS)/skew_schedule.txt); \
 		status=$$?; grep -v '^PASS' $(TIMING_CHECKS)/skew_schedule.txt; echo "written to $(SKEW_SCHEDULE)"; exit $$status
 
+# each link receive register's need: its offset less its own hold slack from
+# the link_rx_ inputs over 1.05, which the lanes' fixed floor must cover at FF;
+# SS for reference
+RX_NEED := $(foreach corner,fast slow,$(TIMING_CHECKS)/skew/rx_need_$(corner).tsv)
+
+# $(call rx_need_run,CORNER,SDC,TABLE,LOG)
+rx_need_run = LEVEL=$(TOP) MODE=func CORNER=$(1) CLOCKS=propagated SDC=$(2) \
+	TOP_NETLIST=$(TIMING_NETLIST_pob_top) PORT_NETLIST=$(TIMING_NETLIST_pob_port) TOP_SPEF=$(TIMING_SPEF_pob_top) \
+	PORT_SPEF=$(TIMING_SPEF_pob_port) REGISTERS='u_link_rx.*' INPUTS='link_rx_*' TABLE=$(3) \
+	$(TIMING_RUN) scripts/rx_register_need.tcl > $(4) 2>&1
+
+$(TIMING_CHECKS)/skew/rx_need_%.tsv: $(TIMING_INPUTS) constraints/$(TOP).func.sdc \
+		scripts/rx_register_need.tcl scripts/schedule_groups.tcl scripts/timing_session.tcl
+	@mkdir -p $(@D)
+	@$(call rx_need_run,$*,constraints/$(TOP).func.sdc,$@,$(@D)/rx_need_$*.log) \
+		|| { if grep -q '^FAIL' $(@D)/rx_need_$*.log; then grep -h '^FAIL' $(@D)/rx_need_$*.log | tail -6; \
+			else tail -5 $(@D)/rx_need_$*.log; fi; rm -f $@ $(@D)/rx_need_$*_lanes.tsv; exit 1; }
+	@grep -h '^INFO need:\|^PASS' $(@D)/rx_need_$*.log
+
+.PHONY: rx-need rx-need-case
+rx-need: $(RX_NEED)
+	@echo "receive register needs in $(TIMING_CHECKS)/skew/rx_need_*.tsv, by lane in rx_need_*_lanes.tsv"
+
 # each check must fail on the bad inputs of tests/cases
 TIMING_CASES := $(TIMING_CHECKS)/cases
 
@@ -187,3 +210,19 @@ skew-schedule-case: $(TIMING_INPUTS) $(TIMING_CHECKS)/skew/paths_slow.tsv $(TIMI
 		test $$? -ne 0
 	@grep '^FAIL lag:fast/scan_clk: ' $(LATE_SCAN_TREE)/skew_schedule.log
 	@echo "skew schedule cases: 3 passed, 0 failed"
+
+# the link_rx_ inputs left without input delays, so that no receive register
+# has a hold path from them
+LINK_RX_UNTIMED := $(TIMING_CASES)/link_rx_untimed
+rx-need-case: $(TIMING_INPUTS)
+	@mkdir -p $(LINK_RX_UNTIMED)
+	@rm -f $(LINK_RX_UNTIMED)/*.tsv
+	@sed -f tests/cases/pob_top_link_rx_untimed.sed constraints/pob_top.func.sdc > $(LINK_RX_UNTIMED)/pob_top.func.sdc
+	@! grep -q 'link_rx_' $(LINK_RX_UNTIMED)/pob_top.func.sdc
+	@$(if $(GRADE),sed 's#^source constraints/pob_top.func.sdc$$#source $(LINK_RX_UNTIMED)/pob_top.func.sdc#' \
+		constraints/$(TOP).func.sdc > $(LINK_RX_UNTIMED)/$(TOP).func.sdc,true)
+	@$(call rx_need_run,fast,$(LINK_RX_UNTIMED)/$(TOP).func.sdc,$(LINK_RX_UNTIMED)/rx_need_fast.tsv,$(LINK_RX_UNTIMED)/rx_need_fast.log); \
+		test $$? -ne 0
+	@grep '^FAIL need:$(TOP)/func/fast/u_link_rx.credit\[2\]\$$_DFF_P_: no hold path to its D pin' $(LINK_RX_UNTIMED)/rx_need_fast.log
+	@grep '^FAIL need:$(TOP)/func/fast: ' $(LINK_RX_UNTIMED)/rx_need_fast.log
+	@echo "receive register need cases: 1 passed, 0 failed"
