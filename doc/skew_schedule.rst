@@ -135,6 +135,69 @@ times these inputs with 3.5 ps more hold than flat timing. At SS the
 receive lanes' floors from their paths are 44.2 to 55.4 ps, against offsets
 of 83.5 ps and more there.
 
+Receive floor of the 1.125 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.125 GHz top (``pob_top_g1125``) builds ``u_link_rx.*`` from SLVT
+flops, whose hold time differs from that of the RVT flops behind the 43 ps,
+so the need of every receive register was measured again. The figures below
+were measured by ``make rx-need`` (scripts/rx_register_need.tcl) on the
+working build, layouts of commit b3b6ee9 for the 1.125 GHz grade and ec4c1a3
+for the rebuilt 1.0625 GHz top. Each register's hold is timed from the
+``link_rx_`` inputs to its D pin in a flat session set up as for the path
+table, and its offset is taken as the clock-tree check takes it. On both
+layouts the offsets of all 351 receive registers are those of the
+clock-tree check's sessions at SS and FF, to the 0.1 ps that both print.
+
+.. list-table:: Largest need at FF by receive lane (ps)
+   :header-rows: 1
+
+   * - lane
+     - register, 1.125 GHz grade
+     - offset at FF
+     - hold slack
+     - need
+     - need on the 1.0625 GHz top
+   * - ``u_link_rx.credit``
+     - ``u_link_rx.credit[0]``
+     - 64.0
+     - 26.3
+     - 39.0
+     - 42.3 (``credit[2]``)
+   * - ``u_link_rx.ctl``
+     - ``u_link_rx.ctl[13]``
+     - 57.9
+     - 17.8
+     - 41.0
+     - 42.0 (``ctl_valid``)
+   * - ``u_link_rx.data``
+     - ``u_link_rx.data[174]``
+     - 59.1
+     - 19.6
+     - 40.4
+     - 38.4 (``data[121]``)
+   * - ``u_link_rx.hdr``
+     - ``u_link_rx.hdr[52]``
+     - 59.3
+     - 19.3
+     - 40.9
+     - 36.9 (``hdr[20]``)
+
+The grade's largest need is 41.0 ps at ``u_link_rx.ctl[13]``, 2.0 ps under
+the fixed floor, so 43 ps still holds for the SLVT flops and both grades
+keep the one floor in scripts/schedule_groups.tcl. The grade's receive
+registers are 57.9 to 69.1 ps early at FF. On the rebuilt 1.0625 GHz top the
+largest need is 42.3 ps at ``u_link_rx.credit[2]`` (55.0 ps early, 13.3 ps
+of hold), against 42.4 ps at the same register on run ``signoff-01e1415``,
+which cross-checks the measurement.
+
+At SS the largest needs are 57.1 ps on the grade (``u_link_rx.ctl[2]``) and
+56.0 ps on the 1.0625 GHz top (``u_link_rx.ctl[1]``). They are up to 3.1 ps
+above the floors that the path table gives the same lanes, because the
+lane's worst path is not always at the register of the largest need. The
+offsets there are 98.6 ps and more on the grade and 83.6 ps and more on the
+1.0625 GHz top, so SS takes no fixed floor.
+
 Shift lag
 ---------
 
@@ -272,3 +335,15 @@ inputs:
        that netlist
 
 ``make signoff`` runs both targets among the own checks.
+
+``make rx-need`` measures the need of each link receive register at FF and
+at SS, as in the subsection on the 1.125 GHz grade's receive floor, into
+rx_need_fast.tsv and rx_need_slow.tsv in the timing checks' skew folder,
+with the largest need of each lane in rx_need_fast_lanes.tsv and
+rx_need_slow_lanes.tsv. It judges no floor. It fails where no clocked
+register matches ``u_link_rx.*``, where a receive register has no hold path
+from a ``link_rx_`` input to its D pin, or where an offset or slack cannot
+be read. ``make rx-need-case`` takes the ``link_rx_`` input delays out of
+the constraints (tests/cases/pob_top_link_rx_untimed.sed) and requires the
+session to fail, naming ``u_link_rx.credit[2]`` among the registers without
+a hold path. Neither target is part of ``make signoff``.
