@@ -252,5 +252,7 @@ Not done or not checked: the partitions' boundary class was not given a
 placement or budget change, since the routed repair closed it; the core-side
 budget split (530 ps outside, 330 ps inside) was checked by flat timing,
 which passes in both modes on run H (functional setup +17.0 ps at SS, hold
-+15.6 ps at SS and +8.1 ps at FF, shift hold the same); the receive floor
-of 43 ps was not derived again for the SLVT flops.
++15.6 ps at SS and +8.1 ps at FF, shift hold the same). The receive floor
+of 43 ps was derived again for the SLVT flops after run H, on its layouts:
+no receive register needs more than 41.0 ps at FF (``u_link_rx.ctl[13]``),
+so the floor stands (Dibrugarh-POB skew schedule, section Floors).
