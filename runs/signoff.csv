@@ -30,19 +30,19 @@ pob_port_g1125,timed_endpoints,45735
 pob_port_g1125,wire_length_um,265995
 pob_top,bench_rx_cycles_per_kwrite,2000
 pob_top,bench_tx_cycles_per_kwrite,2000
-pob_top,cell_area_um2,6510.79
+pob_top,cell_area_um2,6502.53
 pob_top,core_area_um2,222756
 pob_top,die_area_um2,226936
 pob_top,excepted_endpoints,486
 pob_top,exceptions,20
-pob_top,hold_slack_ns,0.015292
+pob_top,hold_slack_ns,0.016084
 pob_top,max_delays_ns,2.823
 pob_top,period_ns,0.941
-pob_top,power_mw,107.498
-pob_top,setup_slack_ns,0.01532
+pob_top,power_mw,107.497
+pob_top,setup_slack_ns,0.015277
 pob_top,synth_cells,27824
 pob_top,timed_endpoints,35826
-pob_top,wire_length_um,1.82017e+06
+pob_top,wire_length_um,1.81947e+06
 pob_top_g1125,bench_rx_cycles_per_kwrite,2000
 pob_top_g1125,bench_tx_cycles_per_kwrite,2000
 pob_top_g1125,cell_area_um2,6727.49
