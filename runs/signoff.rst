@@ -2,13 +2,192 @@ Sign-off runs on the routed levels
 ==================================
 
 These are the sign-off command's own lines, shortened, from the whole runs
-that ``make signoff`` made. The latest is run ``signoff-5e3d243`` (release
-1.0.1): a clean checkout of commit 5e3d243, beside the locked limits,
-built both levels from their RTL and ran the command on each level,
-partition first, with ``--record``, which wrote runs/signoff.csv. The whole
-``make signoff`` took 1 hour 59 minutes on 8 threads, and every own check passed. The
-earlier runs ``signoff-01e1415`` (release 1.0), ``signoff-fd9f714`` and
-``signoff-b41b6de`` follow.
+that ``make signoff`` made. The latest is run ``signoff-dd82706`` (release
+1.1, next section). Run ``signoff-5e3d243`` (release 1.0.1), on a clean
+checkout of commit 5e3d243 beside the locked limits, built both levels from
+their RTL and ran the command on each level, partition first, with
+``--record``. That ``make signoff`` took 1 hour 59 minutes on 8 threads,
+and every own check passed. The earlier runs ``signoff-01e1415`` (release
+1.0), ``signoff-fd9f714`` and ``signoff-b41b6de`` follow.
+
+Run signoff-dd82706, release 1.1
+--------------------------------
+
+A clean checkout of commit dd82706, beside the locked limits, built all
+four levels from their RTL (the 1.125 GHz grade's layouts beside the
+1.0625 GHz grade's sign-off, on a second make in the same checkout) and ran
+the command on each level, partition first in each grade, with
+``--record``, which wrote runs/signoff.csv. ``make signoff`` took 4 hours
+5 minutes on 8 threads; 30 of its 33 steps passed, the misses being the
+three OPEN verdicts, and every own check passed. The layouts are bit for
+bit those of the working build on which the 1.125 GHz grade was closed
+(the same GDS checksums), and the figures are the same. Lines shortened.
+
+``pob_port`` (28 minutes):
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   N/A   macros       the layout holds no macro
+   PASS  placement    4 of 4 items passed, 19 s
+   PASS  size         2 of 2 items passed, 24 s
+   PASS  structure    7 of 7 items passed, 27 s
+   PASS  grid         7 of 7 items passed, 52 s
+   PASS  design       14 of 14 items passed, 56 s
+   PASS  equiv        5 of 5 items passed, 118 s
+   PASS  lvs          7 of 7 items passed, 122 s
+   PASS  parasitics   3 of 3 items passed, 125 s
+   PASS  electrical   13 of 13 items passed, 126 s
+   PASS  corners      11 of 11 items passed, 127 s
+   PASS  slack        33 of 33 items passed, 128 s
+   PASS  crossings    5 of 5 items passed, 146 s
+   PASS  coverage     3 of 3 items passed, 492 s
+   PASS  rtl          5 of 5 items passed, 629 s
+   PASS  routing      5 of 5 items passed, 661 s
+   PASS  bench        17 of 17 items passed, 662 s
+   PASS  drc          3 of 3 items passed, 878 s
+   PASS  clocks       13 of 13 items passed, 904 s
+   PASS  constrained  19 of 19 items passed, 904 s
+   PASS  exceptions   3 of 3 items passed, 904 s
+   PASS  sdc          22 of 22 items passed, 907 s
+   PASS  gatesim      24 of 24 items passed, 1107 s
+   PASS  power        4 of 4 items passed, 1114 s
+   PASS  ir           2 of 2 items passed, 1168 s
+   PASS  mutants      2 of 2 items passed, 1679 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pob_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+``pob_top`` (80 minutes):
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 32 s
+   PASS  structure    7 of 7 items passed, 33 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 54 s
+   PASS  crossings    7 of 7 items passed, 99 s
+   PASS  placement    4 of 4 items passed, 144 s
+   PASS  equiv        6 of 6 items passed, 288 s
+   PASS  bench        25 of 25 items passed, 312 s
+   PASS  parasitics   3 of 3 items passed, 316 s
+   OPEN  electrical   12 of 13 items passed, 319 s
+           fail port_buffers: 3120 ports meet logic with no buffer or pad between: dev0_in_data[0], dev0_in_data[
+   PASS  slack        39 of 39 items passed, 322 s
+   PASS  corners      11 of 11 items passed, 326 s
+   PASS  grid         7 of 7 items passed, 470 s
+   PASS  coverage     3 of 3 items passed, 544 s
+   PASS  macros       15 of 15 items passed, 746 s
+   PASS  gatesim      24 of 24 items passed, 806 s
+   PASS  power        12 of 12 items passed, 810 s
+   PASS  rtl          6 of 6 items passed, 958 s
+   PASS  lvs          7 of 7 items passed, 1215 s
+   PASS  ir           2 of 2 items passed, 1631 s
+   PASS  exceptions   3 of 3 items passed, 2512 s
+   PASS  clocks       13 of 13 items passed, 2512 s
+   PASS  constrained  19 of 19 items passed, 2514 s
+   PASS  sdc          30 of 30 items passed, 2517 s
+   PASS  routing      5 of 5 items passed, 2576 s
+   PASS  mutants      2 of 2 items passed, 4005 s
+   PASS  drc          3 of 3 items passed, 4774 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN pob_top (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, 
+
+``pob_port_g1125`` (31 minutes):
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   N/A   macros       the layout holds no macro
+   PASS  placement    4 of 4 items passed, 26 s
+   PASS  size         2 of 2 items passed, 28 s
+   PASS  structure    7 of 7 items passed, 29 s
+   PASS  design       14 of 14 items passed, 44 s
+   PASS  lvs          7 of 7 items passed, 131 s
+   PASS  parasitics   3 of 3 items passed, 162 s
+   PASS  electrical   13 of 13 items passed, 163 s
+   PASS  slack        33 of 33 items passed, 164 s
+   PASS  corners      11 of 11 items passed, 164 s
+   PASS  grid         7 of 7 items passed, 174 s
+   PASS  crossings    5 of 5 items passed, 180 s
+   PASS  equiv        5 of 5 items passed, 198 s
+   PASS  bench        17 of 17 items passed, 859 s
+   PASS  coverage     3 of 3 items passed, 873 s
+   PASS  routing      5 of 5 items passed, 951 s
+   OPEN  power        0 of 1 items passed, 965 s
+           error run: the workload test=workload fails on the final netlist: BENCH FAIL at 12285924: 1,000 writes
+   OPEN  ir           0 of 1 items passed, 965 s
+           error run: the workload test=workload fails on the final netlist: BENCH FAIL at 12285924: 1,000 writes
+   PASS  rtl          5 of 5 items passed, 1000 s
+   PASS  clocks       13 of 13 items passed, 1005 s
+   PASS  exceptions   3 of 3 items passed, 1005 s
+   PASS  constrained  19 of 19 items passed, 1005 s
+   PASS  sdc          22 of 22 items passed, 1006 s
+   PASS  drc          3 of 3 items passed, 1081 s
+   OPEN  gatesim      23 of 24 items passed, 1298 s
+           fail final/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL at 12285924: 1,000 writes t
+   PASS  mutants      2 of 2 items passed, 1834 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN pob_port_g1125 (not signed off): 24 passed; open: gatesim, power, ir; not applicable: frozen, mac
+
+``pob_top_g1125`` (83 minutes):
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 41 s
+   PASS  structure    7 of 7 items passed, 44 s
+   PASS  design       14 of 14 items passed, 49 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  crossings    7 of 7 items passed, 144 s
+   PASS  bench        25 of 25 items passed, 379 s
+   PASS  placement    4 of 4 items passed, 379 s
+   PASS  coverage     3 of 3 items passed, 396 s
+   PASS  grid         7 of 7 items passed, 605 s
+   PASS  parasitics   3 of 3 items passed, 611 s
+   OPEN  electrical   12 of 13 items passed, 613 s
+           fail port_buffers: 3120 ports meet logic with no buffer or pad between: dev0_in_data[0], dev0_in_data[
+   PASS  slack        39 of 39 items passed, 615 s
+   PASS  corners      11 of 11 items passed, 617 s
+   PASS  equiv        6 of 6 items passed, 653 s
+   PASS  power        12 of 12 items passed, 806 s
+   PASS  gatesim      24 of 24 items passed, 860 s
+   PASS  rtl          6 of 6 items passed, 1177 s
+   PASS  lvs          7 of 7 items passed, 1358 s
+   PASS  macros       15 of 15 items passed, 1537 s
+   PASS  ir           2 of 2 items passed, 1622 s
+   PASS  clocks       13 of 13 items passed, 2896 s
+   PASS  exceptions   3 of 3 items passed, 2897 s
+   PASS  constrained  19 of 19 items passed, 2898 s
+   PASS  sdc          30 of 30 items passed, 2902 s
+   PASS  routing      5 of 5 items passed, 2983 s
+   PASS  mutants      2 of 2 items passed, 3992 s
+   PASS  drc          3 of 3 items passed, 4963 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail pob_port: build/signoff/pob_port_g1125/report.json says OPEN [open: the grade's partition run fai
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN pob_top_g1125 (not signed off): 27 passed; open: electrical, levels; not applicable: frozen, ante
 
 1.125 GHz grade, working build
 ------------------------------
