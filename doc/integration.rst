@@ -416,7 +416,11 @@ Hand-off views
 ``make handoff`` builds the views of both levels from the routed layouts
 into build/handoff/, with a manifest that gives each file's size and
 checksum and the commit and build that made it. None of these files is kept
-in the repository.
+in the repository. ``make GRADE=g1125 handoff`` writes the 1.125 GHz
+grade's views into build/handoff_g1125/ in the same way: its DEF, SDC and
+scan tables carry the grade's design names (``pob_port_g1125``,
+``pob_top_g1125``), and the grade's SDC files come with the common ones
+that they read, 43 files in all against the 39 of the 1.0625 GHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -538,107 +542,126 @@ neither checked against a limit nor repaired.
 Measured figures
 ----------------
 
-All figures below come from run ``signoff-5e3d243``, the ``make signoff``
-run on a clean checkout of commit 5e3d243 (release 1.0.1), which built both
-levels from RTL and ran the sign-off command on each and then the
-project's checks. A later run replaces these tables whole.
+All figures below come from run ``signoff-dd82706``, the ``make
+signoff`` run on a clean checkout of commit dd82706 (release 1.1), which
+built the levels of both speed grades from RTL and ran the sign-off
+command on each and then the project's checks. A later run replaces these
+tables whole. The 1.0625 GHz grade is ``pob_port`` and ``pob_top``
+(core_clk 941 ps), the 1.125 GHz grade ``pob_port_g1125`` and
+``pob_top_g1125`` (888 ps).
 
 The clock arrivals are measured from the top's clock pins through the
 hierarchy by the project's clock-tree check, in functional mode unless a
 row says otherwise.
 
-.. list-table:: Clock arrivals, run ``signoff-5e3d243``, in ps
+.. list-table:: Clock arrivals, run ``signoff-dd82706``, SS / TT / FF, in ps
    :header-rows: 1
 
    * - arrival
-     - SS
-     - TT
-     - FF
+     - ``pob_top``
+     - ``pob_top_g1125``
    * - ``core_clk``, mean at the top's 8,326 registers outside the schedule
-     - 529.4
-     - 406.9
-     - 342.9
+     - 529.9 / 407.5 / 343.5
+     - 558.8 / 429.2 / 361.4
    * - ``core_clk``, means at the partitions' registers
-     - 515.6 to 520.9
-     - 399.6 to 404.5
-     - 339.3 to 344.0
+     - 516.6-522.2 / 400.3-405.6 / 339.9-345.0
+     - 525.3-531.0 / 408.0-413.1 / 346.7-351.4
    * - ``core_clk``, latest sink (limit 600)
-     - 552.0
-     - 423.6
-     - 355.8
+     - 551.2 / 423.2 / 355.6
+     - 573.6 / 439.8 / 371.1
    * - ``core_clk``, skew outside the schedule (limit 100)
-     - 58.8
-     - 43.9
-     - 35.2
+     - 57.9 / 43.2 / 34.5
+     - 63.1 / 48.6 / 36.8
    * - ``portN_clk``, mean at the port registers of partition N
-     - 248.3 to 248.5
-     - 186.7 to 186.9
-     - 154.0 to 154.2
+     - 248.3-248.5 / 186.7-186.9 / 154.0-154.2
+     - 229.3-229.5 / 171.1-171.3 / 140.5-140.6
    * - ``portN_clk``, latest sink (limit 350)
-     - 253.5
-     - 190.1
-     - 157.2
+     - 253.5 / 190.1 / 157.2
+     - 235.1 / 174.6 / 143.5
    * - ``portN_clk``, skew (limit 80)
-     - 8.9
-     - 7.0
-     - 6.7
+     - 8.9 / 7.0 / 6.7
+     - 12.9 / 6.9 / 6.5
    * - ``reg_clk``, mean at the register port's 88 registers
-     - 139.7
-     - 104.6
-     - 86.1
+     - 139.8 / 104.7 / 86.1
+     - 216.6 / 167.1 / 141.2
    * - ``scan_clk`` in shift mode, mean at the top's 8,414 registers
-     - 688.7
-     - 538.4
-     - 460.4
+     - 690.7 / 540.3 / 462.2
+     - 732.7 / 573.4 / 490.3
    * - largest ``core_clk`` slew (limit 60)
-     - 53.9
-     -
-     -
-   * - largest clock slew in shift mode, ``scan_clk`` (limit 60)
-     - 53.9
-     -
-     -
+     - 53.9 / 41.1 / 38.5
+     - 55.9 / 44.8 / 44.5
+   * - largest ``scan_clk`` slew in shift mode (limit 60)
+     - 53.9 / 44.1 / 42.1
+     - 56.0 / 50.5 / 48.7
 
 Slack, drop, power and DRC come from the sign-off command, and flat timing
 from the project's flat timing check.
 
-.. list-table:: Timing, drop and power, run ``signoff-5e3d243``
+.. list-table:: Timing, drop and power, run ``signoff-dd82706``
    :header-rows: 1
 
    * - figure
      - ``pob_top``
      - ``pob_port``
+     - ``pob_top_g1125``
+     - ``pob_port_g1125``
    * - setup slack, ``func``, SS / TT / FF
-     - +15.3 / +98.4 / +141.4 ps
+     - +15.3 / +96.4 / +139.9 ps
      - +33.9 / +194.3 / +231.7 ps
+     - +13.7 / +88.7 / +126.5 ps
+     - +28.9 / +158.6 / +207.3 ps
    * - hold slack, ``func``, SS / TT / FF
-     - +36.4 / +23.2 / +15.3 ps
+     - +36.2 / +24.2 / +16.1 ps
      - +16.5 / +12.0 / +5.0 ps
+     - +43.5 / +28.3 / +9.8 ps
+     - +14.9 / +13.2 / +6.6 ps
    * - hold slack, ``shift``, SS / TT / FF
-     - +44.0 / +28.2 / +15.7 ps
+     - +43.1 / +28.0 / +16.5 ps
      - +16.5 / +12.0 / +5.0 ps
+     - +43.5 / +28.3 / +9.8 ps
+     - +14.9 / +13.2 / +6.6 ps
    * - flat timing through the hierarchy, ``func``, SS / FF
-     - setup +15.9 / +143.9 ps, hold +17.1 / +5.6 ps
-     -
+     - setup +21.6 / +142.9 ps, hold +17.1 / +5.6 ps
+     - 
+     - setup +17.0 / +127.3 ps, hold +15.6 / +8.1 ps
+     - 
    * - flat timing through the hierarchy, ``shift``, hold SS / FF
      - +17.1 / +5.6 ps
-     -
-   * - largest distance of a link register's clock from their mean, SS
-       (limit 47.05)
-     - 30.9 ps
-     -
+     - 
+     - +15.6 / +8.1 ps
+     - 
+   * - largest distance of a link register's clock from their mean, SS (limit 5% of the period)
+     - 31.3 ps (47.05)
+     - 
+     - 28.3 ps (44.4)
+     - 
    * - static drop (limit)
-     - ``VDD`` 1.68%, ``VSS`` 1.19% (2%)
+     - ``VDD`` 1.68%, ``VSS`` 1.25% (2%)
      - 0.81% (1%)
+     - ``VDD`` 1.67%, ``VSS`` 1.51% (2%), the partitions' currents left out
+     - no figure (open)
    * - workload power at TT
      - 107.5 mW, the eight partitions included
      - 4.69 mW
+     - 72.9 mW, the eight partitions left out
+     - no figure (open)
    * - DRC windows checked
      - 461 of 2,301
      - 36 of 144
+     - 461 of 2,301
+     - 36 of 144
    * - DRC markers outside the classes that stock blocks break
-     - none (154,705 in those classes, runs/drc_breakdown.rst)
+     - none (153,484 in those classes, runs/drc_breakdown.rst)
      - none
+     - none (153,037 in those classes)
+     - none
+
+The 1.125 GHz partition has no power or drop figure: the sign-off command
+takes both from the workload run on the routed netlist, which takes 2,003
+core cycles for 1,000 writes there (Open items). Its top counts each
+partition copy at that missing power, so its figures leave the partitions
+out; scaled from the 1.0625 GHz grade by 941/888, the eight add about
+40 mW.
 
 Open items
 ----------
@@ -651,7 +674,7 @@ Open items
      - cause
      - for the chip
    * - The top's sign-off ends SIGNOFF OPEN on its port-buffer item, a
-       ``tool:`` row of the pending list (run ``signoff-5e3d243``).
+       ``tool:`` row of the pending list, at both grades (run ``signoff-dd82706``).
      - The command looks for a buffer at the top's level and reads each
        partition by its abstract, so it lists the 3,120 device, port reset
        and partition scan ports that run by wire to a partition pin. The
