@@ -141,9 +141,12 @@ Receive floor of the 1.125 GHz grade
 The 1.125 GHz top (``pob_top_g1125``) builds ``u_link_rx.*`` from SLVT
 flops, whose hold time differs from that of the RVT flops behind the 43 ps,
 so the need of every receive register was measured again. The figures below
-were measured by ``make rx-need`` (scripts/rx_register_need.tcl) on the
-working build, layouts of commit b3b6ee9 for the 1.125 GHz grade and ec4c1a3
-for the rebuilt 1.0625 GHz top. Each register's hold is timed from the
+were measured with scripts/rx_register_need.tcl, run by hand with the
+environment of its make rule, on the working build, layouts of commit b3b6ee9 for the 1.125 GHz grade and ec4c1a3
+for the rebuilt 1.0625 GHz top, and again by ``make rx-need`` (and its
+bad input by ``make rx-need-case``) on the build of run
+``signoff-dd82706`` (release 1.1), whose layouts are the same, with the
+same figures. Each register's hold is timed from the
 ``link_rx_`` inputs to its D pin in a flat session set up as for the path
 table, and its offset is taken as the clock-tree check takes it. On both
 layouts the offsets of all 351 receive registers are those of the
