@@ -4,7 +4,8 @@ Dibrugarh-POB releases
 Each release is one commit of main. Its design and layout are built from
 that commit by ``make signoff`` on a clean checkout beside the locked
 limits, and the run takes the commit's name. Commits after a release
-commit add only the records of its run and documents.
+commit add the records of its run and documents, and work that no release
+has built yet.
 
 .. list-table::
    :header-rows: 1
@@ -16,6 +17,14 @@ commit add only the records of its run and documents.
      - ``make signoff`` run
      - ``pob_port``
      - ``pob_top``
+   * - 1.1
+     - dd82706
+     - dd82706
+     - 0e48494
+     - ``signoff-dd82706``
+     - SIGNOFF PASS; ``pob_port_g1125`` SIGNOFF OPEN
+     - SIGNOFF OPEN (port-buffer ``tool:`` row); ``pob_top_g1125`` SIGNOFF
+       OPEN (port-buffer ``tool:`` row, levels)
    * - 1.0.1
      - 5e3d243
      - 5e3d243
@@ -30,6 +39,163 @@ commit add only the records of its run and documents.
      - ``signoff-01e1415``
      - SIGNOFF PASS
      - SIGNOFF OPEN (port-buffer ``tool:`` row)
+
+Release 1.1
+-----------
+
+Release 1.1 is commit dd82706. It adds the 1.125 GHz speed grade
+(``pob_port_g1125`` and ``pob_top_g1125``, core_clk at 888 ps) beside the
+1.0625 GHz grade, from one RTL whose freeze for both grades is commit
+0e48494 (Dibrugarh-POB specification, section RTL freeze). ``make
+signoff`` ran once on a clean checkout of dd82706 (run
+``signoff-dd82706``, 4 hours 5 minutes on 8 threads) and built all four levels from
+their RTL to GDS, ran the sign-off command's whole run on each level with
+``--record``, partition first in each grade, and every own check.
+
+Changes from release 1.0.1:
+
+* The 1.125 GHz grade: its design files set core_clk to 888 ps and the
+  define ``POB_RX_SHORT_LOOP``, a receive credit loop two cycles shorter
+  that adds no cell (runs/receive_loop.rst); its constraints derive every
+  period-bound figure from one period; its flow settings take SLVT flops
+  for the link receive registers aimed at 52 ps at FF, the register bus
+  registers in a box mid-spine and memory line buffers counted at 19 ps
+  (runs/grade_1125.rst).
+* Both grades: the flow's link output budget follows its cause
+  (runs/link_output_budget.rst), and the routed top ends with a design
+  repair of the ``scan_en`` and ``test_mode`` trees. The 1.0625 GHz
+  partition is bit-identical to release 1.0.1's (synthesized netlist, DEF
+  and GDS); the 1.0625 GHz top was rebuilt.
+* Review rows G1 to G8 (Dibrugarh-POB design review).
+
+Verdicts of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - whole run
+     - ``--release``
+   * - ``pob_port``
+     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 28 checks (the record of its figures included), 26
+       minutes
+   * - ``pob_top``
+     - SIGNOFF OPEN, 28 checks pass; open: the port-buffer item
+     - not run yet
+   * - ``pob_port_g1125``
+     - SIGNOFF OPEN, 24 checks pass; open: gatesim (the workload run on the
+       routed netlist), power and ir
+     - SIGNOFF FAIL, 25 checks pass (the record of its figures included);
+       failed: gatesim, power and ir, which the release bars do not let
+       stand open; 26 minutes
+   * - ``pob_top_g1125``
+     - SIGNOFF OPEN, 27 checks pass; open: the port-buffer item and levels
+     - not run yet
+
+The 1.0625 GHz partition is signed off. Neither top is: each stays open on
+its port-buffer item, a ``tool:`` row of the pending list, tried again with
+the command's version 1.6d, since the command reads each partition by its
+abstract and cannot see the partition's boundary cell behind each of the
+3,120 ports that run by wire to a partition pin; the project's port cells
+check stands in and passes on all 3,200 port bits of each top that meet
+only a partition pin. The 1.125 GHz partition is open because its routed
+netlist's workload run takes 2,003 core cycles for 1,000 writes to reach
+the devices (three attempts missed, runs/receive_loop.rst), and the
+command takes power and drop from that run; its top's levels item is open
+with it. ``make signoff`` passed 30 of its 33 steps, the three misses being
+the OPEN verdicts of ``pob_top``, ``pob_port_g1125`` and ``pob_top_g1125``;
+every own check of both grades passed, and each failed on its bad input.
+
+.. list-table:: Figures of run ``signoff-dd82706``
+   :header-rows: 1
+
+   * - figure
+     - ``pob_top``
+     - ``pob_port``
+     - ``pob_top_g1125``
+     - ``pob_port_g1125``
+   * - setup, ``func``, SS / TT / FF
+     - +15.3 / +96.4 / +139.9 ps
+     - +33.9 / +194.3 / +231.7 ps
+     - +13.7 / +88.7 / +126.5 ps
+     - +28.9 / +158.6 / +207.3 ps
+   * - hold, ``func``, SS / TT / FF
+     - +36.2 / +24.2 / +16.1 ps
+     - +16.5 / +12.0 / +5.0 ps
+     - +43.5 / +28.3 / +9.8 ps
+     - +14.9 / +13.2 / +6.6 ps
+   * - hold, ``shift``, SS / TT / FF
+     - +43.1 / +28.0 / +16.5 ps
+     - +16.5 / +12.0 / +5.0 ps
+     - +43.5 / +28.3 / +9.8 ps
+     - +14.9 / +13.2 / +6.6 ps
+   * - flat timing, ``func``: setup SS, hold FF
+     - +21.6 ps, +5.6 ps
+     -
+     - +17.0 ps, +8.1 ps
+     -
+   * - link receive offsets at FF (floor)
+     - 49.0 to 61.0 ps (43 ps)
+     -
+     - 57.9 to 69.1 ps (43 ps)
+     -
+   * - partitions' shift lag, SS / TT / FF (schedule)
+     - 46.3 / 35.2 / 29.8 ps (37.3 / 29.2 / 25.0 ps)
+     -
+     - 49.1 / 37.7 / 32.1 ps (37.3 / 29.2 / 25.0 ps)
+     -
+   * - static drop
+     - ``VDD`` 1.68%, ``VSS`` 1.25%
+     - 0.81%
+     - ``VDD`` 1.67%, ``VSS`` 1.51%, partitions left out
+     - no figure (open)
+   * - power at TT
+     - 107.5 mW
+     - 4.69 mW
+     - 72.9 mW, partitions left out
+     - no figure (open)
+   * - placed cells; hold-buffer area; SLVT share
+     - 49,128; 2.56%; 6.32%
+     - 32,913; 3.10%; 4.37%
+     - 51,134; 2.69%; 10.98%
+     - 34,182; 4.29%; 3.76%
+   * - mutants caught, all and control (bench alone)
+     - 29 of 30, 18 of 20 (28 of 30)
+     - 28 of 30, 19 of 20 (27 of 30)
+     - 28 of 30, 18 of 20 (27 of 30)
+     - 28 of 30, 19 of 20 (27 of 30)
+
+Both grades keep release 1.0.1's outlines (12,207 um2 and 226,936 um2).
+The 1.125 GHz grade's receive registers are SLVT flops; their floor of
+43 ps at FF was derived again after the release commit on the same
+layouts (largest need 41.0 ps, Dibrugarh-POB skew schedule, section
+Floors).
+
+``make handoff`` on the build of run ``signoff-dd82706`` wrote the
+1.0625 GHz grade's 39 files with their manifest in 1.8 minutes, and
+``make GRADE=g1125 handoff`` the 1.125 GHz grade's 43 (its SDC files come
+with the common ones that they read) in 1.6 minutes. The 1.0625 GHz
+partition's GDS, LEF, Liberty, netlists, DEF and SPEF are equal to release
+1.0.1's; its functional SDC differs, since the period-bound figures are now
+derived from one period. The top's files differ, since it was rebuilt.
+
+Open in release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+The items that stay open, with their causes, are listed in the README and
+in the integration notes: the port-buffer ``tool:`` row at both tops; the
+1.125 GHz partition's receive figure on its routed netlist (2,003), and
+with it that partition's power and drop and its top's levels item; the
+1.125 GHz top's mutants with the bench alone (27 of 30, against 28 of 30
+at release 1.0.1); the two tops' runs under the release bars, which have
+not been made; the flow's extraction and timer, which differ
+from sign-off's and are covered by margins derived from the measured gap;
+the repeated shapes in the top's GDS; the partition's clock tree as first
+built; shift-mode views that are mean-arrival files; cell counts over the
+plan; the receive figure on other bench seeds; the surviving mutants; and
+the SRAMs' typical-only views.
 
 Release 1.0.1
 -------------

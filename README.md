@@ -15,48 +15,56 @@ same function, pins, pin sides and outline.
 <img src="runs/pob_top_placement.png" alt="pob_top placement: standard-cell density of the top and of the eight partitions, with the two SRAM columns, wires left out" width="520">
 
 The picture shades the density of the standard cells of the top and of each
-partition, drawn from the routed DEFs of run `signoff-5e3d243`. The routed
-layouts are in runs/pob_top_routed.png and runs/pob_port_routed.png, and
-those of the 1.125 GHz grade, from its working build, in
-runs/pob_top_g1125_placement.png, runs/pob_top_g1125_routed.png and
-runs/pob_port_g1125_routed.png.
+partition, drawn from the routed DEFs of run `signoff-dd82706` (release
+1.1, `make layout-pictures`). The routed layouts are in
+runs/pob_top_routed.png and runs/pob_port_routed.png, and those of the
+1.125 GHz grade, from the same run, in runs/pob_top_g1125_placement.png,
+runs/pob_top_g1125_routed.png and runs/pob_port_g1125_routed.png.
 
 ## Releases
 
 Each release is one commit of main, built by `make signoff` on a clean
-checkout of that commit; the commits after it add only its records and
-documents (doc/release.rst).
+checkout of that commit; the commits after it add its records and
+documents, and work that no release has built yet (doc/release.rst).
 
-| release | release commit | design and layout | RTL | `make signoff` run | `pob_port` | `pob_top` |
+| release | release commit | design and layout | RTL | `make signoff` run | partitions | tops |
 |---|---|---|---|---|---|---|
-| 1.0.1 | 5e3d243 | 5e3d243 | ab2d206 | `signoff-5e3d243` | SIGNOFF PASS | SIGNOFF OPEN (port-buffer `tool:` row) |
-| 1.0 | 4874264 | 01e1415 | ab2d206 | `signoff-01e1415` | SIGNOFF PASS | SIGNOFF OPEN (port-buffer `tool:` row) |
+| 1.1 | dd82706 | dd82706 | 0e48494 | `signoff-dd82706` | `pob_port` SIGNOFF PASS; `pob_port_g1125` SIGNOFF OPEN (routed netlist's receive figure, power, drop) | `pob_top` SIGNOFF OPEN (port-buffer `tool:` row); `pob_top_g1125` SIGNOFF OPEN (port-buffer `tool:` row, levels) |
+| 1.0.1 | 5e3d243 | 5e3d243 | ab2d206 | `signoff-5e3d243` | `pob_port` SIGNOFF PASS | `pob_top` SIGNOFF OPEN (port-buffer `tool:` row) |
+| 1.0 | 4874264 | 01e1415 | ab2d206 | `signoff-01e1415` | `pob_port` SIGNOFF PASS | `pob_top` SIGNOFF OPEN (port-buffer `tool:` row) |
 
-Release 1.1, which is to carry both grades, has not been made: its
-`make signoff` run on a clean checkout of the release commit is still to
-come (see Status for where each grade stands on the working build).
+Release 1.1 is commit dd82706 and carries both grades. `make signoff`, run
+once on a clean checkout of it (run `signoff-dd82706`, 4 hours 5 minutes on 8
+threads), gives every figure of the Status section and runs/signoff.csv,
+and `make handoff` and `make GRADE=g1125 handoff` on that build write
+every hand-off view of each grade (doc/release.rst, doc/integration.rst).
+The run passed 30 of its 33 steps; the levels' sign-off steps count each
+OPEN as a miss. Every own check passed on both grades, and each failed on
+its bad input (run once, on the 1.0625 GHz levels).
 
-Release 1.0.1 is commit 5e3d243. `make signoff`, run once on a clean
-checkout of it (run `signoff-5e3d243`, 1 hour 59 minutes on 8 threads), gives
-every figure below and runs/signoff.csv, and `make handoff` on that build
-writes every hand-off view (doc/release.rst, doc/integration.rst).
+- `pob_port`: **SIGNOFF PASS** (27 checks), its layout bit-identical to
+  release 1.0.1's.
+  Under the release bars (`signoff run --release`, 26 minutes) SIGNOFF
+  PASS with 28 checks, the record of its figures included, and 27 of 30
+  and 19 of 20 mutants without the extra bench.
+- `pob_top`: **SIGNOFF OPEN** (28 checks pass); open only on the
+  port-buffer `tool:` row, so it is not signed off.
+  Its run under the release bars has not been made (see Open).
+- `pob_port_g1125`: **SIGNOFF OPEN** (24 checks pass); open: the workload
+  run on the routed netlist (2,003 core cycles for 1,000 writes to the
+  devices, three attempts missed) and the power and drop that the command
+  takes from that run (see Open).
+  Under the release bars (26 minutes) SIGNOFF FAIL with 25 checks passed,
+  the record included, and the same three items failing, since those bars
+  let no pending row stand; 27 of 30 and 19 of 20 mutants without the extra
+  bench.
+- `pob_top_g1125`: **SIGNOFF OPEN** (27 checks pass); open: the
+  port-buffer `tool:` row and the levels item, since its partition's run
+  is OPEN.
+  Its run under the release bars has not been made (see Open).
 
-- `pob_port`: **SIGNOFF PASS** (27 checks); under the release bars
-  (`signoff run --release`) SIGNOFF PASS with 28 checks, the record of its
-  figures included.
-- `pob_top`: **SIGNOFF OPEN** (28 checks pass, slack at every corner and
-  mode, drop, DRC, LVS, routing, clocks, gate-level simulation and the
-  constraint audits among them). The one open item is the port-buffer
-  item, a `tool:` row (see Open), so the top is not signed off. Under the
-  release bars it gives SIGNOFF FAIL with 29 checks passed, its record
-  included, and only the port-buffer item failing, since under those bars
-  an open item fails.
-- Own checks: all pass, and each fails on its bad input (scan shift,
-  mutant proofs, four-state reset, flat timing in both modes, clock trees,
-  skew schedule with its floors and the shift lag, utilization, shapes,
-  channels, hold-buffer area, SLVT share and the port cells behind the
-  partition pins); the DRC marker record and the extraction split stop on
-  theirs.
+Release 1.0.1 (commit 5e3d243, run `signoff-5e3d243`) is described in the
+Status section's last part and in doc/release.rst.
 
 ## Status
 
@@ -65,81 +73,62 @@ built, routed, repaired on the routed database (with a scripted hold patch
 and a last slew repair of the held nets at the top), filled and extracted,
 with each partition's abstract and per-corner timing views written from
 its routed layout and each grade's top built on them. The figures below
-come from a working build (8 threads) whose layouts are those that commit
-b3b6ee9 builds; the commits after it change documents, CI and the pending
-list only. The grades share one RTL; the
+come from run `signoff-dd82706` (release 1.1), whose layouts are bit for
+bit those of the working build on which the 1.125 GHz grade was closed
+(commit b3b6ee9, runs/grade_1125.rst). The grades share one RTL; the
 1.125 GHz grade's design files set `POB_RX_SHORT_LOOP`, a receive credit
 loop two cycles shorter, which adds no cell (Dibrugarh-POB specification,
 section RTL freeze). How the grade was closed at 888 ps is in
 runs/grade_1125.rst, the receive loop in runs/receive_loop.rst and the
 link output budget in runs/link_output_budget.rst.
 
-### 1.125 GHz grade
+### Targets by grade
 
-The 1.125 GHz grade closes timing at 888 ps at both levels in sign-off
-and in the own checks, on release 1.0.1's outline (the grade adds no cell
-area). Its partition is not signed off: the workload run on its routed
-netlist takes 2,003 core cycles for 1,000 writes to reach the devices, so
-that run, and the power and drop that sign-off takes from it, stay open
-(see Open). Whole sign-off runs on the working build (`signoff run
---record`; the partition's run on commit d4f1a06, whose partition layout
-b3b6ee9 builds unchanged, the top's on 8c3ae28):
+Sign-off figures are at SS in functional mode unless a cell says otherwise;
+own checks are the project's (`make signoff` runs them on each grade).
 
-- `pob_port_g1125`: SIGNOFF FAIL, 24 checks passed; gatesim (the workload
-  run on the routed netlist), power and ir failed, all three now rows of
-  signoff/pending, which would make the verdict OPEN.
-- `pob_top_g1125`: SIGNOFF OPEN, 27 checks passed (slack at every corner and
-  mode, gate-level simulation of the workload on both netlists, power,
-  drop, DRC, LVS, routing, clocks, mutants and the constraint audits among
-  them); open: the port-buffer `tool:` row, as at `pob_top`, and the levels
-  item, since the partition's run failed (the rows above).
+| target | specification | `pob_port` | `pob_top` | `pob_port_g1125` | `pob_top_g1125` | source |
+|---|---|---|---|---|---|---|
+| core_clk | 1.0625 GHz, 1.125 GHz | 941 ps | 941 ps | 888 ps | 888 ps | design files |
+| transmit and receive throughput | at most 2,000 core cycles per 1,000 writes | 2,000 and 2,000 on the RTL and both netlists | 2,000 and 2,000 on the RTL and both netlists | 2,000 and 2,000 on the RTL; receive 2,003 on the routed netlist (open) | 2,000 and 2,000 on the RTL and both netlists | sign-off bench and gatesim |
+| setup, routed, SS / TT / FF | met in every mode | +33.9 / +194.3 / +231.7 ps | +15.3 / +96.4 / +139.9 ps | +28.9 / +158.6 / +207.3 ps | +13.7 / +88.7 / +126.5 ps | sign-off slack |
+| hold, routed, SS / TT / FF, functional | at least 5 ps | +16.5 / +12.0 / +5.0 ps | +36.2 / +24.2 / +16.1 ps | +14.9 / +13.2 / +6.6 ps | +43.5 / +28.3 / +9.8 ps | sign-off slack |
+| hold, routed, SS / TT / FF, shift | at least 5 ps | +16.5 / +12.0 / +5.0 ps | +43.1 / +28.0 / +16.5 ps | +14.9 / +13.2 / +6.6 ps | +43.5 / +28.3 / +9.8 ps | sign-off slack |
+| shift setup | met | over 4.78 ns | over 4.74 ns | over 4.76 ns | over 4.73 ns | sign-off slack |
+| flat timing through the hierarchy | met in both modes | | func setup +21.6 ps SS, +142.9 ps FF; hold +17.1 ps SS, +5.6 ps FF; shift hold the same | | func setup +17.0 ps SS, +127.3 ps FF; hold +15.6 ps SS, +8.1 ps FF; shift hold the same | own flat timing check |
+| link receive window | hold at least 10 ps at FF | | hold +16.1 ps at FF (`link_rx_ctl[18]`); registers 49.0 to 61.0 ps early at FF, floor 43 ps | | setup +13.7 ps at SS, hold +19.8 ps at FF; registers 57.9 to 69.1 ps early at FF, floor 43 ps | sign-off slack, own skew schedule check |
+| core_clk insertion and skew | at most 600 ps and 100 ps through the hierarchy; 300 ps inside a partition | 280.4 ps | 551.2 ps, skew 57.9 ps | 288.4 ps | 573.6 ps, skew 63.1 ps | own clock tree check |
+| clock-pin slew | at most 60 ps | | 53.9 ps | | 55.9 ps | own clock tree check |
+| scheduled offsets and shift lag | within 150 ps and over their floors; lag within its tolerance | | pass, 141 items | | pass, SRAMs 58.0 to 104.9 ps early at SS | own skew schedule check |
+| outline | 12,210 um2 and 226,940 um2 at most (release 1.0.1's; the 1.125 GHz grade adds no area) | 12,207 um2 | 226,936 um2, 1:1.50 | 12,207 um2 | 226,936 um2, 1:1.50 | sign-off size and goals |
+| cells | estimates | 26,880 logic; 32,913 placed | 49,128 placed | 26,909 logic; 34,182 placed | 51,134 placed | sign-off size |
+| utilization at floorplan | 58% square, 52% at about 1:1.5 | 58.0% | 51.9% | 58.0% | 51.9% | own layout check |
+| hold-buffer area | under 10% | 3.10% | 2.56% | 4.29% | 2.69% | own layout check |
+| SLVT share | at most 25% of cells | 4.37% | 6.32% | 3.76% | 10.98% | own layout check |
+| power at TT | | 4.69 mW | 107.5 mW | no figure (open) | 72.9 mW without the partitions (open) | sign-off power |
+| static drop | 1% partition, 2% top | 0.81% | 1.68% | no figure (open) | 1.67% without the partitions | sign-off ir |
+| DRC | no judged marker | pass | pass | pass | pass | sign-off drc |
+| mutants (bench alone) | 26 of 30, 14 of 20 | 28 of 30 (27), 19 of 20 | 29 of 30 (28), 18 of 20 | 28 of 30 (27), 19 of 20 | 28 of 30 (27), 18 of 20 | sign-off mutants |
+| coverage, lines and branches | 90% | 99.6%, 99.6% | 99.1%, 98.8% | 99.6%, 99.6% | 99.1%, 98.8% | sign-off coverage |
+| scan and reset | full shift; no unknown after reset | 4 chains of 3,665 flops | 36 chains; reset passes | 4 chains of 3,665 flops | 36 chains; reset passes | own scan shift and reset checks |
 
-| target | specification | `pob_port_g1125` | `pob_top_g1125` | source |
-|---|---|---|---|---|
-| transmit and receive throughput at 888 ps | at most 2,000 core cycles per 1,000 writes | 2,000 and 2,000 on the RTL (bench, mutants); 2,003 receive on the routed netlist | 2,000 and 2,000 on the RTL and on both netlists | sign-off bench, mutants and gatesim |
-| setup, routed | met at every corner and mode | +28.9 ps (SS), +158.6 (TT), +207.3 (FF); shift over 4.76 ns | +13.7 ps (SS), +88.7 (TT), +126.5 (FF); shift over 4.84 ns | sign-off slack |
-| hold, routed | at least 5 ps (the grade's target) | +14.9 ps (SS), +13.2 (TT), +6.6 (FF), the same in shift mode | +43.5 ps (SS), +28.3 (TT), +9.8 (FF), the same in shift mode | sign-off slack |
-| flat timing through the hierarchy | met in both modes | | func setup +17.0 ps SS, +127.3 ps FF; hold +15.6 ps SS, +8.1 ps FF; shift hold +15.6 and +8.1 ps | own flat timing check |
-| link receive window | hold at least 10 ps at FF | | setup +13.7 ps at SS, hold +19.8 ps at FF; registers 57.9 to 69.1 ps early at FF, floor 43 ps | sign-off slack, own skew schedule check |
-| core_clk insertion and skew through the hierarchy | at most 600 ps, 100 ps | 288.4 ps alone (its 300 ps share) | 573.6 ps at SS, skew 63.1 ps | own clock tree check |
-| clock-pin slew | at most 60 ps | | 55.9 ps at SS | own clock tree check |
-| scheduled offsets and shift lag | within 150 ps and their floors; lag within its tolerance | | SRAMs 58.0 to 104.9 ps early in the schedule at SS; partitions' lag 49.1 / 37.7 ps (SS, TT) | own skew schedule check (doc/skew_schedule_measured_g1125.rst) |
-| outline | release 1.0.1's, the grade adding no area | 12,207 um2 (goal 12,210) | 226,936 um2 (goal 226,940) | sign-off size and goals |
-| cells | | 26,909 logic cells; 34,182 placed | 51,134 placed | sign-off size, own layout check |
-| hold-buffer area | under 10% | 4.29% | 2.69% | own layout check |
-| SLVT share | at most 25% | 3.76% | 10.98% (the 351 link receive flops among them) | own layout check |
-| utilization and shape | 58% square, 52% at 1:1.5 | 58.0% at floorplan | 51.9% at floorplan, 1:1.495 | own layout check |
-| power and static drop | 2% top, 1% partition | no figure (open) | 72.9 mW at TT and 1.67% of drop, both without the partitions, whose own run gives no power; scaled from release 1.0.1 the eight add about 40 mW | sign-off power and ir |
-| mutants | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20 (27 of 30 with the bench alone) | 28 of 30 and 18 of 20 (27 of 30 with the bench alone) | sign-off mutants |
-| coverage | 90% | 99.6% lines, 99.6% branches | 99.1% lines, 98.8% branches | sign-off coverage |
-| scan and reset | full shift, no unknown after reset | 4 chains of 3,665 flops shift | 36 chains shift; four-state reset passes | own scan shift and reset checks |
+The 1.0625 GHz partition is bit-identical to release 1.0.1's (synthesized
+netlist, routed DEF and GDS) and its figures are the same. The
+1.0625 GHz top was rebuilt with the flow's changes for the new grade (the
+link output budget by its cause, the last repair of the held nets, the scan
+swap's flavours and the memory taps); it keeps release 1.0.1's standing,
+open only on the port-buffer `tool:` row, with setup at SS unchanged at
++15.3 ps and hold at FF at +16.1 ps (+15.3 ps in release 1.0.1).
 
-
-### 1.0625 GHz grade
-
-The flow's changes for the grade (the link output budget by its cause, the
-last repair of the held nets, the scan swap's flavours and the memory taps)
-leave the 1.0625 GHz partition bit-identical to release 1.0.1 (same
-synthesized netlist, routed DEF and GDS), and its RTL elaborates to the
-same netlist. The top was rebuilt: sign-off's timing on it
-(`signoff run --only slack,electrical`) reads setup +15.3 ps at SS, +96.4
-ps at TT and +139.9 ps at FF, hold +36.2, +24.2 and +16.1 ps, shift-mode
-hold +43.1, +28.0 and +16.5 ps, and only the port-buffer `tool:` row
-open. The own checks on it pass: flat timing (functional setup +21.6 ps at SS
-and +142.9 ps at FF, hold +17.1 and +5.6 ps, shift hold the same), clock
-trees (1,215 items), the skew schedule (141 items, on a scratch copy of
-the measured schedule, since doc/skew_schedule_measured.rst records
-release 1.0.1), utilization, shapes, channels, hold buffers (2.56% at the
-top) and SLVT share (6.32%). The sign-off command's bench, coverage and
-mutant checks pass on the grade's RTL, the top catching 28 of 30 and 18 of
-20 mutants with the bench alone, as at release 1.0.1. A whole sign-off
-run of the rebuilt top on the working build (commit ec4c1a3, 58 minutes)
-gave SIGNOFF FAIL with 27 checks passed, gate-level simulation, power,
-drop, DRC, LVS and the mutants among them: besides the port-buffer
-`tool:` row, only the levels item failed, because no partition run of this
-build had judged the partition's GDS. That GDS is bit-identical to release
-1.0.1's, which run `signoff-5e3d243` passed; the partition's own whole run
-was not repeated on this build.
+The 1.125 GHz grade closes timing at 888 ps at both levels in sign-off and
+in the own checks, on release 1.0.1's outline. Its partition is not signed
+off: the workload run on its routed netlist takes 2,003 core cycles for
+1,000 writes to reach the devices, so that run, and the power and drop
+that sign-off takes from it, stay open, and with them the top's levels
+item (see Open). The top's power and drop leave the partitions out, since
+the command counts each copy with its own run's power, of which there is
+none; scaled from the 1.0625 GHz grade by 941/888 the eight add about
+40 mW.
 
 ### Release 1.0.1
 
@@ -152,11 +141,9 @@ the flow's margins are derived from a measured split of its gap to
 sign-off (runs/closure.rst, section Release 1.0.1).
 
 Figures in this section come from run `signoff-5e3d243` (slow corner and
-functional mode unless a row says otherwise); runs/signoff.csv holds that
-run's rows for `pob_port` and `pob_top` and the working build's for the
-1.125 GHz levels; the sign-off command's verdicts and figures
-are in runs/signoff.rst and runs/signoff.csv, the own checks' from the same
-run. runs/runs.csv has the layout runs, and runs/first_pass.rst,
+functional mode unless a row says otherwise); the sign-off command's
+verdicts and figures are in runs/signoff.rst, the own checks' from the
+same run. runs/signoff.csv now holds the rows of run `signoff-dd82706`. runs/runs.csv has the layout runs, and runs/first_pass.rst,
 runs/second_pass.rst and runs/closure.rst the causes and fixes of each pass.
 
 | target | specification | measured | source |
@@ -212,8 +199,8 @@ offsets and clock-pin slew, the skew schedule with its floors and the
 shift lag, utilization, shapes and channels, hold-buffer area, SLVT share
 and the boundary cells behind the top's device ports. Each whole run
 writes its figures to runs/signoff.csv. It ends with a line counting the
-steps that passed and failed; on a clean checkout it took 1 hour 59 minutes on 8
-threads (run `signoff-5e3d243`).
+steps that passed and failed; on a clean checkout both grades took 4 hours
+5 minutes on 8 threads (run `signoff-dd82706`), one grade about 2 hours.
 
 | target | does |
 |---|---|
@@ -255,13 +242,15 @@ limits in signoff/; only its verdict SIGNOFF PASS counts as signed off.
 
 ## Open
 
-Rows of signoff/pending are marked (pending). Figures of the 1.125 GHz
-grade are from the working build of commit b3b6ee9; the others from run
-`signoff-5e3d243` unless an item says otherwise.
+Rows of signoff/pending are marked (pending). Figures are from run
+`signoff-dd82706` (release 1.1) unless an item says otherwise.
 
-- Release 1.1 is not made: `make signoff` for both grades on a clean
-  checkout, `signoff run --release` on each level and `make handoff` for
-  both grades are still to run.
+- Release 1.1's runs under the release bars (`signoff run --release`) are
+  made on the two partitions only: `pob_port` SIGNOFF PASS (28 checks) and
+  `pob_port_g1125` SIGNOFF FAIL on its three pending items. The tops'
+  runs, about 80 minutes each and one whole run at a time, have not been
+  made. Under those bars an open item fails, so each top will fail at
+  least on its port-buffer row, and `pob_top_g1125` also on levels.
 - The 1.125 GHz grade's receive figure on the routed netlists (pending,
   three attempts): the sign-off command runs the workload on the RTL in
   the bench and mutant checks and on the synthesized and routed netlists,
@@ -306,9 +295,6 @@ grade are from the working build of commit b3b6ee9; the others from run
   3,120 and the 80 device header outputs 63:54 that the partitions tie to
   zero (the command lists no port that does not switch). It fails on its
   bad input. While this row stands the top is not signed off.
-- Release bars: `signoff run --release` gives SIGNOFF PASS on the
-  partition and SIGNOFF FAIL on the top, whose only failing item is the
-  port-buffer row above.
 - The flow's extraction and timer differ from sign-off's, and no tried
   extraction setting brought them within 3 ps on the top's gated branches
   (sign-off clocks them -1.5 to +6.0 ps later at SS; cut resistance scaled
@@ -340,9 +326,9 @@ grade are from the working build of commit b3b6ee9; the others from run
   sign-off, which takes one view per corner, times shift mode through the
   functional views. Shift timing across the boundary is covered by the
   flat check only.
-- A whole sign-off run of the top takes about 65 minutes on 8 cores; the
-  constraint audit takes about 30 minutes a mode on one thread, and DRC
-  most of the rest.
+- A whole sign-off run of a top takes 80 to 83 minutes on 8 cores (run
+  `signoff-dd82706`); the constraint audit takes about 30 minutes a mode
+  on one thread, and DRC most of the rest.
 - Both levels are over their planned cell counts (runs/cells.rst).
   `FIFO_DEPTH` stays at 8, the depth nearest the plan.
 - The 1.0625 GHz grade's receive figure is 2,000 on the bench's seed in
