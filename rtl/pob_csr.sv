@@ -1,6 +1,7 @@
 module pob_csr (
   input  logic              reg_clk,
   input  logic              reg_rst_n,
+  input  logic              core_reset_n,
   input  logic              csr_req,
   output logic              csr_ack,
   input  logic              csr_write,
@@ -29,25 +30,18 @@ module pob_csr (
   localparam logic [31:0] ID_VALUE = 32'h504F_4201;
 
   typedef enum logic [1:0] {
-    REG_IDLE,
-    REG_WAIT,
-    REG_DONE,
-    REG_CLOSE
-  } reg_state_t;
-
-  typedef enum logic [1:0] {
     CORE_IDLE,
     CORE_PORT,
     CORE_DONE
   } core_state_t;
 
-  reg_state_t  reg_state;
   logic        request_level;
   logic        request_write;
   logic [15:2] request_addr;
   logic [31:0] request_wdata;
   logic        request_clk;
   logic        ack_seen;
+  logic        ack_reset_n;
 
   core_state_t core_state;
   logic [2:0]  settle;
@@ -78,46 +72,52 @@ module pob_csr (
   logic        cfg_result_clk;
 
   // register port front end
+  // the state is the request and acknowledge levels, so each step changes one
+  // flop; core_reset_n is the core reset synchronized on reg_clk, and while it
+  // is asserted no acknowledge is taken and the request stays up, so the core
+  // side performs the access again after the reset
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
-      reg_state <= REG_IDLE;
       request_level <= 1'b0;
       csr_ack <= 1'b0;
-      csr_rdata <= '0;
     end else begin
-      case (reg_state)
-        REG_IDLE: begin
+      case ({request_level, csr_ack})
+        2'b00: begin
           if (csr_req && !ack_seen) begin
             request_level <= 1'b1;
-            reg_state <= REG_WAIT;
           end
         end
-        REG_WAIT: begin
-          if (ack_seen) begin
-            csr_rdata <= reply_data;
+        2'b10: begin
+          if (ack_seen && core_reset_n) begin
             csr_ack <= 1'b1;
-            reg_state <= REG_DONE;
           end
         end
-        REG_DONE: begin
-          if (!csr_req) begin
+        2'b11: begin
+          if (!csr_req || !core_reset_n) begin
             request_level <= 1'b0;
-            reg_state <= REG_CLOSE;
           end
         end
         default: begin
-          if (!ack_seen) begin
+          if (!ack_seen && !csr_req) begin
             csr_ack <= 1'b0;
-            reg_state <= REG_IDLE;
           end
         end
       endcase
     end
   end
 
+  // read data follows the acknowledge, whether or not a core reset stops it
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      csr_rdata <= '0;
+    end else if (request_level && !csr_ack && ack_seen) begin
+      csr_rdata <= reply_data;
+    end
+  end
+
   pob_clock_gate u_request_gate (
     .clk      (reg_clk),
-    .enable   (reg_state == REG_IDLE),
+    .enable   (!request_level && !csr_ack),
     .scan_en  (scan_en),
     .gated_clk(request_clk)
   );
@@ -138,9 +138,13 @@ module pob_csr (
     .sync_out(request_seen)
   );
 
+  // an acknowledge already in the synchronizer when the core reset arrives
+  // belongs to an access that the reset has undone
+  assign ack_reset_n = reg_rst_n && core_reset_n;
+
   pob_sync u_ack_sync (
     .clk     (reg_clk),
-    .rst_n   (reg_rst_n),
+    .rst_n   (ack_reset_n),
     .async_in(ack_level),
     .sync_out(ack_seen)
   );

@@ -147,6 +147,7 @@ module pob_top (
   logic [7:0]           port_core_rst_n;
   logic                 rst_n;
   logic                 reg_reset_n;
+  logic                 core_reset_reg_n;
 
   logic [7:0]           port_tx_req;
   logic [7:0][2:0]      port_tx_req_dest;
@@ -231,6 +232,15 @@ module pob_top (
     .async_rst_n(reg_rst_n),
     .test_mode  (test_mode),
     .sync_rst_n (reg_reset_n)
+  );
+
+  // the register front end must see a core reset no later than the stale
+  // acknowledge that the reset leaves in its synchronizer
+  pob_reset_sync u_reg_core_reset_sync (
+    .clk        (reg_clock),
+    .async_rst_n(core_rst_n),
+    .test_mode  (test_mode),
+    .sync_rst_n (core_reset_reg_n)
   );
 
   // the top releases in the same cycle as the partitions, so the first
@@ -370,6 +380,7 @@ module pob_top (
   pob_csr u_csr (
     .reg_clk    (reg_clock),
     .reg_rst_n  (reg_reset_n),
+    .core_reset_n(core_reset_reg_n),
     .csr_req    (csr_req),
     .csr_ack    (csr_ack),
     .csr_write  (csr_write),
