@@ -22,7 +22,7 @@ reason = "scan flops replace the plain ones after the floorplan, and the chains 
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously and released through u_core_reset_sync on core_clk and u_reg_reset_sync on reg_clk"
+reason = "asserted asynchronously and released through u_core_reset_sync on core_clk, u_reg_core_reset_sync on reg_clk (the core reset as the register front end sees it) and u_reg_reset_sync on reg_clk"
 
 [[crossing]]
 scheme = "other"
