@@ -184,7 +184,10 @@ assert and release it at any point of the clocks. The constraints bound the
 path from each reset pin to its synchronizers by one core period (941 ps)
 and check no hold on it. Each clock must run while a reset of its domain is
 asserted, because the minimum lengths count clock cycles, and
-``test_mode`` must be low, since it holds every reset inactive.
+``test_mode`` must be low, since it holds every reset inactive. The
+clocks of ``core_rst_n`` include every port clock, which must run on until
+``devN_in_ready`` has risen after the reset (Dibrugarh-POB interface,
+section Clocks and resets).
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +201,7 @@ asserted, because the minimum lengths count clock cycles, and
      - at both sockets from one reset event, which also resets the link
        controller, released within 128 ``core_clk`` cycles of each other
      - clears the core side of the top and of all partitions, and loses
-       all writes not yet delivered at a device port in both directions
+       all writes that have not reached a device port in both directions
    * - ``portN_rst_n``
      - 32 ``portN_clk`` cycles and 32 ``core_clk`` cycles
      - at any time

@@ -54,15 +54,22 @@ sees another domain's reset except through a synchronizer. The lengths
 above include the synchronizers, the registered distribution of the core
 reset to the partitions (two stages) and the FIFO clear handshake.
 
+Every port clock must run while ``core_rst_n`` is asserted and until
+``devN_in_ready`` has risen after it. If the clock of port N stops in that
+time, ``portN_rst_n`` must be asserted before the clock returns and held
+for its minimum length.
+
 What each reset loses:
 
-* ``core_rst_n``. Every write that has not been delivered at a device port
-  is lost, in both directions, with every held flag and every fence in
-  flight. The link and the peer bridge are reset at the same time (one
-  reset domain). Windows read as disabled afterwards. A write that a device
-  is taking at ``devN_out_`` when the reset arrives is completed with
-  aborted beats (see Device port out). A register access in progress is
-  performed after the reset ends, and ``csr_ack`` stays low until then.
+* ``core_rst_n``. Every write that has not reached a device port is lost,
+  in both directions, with every held flag and every fence in flight. The
+  link and the peer bridge are reset at the same time (one reset domain).
+  Windows read as disabled afterwards. The port side of partition N stops
+  a few port cycles after the reset arrives. A beat already offered at
+  ``devN_out_`` by then is held and delivered as it is, and the rest of its
+  write carries ``abort`` (see Device port out). A register access in
+  progress is performed after the reset ends, and ``csr_ack`` stays low
+  until then.
 * ``portN_rst_n``. The writes that port N has not yet passed completely
   through its inbound FIFO are lost, and so are the lines in its outbound
   FIFO. Lines for device N still in the receive queue wait there and are

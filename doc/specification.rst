@@ -753,9 +753,7 @@ Each length covers its chain between two and a half and four times over,
 whatever cycle of a transfer between clocks the reset arrives in. The
 margin is kept because the lengths are an integration rule and cost the
 chip nothing. The FIFO reset handshake also completes after a shorter
-reset, and should it be slower, for example because a port clock has
-stopped, ``devN_in_ready`` stays low until both sides of the FIFOs run
-again.
+reset.
 
 Release and the start exchange
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
