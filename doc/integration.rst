@@ -210,8 +210,8 @@ section Clocks and resets).
    * - ``reg_rst_n``
      - 16 ``reg_clk`` cycles
      - at any time
-     - clears the register port's front end and loses the access in
-       progress
+     - clears the register port's front end and gives the access in
+       progress no acknowledge
 
 The table summarizes the Dibrugarh-POB interface, section Clocks and
 resets, which states what each reset keeps and loses. No order is needed

@@ -75,9 +75,9 @@ What each reset loses:
   FIFO. Lines for device N still in the receive queue wait there and are
   delivered after the reset. Counters, windows and held flags of the
   partition's core side are kept.
-* ``reg_rst_n``. An access in progress on the register port is lost: no
-  acknowledge is given. The register contents, which live in ``core_clk``,
-  are kept.
+* ``reg_rst_n``. An access in progress on the register port is given no
+  acknowledge, and a write in progress may or may not take effect. The
+  registers live in ``core_clk`` and are not cleared.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``devN_in_ready`` stays low until both the port side and the core side of
@@ -109,8 +109,8 @@ Header fields:
      - byte address
      - device
    * - 49:48
-     - beats minus one
-     - device
+     - beats minus one, zero in a flag
+     - device, or for a flag the sending partition
    * - 50
      - flag
      - device
@@ -216,7 +216,8 @@ into registers.
      - ``credit_valid``, ``credit[2:0]``
      - one receive line freed for the destination given
 
-A write on the link is ``hdr_valid`` and ``data_valid`` with half-line 0 in
+The other pins of a lane are ignored while its valid is low. A write on
+the link is ``hdr_valid`` and ``data_valid`` with half-line 0 in
 one cycle, then ``data_valid`` with half-line 1 in the next. A sender
 starts a write at most every second cycle, so one 64-byte write each way
 every two core cycles is the link's full rate. The link keeps a write's
@@ -248,20 +249,25 @@ Control messages (``ctl``):
 Unused bits are zero. The ports in a token and an answer are those of the
 bridge that sent the token.
 
-Start exchange. After its core reset ends, a bridge waits 256 core cycles,
-sends one start message, and sends one start acknowledge when the peer's
-start has arrived. It sends writes, tokens, answers and credits only after
-it has received both the peer's start and the acknowledge of its own
-start; it accepts writes, tokens, answers and credits only after it has
-received the peer's start. An acknowledge may arrive before or after the
-peer's start. The integrator must release the two bridges' core resets
-within 128 core cycles of each other, so that a start never arrives while
-the peer is still in reset. After the exchange each end holds 32 credits
-for each of the peer's eight destinations. A start or an acknowledge that
-arrives after one of its kind has already been received is a link error:
-it sets the sticky ``LINK_STATUS.error`` bit, and the bridge sends nothing
-more on any lane until its next core reset. Messages received after the
-error are dropped.
+Start exchange. A bridge sends one start message 256 core cycles after its
+core reset ends, counted from the release of the top's reset synchronizer
+and its two distribution stages, so the start is on the ``link_tx_`` pins
+in the 263rd ``core_clk`` cycle after ``core_rst_n`` rises at the pin. It
+sends one start acknowledge once the peer's start has arrived and its own
+start has left. It sends writes, tokens, answers and credits only after it
+has received both the peer's start and the acknowledge of its own start; it
+accepts writes, tokens, answers and credits only after it has received the
+peer's start. An acknowledge may arrive before or after the peer's start.
+The integrator must release the two bridges' core resets within 128 core
+cycles of each other, so that a start never arrives while the peer is still
+in reset. After the exchange each end holds 32 credits for each of the
+peer's eight destinations. A start or an acknowledge that arrives after one
+of its kind has already been received is a link error: it sets the sticky
+``LINK_STATUS.error`` bit, and the bridge sends nothing more on any lane
+until its next core reset. Messages received after the error are dropped.
+The bridge also stops reading its receive queue, so the lines still queued
+there are never delivered and are lost at the core reset that recovers the
+link.
 
 Answers leave a bridge at most one every two cycles. Returned answers wait
 in a queue of 64 in the top and reach the partitions at most one every two
@@ -294,12 +300,13 @@ Device port in (``devN_in_``, ``portN_clk``)
      - in
      - the beat
 
-A transfer happens in a cycle with valid and ready high. The device sends
-the beats of a write in order, the first with ``first`` high, and as many
-as the header says. A beat with ``first`` low that does not continue a
-write is dropped, and a new ``first`` ends a write that is missing beats,
-which is dropped. Ready may fall in any cycle, and can stay low while a
-port reset or core reset is in progress.
+A transfer happens in a cycle with valid and ready high. A device may lower
+valid before its beat is taken. The device sends the beats of a write in
+order, the first with ``first`` high, and as many as the header says. A
+beat with ``first`` low that does not continue a write is dropped, and a
+new ``first`` ends a write that is missing beats, which is dropped. Neither
+is counted in ``MISS_COUNT`` or ``WRITE_COUNT``. Ready may fall in any
+cycle, and can stay low while a port reset or core reset is in progress.
 
 Device port out (``devN_out_``, ``portN_clk``)
 ----------------------------------------------
@@ -534,7 +541,7 @@ Registers
    * - 0x000C
      - ``RX_WRITES``
      - RO
-     - writes received from the link, modulo 2^32
+     - writes taken into the receive queue, modulo 2^32
    * - 0x0010
      - ``SCRATCH``
      - RW
@@ -573,13 +580,15 @@ Registers
      - RO
      - writes of port N that hit a window, modulo 2^32
 
-Unused register bits read zero. Within a port's block, ``cfg_addr`` is byte
-address bits 9:2. A window w hits a write when it is enabled and its base
-is at most the address and the address is at most its limit, both compared
-on address bits 47:12. The lowest-numbered window that hits gives the
-destination. A register write takes effect for every write whose last beat
-leaves the inbound FIFO after the access is acknowledged; a write already
-past that point keeps the old windows.
+Unused register bits read zero. ``PORT_STATUS`` bit 8 reads 1 while both
+FIFOs of port N run on the core side, which they do once the port side is
+out of reset and the FIFO clear handshake has completed. Within a port's
+block, ``cfg_addr`` is byte address bits 9:2. A window w hits a write when
+it is enabled and its base is at most the address and the address is at
+most its limit, both compared on address bits 47:12. The lowest-numbered
+window that hits gives the destination. A register write takes effect for
+every write whose last beat leaves the inbound FIFO after the access is
+acknowledged; a write already past that point keeps the old windows.
 
 Scan and test
 -------------

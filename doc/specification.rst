@@ -705,9 +705,9 @@ for device N stay in the receive queue until the reset ends. The core side
 keeps its counters, windows, tag table and fences.
 
 ``reg_rst_n`` is synchronized in the top on ``reg_clk`` and clears only the
-register port front end. An access in progress is lost. Its core half is
-completed on the register bus, because the core side sees the reset only
-as the request falling through the synchronizer.
+register port front end. The core side sees the reset only as the request
+falling through its synchronizer, so it completes an access whose request
+had already crossed and starts no other.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -1450,8 +1450,9 @@ by name:
    * - ``workload``
      - all eight ports write 64-byte data to every destination in both
        directions. The run prints ``FIGURE tx_cycles_per_kwrite`` and
-       ``FIGURE rx_cycles_per_kwrite``, the core cycles for 1,000
-       consecutive writes in steady state, which must both be at most
+       ``FIGURE rx_cycles_per_kwrite``, the core cycles in which 1,000
+       consecutive writes in steady state leave at the ``link_tx_`` pins
+       and reach the ``devN_out_`` pins, which must both be at most
        2,000. Its activity is used for power.
    * - ``port_rate``
      - each port alone sends 32 four-beat writes at one beat per port

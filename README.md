@@ -90,7 +90,7 @@ own checks are the project's (`make signoff` runs them on each grade).
 | target | specification | `pob_port` | `pob_top` | `pob_port_g1125` | `pob_top_g1125` | source |
 |---|---|---|---|---|---|---|
 | core_clk | 1.0625 GHz, 1.125 GHz | 941 ps | 941 ps | 888 ps | 888 ps | design files |
-| transmit and receive throughput | at most 2,000 core cycles per 1,000 writes | 2,000 and 2,000 on the RTL and both netlists | 2,000 and 2,000 on the RTL and both netlists | 2,000 and 2,000 on the RTL; receive 2,003 on the routed netlist (open) | 2,000 and 2,000 on the RTL and both netlists | sign-off bench and gatesim |
+| transmit and receive throughput | at most 2,000 core cycles per 1,000 writes, transmit at `link_tx_`, receive at the `devN_out_` pins | 2,000 and 2,000 on the RTL and both netlists | 2,000 and 2,000 on the RTL and both netlists | 2,000 and 2,000 on the RTL; receive 2,003 on the routed netlist (open) | 2,000 and 2,000 on the RTL and both netlists | sign-off bench and gatesim |
 | setup, routed, SS / TT / FF | met in every mode | +33.9 / +194.3 / +231.7 ps | +15.3 / +96.4 / +139.9 ps | +28.9 / +158.6 / +207.3 ps | +13.7 / +88.7 / +126.5 ps | sign-off slack |
 | hold, routed, SS / TT / FF, functional | at least 5 ps | +16.5 / +12.0 / +5.0 ps | +36.2 / +24.2 / +16.1 ps | +14.9 / +13.2 / +6.6 ps | +43.5 / +28.3 / +9.8 ps | sign-off slack |
 | hold, routed, SS / TT / FF, shift | at least 5 ps | +16.5 / +12.0 / +5.0 ps | +43.1 / +28.0 / +16.5 ps | +14.9 / +13.2 / +6.6 ps | +43.5 / +28.3 / +9.8 ps | sign-off slack |
