@@ -131,7 +131,7 @@ Clocks
      - 100 MHz
      - management controller
      - south edge
-     - the register port's front end (88 registers)
+     - the register port's front end (89 registers)
    * - ``scan_clk``
      - 100 MHz
      - tester
@@ -185,9 +185,9 @@ path from each reset pin to its synchronizers by one core period (941 ps)
 and check no hold on it. Each clock must run while a reset of its domain is
 asserted, because the minimum lengths count clock cycles, and
 ``test_mode`` must be low, since it holds every reset inactive. The
-clocks of ``core_rst_n`` include every port clock, which must run on until
-``devN_in_ready`` has risen after the reset (Dibrugarh-POB interface,
-section Clocks and resets).
+clocks of ``core_rst_n`` include ``reg_clk`` and every port clock, and each
+port clock must run on until ``devN_in_ready`` has risen after the reset
+(Dibrugarh-POB interface, section Clocks and resets).
 
 .. list-table::
    :header-rows: 1

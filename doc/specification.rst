@@ -680,8 +680,8 @@ The behaviour at the pins and what each reset loses are specified in the
 Dibrugarh-POB interface, section Clocks and resets. The implementation
 behind it is described here.
 
-``core_rst_n`` is synchronized once in the top and distributed to the
-partitions through two register stages, and each partition passes it
+``core_rst_n`` is synchronized on ``core_clk`` in the top and distributed
+to the partitions through two register stages, and each partition passes it
 through one more reset synchronizer. It clears all queues, credits, fence
 counters, held tokens and tag tables, the windows, the link start state and
 the link error bit. In each partition the core side clears both FIFOs
@@ -690,8 +690,10 @@ microarchitecture, section Reset handshake). The port side is not reset.
 When its side of the outbound FIFO stops in the middle of a write at
 ``devN_out_``, it offers the remaining beats with ``devN_out_abort``. The
 time that takes depends on the device, and the handshake does not wait
-for it. The request of a register access in progress stays in the
-``reg_clk`` front end of ``pob_csr``, so the core side performs the access
+for it. The top synchronizes ``core_rst_n`` a second time, on ``reg_clk``,
+for the front end of ``pob_csr``. While that copy is asserted the front end
+takes no acknowledge, holds its acknowledge synchronizer cleared and keeps
+its request up, so the core side performs a register access in progress
 after it leaves reset, and ``csr_ack`` rises only then.
 
 ``portN_rst_n`` is synchronized in partition N on ``portN_clk``. It clears
@@ -732,8 +734,11 @@ cycles of each clock. A port cycle is 1.06 core cycles.
    * - ``core_rst_n``
      - top reset synchronizer (3), two distribution stages (2), partition
        reset synchronizer (3), FIFO reset handshake (5 core and 5 port
-       cycles)
-     - 3 + 2 + 3 + 5 + 5.3 = about 19 core cycles
+       cycles), and in ``reg_clk`` the register port's core reset
+       synchronizer (3) and the edge that clears its acknowledge
+       synchronizer (1)
+     - 3 + 2 + 3 + 5 + 5.3 = about 19 core cycles, and 3 + 1 = 4 reg
+       cycles (40 ns, 43 core cycles at 941 ps and 45 at 888 ps)
      - 64 core cycles
    * - ``portN_rst_n``
      - port reset synchronizer (3 port cycles), FIFO reset handshake (5
@@ -749,9 +754,11 @@ cycles of each clock. A port cycle is 1.06 core cycles.
        cycles
      - 16 ``reg_clk`` cycles
 
-Each length covers its chain between two and a half and four times over,
-whatever cycle of a transfer between clocks the reset arrives in. The
-margin is kept because the lengths are an integration rule and cost the
+Each length covers its chain at least two and a half times over, whatever
+cycle of a transfer between clocks the reset arrives in, except the
+``reg_clk`` chain of ``core_rst_n``. The 64 core cycles last 60.2 ns at
+941 ps and 56.8 ns at 888 ps, and cover that chain 1.5 and 1.4 times.
+The margin is kept because the lengths are an integration rule and cost the
 chip nothing. The FIFO reset handshake also completes after a shorter
 reset.
 

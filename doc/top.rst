@@ -57,17 +57,19 @@ selects ``scan_clk`` while ``test_mode`` is high. The partitions receive
 ``core_clk``, their port clocks and ``scan_clk`` straight from the pins and
 select their own clocks.
 
-``core_rst_n`` passes through one ``pob_reset_sync`` and then two register
-stages. The first stage is shared, and the second has one register for each
-partition's ``core_rst_n`` pin and one for the top's own logic, so the top
-and the partition pins leave reset in the same cycle. The distribution
-registers are scan flops, so the top holds its own reset inactive under
-``test_mode`` after the last stage, and each partition does the same in its
-own reset synchronizer. A partition leaves reset three cycles after its
-pin. The top therefore pays the first token credits only when its start
-is due, 256 cycles after release, and the register port starts an access
-no earlier than eight cycles after release. ``reg_rst_n`` passes through a
-``pob_reset_sync`` on ``reg_clk``.
+``core_rst_n`` passes through one ``pob_reset_sync`` on ``core_clk`` and
+then two register stages. The first stage is shared, and the second has one
+register for each partition's ``core_rst_n`` pin and one for the top's own
+logic, so the top and the partition pins leave reset in the same cycle. The
+distribution registers are scan flops, so the top holds its own reset
+inactive under ``test_mode`` after the last stage, and each partition does
+the same in its own reset synchronizer. A partition leaves reset three
+cycles after its pin. The top therefore pays the first token credits only
+when its start is due, 256 cycles after release, and the register port
+starts an access no earlier than eight cycles after release. ``reg_rst_n``
+passes through a ``pob_reset_sync`` on ``reg_clk``, and ``core_rst_n``
+through a second one there (``u_reg_core_reset_sync``) for the register
+port front end.
 
 Every register of the top resets synchronously. Data registers that a valid
 bit qualifies have no reset.
@@ -367,9 +369,21 @@ performs the access, holds the read data in a register and raises an
 acknowledge level, which crosses back through another ``pob_sync``. The
 front end then loads ``csr_rdata`` and raises ``csr_ack``. When the host
 lowers ``csr_req`` the request level falls, the core side lowers its
-acknowledge, and ``csr_ack`` falls once that has been seen. Address, write
-data and direction stay in their ``reg_clk`` registers throughout, so the
-core side reads them only while they are stable.
+acknowledge, and ``csr_ack`` falls once that has been seen. The front end
+keeps no state beyond the request level and ``csr_ack``, so each step
+changes one register. Address, write data and direction stay in their
+``reg_clk`` registers throughout, so the core side reads them only while
+they are stable.
+
+The front end sees a core reset through ``u_reg_core_reset_sync``, which
+asserts at once and releases after three ``reg_clk`` edges. While it is
+asserted the front end takes no acknowledge and holds its acknowledge
+synchronizer cleared, because an acknowledge already in the synchronizer
+belongs to an access that the reset has undone. The request stays up, so
+the core side performs the access after the reset and ``csr_ack`` rises
+only then. An access already acknowledged when the reset arrives is not
+presented again. The front end lowers its request, and ``csr_ack`` stays
+high until the host lowers ``csr_req``, then falls.
 
 The core side decodes the byte address. Addresses 0x0000 to 0x001F hold
 the top registers, and 0x1000 to 0x2FFF the blocks of the partitions, with
