@@ -6,6 +6,7 @@ module pob_csr_host
 (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
+  input  logic        core_rst_n,
   output logic        csr_req,
   input  logic        csr_ack,
   output logic        csr_write,
@@ -38,6 +39,22 @@ module pob_csr_host
       model.fail("csr_ack is high while reg_rst_n is low");
     if (csr_ack && !csr_req && !was_acked && released && reg_rst_n)
       model.fail("csr_ack rose without csr_req");
+  end
+
+  // csr_ack must not rise while core_rst_n is low, except at the reg_clk edge at which the
+  // reset falls
+  realtime core_reset_fell_at = -1.0;
+  bit ack_before = 0;
+  bit core_reset_before = 0;
+
+  always @(negedge core_rst_n)
+    core_reset_fell_at = $realtime;
+
+  always @(posedge reg_clk) begin
+    if (csr_ack && !ack_before && core_reset_before)
+      model.fail("csr_ack rose while core_rst_n was low");
+    ack_before = csr_ack;
+    core_reset_before = !core_rst_n && core_reset_fell_at < $realtime;
   end
 
   task automatic access(input bit write, input logic [15:0] address, input logic [31:0] value,

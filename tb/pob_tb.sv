@@ -291,6 +291,7 @@ module pob_tb;
   pob_csr_host u_host (
     .reg_clk(reg_clk),
     .reg_rst_n(reg_rst_n),
+    .core_rst_n(core_rst_n && bridge_core_rst_n),
     .csr_req(csr_req),
     .csr_ack(csr_ack),
     .csr_write(csr_write),
@@ -983,7 +984,8 @@ module pob_tb;
     check_counters(8'h00);
   endtask
 
-  // core reset alone in traffic, then the register port reset alone during an access
+  // core reset alone in traffic, the register port reset alone during an access, and core
+  // resets during register accesses
   task automatic test_core_reset();
     logic [31:0] scratch;
     set_link_delays(16, 16, 16);
@@ -1045,6 +1047,104 @@ module pob_tb;
       if (aborted_writes[port] == 0)
         model.fail($sformatf("no write was cut off by the core reset at dev%0d_out", port));
     check_counters(8'h0F);
+
+    // register accesses caught by a core reset
+    set_link_delays(4, 4, 4);
+    access_over_core_reset(1, window_register(3, 5, 'h10), "WIN_CTRL of window 5 of port 3");
+    access_over_core_reset(1, SCRATCH, "SCRATCH");
+    wait_link_up(1200);
+    access_over_core_reset(0, LINK_STATUS, "LINK_STATUS");
+  endtask
+
+  realtime ack_rose_at = -1.0;
+
+  always @(posedge csr_ack)
+    ack_rose_at = $realtime;
+
+  task automatic register_access(bit write, logic [15:0] address, logic [31:0] value, output logic [31:0] data);
+    data = '0;
+    if (write)
+      u_host.write(address, value);
+    else
+      u_host.read(address, data);
+  endtask
+
+  // core_rst_n falls in every second core cycle of the reg_clk cycle that raises csr_req, in
+  // which the request crosses and the core side performs it, and then in every fourth until
+  // csr_ack rises ahead of the reset. An access that the reset catches must be acknowledged
+  // after the reset and be seen to have been performed then: a write reads back and
+  // LINK_STATUS shows the link not yet started. Each LINK_STATUS read starts with the link up,
+  // so that a value from before the reset is told apart.
+  task automatic access_over_core_reset(bit write, logic [15:0] address, string name);
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] expected;
+    realtime reset_end;
+    int undisturbed;
+    int offset;
+    int last;
+    int errors;
+    bit acked_before_reset;
+
+    errors = model.errors;
+
+    // the host may raise csr_req in the time step in which its last access ended, before a
+    // wait on its edge has started, so the sweep waits on the level
+    fork
+      register_access(write, address, 32'h0, data);
+      begin
+        wait (csr_req);
+        undisturbed = 0;
+        while (!csr_ack && undisturbed < 1000) begin
+          core_cycles(1);
+          undisturbed++;
+        end
+      end
+    join
+
+    offset = 0;
+    do begin
+      if (!write)
+        wait_link_up(1200);
+      if (address == SCRATCH)
+        value = 32'h5C3A_0000 + 32'(offset);
+      else
+        value = 32'(1 | ((offset + 3) % 8) << 4);
+
+      fork
+        register_access(write, address, value, data);
+        begin
+          wait (csr_req);
+          core_cycles(offset);
+          core_reset(CORE_RESET_CYCLES);
+          reset_end = $realtime;
+        end
+      join
+      acked_before_reset = ack_rose_at <= u_host.core_reset_fell_at;
+
+      if (!acked_before_reset && ack_rose_at < reset_end)
+        model.fail($sformatf("csr_ack for %s rose during a core reset that fell %0d core cycles after the request",
+                             name, offset));
+      if (write && !(acked_before_reset && address == SCRATCH)) begin
+        expected = acked_before_reset ? 32'h0 : value;
+        u_host.expect_read(address, expected, '1,
+                           $sformatf("%s written over a core reset %0d core cycles after the request", name, offset));
+      end
+      if (!write) begin
+        expected = acked_before_reset ? 32'h0F : 32'h00;
+        if ((data & 32'h1F) !== expected)
+          model.fail($sformatf("%s reads %h over a core reset %0d core cycles after the request, expected %h under 1F",
+                               name, data, offset, expected));
+      end
+      last = offset;
+      offset += offset < 12 ? 2 : 4;
+    end while (!acked_before_reset && offset <= undisturbed + 24 && model.errors == errors);
+
+    if (!acked_before_reset && model.errors == errors)
+      model.fail($sformatf("csr_ack for %s never rose ahead of a core reset within %0d core cycles of the request",
+                           name, offset));
+    $display("%s: csr_ack %0d core cycles after the request, core resets up to %0d cycles after it", name,
+             undisturbed, last);
   endtask
 
   // every reset together at its minimum length, from power-up and in traffic
@@ -1408,6 +1508,8 @@ module pob_tb;
       watchdog_ns = 300_000.0;
     if (test_name == "resets")
       watchdog_ns = 100_000.0;
+    if (test_name == "core_reset")
+      watchdog_ns = 30_000.0;
 
     case (test_name)
       "workload": test_workload();
