@@ -1729,12 +1729,14 @@ their versions, are listed in tools/.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL of the 1.0625 GHz grade was frozen at commit ab2d206. The RTL of
-both grades is frozen at commit 0e48494, the last commit that changed
-rtl/: it adds the 1.125 GHz grade's receive loop (``POB_RX_SHORT_LOOP``,
-set by that grade's design files), for the grade's failing workload run at
-888 ps, and leaves the 1.0625 GHz grade's synthesized netlist unchanged.
-The grade adds no cell area, so its outline is release 1.0.1's (12,210 um2
-for the partition, 226,940 um2 for the top), held as a ``die_area_um2``
-goal in its configurations. A later change to the RTL needs a reason from
+The RTL of the 1.0625 GHz grade was frozen at commit ab2d206, and the RTL
+of both grades at commit 0e48494, which adds the 1.125 GHz grade's receive
+loop (``POB_RX_SHORT_LOOP``, set by that grade's design files) for the
+grade's failing workload run at 888 ps. The RTL of both grades is now
+frozen at commit 9328573, the last commit that changed rtl/. It mends the
+register port across a core reset, for the ``core_reset`` run's failing
+register accesses, and changes the top alone. The grade adds no cell
+area, so its outline is release 1.0.1's (12,210 um2 for the partition,
+226,940 um2 for the top), held as a ``die_area_um2`` goal in its
+configurations. A later change to the RTL needs a reason from
 a report, a review or a failing test, and its commit message gives it.
