@@ -370,9 +370,9 @@ reset synchronizers.
      - inverts
    * - top, 0 to 3
      - ``scan_in[3:0]``, ``scan_out[3:0]`` (south)
-     - 2,190, 2,190, 2,190, 2,188
+     - 2,189 each
      - one in chain 3, from the ``core_clk`` tree to the ``reg_clk`` tree
-     - no
+     - yes
    * - partition N, 0 to 3
      - ``scan_in[4N+7:4N+4]``, ``scan_out[4N+7:4N+4]`` (beside partition N)
      - 3,665 each

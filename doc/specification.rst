@@ -841,8 +841,8 @@ only, so a chain of odd length inverts.
      - 3,665 each
      - one, in chain 3, from the core tree to the port tree
    * - ``pob_top``, own registers
-     - 8,758 (8,673 on ``core_clk``, 85 on ``reg_clk``)
-     - 2,190, 2,190, 2,190 and 2,188
+     - 8,756 (8,673 on ``core_clk``, 83 on ``reg_clk``)
+     - 2,189 each
      - one, in chain 3, from the core tree to the register tree
 
 All 36 chains shift at once, so a full load takes 3,665 cycles of
