@@ -212,6 +212,28 @@ if {[info exists trunk_buffer]} {
     assign_ndr -ndr trunk_rule -net $net
   }
   route_nets_on_layers [trunk_net_names] $trunk_layers
+
+  # a trunk buffer drawn inside a register region joins it: the legalizer
+  # keeps every other cell out of a region, and at 888 ps it moved the core
+  # tree's centre buffer 12 um below the register bus box, which put 198 um
+  # of wire on the centre net and 62 ps of slew on the east branch
+  if {[info exists register_regions]} {
+    foreach {region_name pattern box} $register_regions {
+      lassign $box x0 y0 x1 y1
+      set region [$block findRegion $region_name]
+      foreach net $trunk_nets {
+        set inst [$block findInst [string range $net 0 end-4]]
+        if {$inst eq "NULL"} {
+          continue
+        }
+        lassign [$inst getLocation] x y
+        if {[micron $x] >= $x0 && [micron $x] <= $x1 && [micron $y] >= $y0 && [micron $y] <= $y1} {
+          $region addInst $inst
+          puts "cts: [$inst getName] joins region $region_name"
+        }
+      }
+    }
+  }
 }
 detailed_placement
 
