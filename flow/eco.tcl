@@ -200,6 +200,79 @@ proc repair_held_nets {ports} {
   return $changed
 }
 
+# clock nets with a sink over the clock slew limit on extracted wires: the
+# net's buffer takes the next larger drive, the rest of the layout held in
+# place (at 888 ps a BUFx4 leaf of the link transmit registers left 62 ps on
+# 11 clock pins at SS, where its 20 flops span 56 um of wire)
+proc repair_clock_slew {limit} {
+  set sizes {BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f}
+  set drivers {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver NULL
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      set pin [get_pins -quiet [$iterm getName]]
+      if {$pin eq ""} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew]} {
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    if {$driver ne "NULL" && $worst > $limit} {
+      lappend drivers $driver $worst
+    }
+  }
+  if {![llength $drivers]} {
+    puts "clock slew: no sink over $limit ps"
+    return 0
+  }
+
+  set held {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  global_route -start_incremental
+  set resized {}
+  foreach {driver worst} $drivers {
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_[A-Z]+)$} $master -> size suffix] ||
+        [set at [lsearch -exact $sizes $size]] < 0 || $at + 1 >= [llength $sizes]} {
+      puts [format "clock slew: %s (%s) left, %.1f ps" [$driver getName] $master $worst]
+      continue
+    }
+    $driver setPlacementStatus PLACED
+    replace_cell [$driver getName] [lindex $sizes $at+1]_$suffix
+    lappend resized $driver
+    puts [format "clock slew: %s %s to %s, %.1f ps" [$driver getName] $master [lindex $sizes $at+1]_$suffix $worst]
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach driver $resized {
+    foreach iterm [$driver getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [lsearch {POWER GROUND} [$net getSigType]] < 0 && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  return [llength $resized]
+}
+
 set stem [file rootname $::env(OUTPUT_DB)]
 
 # hold ends that the repair leaves under a floor, timed on extracted wires
@@ -209,6 +282,15 @@ if {[info exists eco_hold_floor]} {
   write_spef $stem.spef
   read_spef $stem.spef
   incr changed [hold_patch $eco_hold_floor $eco_setup_margin $hold_cells]
+}
+if {[info exists eco_clock_slew_limit]} {
+  if {[llength $::modes] > 1} {
+    set_mode func
+  }
+  extract_parasitics -ext_model_file $rules -allow_connection_faults
+  write_spef $stem.spef
+  read_spef $stem.spef
+  incr changed [repair_clock_slew $eco_clock_slew_limit]
 }
 if {[info exists held_ports]} {
   incr changed [repair_held_nets $held_ports]

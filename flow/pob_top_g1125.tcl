@@ -41,3 +41,17 @@ set register_regions {register_bus {u_csr.cfg_*} {180 271 210 311}}
 # (18.6 ps each) and came 155.8 ps early in the schedule at SS against the
 # 150 ps limit, where the tap's choice had counted it at 130 ps or less
 set memory_buffer_delay 19
+
+# placement
+# the link transmit outputs start with a BUFx4 at the pin, as the receive
+# inputs do, and the repair sizes it again. Started with a BUFx2, the flat
+# check through the hierarchy, which times the reference register's branch
+# without the flow's credit, left link_tx_data[3] 6.8 ps short at SS, its
+# register driving 13.1 fF of wire to its inverter; with this start the
+# registers sit nearer their pins (8.9 fF) and the worst output keeps
+# 11.9 ps, though most pin buffers end as BUFx2 again
+set port_buffer_cells {link_rx_* BUFx4_ASAP7_75t_SL link_tx_* BUFx4_ASAP7_75t_SL}
+
+# repair on the routed database
+# clock nets are held to the constraints' 60 ps clock slew on extracted wires
+set eco_clock_slew_limit 60
