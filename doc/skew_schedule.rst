@@ -140,19 +140,22 @@ Receive floor of the 1.125 GHz grade
 
 The 1.125 GHz top (``pob_top_g1125``) builds ``u_link_rx.*`` from SLVT
 flops, whose hold time differs from that of the RVT flops behind the 43 ps,
-so the need of every receive register was measured again. The figures below
-were measured with scripts/rx_register_need.tcl, run by hand with the
-environment of its make rule, on the working build, layouts of commit b3b6ee9 for the 1.125 GHz grade and ec4c1a3
-for the rebuilt 1.0625 GHz top, and again by ``make rx-need`` (and its
-bad input by ``make rx-need-case``) on the build of run
-``signoff-dd82706`` (release 1.1), whose layouts are the same, with the
-same figures. Each register's hold is timed from the
+so the need of every receive register was measured again, with
+scripts/rx_register_need.tcl (``make rx-need``, and its bad input by
+``make rx-need-case``). Each register's hold is timed from the
 ``link_rx_`` inputs to its D pin in a flat session set up as for the path
-table, and its offset is taken as the clock-tree check takes it. On both
-layouts the offsets of all 351 receive registers are those of the
-clock-tree check's sessions at SS and FF, to the 0.1 ps that both print.
+table, and its offset is taken as the clock-tree check takes it. On the
+layouts of release 1.1 (run ``signoff-dd82706``) the grade's largest need
+was 41.0 ps at ``u_link_rx.ctl[13]`` and the 1.0625 GHz top's 42.3 ps at
+``u_link_rx.credit[2]``, against 42.4 ps at the same register on run
+``signoff-01e1415``, so 43 ps held for the SLVT flops and both grades keep
+the one floor in scripts/schedule_groups.tcl.
 
-.. list-table:: Largest need at FF by receive lane (ps)
+The layouts of release 1.1.1, measured by ``make rx-need`` on the working
+build whose GDS checksums are those of runs ``signoff-4bf61b6`` and
+``signoff-150b11d``, give higher needs:
+
+.. list-table:: Largest need at FF by receive lane, release 1.1.1 (ps)
    :header-rows: 1
 
    * - lane
@@ -163,43 +166,43 @@ clock-tree check's sessions at SS and FF, to the 0.1 ps that both print.
      - need on the 1.0625 GHz top
    * - ``u_link_rx.credit``
      - ``u_link_rx.credit[0]``
-     - 64.0
-     - 26.3
-     - 39.0
-     - 42.3 (``credit[2]``)
+     - 69.9
+     - 22.2
+     - 48.7
+     - 41.6 (``credit[2]``)
    * - ``u_link_rx.ctl``
-     - ``u_link_rx.ctl[13]``
-     - 57.9
-     - 17.8
-     - 41.0
-     - 42.0 (``ctl_valid``)
+     - ``u_link_rx.ctl[12]``
+     - 62.0
+     - 14.9
+     - 47.8
+     - 42.6 (``ctl[4]``)
    * - ``u_link_rx.data``
-     - ``u_link_rx.data[174]``
-     - 59.1
-     - 19.6
-     - 40.4
-     - 38.4 (``data[121]``)
+     - ``u_link_rx.data[25]``
+     - 66.9
+     - 18.2
+     - 49.6
+     - 43.2 (``data[148]``)
    * - ``u_link_rx.hdr``
-     - ``u_link_rx.hdr[52]``
-     - 59.3
-     - 19.3
-     - 40.9
-     - 36.9 (``hdr[20]``)
+     - ``u_link_rx.hdr[53]``
+     - 66.0
+     - 18.4
+     - 48.5
+     - 40.5 (``hdr[56]``)
 
-The grade's largest need is 41.0 ps at ``u_link_rx.ctl[13]``, 2.0 ps under
-the fixed floor, so 43 ps still holds for the SLVT flops and both grades
-keep the one floor in scripts/schedule_groups.tcl. The grade's receive
-registers are 57.9 to 69.1 ps early at FF. On the rebuilt 1.0625 GHz top the
-largest need is 42.3 ps at ``u_link_rx.credit[2]`` (55.0 ps early, 13.3 ps
-of hold), against 42.4 ps at the same register on run ``signoff-01e1415``,
-which cross-checks the measurement.
+Every register's offset is over its own need, and the receive inputs keep
+their hold at FF (sign-off +22.5 ps on the grade, with the registers 60.9
+to 73.0 ps early, and +17.0 ps on the 1.0625 GHz top, 53.1 to 62.5 ps
+early). The fixed floor of 43 ps, however, is now under the largest
+need of both tops, by 6.6 ps on the grade and 0.2 ps on the 1.0625 GHz
+top: a branch landing between the floor and those needs would pass the
+skew schedule check and miss hold at those registers. The floor has not
+been raised for this release (see the README, Open).
 
-At SS the largest needs are 57.1 ps on the grade (``u_link_rx.ctl[2]``) and
-56.0 ps on the 1.0625 GHz top (``u_link_rx.ctl[1]``). They are up to 3.1 ps
-above the floors that the path table gives the same lanes, because the
-lane's worst path is not always at the register of the largest need. The
-offsets there are 98.6 ps and more on the grade and 83.6 ps and more on the
-1.0625 GHz top, so SS takes no fixed floor.
+At SS the largest needs on release 1.1.1's layouts are 67.0 ps on the grade
+(``u_link_rx.credit[0]``) and 60.4 ps on the 1.0625 GHz top
+(``u_link_rx.ctl[38]``). The offsets there are 103.4 ps and more on the
+grade and 91.3 ps and more on the 1.0625 GHz top, so SS takes no fixed
+floor.
 
 Shift lag
 ---------
