@@ -537,7 +537,8 @@ runs/receive_loop.rst, runs/link_output_budget.rst).
      - SLVT receive flops (15 ps less setup time at SS) and the branch
        aimed at 52 ps at FF, the middle of two builds' window.
      - sign-off slack at the receive inputs; skew schedule floors;
-       ``make rx-need`` (largest need 41.0 ps at FF, under the 43 ps floor)
+       ``make rx-need`` (largest need 41.0 ps at FF on release 1.1's
+       layouts, under the 43 ps floor; 49.6 ps on release 1.1.1's, open)
    * - G6
      - scan_en and test_mode are held by case analysis, so the repair
        never saw the slew of their trees; sign-off read 388 ps and 446 ps

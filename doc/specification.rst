@@ -539,9 +539,11 @@ builds (one build aimed at 46 ps kept 2.0 ps of hold). The grade's
 receive registers are therefore SLVT flops, whose setup time at SS is
 15 ps shorter for about 2 ps more hold time at FF, and the branch is
 aimed at 52 ps at FF, the middle of the window that two builds aimed at
-58 ps gave. The grade keeps the 43 ps floor, since on the SLVT flops no
-receive register needs more than 41.0 ps at FF (the Dibrugarh-POB skew
-schedule, section Floors). Sign-off read the receive inputs at +13.7 ps of setup
+58 ps gave. The grade keeps the 43 ps floor, which release 1.1's layouts
+supported, no receive register then needing more than 41.0 ps at FF. On
+release 1.1.1's layouts the largest need is 49.6 ps, over the floor (the
+Dibrugarh-POB skew schedule, section Receive floor of the 1.125 GHz
+grade). Sign-off read the receive inputs at +13.7 ps of setup
 at SS and +19.8 ps of hold at FF on the grade's working build
 (runs/grade_1125.rst, run H).
 
