@@ -30,31 +30,31 @@ pob_port_g1125,timed_endpoints,45735
 pob_port_g1125,wire_length_um,265995
 pob_top,bench_rx_cycles_per_kwrite,2000
 pob_top,bench_tx_cycles_per_kwrite,2000
-pob_top,cell_area_um2,6502.53
+pob_top,cell_area_um2,6505.7
 pob_top,core_area_um2,222756
 pob_top,die_area_um2,226936
-pob_top,excepted_endpoints,486
+pob_top,excepted_endpoints,492
 pob_top,exceptions,20
-pob_top,hold_slack_ns,0.016084
+pob_top,hold_slack_ns,0.014968
 pob_top,max_delays_ns,2.823
 pob_top,period_ns,0.941
-pob_top,power_mw,107.497
-pob_top,setup_slack_ns,0.015277
-pob_top,synth_cells,27824
-pob_top,timed_endpoints,35826
-pob_top,wire_length_um,1.81947e+06
+pob_top,power_mw,107.246
+pob_top,setup_slack_ns,0.006175
+pob_top,synth_cells,27886
+pob_top,timed_endpoints,35827
+pob_top,wire_length_um,1.80842e+06
 pob_top_g1125,bench_rx_cycles_per_kwrite,2000
 pob_top_g1125,bench_tx_cycles_per_kwrite,2000
-pob_top_g1125,cell_area_um2,6727.49
+pob_top_g1125,cell_area_um2,6704.31
 pob_top_g1125,core_area_um2,222756
 pob_top_g1125,die_area_um2,226936
-pob_top_g1125,excepted_endpoints,486
+pob_top_g1125,excepted_endpoints,492
 pob_top_g1125,exceptions,20
-pob_top_g1125,hold_slack_ns,0.009769
+pob_top_g1125,hold_slack_ns,0.009483
 pob_top_g1125,max_delays_ns,2.664
 pob_top_g1125,period_ns,0.888
-pob_top_g1125,power_mw,72.8513
-pob_top_g1125,setup_slack_ns,0.013706
-pob_top_g1125,synth_cells,27898
-pob_top_g1125,timed_endpoints,35826
-pob_top_g1125,wire_length_um,1.82472e+06
+pob_top_g1125,power_mw,72.6019
+pob_top_g1125,setup_slack_ns,0.007507
+pob_top_g1125,synth_cells,27773
+pob_top_g1125,timed_endpoints,35827
+pob_top_g1125,wire_length_um,1.82871e+06
