@@ -545,11 +545,12 @@ neither checked against a limit nor repaired.
 Measured figures
 ----------------
 
-All figures below come from run ``signoff-dd82706``, the ``make
-signoff`` run on a clean checkout of commit dd82706 (release 1.1), which
-built the levels of both speed grades from RTL and ran the sign-off
-command on each and then the project's checks. A later run replaces these
-tables whole. The 1.0625 GHz grade is ``pob_port`` and ``pob_top``
+All figures below come from the ``make signoff`` runs of release 1.1.1:
+run ``signoff-4bf61b6`` on a clean checkout of commit 4bf61b6 for the
+1.0625 GHz levels and run ``signoff-150b11d`` on a clean checkout of commit
+150b11d for the 1.125 GHz levels. Each built its levels from RTL and ran
+the sign-off command on each and then the project's checks. A later run
+replaces these tables whole. The 1.0625 GHz grade is ``pob_port`` and ``pob_top``
 (core_clk 941 ps), the 1.125 GHz grade ``pob_port_g1125`` and
 ``pob_top_g1125`` (888 ps).
 
@@ -557,24 +558,24 @@ The clock arrivals are measured from the top's clock pins through the
 hierarchy by the project's clock-tree check, in functional mode unless a
 row says otherwise.
 
-.. list-table:: Clock arrivals, run ``signoff-dd82706``, SS / TT / FF, in ps
+.. list-table:: Clock arrivals, release 1.1.1, SS / TT / FF, in ps
    :header-rows: 1
 
    * - arrival
      - ``pob_top``
      - ``pob_top_g1125``
    * - ``core_clk``, mean at the top's 8,326 registers outside the schedule
-     - 529.9 / 407.5 / 343.5
-     - 558.8 / 429.2 / 361.4
+     - 524.5 / 403.5 / 340.3
+     - 544.0 / 418.2 / 352.8
    * - ``core_clk``, means at the partitions' registers
-     - 516.6-522.2 / 400.3-405.6 / 339.9-345.0
-     - 525.3-531.0 / 408.0-413.1 / 346.7-351.4
+     - 514.0-517.7 / 398.4-401.9 / 338.3-341.7
+     - 517.3-521.7 / 400.4-404.6 / 339.2-343.4
    * - ``core_clk``, latest sink (limit 600)
-     - 551.2 / 423.2 / 355.6
-     - 573.6 / 439.8 / 371.1
+     - 541.9 / 417.5 / 352.6
+     - 568.7 / 436.8 / 368.0
    * - ``core_clk``, skew outside the schedule (limit 100)
-     - 57.9 / 43.2 / 34.5
-     - 63.1 / 48.6 / 36.8
+     - 54.7 / 41.9 / 36.3
+     - 66.2 / 47.8 / 42.9
    * - ``portN_clk``, mean at the port registers of partition N
      - 248.3-248.5 / 186.7-186.9 / 154.0-154.2
      - 229.3-229.5 / 171.1-171.3 / 140.5-140.6
@@ -584,23 +585,23 @@ row says otherwise.
    * - ``portN_clk``, skew (limit 80)
      - 8.9 / 7.0 / 6.7
      - 12.9 / 6.9 / 6.5
-   * - ``reg_clk``, mean at the register port's 88 registers
-     - 139.8 / 104.7 / 86.1
-     - 216.6 / 167.1 / 141.2
-   * - ``scan_clk`` in shift mode, mean at the top's 8,414 registers
-     - 690.7 / 540.3 / 462.2
-     - 732.7 / 573.4 / 490.3
+   * - ``reg_clk``, mean at the register port's 89 registers
+     - 149.1 / 111.1 / 90.9
+     - 206.7 / 159.4 / 134.5
+   * - ``scan_clk`` in shift mode, mean at the top's 8,415 registers
+     - 687.5 / 538.3 / 460.7
+     - 707.4 / 552.9 / 472.8
    * - largest ``core_clk`` slew (limit 60)
-     - 53.9 / 41.1 / 38.5
-     - 55.9 / 44.8 / 44.5
+     - 53.9 / 42.6 / 42.8
+     - 56.2 / 47.4 / 48.2
    * - largest ``scan_clk`` slew in shift mode (limit 60)
-     - 53.9 / 44.1 / 42.1
-     - 56.0 / 50.5 / 48.7
+     - 53.9 / 43.4 / 42.8
+     - 56.7 / 47.4 / 48.2
 
 Slack, drop, power and DRC come from the sign-off command, and flat timing
 from the project's flat timing check.
 
-.. list-table:: Timing, drop and power, run ``signoff-dd82706``
+.. list-table:: Timing, drop and power, release 1.1.1
    :header-rows: 1
 
    * - figure
@@ -609,24 +610,24 @@ from the project's flat timing check.
      - ``pob_top_g1125``
      - ``pob_port_g1125``
    * - setup slack, ``func``, SS / TT / FF
-     - +15.3 / +96.4 / +139.9 ps
+     - +6.2 / +98.4 / +138.6 ps
      - +33.9 / +194.3 / +231.7 ps
-     - +13.7 / +88.7 / +126.5 ps
+     - +7.5 / +82.0 / +117.8 ps
      - +28.9 / +158.6 / +207.3 ps
    * - hold slack, ``func``, SS / TT / FF
-     - +36.2 / +24.2 / +16.1 ps
+     - +30.7 / +25.7 / +15.0 ps
      - +16.5 / +12.0 / +5.0 ps
-     - +43.5 / +28.3 / +9.8 ps
+     - +43.0 / +28.5 / +9.5 ps
      - +14.9 / +13.2 / +6.6 ps
    * - hold slack, ``shift``, SS / TT / FF
-     - +43.1 / +28.0 / +16.5 ps
+     - +48.6 / +30.7 / +17.5 ps
      - +16.5 / +12.0 / +5.0 ps
-     - +43.5 / +28.3 / +9.8 ps
+     - +43.0 / +28.5 / +9.5 ps
      - +14.9 / +13.2 / +6.6 ps
    * - flat timing through the hierarchy, ``func``, SS / FF
-     - setup +21.6 / +142.9 ps, hold +17.1 / +5.6 ps
+     - setup +25.7 / +140.6 ps, hold +17.1 / +5.6 ps
      - 
-     - setup +17.0 / +127.3 ps, hold +15.6 / +8.1 ps
+     - setup +11.9 / +126.1 ps, hold +15.6 / +8.1 ps
      - 
    * - flat timing through the hierarchy, ``shift``, hold SS / FF
      - +17.1 / +5.6 ps
@@ -634,19 +635,19 @@ from the project's flat timing check.
      - +15.6 / +8.1 ps
      - 
    * - largest distance of a link register's clock from their mean, SS (limit 5% of the period)
-     - 31.3 ps (47.05)
+     - 32.0 ps (47.05)
      - 
-     - 28.3 ps (44.4)
+     - 27.9 ps (44.4)
      - 
    * - static drop (limit)
-     - ``VDD`` 1.68%, ``VSS`` 1.25% (2%)
+     - ``VDD`` 1.42%, ``VSS`` 1.31% (2%)
      - 0.81% (1%)
-     - ``VDD`` 1.67%, ``VSS`` 1.51% (2%), the partitions' currents left out
+     - ``VDD`` 1.82%, ``VSS`` 1.67% (2%), the partitions' currents left out
      - no figure (open)
    * - workload power at TT
-     - 107.5 mW, the eight partitions included
+     - 107.2 mW, the eight partitions included
      - 4.69 mW
-     - 72.9 mW, the eight partitions left out
+     - 72.6 mW, the eight partitions left out
      - no figure (open)
    * - DRC windows checked
      - 461 of 2,301
@@ -654,9 +655,9 @@ from the project's flat timing check.
      - 461 of 2,301
      - 36 of 144
    * - DRC markers outside the classes that stock blocks break
-     - none (153,484 in those classes, runs/drc_breakdown.rst)
+     - none (155,515 in those classes, runs/drc_breakdown.rst)
      - none
-     - none (153,037 in those classes)
+     - none (155,668 in those classes)
      - none
 
 The 1.125 GHz partition has no power or drop figure: the sign-off command
@@ -677,7 +678,7 @@ Open items
      - cause
      - for the chip
    * - The top's sign-off ends SIGNOFF OPEN on its port-buffer item, a
-       ``tool:`` row of the pending list, at both grades (run ``signoff-dd82706``).
+       ``tool:`` row of the pending list, at both grades (release 1.1.1).
      - The command looks for a buffer at the top's level and reads each
        partition by its abstract, so it lists the 3,120 device, port reset
        and partition scan ports that run by wire to a partition pin. The

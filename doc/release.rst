@@ -17,6 +17,14 @@ has built yet.
      - ``make signoff`` run
      - ``pob_port``
      - ``pob_top``
+   * - 1.1.1
+     - 150b11d
+     - 4bf61b6 (1.0625 GHz), 150b11d (1.125 GHz)
+     - 9328573
+     - ``signoff-4bf61b6``, ``signoff-150b11d``
+     - SIGNOFF PASS; ``pob_port_g1125`` SIGNOFF OPEN
+     - SIGNOFF OPEN (port-buffer ``tool:`` row); ``pob_top_g1125`` SIGNOFF
+       OPEN (port-buffer ``tool:`` row, levels)
    * - 1.1
      - dd82706
      - dd82706
@@ -39,6 +47,134 @@ has built yet.
      - ``signoff-01e1415``
      - SIGNOFF PASS
      - SIGNOFF OPEN (port-buffer ``tool:`` row)
+
+Release 1.1.1
+-------------
+
+Release 1.1.1 is commit 150b11d. It mends the register port across a core
+reset: an access in progress when ``core_rst_n`` falls is now performed
+after the reset and acknowledged only then, as the Dibrugarh-POB interface
+states (section Clocks and resets). The RTL of both grades is frozen at
+commit 9328573 (Dibrugarh-POB specification, section RTL freeze), for the
+``core_reset`` run's failing register accesses (runs/register_port_reset.rst).
+
+``make signoff`` ran on a clean checkout of commit 4bf61b6 (run
+``signoff-4bf61b6``, 8 threads) and built the 1.0625 GHz levels from their
+RTL to GDS, ran the sign-off command's whole run on each with
+``--record``, partition first, every own check, the DRC marker record, the
+extraction split and each own check's bad input. It was stopped at the
+start of its 1.125 GHz steps, because that grade's top had failed two own
+checks on that commit's layout in the working build. ``make signoff
+GRADE=g1125`` ran on a clean checkout of commit 150b11d (run
+``signoff-150b11d``) and built and signed off the 1.125 GHz levels in the
+same way. Between the two commits only the 1.125 GHz top's flow settings,
+two flow steps that act only where such settings name them, and documents
+change. The 1.0625 GHz layouts built on a clean checkout of 150b11d have
+the GDS checksums of run ``signoff-4bf61b6``.
+
+Changes from release 1.1:
+
+* The register front end of ``pob_csr`` sees the core reset through a
+  synchronizer of its own on ``reg_clk``; while the reset is asserted it
+  takes no acknowledge and keeps its request up, and an access acknowledged
+  before the reset is not presented again. The top gains three flops
+  outside the scan chains and loses two, and its chains are four of 2,189.
+* The testbench's ``core_reset`` run sweeps a core reset over a window
+  write, a ``SCRATCH`` write and a ``LINK_STATUS`` read, and the register
+  host fails any run in which ``csr_ack`` rises while ``core_rst_n`` is
+  low.
+* Both tops were laid out anew. The 1.125 GHz top keeps its trunk buffers
+  inside the register bus box, starts its transmit pin buffers as BUFx4 and
+  holds clock nets to 60 ps in its routed repair (runs/register_port_reset.rst).
+* The interface, specification and integration notes state a port clock's
+  duty across a core reset, the beat held at ``devN_out_`` across it, and
+  eleven points that a reader had to guess.
+
+Verdicts of release 1.1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - whole run
+   * - ``pob_port``
+     - SIGNOFF PASS, 27 checks
+   * - ``pob_top``
+     - SIGNOFF OPEN, 28 checks pass; open: the port-buffer item
+   * - ``pob_port_g1125``
+     - SIGNOFF OPEN, 24 checks pass; open: gatesim (the workload run on the
+       routed netlist, 2,003 core cycles), power and ir
+   * - ``pob_top_g1125``
+     - SIGNOFF OPEN, 27 checks pass; open: the port-buffer item and levels
+
+No level was run under the release bars (``signoff run --release``) for
+this release. Release 1.1's runs of the partitions under those bars were
+made on the same partition layouts, with that release's bench and top RTL.
+The run of commit 4bf61b6 passed 21 of its 22 steps and the run of
+150b11d 9 of its 11, the misses being the OPEN verdicts; every own check
+of both grades passed, and each failed on its bad input on the 1.0625 GHz
+levels. ``make handoff`` on the build of run ``signoff-4bf61b6`` wrote the
+1.0625 GHz grade's 39 files with their manifest in 1.3 minutes.
+
+.. list-table:: Figures of runs ``signoff-4bf61b6`` and ``signoff-150b11d``
+   :header-rows: 1
+
+   * - figure
+     - ``pob_top``
+     - ``pob_port``
+     - ``pob_top_g1125``
+     - ``pob_port_g1125``
+   * - setup, ``func``, SS / TT / FF
+     - +6.2 / +98.4 / +138.6 ps
+     - +33.9 / +194.3 / +231.7 ps
+     - +7.5 / +82.0 / +117.8 ps
+     - +28.9 / +158.6 / +207.3 ps
+   * - hold, ``func``, SS / TT / FF
+     - +30.7 / +25.7 / +15.0 ps
+     - +16.5 / +12.0 / +5.0 ps
+     - +43.0 / +28.5 / +9.5 ps
+     - +14.9 / +13.2 / +6.6 ps
+   * - hold, ``shift``, SS / TT / FF
+     - +48.6 / +30.7 / +17.5 ps
+     - +16.5 / +12.0 / +5.0 ps
+     - +43.0 / +28.5 / +9.5 ps
+     - +14.9 / +13.2 / +6.6 ps
+   * - flat timing, ``func``: setup SS, hold FF
+     - +25.7 ps, +5.6 ps
+     -
+     - +11.9 ps, +8.1 ps
+     -
+   * - link receive offsets at FF (floor)
+     - 53.1 to 62.5 ps (43 ps)
+     -
+     - 60.9 to 73.0 ps (43 ps)
+     -
+   * - partitions' shift lag, SS / TT / FF
+     - 51.9 / 39.2 / 33.0 ps
+     -
+     - 51.8 / 38.5 / 31.2 ps
+     -
+   * - static drop
+     - ``VDD`` 1.42%, ``VSS`` 1.31%
+     - 0.81%
+     - ``VDD`` 1.82%, ``VSS`` 1.67%, partitions left out
+     - no figure (open)
+   * - power at TT
+     - 107.2 mW
+     - 4.69 mW
+     - 72.6 mW, partitions left out
+     - no figure (open)
+   * - placed cells; hold-buffer area; SLVT share
+     - 49,177; 2.49%; 6.47%
+     - 32,913; 3.10%; 4.37%
+     - 51,555; 2.49%; 8.98%
+     - 34,182; 4.29%; 3.76%
+   * - mutants caught, all and control (bench alone)
+     - 29 of 30, 18 of 20 (28 of 30)
+     - 28 of 30, 19 of 20 (27 of 30)
+     - 28 of 30, 18 of 20 (27 of 30)
+     - 28 of 30, 19 of 20 (27 of 30)
 
 Release 1.1
 -----------

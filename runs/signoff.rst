@@ -2,13 +2,196 @@ Sign-off runs on the routed levels
 ==================================
 
 These are the sign-off command's own lines, shortened, from the whole runs
-that ``make signoff`` made. The latest is run ``signoff-dd82706`` (release
-1.1, next section). Run ``signoff-5e3d243`` (release 1.0.1), on a clean
+that ``make signoff`` made. The latest are runs ``signoff-4bf61b6`` and
+``signoff-150b11d`` (release 1.1.1, next section), and run
+``signoff-dd82706`` (release 1.1) follows. Run ``signoff-5e3d243``
+(release 1.0.1), on a clean
 checkout of commit 5e3d243 beside the locked limits, built both levels from
 their RTL and ran the command on each level, partition first, with
 ``--record``. That ``make signoff`` took 1 hour 59 minutes on 8 threads,
 and every own check passed. The earlier runs ``signoff-01e1415`` (release
 1.0), ``signoff-fd9f714`` and ``signoff-b41b6de`` follow.
+
+Runs signoff-4bf61b6 and signoff-150b11d, release 1.1.1
+-------------------------------------------------------
+
+A clean checkout of commit 4bf61b6, beside the locked limits, built the
+1.0625 GHz levels from their RTL (``make layout-pob_port layout-pob_top``,
+then ``make signoff`` in the same checkout, whose layout steps found them
+built) and ran the command on each level, partition first, with
+``--record``. The run was stopped at the start of its 1.125 GHz steps,
+after 1 hour 59 minutes on 8 threads: 21 of its 22 steps had passed, the
+miss being the top's OPEN verdict, and every own check and each check's
+bad input had passed. A clean checkout of commit 150b11d ran ``make
+signoff GRADE=g1125`` for the 1.125 GHz levels in the same way, in 1 hour
+37 minutes: 9 of its 11 steps passed, the misses being the two levels'
+OPEN verdicts, and every own check passed. Lines shortened.
+
+``pob_port`` (30 minutes):
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   N/A   macros       the layout holds no macro
+   PASS  placement    4 of 4 items passed, 26 s
+   PASS  size         2 of 2 items passed, 32 s
+   PASS  design       14 of 14 items passed, 34 s
+   PASS  structure    7 of 7 items passed, 35 s
+   PASS  grid         7 of 7 items passed, 108 s
+   PASS  crossings    5 of 5 items passed, 160 s
+   PASS  electrical   13 of 13 items passed, 172 s
+   PASS  parasitics   3 of 3 items passed, 173 s
+   PASS  corners      11 of 11 items passed, 173 s
+   PASS  slack        33 of 33 items passed, 174 s
+   PASS  lvs          7 of 7 items passed, 176 s
+   PASS  routing      5 of 5 items passed, 503 s
+   PASS  rtl          5 of 5 items passed, 550 s
+   PASS  bench        17 of 17 items passed, 551 s
+   PASS  equiv        5 of 5 items passed, 552 s
+   PASS  coverage     3 of 3 items passed, 955 s
+   PASS  clocks       13 of 13 items passed, 982 s
+   PASS  exceptions   3 of 3 items passed, 982 s
+   PASS  constrained  19 of 19 items passed, 982 s
+   PASS  sdc          22 of 22 items passed, 982 s
+   PASS  drc          3 of 3 items passed, 1151 s
+   PASS  gatesim      24 of 24 items passed, 1274 s
+   PASS  power        4 of 4 items passed, 1328 s
+   PASS  ir           2 of 2 items passed, 1384 s
+   PASS  mutants      2 of 2 items passed, 1814 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pob_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+``pob_top`` (75 minutes):
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 31 s
+   PASS  design       14 of 14 items passed, 33 s
+   PASS  structure    7 of 7 items passed, 36 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  crossings    7 of 7 items passed, 94 s
+   PASS  placement    4 of 4 items passed, 108 s
+   PASS  equiv        6 of 6 items passed, 272 s
+   PASS  bench        25 of 25 items passed, 302 s
+   PASS  grid         7 of 7 items passed, 410 s
+   PASS  parasitics   3 of 3 items passed, 465 s
+   OPEN  electrical   12 of 13 items passed, 466 s
+           fail port_buffers: 3120 ports meet logic with no buffer or pad between: dev0_in_data[0], dev0_in_data[
+   PASS  slack        39 of 39 items passed, 467 s
+   PASS  corners      11 of 11 items passed, 469 s
+   PASS  power        12 of 12 items passed, 653 s
+   PASS  macros       15 of 15 items passed, 670 s
+   PASS  coverage     3 of 3 items passed, 689 s
+   PASS  gatesim      24 of 24 items passed, 764 s
+   PASS  rtl          6 of 6 items passed, 824 s
+   PASS  lvs          7 of 7 items passed, 1078 s
+   PASS  ir           2 of 2 items passed, 1578 s
+   PASS  clocks       13 of 13 items passed, 2388 s
+   PASS  exceptions   3 of 3 items passed, 2388 s
+   PASS  constrained  19 of 19 items passed, 2393 s
+   PASS  sdc          30 of 30 items passed, 2396 s
+   PASS  routing      5 of 5 items passed, 2592 s
+   PASS  mutants      2 of 2 items passed, 3745 s
+   PASS  drc          3 of 3 items passed, 4508 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN pob_top (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, 
+
+``pob_port_g1125`` (26 minutes):
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   macros       the layout holds no macro
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 19 s
+   PASS  size         2 of 2 items passed, 27 s
+   PASS  structure    7 of 7 items passed, 31 s
+   PASS  design       14 of 14 items passed, 49 s
+   PASS  grid         7 of 7 items passed, 82 s
+   PASS  equiv        5 of 5 items passed, 101 s
+   PASS  lvs          7 of 7 items passed, 139 s
+   PASS  electrical   13 of 13 items passed, 157 s
+   PASS  parasitics   3 of 3 items passed, 159 s
+   PASS  corners      11 of 11 items passed, 160 s
+   PASS  slack        33 of 33 items passed, 164 s
+   PASS  crossings    5 of 5 items passed, 185 s
+   PASS  coverage     3 of 3 items passed, 446 s
+   PASS  rtl          5 of 5 items passed, 736 s
+   PASS  bench        17 of 17 items passed, 800 s
+   PASS  routing      5 of 5 items passed, 849 s
+   PASS  exceptions   3 of 3 items passed, 905 s
+   PASS  constrained  19 of 19 items passed, 906 s
+   PASS  clocks       13 of 13 items passed, 906 s
+   PASS  sdc          22 of 22 items passed, 907 s
+   OPEN  power        0 of 1 items passed, 986 s
+           error run: the workload test=workload fails on the final netlist: BENCH FAIL at 12285924: 1,000 writes
+   OPEN  ir           0 of 1 items passed, 986 s
+           error run: the workload test=workload fails on the final netlist: BENCH FAIL at 12285924: 1,000 writes
+   PASS  drc          3 of 3 items passed, 997 s
+   OPEN  gatesim      23 of 24 items passed, 1153 s
+           fail final/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL at 12285924: 1,000 writes t
+   PASS  mutants      2 of 2 items passed, 1544 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN pob_port_g1125 (not signed off): 24 passed; open: gatesim, power, ir; not applicable: frozen, mac
+
+``pob_top_g1125`` (67 minutes):
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 28 s
+   PASS  structure    7 of 7 items passed, 28 s
+   PASS  design       14 of 14 items passed, 32 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 79 s
+   PASS  crossings    7 of 7 items passed, 83 s
+   PASS  equiv        6 of 6 items passed, 275 s
+   PASS  grid         7 of 7 items passed, 391 s
+   PASS  bench        25 of 25 items passed, 392 s
+   PASS  parasitics   3 of 3 items passed, 415 s
+   OPEN  electrical   12 of 13 items passed, 417 s
+           fail port_buffers: 3120 ports meet logic with no buffer or pad between: dev0_in_data[0], dev0_in_data[
+   PASS  slack        39 of 39 items passed, 418 s
+   PASS  corners      11 of 11 items passed, 420 s
+   PASS  coverage     3 of 3 items passed, 422 s
+   PASS  power        12 of 12 items passed, 596 s
+   PASS  macros       15 of 15 items passed, 605 s
+   PASS  gatesim      24 of 24 items passed, 619 s
+   PASS  rtl          6 of 6 items passed, 827 s
+   PASS  lvs          7 of 7 items passed, 919 s
+   PASS  ir           2 of 2 items passed, 1146 s
+   PASS  routing      5 of 5 items passed, 2206 s
+   PASS  exceptions   3 of 3 items passed, 2218 s
+   PASS  clocks       13 of 13 items passed, 2218 s
+   PASS  constrained  19 of 19 items passed, 2221 s
+   PASS  sdc          30 of 30 items passed, 2223 s
+   PASS  mutants      2 of 2 items passed, 3290 s
+   PASS  drc          3 of 3 items passed, 4025 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail pob_port: build/signoff/pob_port_g1125/report.json says OPEN [open: the grade's partition run fai
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN pob_top_g1125 (not signed off): 27 passed; open: electrical, levels; not applicable: frozen, ante
 
 Run signoff-dd82706, release 1.1
 --------------------------------

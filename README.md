@@ -15,11 +15,12 @@ same function, pins, pin sides and outline.
 <img src="runs/pob_top_placement.png" alt="pob_top placement: standard-cell density of the top and of the eight partitions, with the two SRAM columns, wires left out" width="520">
 
 The picture shades the density of the standard cells of the top and of each
-partition, drawn from the routed DEFs of run `signoff-dd82706` (release
-1.1, `make layout-pictures`). The routed layouts are in
+partition, drawn from the routed DEFs of run `signoff-4bf61b6` (release
+1.1.1, `make layout-pictures`). The routed layouts are in
 runs/pob_top_routed.png and runs/pob_port_routed.png, and those of the
-1.125 GHz grade, from the same run, in runs/pob_top_g1125_placement.png,
-runs/pob_top_g1125_routed.png and runs/pob_port_g1125_routed.png.
+1.125 GHz grade, from run `signoff-150b11d`, in
+runs/pob_top_g1125_placement.png, runs/pob_top_g1125_routed.png and
+runs/pob_port_g1125_routed.png.
 
 ## Releases
 
@@ -27,44 +28,48 @@ Each release is one commit of main, built by `make signoff` on a clean
 checkout of that commit; the commits after it add its records and
 documents, and work that no release has built yet (doc/release.rst).
 
-| release | release commit | design and layout | RTL | `make signoff` run | partitions | tops |
+| release | release commit | design and layout | design and layout | `make signoff` run | `make signoff` run | tops |
 |---|---|---|---|---|---|---|
-| 1.1 | dd82706 | dd82706 | 0e48494 | `signoff-dd82706` | `pob_port` SIGNOFF PASS; `pob_port_g1125` SIGNOFF OPEN (routed netlist's receive figure, power, drop) | `pob_top` SIGNOFF OPEN (port-buffer `tool:` row); `pob_top_g1125` SIGNOFF OPEN (port-buffer `tool:` row, levels) |
-| 1.0.1 | 5e3d243 | 5e3d243 | ab2d206 | `signoff-5e3d243` | `pob_port` SIGNOFF PASS | `pob_top` SIGNOFF OPEN (port-buffer `tool:` row) |
-| 1.0 | 4874264 | 01e1415 | ab2d206 | `signoff-01e1415` | `pob_port` SIGNOFF PASS | `pob_top` SIGNOFF OPEN (port-buffer `tool:` row) |
+| 1.1.1 | 150b11d | 4bf61b6 (1.0625 GHz), 150b11d (1.125 GHz) | 9328573 | `signoff-4bf61b6`, `signoff-150b11d` | `pob_port` SIGNOFF PASS; `pob_port_g1125` SIGNOFF OPEN (routed netlist's receive figure, power, drop) | `pob_top` SIGNOFF OPEN (port-buffer `tool:` row); `pob_top_g1125` SIGNOFF OPEN (port-buffer `tool:` row, levels) |
+| 1.1 | dd82706 | dd82706 | dd82706 | `signoff-dd82706` | `signoff-dd82706` | `pob_top` SIGNOFF OPEN (port-buffer `tool:` row); `pob_top_g1125` SIGNOFF OPEN (port-buffer `tool:` row, levels) |
+| 1.0.1 | 5e3d243 | 5e3d243 | 5e3d243 | `signoff-5e3d243` | `signoff-5e3d243` | `pob_top` SIGNOFF OPEN (port-buffer `tool:` row) |
+| 1.0 | 4874264 | 01e1415 | 01e1415 | `signoff-01e1415` | `signoff-01e1415` | `pob_top` SIGNOFF OPEN (port-buffer `tool:` row) |
 
-Release 1.1 is commit dd82706 and carries both grades. `make signoff`, run
-once on a clean checkout of it (run `signoff-dd82706`, 4 hours 5 minutes on 8
-threads), gives every figure of the Status section and runs/signoff.csv,
-and `make handoff` and `make GRADE=g1125 handoff` on that build write
-every hand-off view of each grade (doc/release.rst, doc/integration.rst).
-The run passed 30 of its 33 steps; the levels' sign-off steps count each
-OPEN as a miss. Every own check passed on both grades, and each failed on
-its bad input (run once, on the 1.0625 GHz levels).
+Release 1.1.1 is commit 150b11d. It mends the register port across a core
+reset (RTL freeze at commit 9328573, runs/register_port_reset.rst), and
+both tops are laid out anew. `make signoff` on a clean checkout of commit
+4bf61b6 (run `signoff-4bf61b6`, 8 threads) built the 1.0625 GHz levels and
+signed them off with every own check, the DRC marker record, the
+extraction split and each own check's bad input; it was stopped before its
+1.125 GHz steps, because that grade's top failed two own checks on that
+commit's layout. `make signoff GRADE=g1125` on a clean checkout of 150b11d
+(run `signoff-150b11d`) built and signed off the 1.125 GHz levels. The
+commits between the two change only the 1.125 GHz top's flow settings, two
+flow steps that act only where such settings name them, and documents; the
+1.0625 GHz layouts built on a clean checkout of 150b11d have the GDS
+checksums of run `signoff-4bf61b6`. The runs gave every figure of the
+Status section and runs/signoff.csv.
 
-- `pob_port`: **SIGNOFF PASS** (27 checks), its layout bit-identical to
-  release 1.0.1's.
-  Under the release bars (`signoff run --release`, 26 minutes) SIGNOFF
-  PASS with 28 checks, the record of its figures included, and 27 of 30
-  and 19 of 20 mutants without the extra bench.
+- `pob_port`: **SIGNOFF PASS** (27 checks), its layout the same as
+  release 1.1's by every figure.
 - `pob_top`: **SIGNOFF OPEN** (28 checks pass); open only on the
   port-buffer `tool:` row, so it is not signed off.
-  Its run under the release bars has not been made (see Open).
-- `pob_port_g1125`: **SIGNOFF OPEN** (24 checks pass); open: the workload
-  run on the routed netlist (2,003 core cycles for 1,000 writes to the
-  devices, three attempts missed) and the power and drop that the command
-  takes from that run (see Open).
-  Under the release bars (26 minutes) SIGNOFF FAIL with 25 checks passed,
-  the record included, and the same three items failing, since those bars
-  let no pending row stand; 27 of 30 and 19 of 20 mutants without the extra
-  bench.
+- `pob_port_g1125`: **SIGNOFF OPEN** (24 checks pass); open, as in release
+  1.1: the workload run on the routed netlist (2,003 core cycles for 1,000
+  writes to the devices, three attempts missed) and the power and drop
+  that the command takes from that run (see Open).
 - `pob_top_g1125`: **SIGNOFF OPEN** (27 checks pass); open: the
   port-buffer `tool:` row and the levels item, since its partition's run
   is OPEN.
-  Its run under the release bars has not been made (see Open).
 
-Release 1.0.1 (commit 5e3d243, run `signoff-5e3d243`) is described in the
-Status section's last part and in doc/release.rst.
+Every own check passed on both grades, and each failed on its bad input
+(run once, on the 1.0625 GHz levels).
+
+No level's run under the release bars (`signoff run --release`) was made
+for release 1.1.1 (see Open). Release 1.1 (commit dd82706, run
+`signoff-dd82706`) and release 1.0.1 (commit 5e3d243, run
+`signoff-5e3d243`) are described in doc/release.rst, and release 1.0.1
+also in the Status section's last part.
 
 ## Status
 
@@ -73,9 +78,10 @@ built, routed, repaired on the routed database (with a scripted hold patch
 and a last slew repair of the held nets at the top), filled and extracted,
 with each partition's abstract and per-corner timing views written from
 its routed layout and each grade's top built on them. The figures below
-come from run `signoff-dd82706` (release 1.1), whose layouts are bit for
-bit those of the working build on which the 1.125 GHz grade was closed
-(commit b3b6ee9, runs/grade_1125.rst). The grades share one RTL; the
+come from runs `signoff-4bf61b6` (the 1.0625 GHz levels) and
+`signoff-150b11d` (the 1.125 GHz levels) of release 1.1.1, whose layouts
+are bit for bit those of the working build on which the register port
+mend was laid out (runs/register_port_reset.rst). The grades share one RTL; the
 1.125 GHz grade's design files set `POB_RX_SHORT_LOOP`, a receive credit
 loop two cycles shorter, which adds no cell (Dibrugarh-POB specification,
 section RTL freeze). How the grade was closed at 888 ps is in
@@ -91,34 +97,32 @@ own checks are the project's (`make signoff` runs them on each grade).
 |---|---|---|---|---|---|---|
 | core_clk | 1.0625 GHz, 1.125 GHz | 941 ps | 941 ps | 888 ps | 888 ps | design files |
 | transmit and receive throughput | at most 2,000 core cycles per 1,000 writes, transmit at `link_tx_`, receive at the `devN_out_` pins | 2,000 and 2,000 on the RTL and both netlists | 2,000 and 2,000 on the RTL and both netlists | 2,000 and 2,000 on the RTL; receive 2,003 on the routed netlist (open) | 2,000 and 2,000 on the RTL and both netlists | sign-off bench and gatesim |
-| setup, routed, SS / TT / FF | met in every mode | +33.9 / +194.3 / +231.7 ps | +15.3 / +96.4 / +139.9 ps | +28.9 / +158.6 / +207.3 ps | +13.7 / +88.7 / +126.5 ps | sign-off slack |
-| hold, routed, SS / TT / FF, functional | at least 5 ps | +16.5 / +12.0 / +5.0 ps | +36.2 / +24.2 / +16.1 ps | +14.9 / +13.2 / +6.6 ps | +43.5 / +28.3 / +9.8 ps | sign-off slack |
-| hold, routed, SS / TT / FF, shift | at least 5 ps | +16.5 / +12.0 / +5.0 ps | +43.1 / +28.0 / +16.5 ps | +14.9 / +13.2 / +6.6 ps | +43.5 / +28.3 / +9.8 ps | sign-off slack |
-| shift setup | met | over 4.78 ns | over 4.74 ns | over 4.76 ns | over 4.73 ns | sign-off slack |
-| flat timing through the hierarchy | met in both modes | | func setup +21.6 ps SS, +142.9 ps FF; hold +17.1 ps SS, +5.6 ps FF; shift hold the same | | func setup +17.0 ps SS, +127.3 ps FF; hold +15.6 ps SS, +8.1 ps FF; shift hold the same | own flat timing check |
-| link receive window | hold at least 10 ps at FF | | hold +16.1 ps at FF (`link_rx_ctl[18]`); registers 49.0 to 61.0 ps early at FF, floor 43 ps | | setup +13.7 ps at SS, hold +19.8 ps at FF; registers 57.9 to 69.1 ps early at FF, floor 43 ps | sign-off slack, own skew schedule check |
-| core_clk insertion and skew | at most 600 ps and 100 ps through the hierarchy; 300 ps inside a partition | 280.4 ps | 551.2 ps, skew 57.9 ps | 288.4 ps | 573.6 ps, skew 63.1 ps | own clock tree check |
-| clock-pin slew | at most 60 ps | | 53.9 ps | | 55.9 ps | own clock tree check |
-| scheduled offsets and shift lag | within 150 ps and over their floors; lag within its tolerance | | pass, 141 items | | pass, SRAMs 58.0 to 104.9 ps early at SS | own skew schedule check |
+| setup, routed, SS / TT / FF | met in every mode | +33.9 / +194.3 / +231.7 ps | +6.2 / +98.4 / +138.6 ps | +28.9 / +158.6 / +207.3 ps | +7.5 / +82.0 / +117.8 ps | sign-off slack |
+| hold, routed, SS / TT / FF, functional | at least 5 ps | +16.5 / +12.0 / +5.0 ps | +30.7 / +25.7 / +15.0 ps | +14.9 / +13.2 / +6.6 ps | +43.0 / +28.5 / +9.5 ps | sign-off slack |
+| hold, routed, SS / TT / FF, shift | at least 5 ps | +16.5 / +12.0 / +5.0 ps | +48.6 / +30.7 / +17.5 ps | +14.9 / +13.2 / +6.6 ps | +43.0 / +28.5 / +9.5 ps | sign-off slack |
+| shift setup | met | over 4.78 ns | over 4.75 ns | over 4.76 ns | over 4.81 ns | sign-off slack |
+| flat timing through the hierarchy | met in both modes |  | func setup +25.7 ps SS, +140.6 ps FF; hold +17.1 ps SS, +5.6 ps FF; shift hold the same |  | func setup +11.9 ps SS, +126.1 ps FF; hold +15.6 ps SS, +8.1 ps FF; shift hold the same | own flat timing check |
+| link receive window | hold at least 10 ps at FF |  | hold +17.0 ps at FF (`link_rx_data[55]`); registers 53.1 to 62.5 ps early at FF, floor 43 ps (under the largest need, open) |  | setup +7.5 ps at SS, hold +22.5 ps at FF; registers 60.9 to 73.0 ps early at FF, floor 43 ps (under the largest need, open) | sign-off slack, own skew schedule check |
+| core_clk insertion and skew | at most 600 ps and 100 ps through the hierarchy; 300 ps inside a partition | 280.4 ps | 541.9 ps, skew 54.7 ps | 288.4 ps | 568.7 ps, skew 66.2 ps | own clock tree check |
+| clock-pin slew | at most 60 ps |  | 53.9 ps |  | 56.2 ps | own clock tree check |
+| scheduled offsets and shift lag | within 150 ps and over their floors; lag within its tolerance |  | pass, 141 items |  | pass, 141 items | own skew schedule check |
 | outline | 12,210 um2 and 226,940 um2 at most (release 1.0.1's; the 1.125 GHz grade adds no area) | 12,207 um2 | 226,936 um2, 1:1.50 | 12,207 um2 | 226,936 um2, 1:1.50 | sign-off size and goals |
-| cells | estimates | 26,880 logic; 32,913 placed | 49,128 placed | 26,909 logic; 34,182 placed | 51,134 placed | sign-off size |
+| cells | estimates | 26,880 logic; 32,913 placed | 49,177 placed | 26,909 logic; 34,182 placed | 51,555 placed | sign-off size |
 | utilization at floorplan | 58% square, 52% at about 1:1.5 | 58.0% | 51.9% | 58.0% | 51.9% | own layout check |
-| hold-buffer area | under 10% | 3.10% | 2.56% | 4.29% | 2.69% | own layout check |
-| SLVT share | at most 25% of cells | 4.37% | 6.32% | 3.76% | 10.98% | own layout check |
-| power at TT | | 4.69 mW | 107.5 mW | no figure (open) | 72.9 mW without the partitions (open) | sign-off power |
-| static drop | 1% partition, 2% top | 0.81% | 1.68% | no figure (open) | 1.67% without the partitions | sign-off ir |
+| hold-buffer area | under 10% | 3.10% | 2.49% | 4.29% | 2.49% | own layout check |
+| SLVT share | at most 25% of cells | 4.37% | 6.47% | 3.76% | 8.98% | own layout check |
+| power at TT |  | 4.69 mW | 107.2 mW | no figure (open) | 72.6 mW without the partitions (open) | sign-off power |
+| static drop | 1% partition, 2% top | 0.81% | 1.42% | no figure (open) | 1.82% without the partitions | sign-off ir |
 | DRC | no judged marker | pass | pass | pass | pass | sign-off drc |
 | mutants (bench alone) | 26 of 30, 14 of 20 | 28 of 30 (27), 19 of 20 | 29 of 30 (28), 18 of 20 | 28 of 30 (27), 19 of 20 | 28 of 30 (27), 18 of 20 | sign-off mutants |
 | coverage, lines and branches | 90% | 99.6%, 99.6% | 99.1%, 98.8% | 99.6%, 99.6% | 99.1%, 98.8% | sign-off coverage |
 | scan and reset | full shift; no unknown after reset | 4 chains of 3,665 flops | 36 chains; reset passes | 4 chains of 3,665 flops | 36 chains; reset passes | own scan shift and reset checks |
 
-The 1.0625 GHz partition is bit-identical to release 1.0.1's (synthesized
-netlist, routed DEF and GDS) and its figures are the same. The
-1.0625 GHz top was rebuilt with the flow's changes for the new grade (the
-link output budget by its cause, the last repair of the held nets, the scan
-swap's flavours and the memory taps); it keeps release 1.0.1's standing,
-open only on the port-buffer `tool:` row, with setup at SS unchanged at
-+15.3 ps and hold at FF at +16.1 ps (+15.3 ps in release 1.0.1).
+The partitions' inputs are those of release 1.1, and their figures are
+release 1.1's. Both tops were laid out anew from the mended RTL. The
+1.0625 GHz top keeps its standing, open only on the port-buffer `tool:`
+row, with setup at SS +6.2 ps (+15.3 ps in release 1.1) on a path from the
+receive queue into partition 3 and hold at FF +15.0 ps (+16.1 ps).
 
 The 1.125 GHz grade closes timing at 888 ps at both levels in sign-off and
 in the own checks, on release 1.0.1's outline. Its partition is not signed
@@ -143,7 +147,7 @@ sign-off (runs/closure.rst, section Release 1.0.1).
 Figures in this section come from run `signoff-5e3d243` (slow corner and
 functional mode unless a row says otherwise); the sign-off command's
 verdicts and figures are in runs/signoff.rst, the own checks' from the
-same run. runs/signoff.csv now holds the rows of run `signoff-dd82706`. runs/runs.csv has the layout runs, and runs/first_pass.rst,
+same run. runs/signoff.csv now holds the rows of runs `signoff-4bf61b6` and `signoff-150b11d`. runs/runs.csv has the layout runs, and runs/first_pass.rst,
 runs/second_pass.rst and runs/closure.rst the causes and fixes of each pass.
 
 | target | specification | measured | source |
@@ -200,7 +204,9 @@ shift lag, utilization, shapes and channels, hold-buffer area, SLVT share
 and the boundary cells behind the top's device ports. Each whole run
 writes its figures to runs/signoff.csv. It ends with a line counting the
 steps that passed and failed; on a clean checkout both grades took 4 hours
-5 minutes on 8 threads (run `signoff-dd82706`), one grade about 2 hours.
+5 minutes on 8 threads (run `signoff-dd82706`), and one grade about 2 hours
+(runs `signoff-4bf61b6` and `signoff-150b11d`, their layouts built first
+in the same checkout).
 
 | target | does |
 |---|---|
@@ -242,15 +248,35 @@ limits in signoff/; only its verdict SIGNOFF PASS counts as signed off.
 
 ## Open
 
-Rows of signoff/pending are marked (pending). Figures are from run
-`signoff-dd82706` (release 1.1) unless an item says otherwise.
+Rows of signoff/pending are marked (pending). Figures are from runs
+`signoff-4bf61b6` and `signoff-150b11d` (release 1.1.1) unless an item
+says otherwise.
 
-- Release 1.1's runs under the release bars (`signoff run --release`) are
-  made on the two partitions only: `pob_port` SIGNOFF PASS (28 checks) and
-  `pob_port_g1125` SIGNOFF FAIL on its three pending items. The tops'
-  runs, about 80 minutes each and one whole run at a time, have not been
-  made. Under those bars an open item fails, so each top will fail at
-  least on its port-buffer row, and `pob_top_g1125` also on levels.
+- No level has been run under the release bars (`signoff run --release`)
+  for release 1.1.1, since the two grades' whole runs, one at a time, took
+  the time there was. Release 1.1's runs under those bars were made on the
+  two partitions only (`pob_port` SIGNOFF PASS with 28 checks,
+  `pob_port_g1125` SIGNOFF FAIL on its three pending items), with that
+  release's bench and top RTL. The tops' runs, about 75 minutes each, have
+  been made for neither release. Under those bars an open item fails, so
+  each top will fail at least on its port-buffer row.
+- The link receive floor of 43 ps at FF is now under the largest need of
+  a receive register on both tops (`make rx-need` on the working build of
+  release 1.1.1's layouts: 49.6 ps at `u_link_rx.data[25]` on the 1.125 GHz
+  top, 43.2 ps at `u_link_rx.data[148]` on the 1.0625 GHz top; 41.0 and
+  42.3 ps on release 1.1's layouts). Every register's offset is over its
+  own need and sign-off's receive hold at FF is +22.5 and +17.0 ps, but a
+  branch landing between the floor and those needs would pass the skew
+  schedule check and miss hold (Dibrugarh-POB skew schedule, section
+  Receive floor of the 1.125 GHz grade). The floor was not raised for this
+  release, whose runs had been made with it.
+- The bench does not reach the register front end's state in which the
+  host still holds `csr_req` high after `csr_ack` has risen (coverage:
+  `rtl/pob_csr.sv` line 96, the else branch), because the host lowers
+  `csr_req` at the first edge that sees the acknowledge. So the case of a
+  core reset that arrives after an access is acknowledged and before the
+  host lowers its request, which must not perform the access again after
+  the reset, is covered by the design's reasoning alone and by no test.
 - The 1.125 GHz grade's receive figure on the routed netlists (pending,
   three attempts): the sign-off command runs the workload on the RTL in
   the bench and mutant checks and on the synthesized and routed netlists,
@@ -309,7 +335,8 @@ Rows of signoff/pending are marked (pending). Figures are from run
 - The top's GDS draws the shapes of the standard cells and of the
   partition's vias twice: the cells' layouts are read over their LEF pins,
   and the partition's GDS over cells of the same name. Sign-off merges the
-  repeats (its DRC window reports hold 81,208 repeated markers, its list
+  repeats (its DRC window reports hold 82,118 repeated items on run
+  `signoff-4bf61b6`, its list
   none), so no check changes. Reading the partition's GDS without its own
   copies of those cells drops LEF pin shapes that sign-off's LVS may read,
   and was not taken.
@@ -326,8 +353,8 @@ Rows of signoff/pending are marked (pending). Figures are from run
   sign-off, which takes one view per corner, times shift mode through the
   functional views. Shift timing across the boundary is covered by the
   flat check only.
-- A whole sign-off run of a top takes 80 to 83 minutes on 8 cores (run
-  `signoff-dd82706`); the constraint audit takes about 30 minutes a mode
+- A whole sign-off run of a top takes about 75 minutes on 8 cores (run
+  `signoff-4bf61b6`); the constraint audit takes about 30 minutes a mode
   on one thread, and DRC most of the rest.
 - Both levels are over their planned cell counts (runs/cells.rst).
   `FIFO_DEPTH` stays at 8, the depth nearest the plan.
