@@ -28,12 +28,12 @@ Each release is one commit of main, built by `make signoff` on a clean
 checkout of that commit; the commits after it add its records and
 documents, and work that no release has built yet (doc/release.rst).
 
-| release | release commit | design and layout | design and layout | `make signoff` run | `make signoff` run | tops |
+| release | release commit | design and layout | RTL | `make signoff` run | partitions | tops |
 |---|---|---|---|---|---|---|
 | 1.1.1 | 150b11d | 4bf61b6 (1.0625 GHz), 150b11d (1.125 GHz) | 9328573 | `signoff-4bf61b6`, `signoff-150b11d` | `pob_port` SIGNOFF PASS; `pob_port_g1125` SIGNOFF OPEN (routed netlist's receive figure, power, drop) | `pob_top` SIGNOFF OPEN (port-buffer `tool:` row); `pob_top_g1125` SIGNOFF OPEN (port-buffer `tool:` row, levels) |
-| 1.1 | dd82706 | dd82706 | dd82706 | `signoff-dd82706` | `signoff-dd82706` | `pob_top` SIGNOFF OPEN (port-buffer `tool:` row); `pob_top_g1125` SIGNOFF OPEN (port-buffer `tool:` row, levels) |
-| 1.0.1 | 5e3d243 | 5e3d243 | 5e3d243 | `signoff-5e3d243` | `signoff-5e3d243` | `pob_top` SIGNOFF OPEN (port-buffer `tool:` row) |
-| 1.0 | 4874264 | 01e1415 | 01e1415 | `signoff-01e1415` | `signoff-01e1415` | `pob_top` SIGNOFF OPEN (port-buffer `tool:` row) |
+| 1.1 | dd82706 | dd82706 | 0e48494 | `signoff-dd82706` | `pob_port` SIGNOFF PASS; `pob_port_g1125` SIGNOFF OPEN (routed netlist's receive figure, power, drop) | `pob_top` SIGNOFF OPEN (port-buffer `tool:` row); `pob_top_g1125` SIGNOFF OPEN (port-buffer `tool:` row, levels) |
+| 1.0.1 | 5e3d243 | 5e3d243 | ab2d206 | `signoff-5e3d243` | `pob_port` SIGNOFF PASS | `pob_top` SIGNOFF OPEN (port-buffer `tool:` row) |
+| 1.0 | 4874264 | 01e1415 | ab2d206 | `signoff-01e1415` | `pob_port` SIGNOFF PASS | `pob_top` SIGNOFF OPEN (port-buffer `tool:` row) |
 
 Release 1.1.1 is commit 150b11d. It mends the register port across a core
 reset (RTL freeze at commit 9328573, runs/register_port_reset.rst), and
@@ -242,6 +242,7 @@ limits in signoff/; only its verdict SIGNOFF PASS counts as signed off.
 | doc/design_review.rst | the review table |
 | doc/integration.rst | integration notes and the hand-off views |
 | doc/skew_schedule.rst | the skew schedule: each clock offset, the paths that it serves and its check on the routed tree |
+| runs/register_port_reset.rst | the register port across a core reset: the failing case, the mend and the tops' new layouts |
 | runs/grade_1125.rst | the 1.125 GHz grade's timing at 888 ps, by run, with causes and fixes |
 | runs/receive_loop.rst | the receive credit loop traced at 888 ps, and the receive figure by seed and build |
 | runs/link_output_budget.rst | the link transmit outputs against sign-off's timer, and the flow's budget |
@@ -293,8 +294,8 @@ says otherwise.
 - The 1.125 GHz grade's power and static drop (pending at the partition):
   the sign-off command takes both from the workload run on the routed
   netlist, which fails as above, so it gives no partition figure at
-  888 ps. The top's run passes its power and drop checks with 72.9 mW and
-  1.67%, but counts each partition copy with its own run's power, of which
+  888 ps. The top's run passes its power and drop checks with 72.6 mW and
+  1.82%, but counts each partition copy with its own run's power, of which
   there is none, so both figures leave the eight partitions out (37.5 mW of
   release 1.0.1's 107.5 mW). Scaled from release 1.0.1 by 941/888 the plan
   expects about 1.78% at the top and 0.86% in the partition.
