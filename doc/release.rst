@@ -117,9 +117,9 @@ of both grades passed, and each failed on its bad input on the 1.0625 GHz
 levels. ``make handoff`` on the build of run ``signoff-4bf61b6`` wrote the
 1.0625 GHz grade's 39 files with their manifest in 1.3 minutes, and ``make
 GRADE=g1125 handoff`` on the build of run ``signoff-150b11d`` the 1.125 GHz
-grade's 43 in 1.3 minutes. The partitions' files come from layouts with
-release 1.1's GDS checksums; the tops' differ, since both were laid out
-anew.
+grade's 43 in 1.3 minutes. The partitions' layouts were rebuilt from
+inputs that are unchanged since release 1.1, and their sign-off figures are
+release 1.1's; the tops' files differ, since both were laid out anew.
 
 .. list-table:: Figures of runs ``signoff-4bf61b6`` and ``signoff-150b11d``
    :header-rows: 1
